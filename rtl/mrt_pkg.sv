@@ -6,7 +6,7 @@ package mrt_pkg;
 
   // Partitions and partition queue
   localparam int NUM_CHAN    = 8;
-  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_DEPTH = 28;
 
   // Credits on the partition west port
   localparam int WD_BUFFERS  = 3;
