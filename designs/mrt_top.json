@@ -106,7 +106,12 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mrt_ref.py",
-  "macros": [],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "mrt_chan"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

@@ -1,0 +1,70 @@
+# ==============================================================
+# mrt_top.toml  top-level sign-off configuration
+# ==============================================================
+
+include = "signoff/mrt_top.limits.toml"
+design  = "designs/mrt_top.json"
+patience = 3
+
+[files]
+synth = "build/mrt_top/synth.v"
+def   = "build/mrt_top/6_final.def"
+gds   = "build/mrt_top/6_final.gds"
+
+# ==============================================================
+# Modes
+# ==============================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrt_top.shift.sdc"]
+
+# ==============================================================
+# Macros
+# ==============================================================
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mrt_chan"
+lef  = "build/mrt_chan/views/mrt_chan.lef"
+gds  = "build/mrt_chan/6_final.gds"
+lib  = { slow = "build/mrt_chan/views/mrt_chan_slow.lib", typical = "build/mrt_chan/views/mrt_chan_typical.lib", fast = "build/mrt_chan/views/mrt_chan_fast.lib" }
+
+# ==============================================================
+# Scan and crossings
+# ==============================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mgmt_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_ch_n"]
+modes  = ["func"]
+reason = "the channel reset pins are asynchronous; each partition synchronizes assertion and release on clk_core"
+
+[[allow]]
+what   = "latch"
+names  = ["*enable_latched*"]
+reason = "the latch of each clock gate wrapper holds its enable while the clock is high"
