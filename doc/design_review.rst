@@ -138,9 +138,11 @@ specification, and the last column names the run or check that shows it.
      - A request sent while the controller is still leaving reset counts as
        accepted, and the read data never comes.
      - serious
-     - The controller holds ``mc_req_refuse`` at 1 from the assertion of its
-       reset until it can accept (integration rule).
-     - bench ``+test=rst_ch`` with the controller leaving reset later
+     - The controller drives ``mc_req_refuse`` to 1 in every cycle that
+       follows a cycle in which it could not accept, so it refuses through
+       the first cycle in which it can accept (integration rule).
+     - ``model/chan_port.m``, bench ``+test=rst_ch`` with the controller
+       leaving reset later
    * - R2-2
      - ``rst_ch_n`` asserting asynchronously in logic that must keep state
        can lose a request.

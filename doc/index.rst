@@ -11,7 +11,7 @@ controller, built in ASAP7 at 1.0 GHz as one top level and eight channel
 partitions. It is described in the documents below.
 
 * ``spec.rst``, the design specification, with pipeline, memories, clocking,
-  floorplan, power grid, scan, sizes and targets
+  floorplan, power grid, scan, sizes, targets and protocol models
 * ``interface.rst``, the ports, registers, protocols and ordering rules seen
   at both levels
 * ``integration.rst``, the rules for chip integration and the hand-off views

@@ -71,11 +71,17 @@ depends.
 * Controller i is reset by ``rst_core_n`` and by ``rst_ch_n[i]``. After
   either reset it holds no request and sends no response for any request
   from before the reset.
-* It holds ``mcN_req_refuse`` at 1 from the assertion of its reset until it
-  can accept requests. A request that it does not refuse is taken as
-  accepted.
-* It asserts ``mcN_req_refuse`` only in the cycle after a read or a write's
-  first beat, never after a write's second beat or an idle cycle.
+* While ``rst_core_n`` is asserted, and until ``mcN_clk`` has run its four
+  start-up cycles after the release, the ``mcN_`` outputs are not defined.
+  The controller is in reset then too and ignores them.
+* It drives ``mcN_req_refuse`` to 1 in every cycle that follows a cycle in
+  which it could not accept a request, in reset or not. It therefore refuses
+  through the first cycle in which it can accept, and a request presented
+  before that cycle is replayed. A request that it does not refuse is taken
+  as accepted.
+* While it can accept, it asserts ``mcN_req_refuse`` only in the cycle after
+  a read or a write's first beat. The block ignores a refusal that follows a
+  write's second beat or an idle cycle.
 * When it refuses a write's first beat, it drops the second beat that follows.
 * It keeps the response rules of the interface specification, section 6.2,
   among them the two beats of a read as consecutive transfers.
@@ -104,8 +110,17 @@ into a new transfer.
 
 The reset inputs are active low, assert asynchronously and are synchronized
 inside the block. Each stays low for at least 16 clk_core cycles while
-clk_core runs, so that ``rst_ch_n``, which is sampled on clk_core, is seen and
-the controllers reset with it.
+clk_core runs. For ``rst_ch_n[i]`` the width has a further reason. The
+partition takes the pin through a two-stage synchronizer on clk_core, so its
+clk_ch logic enters reset four or five clk_core cycles after the pin falls
+and leaves it as long after the pin rises. The controller takes the pin on
+``mcN_clk`` with a delay of its own. The pin must stay low until both have
+taken it, so that their resets overlap. A pulse that reaches only the partition
+frees ids that the controller still holds, whose old responses could then
+answer new requests. A pulse that reaches only the controller drops a
+response that the partition still waits for, and the partition takes the
+next read's low half as the missing high half. The controller must take a
+pulse of 16 clk_core cycles, which is 8 ``mcN_clk`` cycles.
 
 ================  ===========================================================
 Reset             Chip connection

@@ -263,9 +263,10 @@ Port bits     Field
 22 to 0       register value for CTRL
 ============  ============================================================
 
-The remaining payload bits are ignored. A write to register 3 changes nothing
-and is still answered. The register fields are given below. All fields reset
-to 0 on ``rst_core_n``, so the decoders start disabled.
+Payload bits 41 to 24, and bit 23 of a CTRL write, are ignored. A write to
+register 3 changes nothing and is still answered. The register fields are
+given below. All fields reset to 0 on ``rst_core_n``, so the decoders start
+disabled.
 
 ========  ==========  ===================  =====================================
 Register  Bits        Field                Meaning
@@ -300,8 +301,14 @@ iw     Ways  k    Divide by three
 
 A CfgWr is answered with an NDR that carries its tag. It takes effect for
 every request accepted after it and for none accepted before it, in the accept
-order of section 3.2. A request reads all fields of its matched decoder once,
-at its range match, and carries them through the rest of the pipeline.
+order of section 3.2. Requests pass the decoder pipeline in that order. A
+request is compared with the decoder ranges as it enters the range-match
+stage, and the other fields of its matched decoder are taken at the edge at
+which it leaves that stage and are carried with it. A CfgWr writes its
+register at the edge at which it enters the range-match stage, which is never
+earlier than the edge at which the request ahead of it leaves that stage. A
+register written at an edge is not seen by what that edge captures, so a CfgWr
+affects every request behind it and none ahead of it.
 
 5 Address decode
 ================
@@ -318,14 +325,22 @@ The host address of a request is HPA = ``{m2s_req_addr, 6'b0}`` or
 2. offset = HPA - (base << 28), and g = 8 + ig.
 3. DPA = (((offset >> (g + k)) / 3) << g) | offset[g-1:0] for 3, 6 and 12
    ways, and DPA = ((offset >> (g + k)) << g) | offset[g-1:0] for the other
-   ways. Then dpa_base << 28 is added and the sum is kept to 40 bits.
+   ways. Then dpa_base << 28 is added modulo 2^40, so a range that runs
+   past the top of the device space wraps to device address 0.
 4. The channel is DPA[8+cg : 6+cg].
 5. The channel line address is DPA[39:6] with the three channel bits taken
    out and the higher bits moved down by three, which is
    {DPA[39:9+cg], DPA[5+cg:6]}. The second part is empty when cg is 0.
 
-The remainder of the division by three is not checked. The host sends the
-device only the granules of its own way.
+The decoder does not check the interleave position of a host address. The
+way bits above the granule, and the remainder of the division by three, are
+dropped unchecked, so a host granule that belongs to another way of the set
+aliases to a line of this device. The host sends the device only the granules
+of its own way.
+
+A request that matches no decoder has no device address, channel or channel
+line address. It reaches no controller, and its outcome is given in
+section 10.
 
 5.2 Worked example
 ------------------
@@ -388,7 +403,14 @@ A refusable beat is a read, or the first beat of a write.
   therefore never meets a second beat.
 * Replays go out before new requests.
 * Nothing is issued while all 32 ids of the channel are in use, or while the
-  channel is in reset.
+  channel is in reset, with one exception. A write whose first beat left in
+  the last cycle before a channel reset sends its second beat in the first
+  cycle of the reset, so the controller never sees half a write.
+
+A request is in its refusal window from the cycle in which the partition's
+queue selects it, at least one cycle before its first beat, to the end of the
+cycle after its last beat, replays included. Section 9 uses the window to
+order requests to one line.
 
 The example below shows a refused read and a refused write. The two reads are
 to different lines.
@@ -420,12 +442,21 @@ The response port is valid/ready. The controller answers each accepted request
 once, by id, in any order, and never answers a refused one. A read is answered
 by two read data beats, bits 255 to 0 and then bits 511 to 256, as consecutive
 transfers with no other response between them. A write is answered by one beat
-with ``mc_rsp_write`` 1, whose data and poison are ignored. ``mc_rsp_ready`` is
-0 while neither of the partition's two line buffers is free.
+with ``mc_rsp_write`` 1, whose data and poison are ignored.
 
-A read whose beats carry ``mc_rsp_poison`` 1 is returned with DRS poison 1.
-The obligations of the controller itself are listed in the integration notes,
-section 2.
+``mc_rsp_ready`` is registered. It is 1 while one of the partition's two line
+buffers is free or while a read has its low half in a line buffer, because
+the high half then has room, and 0 otherwise. It is also held at 0 while the
+partition's error queue is not empty, since each beat can raise one error
+event, and while reads flushed by a channel reset still wait for a line
+buffer. Ready is back-pressure only. The controller holds its response until
+ready is 1, and no response is lost. Ready follows these conditions one cycle
+late, and while a low half waits for its high half with no other buffer free
+it can be 0 in every second cycle.
+
+A read with ``mc_rsp_poison`` 1 on either beat is returned with DRS poison 1
+and gives one code 10 record for the line. The obligations of the controller
+itself are listed in the integration notes, section 2.
 
 6.3 Request ids
 ---------------
@@ -434,7 +465,13 @@ An id is taken when a request is first issued and stays with it through its
 replays. A read's id is freed when its second data beat has been taken into a
 line buffer, and a write's id when its completion is sent to the top. Which
 free id a request takes is free. A response whose id is not in use, or whose
-kind does not match the request's, is dropped and reported (section 11).
+kind does not match the request's, is dropped and reported (section 11). Two
+read beats for such an id are reported once, on the low half, and the high
+half is dropped with it. The transfer that follows a low half is taken as its
+high half whatever its id and kind, because the two beats of a read must be
+consecutive transfers (integration notes, section 2). A controller that puts
+another response between them corrupts that line, and the pairing of the
+beats after it.
 
 7 Latency
 =========
@@ -478,16 +515,25 @@ Error        partition            2                ``err_valid``    ``err_credit
 ---------------------------
 
 ``dsp_valid`` is 1 for one cycle for each request, with its fields. A queue
-entry is freed when its request is first issued into its refusal window, and
+entry is freed when the first beat of its request is issued, and
 ``dsp_credit`` pulses then. A refused request replays from the retry loop and
 does not come back into the queue.
 
 ``wd_valid`` of one partition is 1 for one cycle for each line sent to it, with
 the line on the shared ``wd_data`` and ``wd_poison``. The top sends at most one
 line a cycle over the shared bus. The k-th line sent to a partition belongs to
-the k-th write dispatched to it. A write issues only once its line is in a
-write-data buffer. ``wd_credit`` pulses when a write passes its refusal window,
-or when a channel reset flushes it.
+the k-th write dispatched to it. A line can reach the partition before the
+header of its write, when the header waits at the top for a queue credit, and
+the partition fills its buffers in arrival order.
+
+The three write-data buffers form a ring with an issue pointer and a release
+pointer. A write issues only once its line is in the buffer at the issue
+pointer, and the buffer is kept for replays until the write is accepted,
+which is when its first beat is not refused. The release pointer then moves
+on, and ``wd_credit`` pulses. A channel reset releases the buffer of every
+write that has issued and is not yet accepted, and ``wd_credit`` pulses once
+for each. Buffers freed in one cycle are returned over the following cycles,
+one pulse a cycle.
 
 8.3 Line return
 ---------------
@@ -530,10 +576,12 @@ Where requests meet         Outcome
 Req and RwD in one cycle    The Req is accepted first (section 3.2).
 One line, one channel       Requests take effect at the controller in accept
                             order. A request waits while an older request to
-                            its line is in the queue or in its refusal window.
-                            The line is compared by channel line address, so
-                            two host addresses that decode to one device line
-                            are ordered too.
+                            its line is in the queue or in its refusal window
+                            (section 6.1). Two requests are to one line when
+                            they have the same channel and the same channel
+                            line address, so two host addresses that decode
+                            to one device line, aliases of section 5.1
+                            included, are ordered too.
 Other lines, one channel    A request may pass older requests to other lines.
                             Reads may pass writes.
 Writes of one partition     Writes are accepted by the controller in dispatch
@@ -552,11 +600,15 @@ Tag store banks             A bank serves one access a cycle. The DRS lookup
                             waits one cycle, and an allocation takes a bank
                             that no lookup uses. The only visible effect is
                             a later NDR.
-Return trees                The top grants one line a cycle. It grants the
-                            partition that holds the oldest read not yet
-                            returned whenever that partition has a line
-                            requested and was not granted in the previous
-                            cycle, and the other partitions in round robin.
+Return trees                The top grants one line a cycle. It grants first
+                            the partition of the ROB head slot, as the head
+                            stood in the previous cycle, whenever that
+                            partition has a line requested and was not
+                            granted in the previous cycle. The head slot is
+                            the oldest slot whose line has not entered the
+                            DRS output register, and the slot of a read that
+                            matched no decoder gives no priority. The other
+                            partitions are granted in round robin.
 Write-data bus              One line a cycle, to a partition holding a
                             write-data credit. Lines reach each partition in
                             its dispatch order of writes. The order between
@@ -564,8 +616,11 @@ Write-data bus              One line a cycle, to a partition holding a
 Request ids                 An id belongs to one request from its first issue
                             until it is freed (section 6.3). Responses return
                             in any order.
-Error records               Records of one source keep their order. The order
-                            between sources is free.
+Error records               Records of the request path (codes 1 to 4) keep
+                            the accept order of their requests, and the
+                            records of one partition's events (codes 5, 9 and
+                            10) keep the order of the events. Any other order
+                            between records is free.
 ==========================  ==================================================
 
 10 Special requests
@@ -594,8 +649,9 @@ Read answered with poison     DRS poison 1                  unchanged           
 
 A read that matches no decoder takes a tag and a ROB slot like any read. It
 is not dispatched, and its slot is completed at the top. A MemWrPtl that
-matches no decoder is handled as a write miss, with record 2. A reserved
-opcode gives record 4 whatever its address. A later read of a
+matches no decoder is handled as a write miss and gives record 2 only, not
+record 3. A request with a reserved opcode gives record 4 only, whatever its
+address, so a reserved RwD opcode never gives record 2. A later read of a
 line written by MemWrPtl returns poison, because the controller keeps the
 write poison with the line. Requests flushed by a channel reset are covered in
 section 12.
@@ -604,8 +660,9 @@ section 12.
 ====================================
 
 Error records wait in a FIFO of 16 records on clk_core and are read out on the
-management port, one record for each transfer. Each record is 32 bits, laid
-out as follows.
+management port, one record for each transfer. After each transfer
+``mgmt_err_valid`` is 0 for one clk_mgmt cycle, so the port carries at most one
+record every two clk_mgmt cycles. Each record is 32 bits, laid out as follows.
 
 =========  ============  ======================================================
 Bits       Field         Meaning
@@ -635,12 +692,17 @@ Code  Event                                   Source   Kind          Info
 15    records lost while the FIFO was full    top                    lost count
 ====  ======================================  =======  ============  ===========
 
+The top derives the code of a partition record from the kind by priority.
+Bit 7 of ``err_code`` gives code 10, otherwise bit 6 gives code 9, and
+otherwise the code is 5.
+
 An id in the info field fills bits 4 to 0, and the higher bits are 0. A record
 that finds the FIFO full is lost and counted, and lost records take no sequence
-number. As soon as the FIFO has room, a code 15 record with the count,
-saturating at 65,535, is pushed and the count restarts. Each error event
-therefore appears either as a record of its own or in the count of a later code
-15 record. A read answered with poison on both beats gives one record.
+number. This holds for partition records too, whose error credits return
+whether or not the record is kept. As soon as the FIFO has room, a code 15
+record with the count, saturating at 65,535, is pushed and the count
+restarts. Each error event therefore appears either as a record of its own or
+in the count of a later code 15 record.
 
 12 Resets and shift
 ===================
@@ -649,13 +711,13 @@ therefore appears either as a record of its own or in the count of a later code
 ---------------------
 
 Each reset acts on its domain as described below. A reset input may assert
-at any time. ``rst_core_n`` and ``rst_mgmt_n`` act from the next edge of their
-clock, and the ports behind them take no transfer from then until the reset
-has ended. ``rst_ch_n[i]`` is synchronized on clk_core for its assertion too,
-so the channel goes on for a few cycles after the pin falls. A request issued
-in those cycles is refused by the controller, which is already in reset
-(integration notes, section 2), and is flushed like any other request that
-holds an id.
+at any time. ``rst_core_n`` reaches the link port's registers at the second
+clk_core edge after it falls. Transfers up to that edge are dropped with the
+rest of the block, and from that edge the link port takes no transfer until
+the reset has ended. ``rst_mgmt_n`` holds the north port at once.
+``rst_ch_n[i]`` is synchronized on clk_core for its assertion too, so the
+channel goes on for a few cycles after the pin falls, and a request that it
+issues then is treated like any other request of the channel.
 
 ===============  ===========================================================
 Reset            Effect
@@ -663,54 +725,78 @@ Reset            Effect
 ``rst_core_n``   Resets the whole block, the decoders included. All
                  requests in the block are dropped without an answer. The
                  dividers stop, with ``mcN_clk`` and ``mgmt_clk`` held low,
-                 and restart together when the reset ends. The lost count
-                 restarts at 0. The link layer
-                 restarts its credits (section 3.1), and the chip resets the
-                 controllers with it.
+                 and restart together when the reset ends. The partitions'
+                 clk_ch registers stop with their clock, so the ``mcN_``
+                 outputs are not defined until clk_ch has run its four
+                 start-up cycles after the release (section 12.2). The lost
+                 count restarts at 0. The link layer restarts its credits
+                 (section 3.1), and the chip resets the controllers with it.
 ``rst_ch_n[i]``  Resets the clk_ch logic of partition i, and the chip resets
                  controller i with it. ``mcN_clk`` of the channel keeps
-                 running. Each request of the channel that holds an id, in
-                 flight or in its refusal window, is completed toward the
-                 host with an error. A read returns a DRS with data 0 and
-                 poison 1 in its read order, with no record. A write returns
-                 an NDR and a code 6 record, and whether it reached memory is
-                 not known. Queue entries, and the write-data buffers of
-                 writes not yet issued, are kept and issue after the reset.
-                 Lines already in a line buffer return as usual.
+                 running. Each request of the channel that has issued a beat
+                 and has no response yet is completed toward the host with
+                 an error. A read returns a DRS with data 0 and poison 1 in
+                 its read order, with no record. A read whose low half is in
+                 a line buffer is completed in the same way, and its
+                 half-filled line is discarded. A write returns an NDR and a
+                 code 6 record. It may or may not have reached memory, so a
+                 later read of its line returns either that write's line or
+                 the line before it, with a code 10 record only when the
+                 returned line is poisoned. A write whose response arrived
+                 before the reset completes without an error (``cpl_err``
+                 0), also when its completion is sent after the reset.
+                 Lines already complete in a line buffer return as usual.
+                 Queue entries, and the write-data buffers of writes not yet
+                 issued, are kept and issue after the reset.
 ``rst_mgmt_n``   Resets the management read-out. Records wait in the FIFO,
                  and a record that was presented but not taken stays in it.
+                 A record whose transfer coincides with the assertion of
+                 ``rst_mgmt_n`` may be presented again after the reset.
                  Records that find the FIFO full are counted as lost.
                  ``mgmt_clk`` keeps running.
 ===============  ===========================================================
 
-The ports are held as listed below while each reset is asserted and while
-``scan_mode`` is 1. Outputs not listed keep working.
+The state of the valid, ready and credit outputs while each reset is asserted
+and while ``scan_mode`` is 1 is listed below. Working means that the output
+follows its protocol.
 
 ======================================  ==============  ===============  ==============  =============
-Outputs held at 0                       ``rst_core_n``  ``rst_ch_n[i]``  ``rst_mgmt_n``  ``scan_mode``
+Output                                  ``rst_core_n``  ``rst_ch_n[i]``  ``rst_mgmt_n``  ``scan_mode``
 ======================================  ==============  ===============  ==============  =============
-``m2s_*_ready``, ``m2s_*_credit``       yes             no               no              yes
-``s2m_*_valid``                         yes             no               no              yes
-``mcN_req_valid``, ``mcN_rsp_ready``    all N           N = i            no              all N
-``mgmt_err_valid``                      yes             no               yes             yes
+``m2s_*_ready``, ``m2s_*_credit``       0               working          working         0
+``s2m_*_valid``                         0               working          working         0
+``mcN_req_valid``, ``mcN_rsp_ready``    not defined     0 for N = i,     working         0
+                                                        apart from a
+                                                        second beat
+                                                        (section 6.1)
+``mgmt_err_valid``                      0               working          0               0
 ======================================  ==============  ===============  ==============  =============
 
 12.2 First cycle after a reset
 ------------------------------
 
-After ``rst_core_n`` ends, the first cycle in which ``m2s_req_ready`` and
-``m2s_rwd_ready`` are 1 accepts a transfer, and both rise on the same edge.
-Requests accepted before the clk_ch domains leave reset wait in the partition
-queues. After ``rst_ch_n[i]`` ends, partition i may issue a kept request and
-take a response in the first clk_ch cycle after its clk_ch logic leaves reset.
-After ``rst_mgmt_n`` ends, the oldest waiting record may be presented in the
-first clk_mgmt cycle after the read-out leaves reset.
+``rst_core_n`` is released through a two-stage synchronizer and a register.
+Counting the first clk_core edge that samples ``rst_core_n`` at 1 as edge 1,
+the synchronized reset rises at edge 3 and the ready register at edge 4.
+``m2s_req_ready`` and ``m2s_rwd_ready`` are therefore 1 from edge 4, and the
+first transfer, which is accepted, can take place at edge 5. Edge 4 is also the
+first rising edge of every ``mcN_clk``. The clk_ch logic of each partition is
+held in reset for at least four clk_ch cycles, and the ``mcN_`` outputs are
+defined from edge 12, the fifth rising edge of ``mcN_clk``. Requests accepted
+before the clk_ch domains leave reset wait in the partition queues.
+
+After ``rst_ch_n[i]`` ends, partition i may issue a kept request and take a
+response in the first clk_ch cycle after its clk_ch logic leaves reset. After
+``rst_mgmt_n`` ends, the oldest waiting record may be presented in the first
+clk_mgmt cycle after the read-out leaves reset.
 
 12.3 Shift
 ----------
 
-While ``scan_mode`` is 1 all scanned registers run on clk_scan, the ports are
-held as in section 12.1, and ``mcN_clk`` and ``mgmt_clk`` carry clk_scan.
+While ``scan_mode`` is 1 all scanned registers run on clk_scan, and
+``mcN_clk`` and ``mgmt_clk`` carry clk_scan. Only the valids, readies and
+credits of section 12.1 are held at 0. The data outputs carry the values
+being shifted.
 ``scan_mode`` holds every reset synchronizer asserted. When it returns to 0
 the block leaves reset as at the end of ``rst_core_n``, with the decoders
 disabled and all eight clk_ch restarting in phase on one clk_core edge. The

@@ -117,8 +117,9 @@ Cycle        Clock     Stage
 1            clk_core  west input register
 2            clk_core  ingress arbitration, RwD data written to the
                        write-line SRAMs
-3            clk_core  decoder range match, matched decoder's fields read
-4 to 5       clk_core  interleave removal and divide by three
+3            clk_core  decoder range match, CfgWr written
+4 to 5       clk_core  matched decoder's fields taken, interleave removal and
+                       divide by three
 6            clk_core  device address, channel pick, tag and slot allocation
 7            clk_core  tag SRAM write, dispatch register, write-line SRAM read
 8            clk_core  header in the partition input register, SRAM data
@@ -205,7 +206,7 @@ so does the wd bus when all requests are writes. The other resources keep a
 margin.
 
 The write-data credit loop must return a buffer to each partition once every
-eight core cycles. A buffer frees when its write passes its refusal window.
+eight core cycles. A buffer frees when its write is accepted.
 The loop is counted in the table below, with no refusal.
 
 ======  ==================================================================
@@ -218,7 +219,7 @@ Cycles  Step
 1       data in the partition input register
 1       queue select of the waiting write
 2       first beat in the east output register (clk_ch)
-2       second beat, during which the first beat's refusal window ends
+2       second beat, in whose cycle the write is accepted
 10      loop, no refusal
 ======  ==================================================================
 
@@ -237,11 +238,12 @@ Tags, 512           The queues and in-flight tables hold at most
                     8 x (24 + 32) = 448 requests, which leaves 64 tags for the
                     top's pipeline and for answers waiting for their lookup.
                     At ``QUEUE_DEPTH`` 28 the sum is 480.
-ROB slots, 128      A slot is allocated in cycle 6, its request leaves in
-                    cycle 12 and its DRS leaves 12 cycles after the last beat,
-                    so a slot is held 18 cycles plus the controller's read
-                    time. One read a core cycle is carried while that time
-                    stays within 128 - 18 = 110 ns.
+ROB slots, 128      A slot is allocated in cycle 6 and its request leaves in
+                    cycle 12. The slot frees when its line enters the DRS
+                    output register, 12 cycles after the last beat, so it is
+                    held 18 cycles plus the controller's read time. One read
+                    a core cycle is carried while that time stays within
+                    128 - 18 = 110 ns.
 Request ids, 32     At one request every 8 core cycles a channel carries a
                     controller round trip of 32 x 8 = 256 ns. At its peak read
                     rate of one a clk_ch cycle it carries 64 ns.
@@ -380,7 +382,7 @@ Reset             Structure
                   after their clocks restart.
 ``rst_ch_n[i]``   Synchronized inside partition i on clk_core for both
                   assertion and release. One registered signal drives all
-                  registers that keep or hands over state, so no state changes
+                  registers that keep or hand over state, so no state changes
                   in mid-cycle. It resets the partition's clk_ch logic, and the
                   chip resets controller i with it. The divider runs on.
 ``rst_mgmt_n``    Synchronized at the top on clk_mgmt. It resets the management
@@ -564,3 +566,104 @@ Cells, partition / top                           46,000 / 34,000    sign-off che
 All eight clk_ch in phase after reset and shift  no X, one phase    ``tests/xstate``
 Scan shift through every chain                   pattern flushed    ``tests/scan_shift``
 ===============================================  =================  ==================================================
+
+13 Protocol models
+==================
+
+The controller-port protocol and the partition's issue pipeline were checked
+before the partition RTL was written, with two Murphi models and the
+explicit-state model checker rumur. ``model/chan_port.m`` models the messages
+that cross the controller port of one partition, and a message that a state
+does not expect is an error. ``model/chan_pipe.m`` models the partition's
+issue pipeline one clk_ch cycle at a time, with its queue, write-data
+buffers, issue register, refusal window and in-flight table. ``make model``
+runs both outside CI and fails a model that takes more than five minutes.
+The models, their checks and their results with four checker threads are
+listed below.
+
+===============  =============================================  =========  =====
+Model            Checks                                         States     Time
+===============  =============================================  =========  =====
+``chan_port.m``  No replay meets a second beat, every write     35,760     3.6 s
+                 has its second beat, no id is held twice by
+                 the controller, read beats of two ids never
+                 interleave, and no response arrives for an id
+                 not in flight unless injected as a fault.
+                 Each id has one owner. From every state the
+                 in-flight table can empty again.
+``chan_pipe.m``  Each id has one owner. A read returns the      3,402,418  100 s
+                 last write dispatched to its line. Requests
+                 to one line are accepted in dispatch order,
+                 and each write takes its own data buffer. The
+                 oldest ready entry is overtaken at most once.
+                 From every state the partition can drain.
+===============  =============================================  =========  =====
+
+Both models run at the smallest size at which their requests collide.
+``chan_port.m`` has three controller ids, the two line buffers as built and
+two channel resets, so that one id can be in its refusal window, one
+replaying and one in flight, and a reset can fall during the flush of the
+last one. ``chan_pipe.m`` has three ids, three queue entries, three lines, two
+write-data buffers and two data values besides the initial 0. With two lines
+the rule against starvation is never exercised, because a line that has just
+left leaves an idle port cycle in which a waiting write starts. With four
+lines the model explores 12.2 million states in 420 s, past the five-minute
+limit, so it uses three.
+
+The models leave out the following. ``chan_port.m`` has no queue, line
+addresses or data, and no clk_core side of the partition. The top's line
+grants, completion credits and returns of poisoned lines are single events
+at any time, and ``rst_core_n`` appears only as the start state.
+``chan_pipe.m`` has no channel reset, no poison and none of the top's fields.
+Its response path is one event that frees an id, without line buffers,
+two-beat reads or completion credits, because these only delay the freeing
+of an id, which the controller may delay at will. Dispatch and write data
+arrive at any time between clk_ch cycles, which covers every arrival pattern
+on clk_core. Neither model has the 32 ids, the ``QUEUE_DEPTH`` entries or the
+three write-data buffers of the design.
+
+The rules as first written gave the four counterexamples below. Each was
+closed by the rule named, and each is covered by a testbench run.
+
+=====  ===============================================  ==========================================
+Item   Counterexample                                   Rule that closes it
+=====  ===============================================  ==========================================
+C1     The partition leaves a channel reset first and   The controller refuses in every cycle
+       issues a read while the controller is still in   that follows a cycle in which it could
+       reset. The controller becomes ready and does     not accept (integration notes, section 2).
+       not refuse in the next cycle, so the read
+       counts as accepted but no controller holds it.
+C2     A write's first beat leaves in the last cycle    The second beat leaves in the first cycle
+       before the partition's channel reset, while      of the reset (interface specification,
+       the controller still runs. No second beat        section 6.1).
+       follows, and the controller takes half a
+       write.
+C3     A short ``rst_ch_n`` pulse reaches the           ``rst_ch_n`` stays low until both the
+       partition but not the controller. The            partition and the controller have taken
+       partition flushes a read and frees its id        it (integration notes, section 4).
+       while the controller still holds it.
+C4     A short pulse reaches the controller but not     As C3.
+       the partition. The controller drops a read's
+       high half, and the partition takes the next
+       read's low half in its place.
+=====  ===============================================  ==========================================
+
+Where the rules were silent, the models fixed the outcome, and the interface
+specification states each of these: ``mc_rsp_ready`` (section 6.2), stray
+responses between the beats of a read (section 6.3), the refusal window
+(section 6.1), the ring of write-data buffers (section 8.2) and the outcomes
+of a channel reset (section 12.1). One further rule of the model concerns the
+issue pipeline. The queue selects a request one clk_ch cycle ahead of the
+port, without seeing that cycle's refusal, and a selected request that loses
+its port cycle to a replay, a second beat or the write-start rule waits in
+the issue register while nothing else is selected. The design meets the same
+need through the rule that no younger request issues while the oldest ready
+entry is a write that has not started (interface specification, section 9).
+
+Each model was also run once with one rule removed and was seen to fail. With
+the write-start rule removed, both models find the replay that meets a second
+beat of a write. ``chan_pipe.m`` also fails when the queue passes over a write
+that cannot leave in the next cycle, when the line match leaves out the beat
+in its refusal window, and when a write need not be the oldest write in the
+queue, and ``chan_port.m`` reports a deadlock when the controller need not
+refuse while it cannot accept.
