@@ -1,0 +1,53 @@
+# ==============================================================
+# pdn.tcl  tap cells and power grid
+# ==============================================================
+
+source flow/common.tcl
+
+read_db $level_dir/1_floorplan.odb
+
+# ==============================================================
+# Taps
+# ==============================================================
+tapcell -distance $taps(distance) \
+  -tapcell_master $taps(cell) -endcap_master $taps(cell) \
+  -halo_width_x $taps(halo) -halo_width_y $taps(halo)
+
+# ==============================================================
+# Supply nets
+# ==============================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==============================================================
+# Core grid
+# ==============================================================
+define_pdn_grid -name core_grid -voltage_domains CORE {*}$pdn(grid_options)
+add_pdn_stripe -grid core_grid -layer M1 -width $pdn(rail_width) -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width $pdn(rail_width) -followpins
+foreach strap $pdn(straps) {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset {*}$pdn(strap_options)
+}
+foreach connect $pdn(connects) {
+  add_pdn_connect -grid core_grid {*}$connect
+}
+
+# ==============================================================
+# Macro grids
+# ==============================================================
+foreach {name options connects} $pdn(macro_grids) {
+  define_pdn_grid -name $name -voltage_domains CORE -macro {*}$options
+  foreach connect $connects {
+    add_pdn_connect -grid $name {*}$connect
+  }
+}
+
+pdngen
+check_supplies pdn
+
+stage_hook pdn
+save_stage 2_pdn

@@ -1,0 +1,22 @@
+# ==============================================================
+# views.tcl  abstract and timing view of the partition, one corner
+# ==============================================================
+
+source flow/common.tcl
+
+set corner    $::env(VIEWS_CORNER)
+set views_dir $::env(VIEWS_DIR)
+
+# The views leave out the driving cells, which the top replaces
+set sdc_for_views 1
+
+read_db $::env(VIEWS_FROM)
+read_libraries [list $corner]
+read_sdc $level_sdc
+set_layer_values
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $views_dir/$level.lef
+}
