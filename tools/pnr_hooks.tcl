@@ -1,0 +1,30 @@
+# ==============================================================
+# pnr_hooks.tcl  laypnr settings that the stages call by name
+# ==============================================================
+
+# Each stage ends on the checks that its result can already pass: the
+# grid with cells on it waits for legal places; hold, slew and the
+# clock's pulse checks wait for the clock tree; timed ends are judged by
+# the flow's own endpoint check.
+proc pnr_hook_floorplan {} {
+  check_run clocked
+}
+
+proc pnr_hook_pdn {} {
+  check_run power_grid
+}
+
+proc pnr_hook_scan {} {
+  check_run power_grid
+}
+
+# Effort of the optimizing steps, the same in every stage so runs repeat
+proc pnr_hook_gplace {} {
+  set_effort normal
+  check_run clocked
+}
+
+proc pnr_hook_dplace {} {
+  set_effort normal
+  check_run {placement power_grid clocked}
+}

@@ -1,0 +1,46 @@
+# ==============================================================
+# tools.mk  the team's tools and their options
+# ==============================================================
+
+# Thread count, pinned so that runs repeat
+THREADS ?= 8
+
+# ==============================================================
+# Synthesis
+# ==============================================================
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ==============================================================
+# Place and route
+# ==============================================================
+PNR           := laypnr
+PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null | head -1)
+PNR_HOOKS     := tools/pnr_hooks.tcl
+# --no-guess stops at a constraint that names nothing and at anything
+# else dropped or guessed. Unconstrained endpoints are left to the flow's
+# own check, which passes forwarded clocks and bounded synchronizer stages.
+# The partition's scan outputs have no arc in its timing view until the
+# chains are stitched. Its div_run and rst_core_sync_n come from equal top
+# registers, which its timing view can only time one by one.
+PNR_ALLOW     := STA-9764,STA-9716:scan_out,STA-3792
+PNR_RUN        = $(PNR) -no_splash -no_init -threads $(THREADS) --no-guess --allow $(PNR_ALLOW) -exit
+
+# Pictures and the port clock check run in OpenROAD itself, from DEF
+OPENROAD      := openroad
+OPENROAD_RUN   = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
+
+# ==============================================================
+# Simulation and equivalence
+# ==============================================================
+SIM           := poppy
+SIM_RUN        = $(SIM) sim
+EQUIV         := eqcheck
+EQUIV_RUN      = $(EQUIV) --config
+
+# ==============================================================
+# Tool versions that a stage depends on
+# ==============================================================
+TOOL_VERSIONS  = $(SYNTH_VERSION) $(PNR_VERSION)
