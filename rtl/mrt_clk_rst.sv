@@ -16,8 +16,11 @@ module mrt_clk_rst
   output logic                clk_mgmt,
   output logic                mgmt_clk,
 
-  // Core reset and partition release
+  // Core reset of each top unit, and partition release
   output logic                rst_core_sync_n,
+  output logic                rst_rob_sync_n,
+  output logic                rst_cpl_sync_n,
+  output logic                rst_err_sync_n,
   output logic [NUM_CHAN-1:0] chan_rst_core_n,
   output logic [NUM_CHAN-1:0] div_run,
 
@@ -59,10 +62,15 @@ module mrt_clk_rst
 
   // Every partition gets its own reset and divider-run register, all
   // loaded from one synchronizer, so that the eight clk_ch dividers and
-  // the clk_mgmt divider start on one clk_core edge. Synthesis must keep
-  // these equal registers apart.
+  // the clk_mgmt divider start on one clk_core edge. The request path,
+  // the reorder buffer, the completions and the error records each take
+  // their own copy of the core reset too, so that no one register drives
+  // the whole top. Synthesis must keep these equal registers apart.
   always_ff @(posedge clk_root) begin
     rst_core_sync_n <= core_release_n;
+    rst_rob_sync_n  <= core_release_n;
+    rst_cpl_sync_n  <= core_release_n;
+    rst_err_sync_n  <= core_release_n;
     chan_rst_core_n <= {NUM_CHAN{core_release_n}};
     chan_run        <= {NUM_CHAN{core_release_n}};
     mgmt_run        <= core_release_n;

@@ -5,53 +5,54 @@
 module mrt_dispatch
   import mrt_pkg::NUM_CHAN, mrt_pkg::HOST_TAG_W, mrt_pkg::TAG_W, mrt_pkg::SLOT_W, mrt_pkg::CHAN_ADDR_W;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // Decoded request
-  output logic                   advance,
-  input  logic                   in_valid,
-  input  logic                   in_read,
-  input  logic                   in_read_miss,
-  input  logic                   in_write,
-  input  logic                   in_local_ndr,
-  input  logic [2:0]             in_error,
-  input  logic [HOST_TAG_W-1:0]  in_tag,
-  input  logic [2:0]             in_chan,
-  input  logic [CHAN_ADDR_W-1:0] in_addr,
+  output logic                                 advance,
+  input  logic                                 in_valid,
+  input  logic                                 in_read,
+  input  logic                                 in_read_miss,
+  input  logic                                 in_write,
+  input  logic                                 in_local_ndr,
+  input  logic [2:0]                           in_error,
+  input  logic [HOST_TAG_W-1:0]                in_tag,
+  input  logic [2:0]                           in_chan,
+  input  logic [CHAN_ADDR_W-1:0]               in_addr,
 
   // Tag allocation
-  output logic                   alloc_request,
-  output logic [HOST_TAG_W-1:0]  alloc_host_tag,
-  input  logic                   alloc_ready,
-  input  logic [TAG_W-1:0]       alloc_tag,
-  output logic                   alloc_valid,
+  output logic                                 alloc_request,
+  output logic [HOST_TAG_W-1:0]                alloc_host_tag,
+  input  logic                                 alloc_ready,
+  input  logic [TAG_W-1:0]                     alloc_tag,
+  output logic                                 alloc_valid,
 
   // ROB slot allocation
-  output logic                   rob_alloc_valid,
-  output logic [TAG_W-1:0]       rob_alloc_tag,
-  output logic [2:0]             rob_alloc_chan,
-  output logic                   rob_alloc_miss,
-  input  logic                   rob_alloc_ready,
-  input  logic [SLOT_W-1:0]      rob_alloc_slot,
+  output logic                                 rob_alloc_valid,
+  output logic [TAG_W-1:0]                     rob_alloc_tag,
+  output logic [2:0]                           rob_alloc_chan,
+  output logic                                 rob_alloc_miss,
+  input  logic                                 rob_alloc_ready,
+  input  logic [SLOT_W-1:0]                    rob_alloc_slot,
 
-  // Partition requests
-  output logic [NUM_CHAN-1:0]    dsp_valid,
-  output logic                   dsp_cmd,
-  output logic [CHAN_ADDR_W-1:0] dsp_addr,
-  output logic [TAG_W-1:0]       dsp_tag,
-  output logic [SLOT_W-1:0]      dsp_slot,
-  input  logic [NUM_CHAN-1:0]    dsp_credit,
+  // Partition requests, one register set beside each partition
+  output logic [NUM_CHAN-1:0]                  dsp_valid,
+  output logic [NUM_CHAN-1:0]                  dsp_cmd,
+  output logic [NUM_CHAN-1:0][CHAN_ADDR_W-1:0] dsp_addr,
+  output logic [NUM_CHAN-1:0][TAG_W-1:0]       dsp_tag,
+  output logic [NUM_CHAN-1:0][SLOT_W-1:0]      dsp_slot,
+  input  logic [NUM_CHAN-1:0]                  dsp_credit,
 
   // Local NDR
-  output logic                   lndr_valid,
-  output logic [HOST_TAG_W-1:0]  lndr_tag,
-  input  logic                   lndr_ready,
+  output logic                                 lndr_valid,
+  output logic [HOST_TAG_W-1:0]                lndr_tag,
+  input  logic                                 lndr_ready,
 
   // Error records
-  output logic                   terr_valid,
-  output logic [3:0]             terr_code,
-  output logic [HOST_TAG_W-1:0]  terr_info
+  output logic                                 terr_valid,
+  output logic [3:0]                           terr_code,
+  output logic [HOST_TAG_W-1:0]                terr_info
 );
 
   localparam int CREDIT_W = $clog2(mrt_pkg::QUEUE_DEPTH + 1);
@@ -111,11 +112,23 @@ module mrt_dispatch
     end
   end
 
+  // The head loads through a clock gate, so the dispatch decision reaches
+  // one gate enable rather than the load select of every head bit
+  logic head_clk;
+
+  mrt_clk_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q      <= head_next;
+    head_chan_q <= NUM_CHAN'(1) << head_next.chan;
+  end
+
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_q      <= head_next;
-      head_chan_q <= NUM_CHAN'(1) << head_next.chan;
-    end
     if (~skid_valid_q)
       skid_q <= incoming;
   end
@@ -185,18 +198,43 @@ module mrt_dispatch
   // Dispatch registers
   // ------------------------------------------------------------
 
+  logic [NUM_CHAN-1:0]    spine_valid;
+  logic                   spine_cmd;
+  logic [CHAN_ADDR_W-1:0] spine_addr;
+  logic [TAG_W-1:0]       spine_tag;
+  logic [SLOT_W-1:0]      spine_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      dsp_valid <= '0;
+      spine_valid <= '0;
     else
-      dsp_valid <= dispatch;
+      spine_valid <= dispatch;
   end
 
   always_ff @(posedge clk) begin
-    dsp_cmd  <= head_q.write;
-    dsp_addr <= head_q.addr;
-    dsp_tag  <= alloc_tag;
-    dsp_slot <= rob_alloc_slot;
+    spine_cmd  <= head_q.write;
+    spine_addr <= head_q.addr;
+    spine_tag  <= alloc_tag;
+    spine_slot <= rob_alloc_slot;
+  end
+
+  // The spine registers feed a copy beside each partition, so no wire
+  // crosses the whole partition column in one cycle. Queue credits are
+  // spent at dispatch, so a request in either stage holds its credit.
+  for (genvar p = 0; p < NUM_CHAN; p++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        dsp_valid[p] <= 1'b0;
+      else
+        dsp_valid[p] <= spine_valid[p];
+    end
+
+    always_ff @(posedge clk) begin
+      dsp_cmd[p]  <= spine_cmd;
+      dsp_addr[p] <= spine_addr;
+      dsp_tag[p]  <= spine_tag;
+      dsp_slot[p] <= spine_slot;
+    end
   end
 
   // ------------------------------------------------------------

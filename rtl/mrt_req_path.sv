@@ -6,69 +6,69 @@ module mrt_req_path
   import mrt_pkg::NUM_CHAN, mrt_pkg::HPA_LINE_W, mrt_pkg::HOST_TAG_W, mrt_pkg::LINE_W;
   import mrt_pkg::WLINE_W, mrt_pkg::TAG_W, mrt_pkg::SLOT_W, mrt_pkg::CHAN_ADDR_W;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic                   scan_mode,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 scan_mode,
 
   // M2S Req
-  input  logic                   m2s_req_valid,
-  output logic                   m2s_req_ready,
-  input  logic [2:0]             m2s_req_opcode,
-  input  logic [HPA_LINE_W-1:0]  m2s_req_addr,
-  input  logic [HOST_TAG_W-1:0]  m2s_req_tag,
-  output logic                   m2s_req_credit,
+  input  logic                                 m2s_req_valid,
+  output logic                                 m2s_req_ready,
+  input  logic [2:0]                           m2s_req_opcode,
+  input  logic [HPA_LINE_W-1:0]                m2s_req_addr,
+  input  logic [HOST_TAG_W-1:0]                m2s_req_tag,
+  output logic                                 m2s_req_credit,
 
   // M2S RwD
-  input  logic                   m2s_rwd_valid,
-  output logic                   m2s_rwd_ready,
-  input  logic [1:0]             m2s_rwd_opcode,
-  input  logic [HPA_LINE_W-1:0]  m2s_rwd_addr,
-  input  logic [HOST_TAG_W-1:0]  m2s_rwd_tag,
-  input  logic [LINE_W-1:0]      m2s_rwd_data,
-  input  logic                   m2s_rwd_poison,
-  output logic                   m2s_rwd_credit,
+  input  logic                                 m2s_rwd_valid,
+  output logic                                 m2s_rwd_ready,
+  input  logic [1:0]                           m2s_rwd_opcode,
+  input  logic [HPA_LINE_W-1:0]                m2s_rwd_addr,
+  input  logic [HOST_TAG_W-1:0]                m2s_rwd_tag,
+  input  logic [LINE_W-1:0]                    m2s_rwd_data,
+  input  logic                                 m2s_rwd_poison,
+  output logic                                 m2s_rwd_credit,
 
-  // Partition requests, one field bus for all eight
-  output logic [NUM_CHAN-1:0]    dsp_valid,
-  output logic                   dsp_cmd,
-  output logic [CHAN_ADDR_W-1:0] dsp_addr,
-  output logic [TAG_W-1:0]       dsp_tag,
-  output logic [SLOT_W-1:0]      dsp_slot,
-  input  logic [NUM_CHAN-1:0]    dsp_credit,
+  // Partition requests, one field set for each partition
+  output logic [NUM_CHAN-1:0]                  dsp_valid,
+  output logic [NUM_CHAN-1:0]                  dsp_cmd,
+  output logic [NUM_CHAN-1:0][CHAN_ADDR_W-1:0] dsp_addr,
+  output logic [NUM_CHAN-1:0][TAG_W-1:0]       dsp_tag,
+  output logic [NUM_CHAN-1:0][SLOT_W-1:0]      dsp_slot,
+  input  logic [NUM_CHAN-1:0]                  dsp_credit,
 
-  // Write-data bus
-  output logic [NUM_CHAN-1:0]    wd_valid,
-  output logic [LINE_W-1:0]      wd_data,
-  output logic                   wd_poison,
-  input  logic [NUM_CHAN-1:0]    wd_credit,
+  // Write-data bus, one data set for each pair of partitions
+  output logic [NUM_CHAN-1:0]                  wd_valid,
+  output logic [NUM_CHAN/2-1:0][LINE_W-1:0]    wd_data,
+  output logic [NUM_CHAN/2-1:0]                wd_poison,
+  input  logic [NUM_CHAN-1:0]                  wd_credit,
 
   // ROB slot allocation
-  output logic                   rob_alloc_valid,
-  output logic [TAG_W-1:0]       rob_alloc_tag,
-  output logic [2:0]             rob_alloc_chan,
-  output logic                   rob_alloc_miss,
-  input  logic                   rob_alloc_ready,
-  input  logic [SLOT_W-1:0]      rob_alloc_slot,
+  output logic                                 rob_alloc_valid,
+  output logic [TAG_W-1:0]                     rob_alloc_tag,
+  output logic [2:0]                           rob_alloc_chan,
+  output logic                                 rob_alloc_miss,
+  input  logic                                 rob_alloc_ready,
+  input  logic [SLOT_W-1:0]                    rob_alloc_slot,
 
   // Tag lookups
-  input  logic                   drs_lookup_valid,
-  input  logic [TAG_W-1:0]       drs_lookup_tag,
-  output logic [HOST_TAG_W-1:0]  drs_lookup_host_tag,
-  input  logic                   ndr_lookup_valid,
-  input  logic [TAG_W-1:0]       ndr_lookup_tag,
-  output logic                   ndr_lookup_ready,
-  output logic [HOST_TAG_W-1:0]  ndr_lookup_host_tag,
+  input  logic                                 drs_lookup_valid,
+  input  logic [TAG_W-1:0]                     drs_lookup_tag,
+  output logic [HOST_TAG_W-1:0]                drs_lookup_host_tag,
+  input  logic                                 ndr_lookup_valid,
+  input  logic [TAG_W-1:0]                     ndr_lookup_tag,
+  output logic                                 ndr_lookup_ready,
+  output logic [HOST_TAG_W-1:0]                ndr_lookup_host_tag,
 
   // Local NDR
-  output logic                   lndr_valid,
-  output logic [HOST_TAG_W-1:0]  lndr_tag,
-  input  logic                   lndr_ready,
+  output logic                                 lndr_valid,
+  output logic [HOST_TAG_W-1:0]                lndr_tag,
+  input  logic                                 lndr_ready,
 
   // Error records
-  output logic                   terr_valid,
-  output logic [3:0]             terr_code,
-  output logic [HOST_TAG_W-1:0]  terr_info
+  output logic                                 terr_valid,
+  output logic [3:0]                           terr_code,
+  output logic [HOST_TAG_W-1:0]                terr_info
 );
 
   // ------------------------------------------------------------
@@ -247,6 +247,7 @@ module mrt_req_path
   mrt_dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .advance         (advance),
     .in_valid        (dec_valid),
     .in_read         (dec_read),

@@ -7,6 +7,7 @@ module mrt_rob
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            scan_mode,
 
   // Slot allocation
@@ -72,9 +73,15 @@ module mrt_rob
   logic                                 head_valid;
   logic [2:0]                           head_chan;
 
+  // Partition beat registers
+  logic [NUM_CHAN-1:0]                  beat_valid;
+  logic [NUM_CHAN-1:0][BEAT_W-1:0]      beat_data;
+  logic [NUM_CHAN-1:0][SLOT_W-1:0]      beat_slot;
+  logic [NUM_CHAN-1:0]                  beat_poison;
+
   // Collection trees
-  logic [NUM_CHAN-1:0]                  select_low;
-  logic [NUM_CHAN-1:0]                  select_high;
+  logic [NUM_CHAN-1:0]                  steer_low;
+  logic [NUM_CHAN-1:0]                  steer_high;
   logic                                 root_low_valid;
   logic [SLOT_W-1:0]                    root_low_slot;
   logic                                 root_low_poison;
@@ -168,20 +175,23 @@ module mrt_rob
       lookup_pointer   <= '0;
       tag_pointer      <= '0;
       drs_lookup_valid <= 1'b0;
-      drs_lookup_tag   <= '0;
       lookup_stage1    <= 1'b0;
       lookup_stage2    <= 1'b0;
     end else begin
       if (lookup_issue)
         lookup_pointer <= lookup_pointer + POINTER_W'(1);
       drs_lookup_valid <= lookup_issue;
-      if (lookup_issue)
-        drs_lookup_tag <= slot_tag[lookup_pointer[SLOT_W-1:0]];
       lookup_stage1    <= drs_lookup_valid;
       lookup_stage2    <= lookup_stage1;
       if (lookup_stage2)
         tag_pointer <= tag_pointer + POINTER_W'(1);
     end
+  end
+
+  // The tag store reads the lookup tag only with its valid, so the tag
+  // register follows the lookup pointer without a load enable
+  always_ff @(posedge clk) begin
+    drs_lookup_tag <= slot_tag[lookup_pointer[SLOT_W-1:0]];
   end
 
   // The host tag arrives two cycles after the lookup
@@ -212,18 +222,33 @@ module mrt_rob
     .rd_gnt      (rd_gnt),
     .head_valid  (head_valid),
     .head_chan   (head_chan),
-    .select_low  (select_low),
-    .select_high (select_high)
+    .steer_low   (steer_low),
+    .steer_high  (steer_high)
   );
+
+  // Each return beat is registered beside its partition before any
+  // logic, and both trees select from these registers
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= '0;
+    else
+      beat_valid <= rd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data   <= rd_data;
+    beat_slot   <= rd_slot;
+    beat_poison <= rd_poison;
+  end
 
   mrt_rob_tree u_tree_low (
     .clk         (clk),
     .rst_n       (rst_n),
-    .select      (select_low),
-    .rd_valid    (rd_valid),
-    .rd_data     (rd_data),
-    .rd_slot     (rd_slot),
-    .rd_poison   (rd_poison),
+    .steer       (steer_low),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .beat_slot   (beat_slot),
+    .beat_poison (beat_poison),
     .root_valid  (root_low_valid),
     .root_slot   (root_low_slot),
     .root_poison (root_low_poison),
@@ -233,11 +258,11 @@ module mrt_rob
   mrt_rob_tree u_tree_high (
     .clk         (clk),
     .rst_n       (rst_n),
-    .select      (select_high),
-    .rd_valid    (rd_valid),
-    .rd_data     (rd_data),
-    .rd_slot     (rd_slot),
-    .rd_poison   (rd_poison),
+    .steer       (steer_high),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .beat_slot   (beat_slot),
+    .beat_poison (beat_poison),
     .root_valid  (root_high_valid),
     .root_slot   (root_high_slot),
     .root_poison (root_high_poison),
@@ -297,7 +322,11 @@ module mrt_rob
   assign issue_ready = (issue_pointer != tag_pointer) & slot_filled[issue_pointer[SLOT_W-1:0]];
   assign throttle    = drs_valid & ~ready_seen;
   assign issue       = issue_ready & ~throttle;
-  assign read_enable = issue & ~slot_miss[issue_pointer[SLOT_W-1:0]];
+
+  // The memories read at the issue pointer whenever a slot there may
+  // issue. A read that does not issue is never used, and the enable stays
+  // clear of the slot tables on its way to the eight memories.
+  assign read_enable = (issue_pointer != tag_pointer);
 
   assign line_hit    = root_high_valid
                      & (root_high_slot == head_pointer[SLOT_W-1:0])
@@ -339,16 +368,25 @@ module mrt_rob
     read_poison <= slot_poison[issue_pointer[SLOT_W-1:0]];
   end
 
-  // DRS output register
-  always_ff @(posedge clk) begin
-    if (load_line) begin
-      s2m_drs_tag    <= host_tag[head_pointer[AHEAD_W-1:0]];
-      s2m_drs_data   <= {root_high_data, low_data};
-      s2m_drs_poison <= low_poison | root_high_poison;
-    end else if (load_read) begin
-      s2m_drs_tag    <= host_tag[head_pointer[AHEAD_W-1:0]];
+  // The DRS output register loads through a clock gate, so s2m_drs_ready
+  // reaches one gate enable rather than the load select of every bit
+  logic output_clk;
+
+  mrt_clk_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_read | load_line),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    s2m_drs_tag <= host_tag[head_pointer[AHEAD_W-1:0]];
+    if (read_valid) begin
       s2m_drs_data   <= read_miss ? '0 : read_data;
       s2m_drs_poison <= read_poison;
+    end else begin
+      s2m_drs_data   <= {root_high_data, low_data};
+      s2m_drs_poison <= low_poison | root_high_poison;
     end
   end
 

@@ -8,12 +8,13 @@ module mrt_rob_tree
   input  logic                            clk,
   input  logic                            rst_n,
 
-  // Partition beats and this tree's steering
-  input  logic [NUM_CHAN-1:0]             select,
-  input  logic [NUM_CHAN-1:0]             rd_valid,
-  input  logic [NUM_CHAN-1:0][BEAT_W-1:0] rd_data,
-  input  logic [NUM_CHAN-1:0][SLOT_W-1:0] rd_slot,
-  input  logic [NUM_CHAN-1:0]             rd_poison,
+  // Registered partition beats, and the partition whose beat for this
+  // tree reaches them in the next cycle
+  input  logic [NUM_CHAN-1:0]             steer,
+  input  logic [NUM_CHAN-1:0]             beat_valid,
+  input  logic [NUM_CHAN-1:0][BEAT_W-1:0] beat_data,
+  input  logic [NUM_CHAN-1:0][SLOT_W-1:0] beat_slot,
+  input  logic [NUM_CHAN-1:0]             beat_poison,
 
   // Root register
   output logic                            root_valid,
@@ -22,59 +23,57 @@ module mrt_rob_tree
   output logic [BEAT_W-1:0]               root_data
 );
 
-  localparam int PAIRS = NUM_CHAN / 2;
+  localparam int SLICE_W = 64;
+  localparam int SLICES  = BEAT_W / SLICE_W;
 
-  logic [PAIRS-1:0]             pair_valid;
-  logic [PAIRS-1:0][SLOT_W-1:0] pair_slot;
-  logic [PAIRS-1:0]             pair_poison;
-  logic [PAIRS-1:0][BEAT_W-1:0] pair_data;
-  logic                         merge_valid;
-  logic [SLOT_W-1:0]            merge_slot;
-  logic                         merge_poison;
-  logic [BEAT_W-1:0]            merge_data;
+  logic [NUM_CHAN-1:0]              select_head;
+  logic [SLICES-1:0][NUM_CHAN-1:0]  select_slice;
+  logic                             merge_valid;
+  logic [SLOT_W-1:0]                merge_slot;
+  logic                             merge_poison;
+  logic [BEAT_W-1:0]                merge_data;
 
   // ------------------------------------------------------------
-  // 2:1 stages at the partition boundaries
+  // Steering registers
   // ------------------------------------------------------------
 
-  // At most one selected partition drives a beat in any cycle, so the
-  // pairs and the root merge with AND-OR logic.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PAIRS; k++) begin
-      pair_slot[k]   <= ({SLOT_W{select[2*k]}}   & rd_slot[2*k])
-                      | ({SLOT_W{select[2*k+1]}} & rd_slot[2*k+1]);
-      pair_poison[k] <= (select[2*k]   & rd_poison[2*k])
-                      | (select[2*k+1] & rd_poison[2*k+1]);
-      pair_data[k]   <= ({BEAT_W{select[2*k]}}   & rd_data[2*k])
-                      | ({BEAT_W{select[2*k+1]}} & rd_data[2*k+1]);
-    end
-  end
-
+  // One copy for the valid, slot and poison bits and one for each 64-bit
+  // slice, which lies beside its reorder buffer memory. Synthesis must keep
+  // these equal registers apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_valid <= '0;
+      select_head  <= '0;
+      select_slice <= '0;
     end else begin
-      for (int k = 0; k < PAIRS; k++)
-        pair_valid[k] <= (select[2*k] & rd_valid[2*k]) | (select[2*k+1] & rd_valid[2*k+1]);
+      select_head  <= steer;
+      select_slice <= {SLICES{steer}};
     end
   end
 
   // ------------------------------------------------------------
-  // Root stage
+  // Merge
   // ------------------------------------------------------------
 
+  // At most one selected partition holds a beat for this tree in any
+  // cycle, so the beats merge with AND-OR logic.
   always_comb begin
     merge_valid  = 1'b0;
     merge_slot   = '0;
     merge_poison = 1'b0;
     merge_data   = '0;
-    for (int k = 0; k < PAIRS; k++) begin
-      merge_valid  = merge_valid  | pair_valid[k];
-      merge_slot   = merge_slot   | pair_slot[k];
-      merge_poison = merge_poison | pair_poison[k];
-      merge_data   = merge_data   | pair_data[k];
+    for (int p = 0; p < NUM_CHAN; p++) begin
+      merge_valid  = merge_valid  | (select_head[p] & beat_valid[p]);
+      merge_slot   = merge_slot   | ({SLOT_W{select_head[p]}} & beat_slot[p]);
+      merge_poison = merge_poison | (select_head[p] & beat_poison[p]);
+      for (int s = 0; s < SLICES; s++)
+        merge_data[s*SLICE_W +: SLICE_W] = merge_data[s*SLICE_W +: SLICE_W]
+                                         | ({SLICE_W{select_slice[s][p]}} & beat_data[p][s*SLICE_W +: SLICE_W]);
     end
   end
+
+  // ------------------------------------------------------------
+  // Root register
+  // ------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     root_slot   <= merge_slot;

@@ -194,6 +194,9 @@ module mrt_top (
   logic       clk_root;
   logic       clk_mgmt;
   logic       rst_core_sync_n;
+  logic       rst_rob_sync_n;
+  logic       rst_cpl_sync_n;
+  logic       rst_err_sync_n;
   logic [7:0] chan_rst_core_n;
   logic [7:0] div_run;
   logic       rst_mgmt_sync_n;
@@ -208,6 +211,9 @@ module mrt_top (
     .clk_mgmt        (clk_mgmt),
     .mgmt_clk        (mgmt_clk),
     .rst_core_sync_n (rst_core_sync_n),
+    .rst_rob_sync_n  (rst_rob_sync_n),
+    .rst_cpl_sync_n  (rst_cpl_sync_n),
+    .rst_err_sync_n  (rst_err_sync_n),
     .chan_rst_core_n (chan_rst_core_n),
     .div_run         (div_run),
     .rst_mgmt_sync_n (rst_mgmt_sync_n)
@@ -217,15 +223,17 @@ module mrt_top (
   // Partition west ports
   // ------------------------------------------------------------
 
+  // Dispatch fields come from a register set beside each partition, and
+  // write data from one beside each pair of partitions
   logic [7:0]        dsp_valid;
-  logic              dsp_cmd;
-  logic [30:0]       dsp_addr;
-  logic [8:0]        dsp_tag;
-  logic [6:0]        dsp_slot;
+  logic [7:0]        dsp_cmd;
+  logic [7:0][30:0]  dsp_addr;
+  logic [7:0][8:0]   dsp_tag;
+  logic [7:0][6:0]   dsp_slot;
   logic [7:0]        dsp_credit;
   logic [7:0]        wd_valid;
-  logic [511:0]      wd_data;
-  logic              wd_poison;
+  logic [3:0][511:0] wd_data;
+  logic [3:0]        wd_poison;
   logic [7:0]        wd_credit;
   logic [7:0]        rd_req;
   logic [7:0]        rd_gnt;
@@ -321,7 +329,8 @@ module mrt_top (
 
   mrt_rob u_rob (
     .clk                 (clk_root),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_rob_sync_n),
+    .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .rob_alloc_valid     (rob_alloc_valid),
     .rob_alloc_tag       (rob_alloc_tag),
@@ -355,7 +364,7 @@ module mrt_top (
 
   mrt_cpl u_cpl (
     .clk                 (clk_root),
-    .rst_n               (rst_core_sync_n),
+    .rst_n               (rst_cpl_sync_n),
     .scan_mode           (scan_mode),
     .cpl_valid           (cpl_valid),
     .cpl_tag             (cpl_tag),
@@ -382,7 +391,7 @@ module mrt_top (
 
   mrt_err_mgmt u_err_mgmt (
     .clk             (clk_root),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_err_sync_n),
     .scan_mode       (scan_mode),
     .err_valid       (err_valid),
     .err_code        (err_code),
@@ -414,14 +423,14 @@ module mrt_top (
     .scan_in         (scan_in[1:0]),
     .scan_out        (scan_out[1:0]),
     .dsp_valid       (dsp_valid[0]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[0]),
+    .dsp_addr        (dsp_addr[0]),
+    .dsp_tag         (dsp_tag[0]),
+    .dsp_slot        (dsp_slot[0]),
     .dsp_credit      (dsp_credit[0]),
     .wd_valid        (wd_valid[0]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[0]),
+    .wd_poison       (wd_poison[0]),
     .wd_credit       (wd_credit[0]),
     .rd_req          (rd_req[0]),
     .rd_gnt          (rd_gnt[0]),
@@ -463,14 +472,14 @@ module mrt_top (
     .scan_in         (scan_in[3:2]),
     .scan_out        (scan_out[3:2]),
     .dsp_valid       (dsp_valid[1]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[1]),
+    .dsp_addr        (dsp_addr[1]),
+    .dsp_tag         (dsp_tag[1]),
+    .dsp_slot        (dsp_slot[1]),
     .dsp_credit      (dsp_credit[1]),
     .wd_valid        (wd_valid[1]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[0]),
+    .wd_poison       (wd_poison[0]),
     .wd_credit       (wd_credit[1]),
     .rd_req          (rd_req[1]),
     .rd_gnt          (rd_gnt[1]),
@@ -512,14 +521,14 @@ module mrt_top (
     .scan_in         (scan_in[5:4]),
     .scan_out        (scan_out[5:4]),
     .dsp_valid       (dsp_valid[2]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[2]),
+    .dsp_addr        (dsp_addr[2]),
+    .dsp_tag         (dsp_tag[2]),
+    .dsp_slot        (dsp_slot[2]),
     .dsp_credit      (dsp_credit[2]),
     .wd_valid        (wd_valid[2]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[1]),
+    .wd_poison       (wd_poison[1]),
     .wd_credit       (wd_credit[2]),
     .rd_req          (rd_req[2]),
     .rd_gnt          (rd_gnt[2]),
@@ -561,14 +570,14 @@ module mrt_top (
     .scan_in         (scan_in[7:6]),
     .scan_out        (scan_out[7:6]),
     .dsp_valid       (dsp_valid[3]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[3]),
+    .dsp_addr        (dsp_addr[3]),
+    .dsp_tag         (dsp_tag[3]),
+    .dsp_slot        (dsp_slot[3]),
     .dsp_credit      (dsp_credit[3]),
     .wd_valid        (wd_valid[3]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[1]),
+    .wd_poison       (wd_poison[1]),
     .wd_credit       (wd_credit[3]),
     .rd_req          (rd_req[3]),
     .rd_gnt          (rd_gnt[3]),
@@ -610,14 +619,14 @@ module mrt_top (
     .scan_in         (scan_in[9:8]),
     .scan_out        (scan_out[9:8]),
     .dsp_valid       (dsp_valid[4]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[4]),
+    .dsp_addr        (dsp_addr[4]),
+    .dsp_tag         (dsp_tag[4]),
+    .dsp_slot        (dsp_slot[4]),
     .dsp_credit      (dsp_credit[4]),
     .wd_valid        (wd_valid[4]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[2]),
+    .wd_poison       (wd_poison[2]),
     .wd_credit       (wd_credit[4]),
     .rd_req          (rd_req[4]),
     .rd_gnt          (rd_gnt[4]),
@@ -659,14 +668,14 @@ module mrt_top (
     .scan_in         (scan_in[11:10]),
     .scan_out        (scan_out[11:10]),
     .dsp_valid       (dsp_valid[5]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[5]),
+    .dsp_addr        (dsp_addr[5]),
+    .dsp_tag         (dsp_tag[5]),
+    .dsp_slot        (dsp_slot[5]),
     .dsp_credit      (dsp_credit[5]),
     .wd_valid        (wd_valid[5]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[2]),
+    .wd_poison       (wd_poison[2]),
     .wd_credit       (wd_credit[5]),
     .rd_req          (rd_req[5]),
     .rd_gnt          (rd_gnt[5]),
@@ -708,14 +717,14 @@ module mrt_top (
     .scan_in         (scan_in[13:12]),
     .scan_out        (scan_out[13:12]),
     .dsp_valid       (dsp_valid[6]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[6]),
+    .dsp_addr        (dsp_addr[6]),
+    .dsp_tag         (dsp_tag[6]),
+    .dsp_slot        (dsp_slot[6]),
     .dsp_credit      (dsp_credit[6]),
     .wd_valid        (wd_valid[6]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[3]),
+    .wd_poison       (wd_poison[3]),
     .wd_credit       (wd_credit[6]),
     .rd_req          (rd_req[6]),
     .rd_gnt          (rd_gnt[6]),
@@ -757,14 +766,14 @@ module mrt_top (
     .scan_in         (scan_in[15:14]),
     .scan_out        (scan_out[15:14]),
     .dsp_valid       (dsp_valid[7]),
-    .dsp_cmd         (dsp_cmd),
-    .dsp_addr        (dsp_addr),
-    .dsp_tag         (dsp_tag),
-    .dsp_slot        (dsp_slot),
+    .dsp_cmd         (dsp_cmd[7]),
+    .dsp_addr        (dsp_addr[7]),
+    .dsp_tag         (dsp_tag[7]),
+    .dsp_slot        (dsp_slot[7]),
     .dsp_credit      (dsp_credit[7]),
     .wd_valid        (wd_valid[7]),
-    .wd_data         (wd_data),
-    .wd_poison       (wd_poison),
+    .wd_data         (wd_data[3]),
+    .wd_poison       (wd_poison[3]),
     .wd_credit       (wd_credit[7]),
     .rd_req          (rd_req[7]),
     .rd_gnt          (rd_gnt[7]),

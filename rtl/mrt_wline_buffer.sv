@@ -5,34 +5,34 @@
 module mrt_wline_buffer
   import mrt_pkg::NUM_CHAN, mrt_pkg::LINE_W, mrt_pkg::WLINE_W;
 (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // Line write from the RwD input register
-  input  logic                line_write_valid,
-  input  logic [LINE_W-1:0]   line_write_data,
-  input  logic                line_write_poison,
-  output logic [WLINE_W-1:0]  line_reserved,
+  input  logic                              line_write_valid,
+  input  logic [LINE_W-1:0]                 line_write_data,
+  input  logic                              line_write_poison,
+  output logic [WLINE_W-1:0]                line_reserved,
 
   // RwD link credit
-  input  logic                rwd_accepted,
-  output logic                m2s_rwd_credit,
+  input  logic                              rwd_accepted,
+  output logic                              m2s_rwd_credit,
 
   // Line that no partition takes
-  input  logic                release_valid,
-  input  logic [WLINE_W-1:0]  release_line,
+  input  logic                              release_valid,
+  input  logic [WLINE_W-1:0]                release_line,
 
   // Line read for the write-data bus
-  input  logic                read_valid,
-  input  logic [WLINE_W-1:0]  read_line,
-  input  logic [NUM_CHAN-1:0] sent_pick,
-  input  logic [WLINE_W-1:0]  sent_line,
+  input  logic                              read_valid,
+  input  logic [WLINE_W-1:0]                read_line,
+  input  logic [NUM_CHAN-1:0]               sent_pick,
+  input  logic [WLINE_W-1:0]                sent_line,
 
-  // Write-data bus
-  output logic [NUM_CHAN-1:0] wd_valid,
-  output logic [LINE_W-1:0]   wd_data,
-  output logic                wd_poison
+  // Write-data bus, one register set beside each pair of partitions
+  output logic [NUM_CHAN-1:0]               wd_valid,
+  output logic [NUM_CHAN/2-1:0][LINE_W-1:0] wd_data,
+  output logic [NUM_CHAN/2-1:0]             wd_poison
 );
 
   localparam int LINES    = mrt_pkg::WLINES;
@@ -149,14 +149,20 @@ module mrt_wline_buffer
   end
 
   // ------------------------------------------------------------
-  // Write-data bus register
+  // Write-data bus registers
   // ------------------------------------------------------------
+
+  localparam int PAIRS = NUM_CHAN / 2;
+
+  logic [NUM_CHAN-1:0] spine_valid;
+  logic [LINE_W-1:0]   spine_data;
+  logic                spine_poison;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      wd_valid <= '0;
+      spine_valid <= '0;
     else
-      wd_valid <= sent_pick;
+      spine_valid <= sent_pick;
   end
 
   // The bus loads only after a read, so the long wires to the partitions
@@ -171,8 +177,40 @@ module mrt_wline_buffer
   );
 
   always_ff @(posedge bus_clk) begin
-    wd_data   <= read_data;
-    wd_poison <= poison_q[sent_line];
+    spine_data   <= read_data;
+    spine_poison <= poison_q[sent_line];
+  end
+
+  // The spine register feeds a copy beside each pair of partitions, which
+  // loads only for a line to one of its two partitions. Write-data
+  // credits are spent at the scheduler, so a line in either stage holds
+  // its credit.
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    logic              pair_clk;
+    logic [LINE_W-1:0] pair_data;
+    logic              pair_poison;
+
+    mrt_clk_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (spine_valid[2*k] | spine_valid[2*k+1]),
+      .test_enable (scan_en),
+      .gclk        (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_data   <= spine_data;
+      pair_poison <= spine_poison;
+    end
+
+    assign wd_data[k]   = pair_data;
+    assign wd_poison[k] = pair_poison;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        wd_valid[2*k+1:2*k] <= 2'b00;
+      else
+        wd_valid[2*k+1:2*k] <= spine_valid[2*k+1:2*k];
+    end
   end
 
 endmodule

@@ -26,6 +26,7 @@ rtl/mrt_div3.sv
 rtl/mrt_err_fifo.sv
 rtl/mrt_err_mgmt.sv
 rtl/mrt_find_first.sv
+rtl/mrt_first_line.sv
 rtl/mrt_hdm_decode.sv
 rtl/mrt_ingress.sv
 rtl/mrt_req_path.sv
