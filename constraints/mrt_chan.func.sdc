@@ -67,7 +67,13 @@ proc divided_clock_root {net_name registers} {
   error "$net_name: no clock mux found after the divider"
 }
 set ch_root [divided_clock_root clk_ch *divider_state*]
-create_generated_clock -name clk_ch -source [get_ports clk_core] -master_clock clk_core \
+
+# The mapped mux keeps a consensus term in which clk_core reaches the
+# output in this mode too, although the output follows the divider alone.
+# The divided clock takes the divider's clock pin as its source, so its
+# latency runs through the divider register only.
+set ch_source [get_pins -of_objects [get_cells *divider_state*] -filter "is_clock == 1"]
+create_generated_clock -name clk_ch -source $ch_source -master_clock clk_core \
   -divide_by 2 $ch_root
 set_clock_uncertainty -setup 50 [get_clocks clk_ch]
 set_clock_uncertainty -hold  8  [get_clocks clk_ch]

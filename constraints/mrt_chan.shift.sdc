@@ -12,6 +12,10 @@ source /opt/signoff/sdc.tcl
 # clock mux passes it to the clk_ch registers past the divider
 set_case_analysis 1 [get_ports scan_mode]
 
+# The top gates div_run with scan_mode, so the divider stands still in
+# shift and the clock mux passes the test clock alone
+set_case_analysis 0 [get_ports div_run]
+
 # ==============================================================
 # clk_scan
 # ==============================================================

@@ -5,6 +5,10 @@
 set level     $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set level_sdc $::env(LEVEL_SDC)
+set level_sdc_by_mode [dict create func $level_sdc]
+if {[info exists ::env(LEVEL_SHIFT_SDC)] && $::env(LEVEL_SHIFT_SDC) ne ""} {
+  dict set level_sdc_by_mode shift $::env(LEVEL_SHIFT_SDC)
+}
 file mkdir $level_dir/reports $level_dir/logs
 
 source $::env(LEVEL_CFG)
@@ -43,6 +47,33 @@ proc read_libraries {corners} {
   }
 }
 
+# Every mode and corner in one session, one scene each (func_slow and so
+# on), for the stages from the clock tree on. The scenes stand before the
+# constraints are read, so that port budgets see every corner.
+proc read_scenes {modes corners} {
+  set files(slow)    [concat $::env(LIBS_SLOW_LIST) $::env(MACRO_LIBS_LIST)]
+  set files(typical) [concat $::env(LIBS_TYPICAL_LIST) $::env(MACRO_LIBS_LIST)]
+  set files(fast)    [concat $::env(LIBS_FAST_LIST) $::env(MACRO_LIBS_LIST)]
+  set first [lindex $modes 0]
+  define_corners {*}[lmap corner $corners {string cat ${first}_ $corner}]
+  foreach corner $corners {
+    foreach file $files($corner) {
+      read_liberty -corner ${first}_$corner $file
+    }
+  }
+  set_mode $first
+  foreach mode [lrange $modes 1 end] {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty $files($corner)
+    }
+  }
+  foreach mode $modes {
+    read_sdc -mode $mode [dict get $::level_sdc_by_mode $mode]
+  }
+  set_mode [lindex $modes 0]
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS_LIST) $::env(MACRO_LEFS_LIST)] {
@@ -67,6 +98,58 @@ proc load_stage {stage corners} {
 proc save_stage {stage} {
   write_db  $::level_dir/$stage.odb
   write_def $::level_dir/$stage.def
+}
+
+# Chain order of the stitched stages as a SCANCHAINS section of the DEF,
+# which the database itself does not keep. OpenROAD's DEF reader needs a
+# partition name in each chain.
+proc write_scan_chains {def_file order_file} {
+  set chains {}
+  set input [open $order_file]
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line] || [string match "chain\t*" $line]} { continue }
+    lassign [split $line "\t"] chain position instance clock scan_in scan_out
+    dict lappend chains $chain [format "      %s ( IN %s ) ( OUT %s )" $instance $scan_in $scan_out]
+  }
+  close $input
+
+  set section [list "SCANCHAINS [dict size $chains] ;"]
+  dict for {chain items} $chains {
+    lappend section "  - chain_$chain" \
+                    "    + PARTITION chain_$chain" \
+                    "    + START PIN [lindex $::scan(inputs) $chain]" \
+                    "    + ORDERED" {*}$items \
+                    "    + STOP PIN [lindex $::scan(outputs) $chain] ;"
+  }
+  lappend section "END SCANCHAINS"
+
+  set input [open $def_file]
+  set text [read $input]
+  close $input
+  set at [string first "\nEND NETS\n" $text]
+  if {$at < 0} {
+    error "$def_file has no NETS section"
+  }
+  set at [expr {$at + [string length "\nEND NETS\n"]}]
+  set output [open $def_file w]
+  puts -nonewline $output [string range $text 0 [expr {$at - 1}]]
+  puts $output [join $section "\n"]
+  puts -nonewline $output [string range $text $at end]
+  close $output
+}
+
+proc save_stitched_stage {stage} {
+  save_stage $stage
+  write_scan_chains $::level_dir/$stage.def $::level_dir/scan_chains.tsv
+}
+
+# Markers that the router's own check leaves, counted in its report
+proc router_violations {report_file} {
+  detailed_route -check_only -output_drc $report_file
+  set input [open $report_file]
+  set count [regexp -all -line {^\s*violation type} [read $input]]
+  close $input
+  return $count
 }
 
 # Runs a hook of the place-and-route tool if its include defines one
@@ -108,6 +191,76 @@ proc report_stage {stage} {
   set summary [open $::level_dir/reports/${stage}_summary.txt w]
   puts $summary [format "placed %s: cells %d, area %.1f um2, utilization %.1f%%, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     $::level $cells $area [expr {100.0 * $area / $core_area}] $setup_wns $setup_tns $hold_wns]
+  close $summary
+}
+
+# Leaf latency of a clock at each corner of the mode of commands: count,
+# least, mean and largest, midway between early and late, leaving out the
+# registers that are clocked apart on purpose
+proc clock_leaves {clock {apart {}}} {
+  set found {}
+  dict for {scene latencies} [::clock_arrival::sinks $clock] {
+    set values {}
+    dict for {pin latency} $latencies {
+      set kept 1
+      foreach pattern $apart {
+        if {[string match $pattern [get_full_name $pin]]} { set kept 0 }
+      }
+      if {$kept} { lappend values $latency }
+    }
+    dict set found $scene [list [llength $values] [tcl::mathfunc::min {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  }
+  return $found
+}
+
+# Stages from the clock tree on: paths, limits and clocks of every scene,
+# and one summary line a scene
+proc report_scenes {stage} {
+  set file $::level_dir/reports/${stage}_timing.txt
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set report [open $file w]
+  close $report
+  foreach scene $scenes {
+    report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $file
+    report_clock_skew -scenes $scene -digits 1 >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+  set area [expr {[rsz::design_area] * 1e12}]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} { incr cells }
+  }
+
+  set summary [open $::level_dir/reports/${stage}_summary.txt w]
+  puts $summary [format "%s %s: cells %d, area %.1f um2, utilization %.1f%%" \
+    $stage $::level $cells $area [expr {100.0 * $area / $core_area}]]
+  foreach scene $scenes {
+    puts $summary [format "  %-12s setup WNS %8.1f ps TNS %10.1f ps   hold WNS %8.1f ps TNS %10.1f ps" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  foreach mode [dict keys $::level_sdc_by_mode] {
+    if {$mode ni [lmap scene $scenes {regsub {_[^_]+$} $scene ""}]} { continue }
+    set_mode $mode
+    foreach clock [all_clocks] {
+      if {[$clock is_virtual]} { continue }
+      set apart [expr {[info exists ::clock(offset_registers)] ? $::clock(offset_registers) : {}}]
+      dict for {scene leaves} [clock_leaves [get_name $clock] $apart] {
+        lassign $leaves count least mean largest
+        puts $summary [format "  %-12s %-9s %5d leaves, insertion %6.1f ps (%6.1f to %6.1f), spread %5.1f ps" \
+          $scene [get_name $clock] $count $mean $least $largest [expr {$largest - $least}]]
+      }
+    }
+  }
+  set_mode [lindex [dict keys $::level_sdc_by_mode] 0]
   close $summary
 }
 

@@ -58,11 +58,22 @@ RTL_SOURCES  := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(R
 SDC_mrt_chan := constraints/mrt_chan.func.sdc
 SDC_mrt_top  := constraints/mrt_top.func.sdc
 
+SHIFT_SDC_mrt_chan := constraints/mrt_chan.shift.sdc
+SHIFT_SDC_mrt_top  := constraints/mrt_top.shift.sdc
+
 BLACKBOXES_mrt_chan :=
 BLACKBOXES_mrt_top  := $(PARTITION)
 
-# Partition views that the top reads
+# Partition views that the top reads: from the routed partition, or from
+# its placement (PARTITION_VIEWS=placed), which lets the top start before
+# the partition is routed, with ideal clocks and estimated wires. CI takes
+# the placed views, since it does not route the partition.
+PARTITION_VIEWS   ?= $(if $(CI),placed,routed)
+ifeq ($(PARTITION_VIEWS),placed)
+VIEWS_DIR         := $(BUILD)/$(PARTITION)/views_placed
+else
 VIEWS_DIR         := $(BUILD)/$(PARTITION)/views
+endif
 VIEWS_LEF         := $(VIEWS_DIR)/$(PARTITION).lef
 VIEWS_LIB_SLOW    := $(VIEWS_DIR)/$(PARTITION)_slow.lib
 VIEWS_LIB_TYPICAL := $(VIEWS_DIR)/$(PARTITION)_typical.lib
@@ -72,6 +83,13 @@ VIEWS_ALL         := $(VIEWS_LEF) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_TYPICAL) $(VIEWS
 # Microns per pixel of the placed pictures
 PICTURE_RESOLUTION_mrt_chan := 0.08
 PICTURE_RESOLUTION_mrt_top  := 0.4
+
+# GDS through KLayout's Python module: the platform's layer map and the
+# cells' layouts
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 MACRO_LIBS_mrt_chan :=
 MACRO_LIBS_mrt_top  := $(SRAM_LIBS) $(VIEWS_LIB_SLOW)
@@ -194,11 +212,105 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ==============================================================
+# Stages of a routed level
+# ==============================================================
+# Scan stitching by location, clock trees and repair, global and
+# detailed route, fill and the final database. Every stage from the
+# clock tree on times both modes at the slow and the fast corner.
+ROUTED_LEVELS := $(PARTITION)
+
+# $(call routed_rules,LEVEL)
+define routed_rules
+
+$(1)_ROUTED_ENV = $$($(1)_ENV) LEVEL_SHIFT_SDC=$$(SHIFT_SDC_$(1))
+$(1)_SDCS := $$(SDC_$(1)) $$(SHIFT_SDC_$(1))
+
+$$($(1)_DIR)/stamps/stitch: $$($(1)_DIR)/5_dplace.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) \
+                            flow/scan_stitch.tcl FORCE
+	$$(stamp)
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/5_1_stitch.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/cts.tcl FORCE
+	$$(stamp)
+$$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_2_cts.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/groute.tcl FORCE
+	$$(stamp)
+$$($(1)_DIR)/stamps/droute: $$($(1)_DIR)/5_3_groute.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/droute.tcl FORCE
+	$$(stamp)
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_droute.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/final.tcl FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/5_1_stitch.odb: $$($(1)_DIR)/stamps/stitch
+	@echo "scan stitch of $(1)"
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/scan_stitch.tcl > $$($(1)_DIR)/logs/5_1_stitch.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/5_1_stitch.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/5_1_stitch.txt
+$$($(1)_DIR)/5_2_cts.odb: $$($(1)_DIR)/stamps/cts
+	@echo "clock tree of $(1)"
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/cts.tcl > $$($(1)_DIR)/logs/5_2_cts.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/5_2_cts.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/5_2_cts_summary.txt
+$$($(1)_DIR)/5_3_groute.odb: $$($(1)_DIR)/stamps/groute
+	@echo "global route of $(1)"
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/groute.tcl > $$($(1)_DIR)/logs/5_3_groute.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/5_3_groute.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/5_3_groute_summary.txt
+$$($(1)_DIR)/5_4_droute.odb: $$($(1)_DIR)/stamps/droute
+	@echo "detailed route of $(1)"
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/droute.tcl > $$($(1)_DIR)/logs/5_4_droute.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/5_4_droute.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/5_4_droute.txt $$($(1)_DIR)/reports/5_4_droute_summary.txt
+
+# The final stage writes the database with its DEF, the netlist and the
+# parasitics of each corner
+$(1)_FINAL := $$(addprefix $$($(1)_DIR)/,6_final.odb 6_final.def 6_final.v \
+                6_final_slow.spef 6_final_typical.spef 6_final_fast.spef)
+$$($(1)_FINAL) &: $$($(1)_DIR)/stamps/final
+	@echo "fill and final database of $(1)"
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/final.tcl > $$($(1)_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/6_final.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/6_final.txt $$($(1)_DIR)/reports/6_final_summary.txt
+
+# GDS streamed from the final DEF, with the cells as instances
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/stream.py $(FLOW_SETUP)
+	@echo "GDS of $(1)"
+	@$(PYTHON) flow/stream.py $$< $$@.new --top $(1) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $$(MACRO_LEFS_$(1)) --cells $(CELL_GDS) \
+	  > $$($(1)_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/6_final_gds.log; exit 1; }
+	@mv -f $$@.new $$@
+	@tail -1 $$($(1)_DIR)/logs/6_final_gds.log
+
+# Picture of the routed level
+$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/6_final.def flow/picture.tcl
+	@echo "routed picture of $(1)"
+	@PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_$(1)) \
+	MACRO_LEFS_LIST="$$(MACRO_LEFS_$(1))" \
+	$$(OPENROAD_RUN) flow/picture.tcl > $$($(1)_DIR)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/picture_routed.log; exit 1; }
+
+$(1)-stitch: $$($(1)_DIR)/5_1_stitch.odb
+$(1)-cts:    $$($(1)_DIR)/5_2_cts.odb
+$(1)-groute: $$($(1)_DIR)/5_3_groute.odb
+$(1)-droute: $$($(1)_DIR)/5_4_droute.odb
+$(1)-final:  $$($(1)_FINAL)
+$(1)-gds:    $$($(1)_DIR)/6_final.gds
+$(1)-route:  $(1)-final $(1)-gds $$($(1)_DIR)/$(1)_routed.png
+
+.PHONY: $(1)-stitch $(1)-cts $(1)-groute $(1)-droute $(1)-final $(1)-gds $(1)-route
+endef
+
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
+
+# ==============================================================
 # Partition views for the top
 # ==============================================================
 # Each corner is written in a session of its own, from the constraints
-# without driving cells.
-VIEWS_FROM := $(BUILD)/$(PARTITION)/5_dplace.odb
+# without driving cells: the routed views with that corner's parasitics,
+# the placed ones with estimated wires and ideal clocks.
+ifeq ($(PARTITION_VIEWS),placed)
+VIEWS_FROM  := $(BUILD)/$(PARTITION)/5_dplace.odb
+VIEWS_SPEF   =
+else
+VIEWS_FROM  := $(BUILD)/$(PARTITION)/6_final.odb
+VIEWS_SPEF   = $(BUILD)/$(PARTITION)/6_final_$(1).spef
+endif
 
 # The top gives the paths through the controller port the clk_ch cycle,
 # which holds while every register at that port is on clk_ch alone
@@ -210,16 +322,18 @@ $(PORT_CLOCKS): $(VIEWS_FROM) $(SDC_$(PARTITION)) flow/port_clocks.tcl
 	CHECK_OUTPUTS="mc_req_* mc_rsp_*" CHECK_INPUTS="mc_*" \
 	$(OPENROAD_RUN) flow/port_clocks.tcl > $@ 2>&1 || { grep -A20 "^port clocks" $@; exit 1; }
 
-$(BUILD)/$(PARTITION)/stamps/views: $(VIEWS_FROM) $(PORT_CLOCKS) $(SDC_$(PARTITION)) $(FLOW_COMMON) flow/views.tcl FORCE
+$(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS): $(VIEWS_FROM) $(PORT_CLOCKS) $(SDC_$(PARTITION)) \
+    $(foreach corner,slow typical fast,$(call VIEWS_SPEF,$(corner))) $(FLOW_COMMON) flow/views.tcl FORCE
 	$(stamp)
 
-$(VIEWS_ALL) &: $(BUILD)/$(PARTITION)/stamps/views
+$(VIEWS_ALL) &: $(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS)
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views of $(PARTITION)"
+	@echo "$(PARTITION_VIEWS) views of $(PARTITION)"
 	@$(foreach corner,slow typical fast, \
 	  $($(PARTITION)_ENV) VIEWS_CORNER=$(corner) VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) \
-	  $(PNR_RUN) flow/views.tcl > $(BUILD)/$(PARTITION)/logs/views_$(corner).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(PARTITION)/logs/views_$(corner).log; exit 1; };)
+	  VIEWS_SPEF=$(call VIEWS_SPEF,$(corner)) \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/$(PARTITION)/logs/views_$(PARTITION_VIEWS)_$(corner).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(PARTITION)/logs/views_$(PARTITION_VIEWS)_$(corner).log; exit 1; };)
 
 $(PARTITION)-views: $(VIEWS_ALL)
 

@@ -61,6 +61,34 @@ set scan(keep)              {*divider_state* *_sync.stage* *_hold.stage*}
 set scan(enable)            scan_en
 
 # ==============================================================
+# Scan stitching
+# ==============================================================
+# Two chains, each through its share of the clk_core flops and then of
+# the clk_ch flops. In shift both domains run on the test clock, but the
+# clk_ch flops take it through the clock mux and their own tree, so the
+# two sets of leaves differ by the difference of the insertion delays,
+# of either sign. A DLLx1 lockup latch on the launching clock at the
+# change of domain removes that hold race whatever the trees come to.
+set scan(inputs)            {scan_in[0] scan_in[1]}
+set scan(outputs)           {scan_out[0] scan_out[1]}
+set scan(domains)           {clk_core clk_ch}
+set scan(input_pin)         SI
+set scan(output_pin)        QN
+set scan(strip_width)       3.0
+set scan(never_last)        {*_sync.stage*}
+set scan(lockup_cell)       DLLx1_ASAP7_75t_L
+set scan(lockup_clock)      clk_core
+set scan(lockup_data_pin)   D
+set scan(lockup_enable_pin) CLK
+set scan(lockup_output_pin) Q
+set scan(repeaters)         {BUF* INV* HB*}
+
+# Port buffers, added with the chains; clock ports are the tree's
+set scan(clock_ports)       {clk_core mc_clk}
+set scan(port_buffer)       BUFx2_ASAP7_75t_R
+set scan(port_buffer_pattern) BUF*
+
+# ==============================================================
 # Checks
 # ==============================================================
 # Endpoints that set_max_delay alone bounds: first stages of the reset
@@ -78,3 +106,75 @@ set place(corners)          {slow}
 set place(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
                              DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R}
 set place(seed)             1
+
+# ==============================================================
+# Clock tree
+# ==============================================================
+# Repair sees both modes at the slow and the fast corner
+set clock(modes)            {func shift}
+set clock(corners)          {slow fast}
+
+# Divider register, inverter and clock mux in LVT at these drives
+set clock(path_cells)       {DFFHQN DFFHQNx2_ASAP7_75t_L
+                             INV    INVx3_ASAP7_75t_L
+                             OA222  OA222x2_ASAP7_75t_L}
+set clock(divider)          *divider_state*
+set clock(divided)          clk_ch
+set clock(source)           clk_core
+set clock(forwarded)        mc_clk
+set clock(offset_registers) {*divider_state*}
+
+# Clock gates built of a latch and an AND gate
+set clock(gate_latches)     DLL*
+set clock(gate_latch_output) Q
+set clock(gate_latch_clock) CLK
+
+# LVT tree cells; skew limit per domain (ps)
+set clock(buffers)          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                             BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock(max_skew)         40
+set clock(options)          {-no_gate_clones -apply_ndr half}
+
+# The clk_ch leaves follow the divider, so they come well after the
+# clk_core leaves of a tree built for least latency. Buffers between the
+# pin and the clk_core tree bring its leaves to this much before the
+# clk_ch leaves at the slow corner (ps), as the clock budget plans.
+set clock(delay_cell)       BUFx4_ASAP7_75t_L
+set clock(ch_after_core)    50
+set clock(delay_limit)      10
+
+# Repair after the tree (ps). Every port input that a register takes
+# directly needs hold padding against the zero minimum delay of the port
+# budget, so the hold buffers (HB) and the SLVT logic cells are free from
+# here on, and hold repair may add buffers up to this share of the cells.
+set clock(setup_margin)     20
+set clock(hold_margin)      10
+set clock(hold_buffers)     40
+set clock(allowed)          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R *_ASAP7_75t_SL}
+set clock(barred)           {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL}
+
+# ==============================================================
+# Routing
+# ==============================================================
+# Signals on M2 to M6 with pin access on M1, clocks on M4 to M6. The
+# partition's pins and supply straps stop at M6.
+set route(signal_layers)    M2-M6
+set route(clock_layers)     M4-M6
+set route(top_layer)        M6
+set route(adjustment)       0.25
+set route(setup_margin)     10
+set route(hold_margin)      10
+set route(seed)             1
+
+# ASAP7 gives no antenna rules and has no diode; bridges would serve
+set route(antenna_repair)   {-jumper_only -ratio_margin 30}
+
+# ==============================================================
+# Fill
+# ==============================================================
+# Plain fillers in every gap of every row, of the threshold of the cells
+# beside the gap; the taps stay. No decap cells, whose metal could come
+# too near the routed wires.
+set fill(cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                             FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

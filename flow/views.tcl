@@ -6,15 +6,26 @@ source flow/common.tcl
 
 set corner    $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
+set spef      $::env(VIEWS_SPEF)
 
 # The views leave out the driving cells, which the top replaces
 set sdc_for_views 1
 
+# A routed partition is timed with its built tree and extracted wires,
+# a placed one with ideal clocks and estimated wires
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 read_db $::env(VIEWS_FROM)
 read_libraries [list $corner]
 read_sdc $level_sdc
 set_layer_values
-estimate_parasitics -placement
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

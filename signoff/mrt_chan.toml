@@ -40,3 +40,46 @@ reason = "the channel reset pin is asynchronous; assertion and release are both 
 what   = "latch"
 names  = ["*enable_latched*"]
 reason = "the latch of each clock gate wrapper holds its enable while the clock is high"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch on the launching clock joins the clk_core and clk_ch segments of each scan chain"
+
+# ==============================================================
+# Port budgets
+# ==============================================================
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "mc_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+against   = "pin"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "mc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against   = "pin"
+
+[[timing.offset]]
+name   = ["u_clock.u_divider.divider_state*"]
+reason = "the divider is clocked from the partition's clock pin ahead of the clk_core tree, so that the clk_ch leaves land within the clock budget"
+
+[[timing.offset]]
+name   = ["*enable_latched*"]
+reason = "the latch of each clock gate closes with its AND gate at the head of the gated branch, ahead of the registers that the branch clocks"

@@ -1,0 +1,53 @@
+# ==============================================================
+# droute.tcl  detailed route and repair on extracted wires
+# ==============================================================
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_db $level_dir/5_3_groute.odb
+read_scenes $clock(modes) $clock(corners)
+set_layer_values
+foreach mode $clock(modes) {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $clock(modes) 0]
+
+set_dont_use $place(dont_use)
+unset_dont_use $clock(allowed)
+set_dont_use $clock(barred)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ==============================================================
+# Detailed route
+# ==============================================================
+stage_hook droute
+detailed_route -output_drc $level_dir/reports/5_4_droute_drc.rpt \
+  -top_routing_layer $route(top_layer) -or_seed $route(seed)
+
+# ==============================================================
+# Repair on extracted wires
+# ==============================================================
+# Extraction drops the router's patches, so the markers are mended again
+# before the database is written
+extract_parasitics -for_timing
+repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
+  -hold_args [list -max_buffer_percent $clock(hold_buffers)] \
+  -route_args [list -top_routing_layer $route(top_layer) -or_seed $route(seed)]
+finish_route
+
+set violations [router_violations $level_dir/reports/5_4_droute_drc.rpt]
+set report [open $level_dir/reports/5_4_droute.txt w]
+puts $report "router violations: $violations"
+puts $report "wiring faults: [check_wiring]"
+close $report
+
+# The database is written before extraction, which drops the router's
+# patches
+save_stitched_stage 5_4_droute
+
+extract_parasitics -for_timing
+check_endpoints 5_4_droute
+report_scenes 5_4_droute
