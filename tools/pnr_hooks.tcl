@@ -28,3 +28,30 @@ proc pnr_hook_dplace {} {
   set_effort normal
   check_run {placement power_grid clocked}
 }
+
+proc pnr_hook_stitch {} {
+  set_effort normal
+  check_run {placement power_grid clocked}
+}
+
+proc pnr_hook_cts {} {
+  set_effort normal
+  check_run {placement power_grid clocked}
+}
+
+proc pnr_hook_groute {} {
+  set_effort normal
+  check_run {placement power_grid clocked}
+}
+
+# The router holds no step for the technology's density rules on M5 and
+# the pad layer, and says so; density is the layout deck's to judge. The
+# kit has no antenna rules, which the repair on routed wires reports.
+proc pnr_hook_droute {} {
+  set_effort normal
+  check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
+}
+
+proc pnr_hook_final {} {
+  check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
+}

@@ -24,8 +24,15 @@ PNR_HOOKS     := tools/pnr_hooks.tcl
 # own check, which passes forwarded clocks and bounded synchronizer stages.
 # The partition's scan outputs have no arc in its timing view until the
 # chains are stitched. Its div_run and rst_core_sync_n come from equal top
-# registers, which its timing view can only time one by one.
-PNR_ALLOW     := STA-9764,STA-9716:scan_out,STA-3792
+# registers, which its timing view can only time one by one. From the
+# clock tree on, each mode is timed in a scene for each corner, and the
+# constraints of a mode hold in all of its scenes. The fast corner's RVT
+# XOR2x2 and XNOR2x2 carry one unconditional arc more than the slow
+# corner, whose conditional arcs time them in both. In shift the scan
+# enable also opens the clock gates, so where the register that its input
+# delay refers to is a gated one, the timer cuts that loop at the
+# reference.
+PNR_ALLOW     := STA-9764,STA-9716:scan_out,STA-3792,STA-1556,STA-1122,STA-7710
 PNR_RUN        = $(PNR) -no_splash -no_init -threads $(THREADS) --no-guess --allow $(PNR_ALLOW) -exit
 
 # Pictures and the port clock check run in OpenROAD itself, from DEF
