@@ -1,0 +1,386 @@
+// ==============================================================
+// mrt_tb_ctrl.sv  memory controller model of one channel
+// ==============================================================
+module mrt_tb_ctrl (
+  input  logic         rst_n,
+  input  logic         core_up,
+  input  logic [2:0]   channel,
+
+  input  logic         mc_clk,
+  input  logic         req_valid,
+  input  logic         req_write,
+  input  logic         req_second,
+  input  logic [4:0]   req_id,
+  input  logic [30:0]  req_addr,
+  input  logic [255:0] req_data,
+  input  logic         req_poison,
+  output logic         req_refuse,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [4:0]   rsp_id,
+  output logic         rsp_write,
+  output logic [255:0] rsp_data,
+  output logic         rsp_poison
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import mrt_tb_pkg::*;
+  import mrt_tb_score::*;
+
+  // ------------------------------------------------------------
+  // Types and state
+  // ------------------------------------------------------------
+  typedef struct packed {
+    logic         valid;
+    logic         write;
+    logic         second;
+    logic [4:0]   id;
+    logic [30:0]  addr;
+    logic [255:0] data;
+    logic         poison;
+  } beat_t;
+
+  typedef struct packed {
+    logic         write;
+    logic [4:0]   id;
+    logic [30:0]  addr;
+    logic [511:0] data;
+    logic         poison;
+    int           num;
+    longint       ready_cycle;
+  } held_t;
+
+  typedef struct packed {
+    beat_t  beat;
+    longint due;
+  } replay_t;
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_HELD,
+    SEND_STRAY
+  } send_t;
+
+  held_t       held [$];
+  replay_t     replays [$];
+  beat_t       prev;
+  longint      cycle;
+  int          hold_count;
+  int          reset_cycles;
+  logic        reset_reported;
+  logic        refuse_q;
+  logic [63:0] random_state;
+
+  send_t       send_kind;
+  int          send_index_id;
+  logic        send_second;
+  logic        rsp_valid_q;
+
+  assign req_refuse = refuse_q || !rst_n || hold_count != 0;
+  assign rsp_valid  = rsp_valid_q && rst_n;
+
+  function automatic int random_below(int limit);
+    random_state = next_state(random_state);
+    return int'(mix64(random_state) % 64'(limit));
+  endfunction
+
+  function automatic bit refusable(beat_t beat);
+    return beat.valid && !beat.second;
+  endfunction
+
+  function automatic int held_position(logic [4:0] id);
+    foreach (held[i])
+      if (held[i].id == id)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void clear_state();
+    held.delete();
+    replays.delete();
+    prev        = '0;
+    refuse_q    = 1'b0;
+    rsp_valid_q = 1'b0;
+    send_kind   = SEND_IDLE;
+    send_second = 1'b0;
+    inflight_now[channel] = 0;
+  endfunction
+
+  initial begin
+    cycle          = 0;
+    hold_count     = 0;
+    reset_cycles   = 0;
+    reset_reported = 1'b0;
+    random_state   = '0;
+    send_index_id  = 0;
+    rsp_id         = '0;
+    rsp_write      = 1'b0;
+    rsp_data       = '0;
+    rsp_poison     = 1'b0;
+    clear_state();
+  end
+
+  // ------------------------------------------------------------
+  // Reset: the controller holds nothing after it
+  // ------------------------------------------------------------
+  always @(negedge rst_n) begin
+    if (checks_on && core_up)
+      channel_reset(channel, held.size());
+    clear_state();
+    hold_count   = reset_extra[channel];
+    reset_cycles = 0;
+    random_state = run_seed ^ {61'h0, channel} ^ 64'h6374_726C;
+  end
+
+  // ------------------------------------------------------------
+  // Accepted requests
+  // ------------------------------------------------------------
+  function automatic void accept_read(beat_t beat);
+    held_t entry;
+    line_t line;
+    line              = ctrl_line(channel, beat.addr);
+    entry.write       = 1'b0;
+    entry.id          = beat.id;
+    entry.addr        = beat.addr;
+    entry.data        = line.data;
+    entry.poison      = line.poison;
+    if (poison_reads[channel] > 0) begin
+      poison_reads[channel]--;
+      entry.poison = 1'b1;
+    end
+    entry.num         = ctrl_accept(channel, beat.id, 1'b0, beat.addr, '0, 1'b0);
+    entry.ready_cycle = cycle + latency_min[channel] +
+                        random_below(latency_max[channel] - latency_min[channel] + 1);
+    held.push_back(entry);
+    accepted_reads[channel]++;
+  endfunction
+
+  function automatic void accept_write(beat_t first, beat_t second);
+    held_t entry;
+    line_t line;
+    entry.write       = 1'b1;
+    entry.id          = first.id;
+    entry.addr        = first.addr;
+    entry.data        = {second.data, first.data};
+    entry.poison      = first.poison;
+    entry.num         = ctrl_accept(channel, first.id, 1'b1, first.addr, entry.data, first.poison);
+    entry.ready_cycle = cycle + latency_min[channel] +
+                        random_below(latency_max[channel] - latency_min[channel] + 1);
+    line.data         = entry.data;
+    line.poison       = entry.poison;
+    line.any          = 1'b0;
+    ctrl_mem[line_key(channel, first.addr)] = line;
+    held.push_back(entry);
+    accepted_writes[channel]++;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Request port
+  // ------------------------------------------------------------
+  always @(posedge mc_clk) begin
+    beat_t cur;
+    logic  refuse_seen;
+    logic  refuse_next_beat;
+    bit    is_replay;
+    int    replay_at;
+
+    cycle <= cycle + 1;
+    cur.valid   = req_valid === 1'b1;
+    cur.write   = req_write;
+    cur.second  = req_second;
+    cur.id      = req_id;
+    cur.addr    = req_addr;
+    cur.data    = req_data;
+    cur.poison  = req_poison;
+    refuse_seen = req_refuse;
+
+    if (!checks_on) begin
+      prev <= '0;
+    end else if (!rst_n) begin
+      // In reset: after the synchronizer the partition offers and takes nothing
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 4 && (req_valid !== 1'b0 || rsp_ready !== 1'b0) && !reset_reported) begin
+        fail($sformatf("controller port %0d active during its reset (valid %b, rsp_ready %b)",
+                       channel, req_valid, rsp_ready));
+        reset_reported <= 1'b1;
+      end
+      if (cur.valid && !cur.second)
+        ctrl_port_seen(channel, cur.write, cur.addr, 1'b1, 1'b0);
+      prev <= '0;
+    end else begin
+      if ($isunknown({req_valid, rsp_ready}))
+        fail($sformatf("controller port %0d valid or ready unknown", channel));
+
+      // refusal window of the previous beat
+      if (refusable(prev)) begin
+        if (refuse_seen) begin
+          replay_t replay;
+          replay.beat = prev;
+          replay.due  = cycle + 1;
+          replays.push_back(replay);
+        end else if (!prev.write)
+          accept_read(prev);
+        else if (cur.valid && cur.write && cur.second && cur.id == prev.id)
+          accept_write(prev, cur);
+      end
+
+      // beat order rules
+      if (prev.valid && prev.write && !prev.second) begin
+        if (!(cur.valid && cur.write && cur.second && cur.id == prev.id &&
+              cur.poison == prev.poison))
+          fail($sformatf("controller port %0d: second beat of write id %0d does not follow its first",
+                         channel, prev.id));
+      end else if (cur.valid && cur.second)
+        fail($sformatf("controller port %0d: second beat id %0d without a first beat", channel,
+                       cur.id));
+      if (cur.valid && cur.write && !cur.second && refusable(prev))
+        fail($sformatf("controller port %0d: write id %0d starts after a refusable cycle",
+                       channel, cur.id));
+      if (cur.valid && !cur.write && (cur.data != '0 || cur.second))
+        fail($sformatf("controller port %0d: read id %0d with data or second-beat flag", channel,
+                       cur.id));
+
+      // replay exactly one clk_ch cycle after the refusal
+      is_replay = 1'b0;
+      replay_at = -1;
+      if (cur.valid && !cur.second)
+        foreach (replays[i])
+          if (replay_at < 0 && cur === replays[i].beat)
+            replay_at = i;
+      if (replay_at >= 0) begin
+        is_replay = 1'b1;
+        retry_loop_count++;
+        if (cycle - replays[replay_at].due + 1 > retry_loop_max)
+          retry_loop_max = int'(cycle - replays[replay_at].due + 1);
+        replays.delete(replay_at);
+      end
+      if (replays.size() != 0 && replays[0].due == cycle)
+        fail($sformatf("controller port %0d: no replay of id %0d one clk_ch cycle after its refusal",
+                       channel, replays[0].beat.id));
+      while (replays.size() != 0 && replays[0].due + 8 < cycle)
+        void'(replays.pop_front());
+
+      // ids of new requests are free
+      if (cur.valid && !cur.second && !is_replay) begin
+        if (held_position(cur.id) >= 0)
+          fail($sformatf("controller port %0d: id %0d reused while in flight", channel, cur.id));
+        foreach (replays[i])
+          if (replays[i].beat.id == cur.id)
+            fail($sformatf("controller port %0d: id %0d reused while awaiting its replay", channel,
+                           cur.id));
+      end
+      if (cur.valid && !cur.second)
+        ctrl_port_seen(channel, cur.write, cur.addr, 1'b0, 1'b1);
+
+      // refusal of this beat, given in the next cycle
+      refuse_next_beat = 1'b0;
+      if (refusable(cur)) begin
+        if (refuse_next[channel] > 0) begin
+          refuse_next[channel]--;
+          refuse_next_beat = 1'b1;
+        end else
+          refuse_next_beat = random_below(100) <
+                             (cur.write ? refuse_write_pct[channel] : refuse_read_pct[channel]);
+      end
+      refuse_q <= refuse_next_beat;
+      if (hold_count != 0)
+        hold_count <= hold_count - 1;
+      reset_cycles   <= 0;
+      reset_reported <= 1'b0;
+      prev <= cur;
+
+      if (held.size() > inflight_max[channel])
+        inflight_max[channel] = held.size();
+      inflight_now[channel] = held.size();
+      if (held.size() > IDS)
+        fail($sformatf("controller port %0d: more than %0d requests in flight", channel, IDS));
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Response port
+  // ------------------------------------------------------------
+  always @(posedge mc_clk) begin
+    if (checks_on && rst_n) begin
+      int position;
+
+      // beat taken
+      if (rsp_valid_q && rsp_ready === 1'b1) begin
+        if (send_kind == SEND_STRAY)
+          send_kind = SEND_IDLE;
+        else begin
+          position = held_position(5'(send_index_id));
+          if (!held[position].write && !send_second) begin
+            send_second = 1'b1;
+            rsp_data   <= held[position].data[511:256];
+            if (held[position].num >= 0)
+              requests[held[position].num].last_offer_cycle = core_cycle;
+          end else begin
+            ctrl_responded(held[position].num, held[position].poison);
+            held.delete(position);
+            send_kind   = SEND_IDLE;
+            send_second = 1'b0;
+          end
+        end
+      end
+
+      // next response
+      if (send_kind == SEND_IDLE) begin
+        rsp_valid_q <= 1'b0;
+        if (inject_stray_id[channel] >= 0) begin
+          if (held_position(5'(inject_stray_id[channel])) >= 0)
+            fail("bench: stray id injection on an id in flight");
+          expect_record(4'(channel), CODE_STRAY_ID, 16'(inject_stray_id[channel]), 1, 1);
+          send_kind    = SEND_STRAY;
+          rsp_id      <= 5'(inject_stray_id[channel]);
+          rsp_write   <= 1'b1;
+          rsp_data    <= '0;
+          rsp_poison  <= 1'b0;
+          rsp_valid_q <= 1'b1;
+          inject_stray_id[channel] = -1;
+        end else if (inject_mismatch[channel] && held.size() != 0 && !held[0].write) begin
+          expect_record(4'(channel), CODE_KIND, 16'(held[0].id), 1, 1);
+          send_kind    = SEND_STRAY;
+          rsp_id      <= held[0].id;
+          rsp_write   <= 1'b1;
+          rsp_data    <= '0;
+          rsp_poison  <= 1'b0;
+          rsp_valid_q <= 1'b1;
+          inject_mismatch[channel] = 1'b0;
+        end else if (!rsp_hold[channel] && longint'(core_cycle) >= rsp_release_cycle &&
+                     random_below(100) >= rsp_gap_pct[channel]) begin
+          int choice;
+          int ready_count;
+          choice      = -1;
+          ready_count = 0;
+          foreach (held[i])
+            if (held[i].ready_cycle <= cycle && !(held[i].write && write_rsp_hold[channel])) begin
+              ready_count++;
+              if (choice < 0 || (reorder[channel] && random_below(ready_count) == 0))
+                choice = i;
+            end
+          if (choice >= 0) begin
+            send_kind     = SEND_HELD;
+            send_index_id = held[choice].id;
+            send_second   = 1'b0;
+            rsp_id       <= held[choice].id;
+            rsp_write    <= held[choice].write;
+            rsp_data     <= held[choice].write ? '0 : held[choice].data[255:0];
+            rsp_poison   <= !held[choice].write && held[choice].poison;
+            rsp_valid_q  <= 1'b1;
+            if (held[choice].write && held[choice].num >= 0)
+              requests[held[choice].num].last_offer_cycle = core_cycle;
+            // A read answered with poison on both beats gives one record
+            if (!held[choice].write && held[choice].poison)
+              expect_record(4'(channel), CODE_POISON, 16'(held[choice].id), 1, 1);
+          end
+        end
+      end
+    end else if (!rst_n) begin
+      rsp_valid_q <= 1'b0;
+      send_kind   = SEND_IDLE;
+      send_second = 1'b0;
+    end
+  end
+
+endmodule
