@@ -1164,12 +1164,13 @@ class Netlist:
 
 def check_scan(report, level, design, library, settings, config):
     planned = CHAINS_PLAN[level]
-    value = settings.get("scan(chains)")
+    value = settings.get("scan(inputs)")
     if value is None:
-        report.add(False, "scan chain setting", f"{config} sets no scan(chains) (plan {planned})")
+        report.add(False, "scan chain setting", f"{config} sets no scan(inputs) (plan {planned})")
     else:
-        report.add(value.strip() == str(planned), "scan chain setting",
-                   f"scan(chains) {value.strip()} (plan {planned})")
+        count = len(leaf_words(value))
+        report.add(count == planned, "scan chain setting",
+                   f"scan(inputs) names {count} chain inputs (plan {planned})")
 
     pins = design.pins
     inputs = sorted((p for p in pins if base_name(p) == "scan_in"), key=lambda p: int(re.sub(r"\D", "", p) or 0))

@@ -1,0 +1,67 @@
+# ==============================================================
+# Makefile  Altona-MRT build, checks and sign-off
+# ==============================================================
+
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include tools/equiv.mk
+include tools/xstate.mk
+include tools/scan_shift.mk
+include scripts/checks.mk
+
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+LEVEL_CFGS  := signoff/mrt_chan.toml signoff/mrt_top.toml
+
+.PHONY: all test ci model model-ref bench early signoff
+
+all: flow-place
+
+# ==============================================================
+# Reference model and protocol models
+# ==============================================================
+model-ref:
+	$(PYTHON) -m pytest -q tests/test_mrt_ref.py
+	$(PYTHON) model/gen_cases.py --check
+
+# Runs outside CI: about two minutes
+model:
+	bash model/run_models.sh
+
+# ==============================================================
+# Bench, coverage and mutants on the RTL
+# ==============================================================
+bench:
+	$(SIGNOFF) run signoff/mrt_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mrt_top.bench
+
+# ==============================================================
+# Constraints and taps of each level before routing
+# ==============================================================
+early: mrt_chan-stitch mrt_top-synth
+	$(SIGNOFF) run signoff/mrt_chan.toml --early $(BUILD)/mrt_chan/$(CI_STAGE).def --out $(SIGNOFF_OUT)/mrt_chan.early
+	$(SIGNOFF) run signoff/mrt_top.toml --early $(BUILD)/mrt_top/synth.v --out $(SIGNOFF_OUT)/mrt_top.early
+
+# ==============================================================
+# Continuous integration
+# ==============================================================
+# The partition is taken through placement and scan stitching; its
+# netlist is proved equal to the RTL, its chains are flushed, and the
+# placed design is held to the floorplan and scan targets.
+CI_STAGE := 5_1_stitch
+
+test: ci
+
+ci: model-ref bench xstate
+	$(MAKE) mrt_chan-stitch
+	$(MAKE) equiv-mrt_chan EQUIV_STAGE=$(CI_STAGE)
+	$(MAKE) scan-shift-mrt_chan SCAN_SHIFT_STAGE=$(CI_STAGE)
+	$(MAKE) check-floorplan-mrt_chan check-vt-mrt_chan CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/$(CI_STAGE).def
+	$(MAKE) early
+
+# ==============================================================
+# Full sign-off, outside CI
+# ==============================================================
+signoff:
+	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan
+	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top
