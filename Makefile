@@ -65,3 +65,15 @@ ci: model-ref bench xstate
 signoff:
 	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan
 	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top
+
+# ==============================================================
+# Pictures for the documents
+# ==============================================================
+# Written from the flow's routed picture, reduced for the README
+doc/images/mrt_chan_routed.png: $(BUILD)/mrt_chan/mrt_chan_routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 480x480 -colors 64 $@
+
+doc-pictures: doc/images/mrt_chan_routed.png
+
+.PHONY: doc-pictures
