@@ -83,3 +83,18 @@ reason = "the divider is clocked from the partition's clock pin ahead of the clk
 [[timing.offset]]
 name   = ["*enable_latched*"]
 reason = "the latch of each clock gate closes with its AND gate at the head of the gated branch, ahead of the registers that the branch clocks"
+
+# ==============================================================
+# Memories of the top, for the top's bench
+# ==============================================================
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
