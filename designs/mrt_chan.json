@@ -79,7 +79,18 @@
     ],
     "instance": "dut.u_chan_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=hazard",
+      "+test=config",
+      "+test=errors",
+      "+test=full",
+      "+test=latency",
+      "+test=starve",
+      "+test=rst_core",
+      "+test=rst_ch",
+      "+test=rst_mgmt",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

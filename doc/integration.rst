@@ -52,15 +52,8 @@ Ports                      Reference edge                              Outside  
 
 The link layer's registers must therefore be clocked near the block's
 port-register arrival of clk_core. That arrival is planned near 550 ps after
-the ``clk_core`` pin, and the measured figure is given with the timing views.
-
-.. Replace with the mean port-register arrival from the routed top, SS and FF.
-
-=============================================  ==============  ==============
-Figure                                         SS              FF
-=============================================  ==============  ==============
-Mean clk_core arrival at the west port flops   to be measured  to be measured
-=============================================  ==============  ==============
+the ``clk_core`` pin. The top's clock tree is not built yet, so the arrival is
+not measured at either corner. It will be given with the top's timing views.
 
 2 Controller rules
 ==================
@@ -71,9 +64,11 @@ depends.
 * Controller i is reset by ``rst_core_n`` and by ``rst_ch_n[i]``. After
   either reset it holds no request and sends no response for any request
   from before the reset.
-* While ``rst_core_n`` is asserted, and until ``mcN_clk`` has run its four
-  start-up cycles after the release, the ``mcN_`` outputs are not defined.
-  The controller is in reset then too and ignores them.
+* While ``rst_core_n`` is asserted, and until the second rising edge of
+  ``mcN_clk`` after the release, the ``mcN_`` outputs are not defined. The
+  controller is in reset then and ignores them. The partition presents no
+  request and takes no response before the fifth rising edge (interface
+  specification, section 12.2).
 * It drives ``mcN_req_refuse`` to 1 in every cycle that follows a cycle in
   which it could not accept a request, in reset or not. It therefore refuses
   through the first cycle in which it can accept, and a request presented
@@ -151,15 +146,17 @@ sixteen chains shift at 100 MHz while ``scan_mode`` and ``scan_en`` are both
 specification, section 10.
 
 Each chain inverts its pattern when it holds an odd number of flops. The
-length and polarity of each chain are delivered with the netlist.
+length and polarity of each chain are delivered with the netlist. The top's
+chains are not stitched yet, so their lengths and polarities are not known.
+Chain k ends in chain k % 2 of partition k / 2, whose lengths are listed
+below with a lockup latch each, which does not invert.
 
-.. Fill from the stitched netlist of the routed top.
-
-=============  ==============  ==============
-Chain          Length          Inverts
-=============  ==============  ==============
-0 to 15        to be measured  to be measured
-=============  ==============  ==============
+=================  ===================  =======
+Partition chain    Length (run r04)     Inverts
+=================  ===================  =======
+0                  3,427 flops          yes
+1                  3,426 flops          no
+=================  ===================  =======
 
 6 Hand-off views
 ================
@@ -194,13 +191,15 @@ The block's IR-drop limit is 3% of 0.63 V on each rail, 18.9 mV, shared as
 its M7 straps, which run north to south across the whole die. The chip feeds
 the block through those straps from the chip's grid above, and the drop in the
 chip's grid down to the M7 straps is outside the block's 3%. The analysis
-takes 3 mW for each two-port SRAM and 2 mW for each single-port SRAM.
+takes 3 mW for each two-port SRAM and 2 mW for each single-port SRAM. The
+limits of each level are listed below.
 
-.. Fill from the sign-off IR reports of both levels.
-
-=============  =======  ==============
+=============  =======  ============
 Level          Limit    Worst drop
-=============  =======  ==============
-``mrt_chan``   6.3 mV   to be measured
-``mrt_top``    12.6 mV  to be measured
-=============  =======  ==============
+=============  =======  ============
+``mrt_chan``   6.3 mV   not measured
+``mrt_top``    12.6 mV  not measured
+=============  =======  ============
+
+The sign-off check of the routed partition could not run in run r04, because the bench did not build there, and the top
+is not routed.

@@ -711,13 +711,7 @@ in the count of a later code 15 record.
 ---------------------
 
 Each reset acts on its domain as described below. A reset input may assert
-at any time. ``rst_core_n`` reaches the link port's registers at the second
-clk_core edge after it falls. Transfers up to that edge are dropped with the
-rest of the block, and from that edge the link port takes no transfer until
-the reset has ended. ``rst_mgmt_n`` holds the north port at once.
-``rst_ch_n[i]`` is synchronized on clk_core for its assertion too, so the
-channel goes on for a few cycles after the pin falls, and a request that it
-issues then is treated like any other request of the channel.
+at any time.
 
 ===============  ===========================================================
 Reset            Effect
@@ -727,8 +721,8 @@ Reset            Effect
                  dividers stop, with ``mcN_clk`` and ``mgmt_clk`` held low,
                  and restart together when the reset ends. The partitions'
                  clk_ch registers stop with their clock, so the ``mcN_``
-                 outputs are not defined until clk_ch has run its four
-                 start-up cycles after the release (section 12.2). The lost
+                 outputs are not defined until the second rising edge of
+                 ``mcN_clk`` after the release (section 12.2). The lost
                  count restarts at 0. The link layer restarts its credits
                  (section 3.1), and the chip resets the controllers with it.
 ``rst_ch_n[i]``  Resets the clk_ch logic of partition i, and the chip resets
@@ -756,6 +750,41 @@ Reset            Effect
                  ``mgmt_clk`` keeps running.
 ===============  ===========================================================
 
+``rst_core_n`` clears the top's reset synchronizer at once. Its registered
+copies, one for each top unit and one for each partition, fall at the first
+clk_core edge after the pin falls, here called edge 1. The top's registers
+take the reset at edge 2, and those of the partitions, which register their
+copy once more, at edge 3. The last transfer that each port group can make,
+and its state from then on, are listed below.
+
+==================  ===================  =========================================
+Port group          Last transfer        From then on
+==================  ===================  =========================================
+M2S Req and RwD     edge 2, dropped      ``m2s_*_ready`` and ``m2s_*_credit`` are
+                    like one at edge 1   0 after edge 2, so no transfer takes
+                                         place from edge 3 on.
+S2M NDR and DRS     edge 2               ``s2m_*_valid`` is 0 after edge 2.
+Controller N        the last rising      ``mcN_clk`` rises for the last time at
+                    edge of ``mcN_clk``  edge 1 at the latest and is low from
+                                         edge 2 until the reset ends.
+Management          before the pin       ``mgmt_err_valid`` is 0 at once,
+                    falls                without a clock edge.
+==================  ===================  =========================================
+
+The S2M transfers at edges 1 and 2 carry responses to requests accepted
+before the reset and are ordinary transfers.
+
+``rst_mgmt_n`` also holds ``mgmt_err_valid`` at 0 at once. ``rst_ch_n[i]`` is
+synchronized on clk_core for its assertion too, so the channel goes on for a
+few cycles after the pin falls, and a request that it issues then is treated
+like any other request of the channel. Counting the first clk_core edge after
+the pin falls as edge 1, the clk_ch logic of partition i takes the reset at
+edge 4 or 5, whichever is a rising edge of ``mcN_clk``. From that edge
+``mcN_rsp_ready`` is 0. A response taken at that edge is dropped, and its
+request is completed like the others of the channel. ``mcN_req_valid`` is 0
+after that edge, apart from the second beat of a write whose first beat was
+presented at the edge before (section 6.1).
+
 The state of the valid, ready and credit outputs while each reset is asserted
 and while ``scan_mode`` is 1 is listed below. Working means that the output
 follows its protocol.
@@ -775,20 +804,43 @@ Output                                  ``rst_core_n``  ``rst_ch_n[i]``  ``rst_m
 12.2 First cycle after a reset
 ------------------------------
 
-``rst_core_n`` is released through a two-stage synchronizer and a register.
-Counting the first clk_core edge that samples ``rst_core_n`` at 1 as edge 1,
-the synchronized reset rises at edge 3 and the ready register at edge 4.
-``m2s_req_ready`` and ``m2s_rwd_ready`` are therefore 1 from edge 4, and the
-first transfer, which is accepted, can take place at edge 5. Edge 4 is also the
-first rising edge of every ``mcN_clk``. The clk_ch logic of each partition is
-held in reset for at least four clk_ch cycles, and the ``mcN_`` outputs are
-defined from edge 12, the fifth rising edge of ``mcN_clk``. Requests accepted
-before the clk_ch domains leave reset wait in the partition queues.
+``rst_core_n`` is released through a two-stage synchronizer and the
+registered copies of section 12.1. Counting the first clk_core edge that
+samples ``rst_core_n`` at 1 as edge 1, the synchronizer releases at edge 2 and
+the copies at edge 3, so the top's registers leave reset at edge 4 and the
+partitions' clk_core registers at edge 5. The first edges of each port group
+are listed below.
 
-After ``rst_ch_n[i]`` ends, partition i may issue a kept request and take a
-response in the first clk_ch cycle after its clk_ch logic leaves reset. After
-``rst_mgmt_n`` ends, the oldest waiting record may be presented in the first
-clk_mgmt cycle after the read-out leaves reset.
+==================  ===========================================================
+Port group          After ``rst_core_n``
+==================  ===========================================================
+M2S Req and RwD     ``m2s_req_ready`` and ``m2s_rwd_ready`` are 1 from edge 4.
+                    The first transfer, which is accepted, can take place at
+                    edge 5.
+S2M NDR and DRS     The ROB and the completion unit leave reset at edge 4.
+                    ``s2m_*_valid`` stays 0 until a response is ready.
+Controller N        Edge 4 is the first rising edge of every ``mcN_clk``.
+                    ``mcN_rsp_ready`` is 0 from edge 4, and every
+                    ``mcN_req_`` output is 0 from edge 6, the second rising
+                    edge.
+                    The clk_ch logic is held in reset for four clk_ch cycles
+                    and works from edge 12, the fifth rising edge of
+                    ``mcN_clk``.
+Management          ``mgmt_clk`` first rises at edge 5. The read-out leaves
+                    reset at edge 17, the fourth rising edge of ``mgmt_clk``,
+                    and may present the oldest waiting record from edge 21.
+==================  ===========================================================
+
+Requests accepted before the clk_ch domains leave reset wait in the partition
+queues.
+
+After ``rst_ch_n[i]`` ends, counting the first clk_core edge that samples the
+pin at 1 as edge 1, the clk_ch logic of partition i leaves reset at edge 4 or
+5, whichever is a rising edge of ``mcN_clk``. From that edge it may present a
+kept request and raise ``mcN_rsp_ready``. After ``rst_mgmt_n`` ends, counting
+the first rising edge of ``mgmt_clk`` that samples the pin at 1 as edge 1, the
+read-out leaves reset at edge 4 and may present the oldest waiting record
+from edge 5.
 
 12.3 Shift
 ----------

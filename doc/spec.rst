@@ -69,20 +69,27 @@ Tag store             top        four 128x64 single-port banks with a
                                  to two lookups a cycle
 Write-line buffer     top        64 lines in eight 64x64 two-port SRAMs, free
                                  map, one owed list for each partition linked
-                                 through the lines, write-data scheduler
+                                 through the lines, write-data scheduler,
+                                 write-data register and a copy of it for
+                                 each pair of partitions
 Dispatch              top        queue credits of each partition, dispatch
-                                 registers, write-data broadcast
+                                 register and a copy of it beside each
+                                 partition
 Reorder buffer        top        128 lines in eight 128x64 two-port SRAMs,
                                  slot allocation in request order, slot tables,
-                                 return grant scheduler, two 256-bit collection
-                                 trees, DRS in request order
+                                 return grant scheduler, a beat register for
+                                 each partition, two 256-bit collection trees
+                                 that merge the beat registers into one root
+                                 register each, DRS in request order
 Completion            top        two completion entries for each partition,
                                  round robin, tag lookup, NDR
 Error and management  top        two error entries for each partition, error
                                  FIFO of 16 records on clk_core, read-out on
                                  clk_mgmt, north port
 Clock and reset       top        clk_scan mux at the clk_core root, clk_mgmt
-                                 divider, reset synchronizers, divider release
+                                 divider, reset synchronizers, a copy of the
+                                 synchronized core reset for each unit and
+                                 each partition, divider release
 Request queue         partition  ``QUEUE_DEPTH`` headers, same-line match,
                                  age order, issue of the oldest ready entry
 Write gearbox         partition  three write-data buffers of 512 bits filled
@@ -98,6 +105,11 @@ Channel clocking      partition  divide-by-2, clk_scan bypass of the divider,
                                  forwarded ``mc_clk``
 ====================  =========  ==============================================
 
+Every partition output is registered at the top before any logic. The
+dispatch header reaches each partition from a copy of the dispatch register
+for that partition, and the write data from a copy for each pair of
+partitions (run r03).
+
 3 Pipeline and latency
 ======================
 
@@ -107,37 +119,47 @@ points are defined in the interface specification, section 7. A stage on
 clk_ch counts as two core cycles, because a clk_ch register captures on
 alternate clk_core edges.
 
-The request pipeline is planned as follows for a write, which is the longer
-case. Cycle k ends with the k-th clk_core edge after the transfer is presented
-at the west port.
+Reads and writes pass the same request stages, and a write's line travels
+beside its header. The stages are listed below. Cycle k ends with the k-th
+clk_core edge after the edge that presents the transfer at the west port.
 
 ===========  ========  =======================================================
 Cycle        Clock     Stage
 ===========  ========  =======================================================
 1            clk_core  west input register
-2            clk_core  ingress arbitration, RwD data written to the
-                       write-line SRAMs
+2            clk_core  accept register, RwD data written to the write-line
+                       SRAMs
 3            clk_core  decoder range match, CfgWr written
-4 to 5       clk_core  matched decoder's fields taken, interleave removal and
+4            clk_core  matched decoder's fields taken, first stage of the
                        divide by three
-6            clk_core  device address, channel pick, tag and slot allocation
-7            clk_core  tag SRAM write, dispatch register, write-line SRAM read
-8            clk_core  header in the partition input register, SRAM data
-                       registered
-9            clk_core  write data in the partition input register, queue
-                       entry written
-10           clk_core  queue select, bypassed when the queue is empty
-11 to 12     clk_ch    east output register, including the wait for the
-                       clk_ch edge
+5            clk_core  second stage of the divide by three
+6            clk_core  device address and channel pick into the dispatch
+                       head register, a write's line to the write-data
+                       scheduler
+7            clk_core  tag and slot allocation, tag SRAM write, dispatch
+                       register, scheduler pick and write-line SRAM read
+8            clk_core  dispatch register copy beside the partition, SRAM
+                       data in the write-data register
+9            clk_core  partition input register, write-data register copy
+                       beside the pair of partitions
+10           clk_core  queue entry and its ready flag written, line in a
+                       write-data buffer of the partition
+11 or 12     clk_core  grant register, loaded only at the clk_core edge in
+                       the middle of a clk_ch cycle
+12 or 13     clk_ch    east output register
 ===========  ========  =======================================================
 
-The pipeline uses 12 of the 18 cycles. The six spare cycles are kept for the
-write-data broadcast, which follows the divide by three and the tag write and
-runs from the SRAM columns about 300 um north and south to partitions 0 and
-7. Stages may move, but the sum stays within 18.
+The pipeline takes 12 cycles, or 13 when edge 11 is a rising edge of clk_ch
+and the grant waits a cycle, which leaves five of the 18 cycles spare. The
+dispatch header and the write data each cross the partition column in two
+register stages, one near the SRAMs and one beside the partitions, because a
+single stage over about 700 um of the column missed timing by 94 ps (run
+r02). A write's line leaves the scheduler in the cycle after decoding when
+its partition holds a write-data credit and owes no older line, so it reaches
+the partition with its header.
 
-The read pipeline is planned as follows, from the clk_ch edge that presents
-the last data beat at the east port.
+The read pipeline is listed below, from the clk_ch edge that presents the
+last data beat at the east port.
 
 ===========  ========  =======================================================
 Cycles       Clock     Stage
@@ -145,29 +167,39 @@ Cycles       Clock     Stage
 2            clk_ch    east input register
 1            clk_core  line buffer written, ``rd_req`` register
 1            clk_core  ``rd_req`` registered at the top
+1            clk_core  request count of the partition
 1            clk_core  grant register, ``rd_gnt`` sent
 1            clk_core  ``rd_gnt`` registered in the partition
 1            clk_core  low half in the partition's return register
-1            clk_core  high half in the return register, low half in the
-                       root register of its collection tree
-1            clk_core  high half in its root register, low half written to
-                       the ROB
-1            clk_core  high half written to the ROB
-1            clk_core  ROB read
-1            clk_core  DRS output register
+1            clk_core  low half in the top's beat register, high half in the
+                       return register
+1            clk_core  low half in the root register of its collection tree,
+                       high half in its beat register
+1            clk_core  low half held one cycle, high half in the root
+                       register of its tree
+1            clk_core  DRS output register, both halves written to the ROB
 ===========  ========  =======================================================
 
-The read pipeline uses 12 of the 14 cycles. The two spare cycles cover the
-case in which the partition that holds the head line returns another line
-first. The grant scheduler never grants one partition in two consecutive
-cycles, so the head line then follows two cycles later. The DRS tag lookup
-takes two cycles and runs beside the ROB write and read.
+The read pipeline uses 12 of the 14 cycles. A line that completes the head
+slot goes from the root registers straight into the DRS output register, and
+a line behind the head waits in the ROB until its slot reaches the head. The
+two spare cycles cover the case in which the partition that holds the head
+line returns another line first. The grant scheduler never grants one
+partition in two consecutive cycles, so the head line then follows two cycles
+later. Host tags are looked up in slot order up to eight slots ahead of the
+head, so the DRS tag lookup adds no cycle.
 
-The retry loop has one clk_ch cycle. ``mc_req_refuse`` is not registered in
-the partition. It selects the replay at the input of the east output register
-directly, so a refusal presented in clk_ch cycle n+1 sends the replay in cycle
-n+2. The path has the 2.0 ns clk_ch period less the 900 ps input budget and
-the 50 ps uncertainty.
+The bench measures 14 cycles of request latency for reads and for writes, and
+11 cycles of read latency for the head read, also with all eight partitions
+returning at once (run r05). Its controller model reads the cycle count after
+the clk_ch edge has advanced it, which adds one cycle to the request figure
+and takes one from the read figure. The stage counts above are the RTL's own.
+
+The retry loop has one clk_ch cycle, as measured by the bench (run r05).
+``mc_req_refuse`` is not registered in the partition. It selects the replay
+at the input of the east output register directly, so a refusal presented in
+clk_ch cycle n+1 sends the replay in cycle n+2. The path has the 2.0 ns
+clk_ch period less the 900 ps input budget and the 50 ps uncertainty.
 
 4 Throughput
 ============
@@ -203,31 +235,42 @@ of the four banks and leave the allocation two. A write of 512 bits enters the
 partition in one core cycle and leaves as two 256-bit beats on clk_ch. The
 west port, the collection trees and the DRS port run at their full rate, and
 so does the wd bus when all requests are writes. The other resources keep a
-margin.
+margin. With 3-way interleave over the eight channels the bench's sustained
+workload accepts 1,000 writes in each 1,000 core cycles of its write phase,
+and accepts and returns 1,000 reads in each 1,000 cycles of its read phase
+(run r05).
 
 The write-data credit loop must return a buffer to each partition once every
-eight core cycles. A buffer frees when its write is accepted.
-The loop is counted in the table below, with no refusal.
+eight core cycles. A buffer frees when its write is accepted. The loop is
+counted in the table below from the partition's ``wd_credit`` register around
+to the same register for the next write that the buffer holds, with no
+refusal.
 
-======  ==================================================================
-Cycles  Step
-======  ==================================================================
-1       ``wd_credit`` register in the partition
-1       credit registered at the top
-1       scheduler picks the partition, write-line SRAM read
-1       SRAM data registered
-1       data in the partition input register
-1       queue select of the waiting write
-2       first beat in the east output register (clk_ch)
-2       second beat, in whose cycle the write is accepted
-10      loop, no refusal
-======  ==================================================================
+========  ================================================================
+Cycles    Step
+========  ================================================================
+1         credit registered at the top
+1         credit count and open flag of the write-data scheduler
+1         scheduler picks the partition, write-line SRAM read
+1         SRAM data in the write-data register
+1         write-data register copy beside the pair of partitions
+1         line in the write-data buffer, queue entry ready
+1 or 2    grant register, at the clk_core edge in the middle of a clk_ch
+          cycle
+1         first beat in the east output register (clk_ch)
+4         the first beat's cycle and its refusal cycle, which carries the
+          second beat, after which the write is accepted
+1         buffer released, credit owed
+1         ``wd_credit`` register in the partition
+14 or 15  loop, no refusal
+========  ================================================================
 
 Each refusal adds two clk_ch cycles, which is four core cycles, and a write
-after a read can wait one more clk_ch cycle for the write-start rule. Two
-buffers carry a loop of 16 cycles, which one refusal and one such wait
-already use up. Three buffers carry a loop of 24 cycles, which covers two
-refusals of each write at the full rate, so the partition has three.
+after a read can wait one more clk_ch cycle for the write-start rule. Three
+buffers carry a loop of 24 cycles at one write every eight core cycles, which
+covers the 15 cycles and two refusals of each write, 23 cycles. Two buffers
+would carry 16 cycles, which a single refusal exceeds, so the partition has
+three.
 
 The table sizes leave the margins below.
 
@@ -235,20 +278,20 @@ The table sizes leave the margins below.
 Table               Margin
 ==================  ===========================================================
 Tags, 512           The queues and in-flight tables hold at most
-                    8 x (24 + 32) = 448 requests, which leaves 64 tags for the
-                    top's pipeline and for answers waiting for their lookup.
-                    At ``QUEUE_DEPTH`` 28 the sum is 480.
-ROB slots, 128      A slot is allocated in cycle 6 and its request leaves in
-                    cycle 12. The slot frees when its line enters the DRS
-                    output register, 12 cycles after the last beat, so it is
-                    held 18 cycles plus the controller's read time. One read
-                    a core cycle is carried while that time stays within
-                    128 - 18 = 110 ns.
+                    8 x (28 + 32) = 480 requests at ``QUEUE_DEPTH`` 28,
+                    which leaves 32 tags for the top's pipeline and for
+                    answers waiting for their lookup.
+ROB slots, 128      A slot is allocated in cycle 7 and its request's first
+                    beat leaves in cycle 12 or 13. The slot frees when its
+                    line enters the DRS output register, 12 cycles after the
+                    last beat, so it is held at most 18 cycles plus the
+                    controller's read time. One read a core cycle is carried
+                    while that time stays within 128 - 18 = 110 ns.
 Request ids, 32     At one request every 8 core cycles a channel carries a
                     controller round trip of 32 x 8 = 256 ns. At its peak read
                     rate of one a clk_ch cycle it carries 64 ns.
 Write lines, 64     One write a core cycle is carried while a line is held at
-                    most 64 cycles from its acceptance to its push on the
+                    most 64 cycles from its acceptance to its read for the
                     wd bus, of which the pipeline itself takes 7.
 ==================  ===========================================================
 
@@ -269,9 +312,9 @@ Reorder buffer         fakeregfile_128x64    8      8.36 x 33.60   280.9       o
 The macros take 5,564 um2 in all. A tag bank holds 128 entries of 64 bits, and
 the four banks hold the 512 tags with the bank given by index bits 8 and 7.
 The write-line buffer and the ROB store a 512-bit line as one 64-bit word in
-each of their eight macros. The ROB writes the low half of a line into four
-macros and the high half into the other four a cycle later, so it writes one
-line a core cycle. Reads are synchronous, with the data valid in the cycle
+each of their eight macros. The low half of a returning line waits one
+cycle in a register for its high half, and the ROB writes the two halves into
+its eight macros together, one line a core cycle. Reads are synchronous, with the data valid in the cycle
 after the read enable. The tag macro gives its read data 218 ps after the
 clock.
 
@@ -363,6 +406,29 @@ In ``shift`` the root mux selects clk_scan, and each partition feeds its
 clk_ch tree from its clock pin past the divider. All scanned registers then
 run on clk_scan.
 
+The partition's trees were built and routed in run r04. Their figures at SS,
+from the partition's clock pin, are listed below against the plan's shares.
+
+========  =========  ======  ==========
+Domain    Insertion  Skew    Plan share
+========  =========  ======  ==========
+clk_core  192 ps     12 ps   250 ps
+clk_ch    252 ps     5 ps    300 ps
+========  =========  ======  ==========
+
+clk_ch is generated at the clock mux, the first gate after the divider
+register, with the divider register's clock pin as its source, so its latency
+runs through the divider register alone. Generated from the ``clk_core`` port
+at first, it also took clk_core through the test input of the mapped mux and
+showed 449 ps of false skew (run r04). The clk_ch leaves land 60 ps after the
+clk_core leaves, near the 50 ps planned. The divider is clocked about 190 ps
+ahead of the mean clock arrival at the port registers, which leaves the
+``div_run`` input only tens of picoseconds of setup (run r04).
+
+The top's clock tree, its trunk included, is not built yet. The insertion
+delays from the ``clk_core`` pin, the skew over both levels and the spread of
+clk_ch across the partitions are therefore not measured.
+
 7 Resets and modes
 ==================
 
@@ -374,9 +440,12 @@ only registers outside the scan chains.
 ================  ============================================================
 Reset             Structure
 ================  ============================================================
-``rst_core_n``    Synchronized at the top with asynchronous assertion, then
-                  registered as ``rst_core_sync_n`` and sent to the partitions.
-                  It resets the whole block. The dividers stop and restart
+``rst_core_n``    Synchronized at the top with asynchronous assertion. The
+                  synchronizer loads one register for each top unit (request
+                  path, ROB, completions, error records) and one for each
+                  partition, which registers its copy once more, so no single
+                  register drives the whole block (run r03). It resets the
+                  whole block. The dividers stop and restart
                   together through ``div_run``, and the clk_ch and clk_mgmt
                   domains stay in synchronous reset for four of their cycles
                   after their clocks restart.
@@ -399,64 +468,82 @@ seen at the ports, are specified in the interface specification, section 12.
 ===========
 
 The outline is a rectangle. The partitions stand in one column against the
-east edge, each one square, with channel 0 at the south and 5 um channels
-between them. The top region lies west of the column. The link ports are on
-the west edge, the controller ports on the east edge, and management, resets
-and test on the north edge. Partitions route M1 to M6, and the top routes to
-M7.
+east edge, each one square, with channel 0 at the south. The top region lies
+west of the column. The link ports are on the west edge, the controller ports
+on the east edge, and management, resets and test on the north edge.
+Partitions route M1 to M6, and the top routes to M7.
 
-The first sizes follow from the cell estimates and the partition utilization
-of 58%. They assume a mean placed cell of about ten sites (0.146 um2, with a
-site of 0.054 x 0.270 um). A partition of 23,000 cells then needs
-23,000 x 0.146 / 0.58 = 5,790 um2, a square of 76 um. The mean cell area is
-replaced by the measured one at the first synthesis, and the sizes with it.
+The partition core is sized so that the synthesized cell area, with each flop
+counted at the size of its scan twin, fills 58% of it, in steps of four rows.
+The first plan assumed a mean cell of 0.146 um2 and a 76 um square for
+23,000 cells. At ``QUEUE_DEPTH`` 28 the partition synthesized to 20,283 cells
+of 3,326.8 um2 (run r01), 0.164 um2 a cell, so its core came out larger. The
+top region takes the width that its SRAM columns, their pin channels and the
+spine need, or that its cells need at 58%, whichever is wider. The sizes of
+the placed levels are listed below.
 
-=================  ================  ==========================================
-Region             First size (um)   Content
-=================  ================  ==========================================
-Partition          76 x 76           top interface on the west edge, controller
-                                     port on the east edge, clk_core logic in
-                                     the west half, clk_ch logic in the east
-                                     half
-Partition column   76 x 643          8 x 76 + 7 x 5 = 643
-Top region         70 x 660          link port, SRAMs, decoders, spine
-Die                150 x 660         column height and a margin set the height
-=================  ================  ==========================================
+=================  ========================  ==================================
+Region             Size (um)                 Content
+=================  ========================  ==================================
+Partition          84.24 x 84.24, core       top interface on the west edge,
+                   82.08 x 82.08 (runs r02,  controller port on the east edge,
+                   r04)                      clk_core logic in the west half,
+                                             clk_ch logic in the east half
+Partition column   84.24 x 709.8             8 x 84.24 + 7 x 5.13
+Top region         76.7 x 712                link port, SRAMs, decoders, spine
+Die                160.9 x 712 (run r02)     column height and a margin set
+                                             the height
+=================  ========================  ==================================
+
+The channels between partitions are 5.13 um, 19 rows of 0.27 um, the row
+count nearest to 5 um (runs r02, r03). The placed partition fills 58.8% to
+59.2% of its core (runs r02, r04). The clock tree and its repair add about
+4,650 hold buffers, 17% of the cells, mostly on west-port inputs that a
+register takes directly under a minimum input delay of zero, and they raise
+the utilization to 64.6%, and to 65.1% once routed (run r04), against the 58%
+planned.
 
 The top region is arranged by data flow. The west port pins sit in the middle
 300 um of the west edge beside the ingress and egress registers. The write-line
 and ROB SRAMs stand in two columns centred on the die's horizontal centre line,
 with the tag banks and the decoders beside them. A spine between the SRAMs and
-the partition column carries the dispatch buses, the write-data broadcast and
-the two collection trees north and south, and it branches east into each
-partition's west edge. The 2:1 stages of the collection trees stand at the
-partition boundaries. The top region is sized by the column's height rather
-than by its contents. Its 17,000 cells take about 2,480 um2 and the SRAMs
-5,564 um2 of its 46,200 um2, and the rest serves the spine's routing.
+the partition column carries the dispatch buses, the write-data bus and the
+return beats north and south, and it branches east into each partition's west
+edge. Each of these crosses the column in two register stages, the dispatch
+header and the write data through a copy of their register for each partition
+or pair of partitions, and the returns through a register for each partition
+ahead of the collection trees.
 
 The pins of each edge are counted from the port lists. Pins on a vertical edge
 use the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and pins on
-the north edge use M5. Pins are placed at least two tracks apart.
+the north edge use the vertical layers M5 (48 nm pitch) and M7 (64 nm pitch).
+Pins are placed at least two tracks apart and clear of the supply straps on
+their layer. The pins of each edge and the share of its slots that they use
+are listed below.
 
-==================  =====  ================================  ===============
-Edge                Pins   Layers                            Slots used
-==================  =====  ================================  ===============
-Partition, west     864    about 490 on M4, 374 on M6        62% M4, 75% M6
-Partition, east     563    M4                                71%
-Die, west           1199   M4, in the middle 300 um          38%
-Die, east           4504   M4, 563 beside each partition     71%
-Die, north          79     M5                                5%
-==================  =====  ================================  ===============
+==================  =====  ====================================  ===============
+Edge                Pins   Layers                                Slots used
+==================  =====  ====================================  ===============
+Partition, west     864    441 on M4, 423 on M6                  54% M4, 84% M6
+Partition, east     563    287 on M4, 276 on M6                  35% M4, 55% M6
+Die, west           1199   659 on M4, 540 on M6, in the middle   21% M4, 29% M6
+                           300 um
+Die, east           4504   2,296 on M4, 2,208 on M6, 563 beside  as the
+                           each partition                        partition's
+                                                                 east edge
+Die, north          79     43 on M5, 36 on M7                    6% M5, 8% M7
+==================  =====  ====================================  ===============
 
-On the 76 um partition edge M4 has 1,583 tracks, which gives 791 slots at
-two tracks apart. M6 has 1,187 tracks. The partition's M6 straps run east to
-west in VDD and VSS pairs, 0.288 um wide with 0.096 um between them, one pair
-every 5.4 um. With spacing each pair blocks 12 tracks, and the 14 pairs on the
-edge block 168, which leaves 1,019 tracks and about 500 slots. The west edge
-therefore offers about 1,290 slots for its 864 pins, two thirds of them, and
-neither layer is filled beyond three quarters. The die's east pins sit on M4
-straight east of their partition's pins, so the wires between them are a few
-microns long. The west edge is checked again once the partition is measured.
+Pins keep 1.5 um from the ends of a partition's 82.08 um core edge, which
+leaves 79.08 um. M4 carries no straps there and gives 1,647 tracks, or 824
+slots at two tracks apart. The partition's M6 straps run east to west in VDD
+and VSS pairs, 0.288 um wide with 0.096 um between them, one pair every
+5.4 um, the pitch of the power grid. With a pin's clearance each pair blocks
+about 15 tracks, and the 15 pairs along the edge leave 1,008 of the 1,235 M6
+tracks, or 505 slots. The west edge therefore uses 864 of 1,329 slots, 65%,
+with M6 filled beyond the three quarters first planned. The die's east pins
+lie on the partitions' own pins, on the same layer and at the same height,
+because the column stands flush with the east edge.
 
 9 Power grid and IR drop
 ========================
@@ -484,6 +571,10 @@ The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
 SRAM, 16 x 3 + 4 x 2 = 56 mW in all, about 89 mA at 0.63 V. All SRAMs are at
 the top, so this current loads the top's share only.
 
+IR drop is not measured yet on either level. The sign-off check of the routed
+partition could not run in run r04, because the bench did not build there,
+and the top is not routed.
+
 10 Scan
 =======
 
@@ -491,23 +582,26 @@ Each partition has two scan chains, and the top has sixteen. Top chain
 k = 2p + j runs from ``scan_in[k]`` through the top's segment k and then
 through chain j of partition p to ``scan_out[k]``. A lockup latch stands at
 each crossing between the levels, so the skew between a top leaf and a
-partition leaf costs no hold margin in shift. The chains shift at 100 MHz on
-clk_scan.
+partition leaf costs no hold margin in shift. Each partition chain runs
+through its share of the clk_core flops and then of the clk_ch flops, with a
+lockup latch at the change of clock, one in each chain. The chains shift at
+100 MHz on clk_scan.
 
 ASAP7 scan flops have only a QN output, so each flop inverts and a chain
-inverts its pattern when its length is odd. The shift simulation flushes a
-pattern through each chain and checks each chain's output with its parity.
-The chain lengths follow the measured register counts and are balanced within
-each level.
+inverts its pattern when it holds an odd number of flops. The lockup latches
+do not invert. The shift simulation flushes a pattern through each chain and
+checks each chain's output with its parity. The chains are balanced within
+each level. Their lengths are listed below.
 
-.. Fill in from the first stitched netlist of each level.
-
-=========================  ==================
-Chains                     Length (flops)
-=========================  ==================
-Partition chains 0 and 1   to be measured
-Top segments 0 to 15       to be measured
-=========================  ==================
+========================  =====================================  ========
+Chain                     Length                                 Inverts
+========================  =====================================  ========
+Partition chain 0         3,427 flops and a lockup latch (run    yes
+                          r04)
+Partition chain 1         3,426 flops and a lockup latch (run    no
+                          r04)
+Top segments 0 to 15      not stitched yet
+========================  =====================================  ========
 
 11 Sizes
 ========
@@ -516,21 +610,38 @@ The estimates are 23,000 placed cells for each partition and 17,000 for the
 top, 8 x 23,000 + 17,000 = 201,000 placed in all and 40,000 unique. The locked
 cell ceilings are twice each level's estimate. ``QUEUE_DEPTH`` moves the
 partition's size most, because each entry adds its registers, its 31-bit
-same-line comparator and its share of the age order. It is planned at 24 and
-may be set from 16 to 28. After the first synthesis it is set to the value
-that brings the partition nearest 23,000 cells.
+same-line comparator and its share of the age order. It was planned at 24 and
+may be set from 16 to 28, to the value that brings the partition nearest
+23,000 cells.
 
-.. Fill the measured column from the first synthesis report of each level,
-   and give the QUEUE_DEPTH chosen from it.
+The first synthesis gave 14,365, 18,096 and 20,283 cells at depths 16, 24 and
+28, about 470 cells for each entry (run r01). The estimate lies beyond the
+accepted range, so ``QUEUE_DEPTH`` is 28, the largest depth accepted and the
+nearest to the estimate. The partition is then about 12% under its estimate,
+with the full function of the plan.
 
-=========================  ===========  ===============  ==================
-Figure                     Estimate     Locked ceiling   First synthesis
-=========================  ===========  ===============  ==================
-mrt_chan cells             23,000       46,000           to be measured
-mrt_top cells              17,000       34,000           to be measured
-Placed cells in all        201,000                       to be measured
-``QUEUE_DEPTH``            24           16 to 28         to be measured
-=========================  ===========  ===============  ==================
+The top came to 37,155 cells at its first synthesis (run r01) and to 41,106
+with the register stages of run r03 (run r03). That is more than twice its
+estimate of 17,000 and above the 34,000 of its locked ceiling, though inside
+the 51,000, 1.5 times the ceiling, that the size check allows. The reorder
+buffer with its collection trees holds about 16,000 of these cells (run r01),
+which the estimate did not foresee. The changes of run r03, mainly the
+register copies of the dispatch header, the write data, the partition outputs
+and the core reset, added 3,951 more.
+
+The counts of each level are listed below. Synthesis is counted before the
+scan flop swap and layout buffers, and the partition's routed count includes
+about 4,650 hold buffers (run r04).
+
+===================  ========  =======  =============  =============  =============
+Cells                Estimate  Ceiling  Synthesized    Placed         Routed
+===================  ========  =======  =============  =============  =============
+mrt_chan             23,000    46,000   20,283 (r01)   21,714 (r02)   27,402 (r04)
+mrt_top              17,000    34,000   41,106 (r03)   71,279 (r03)   not routed
+Block, placed        201,000                           244,991
+===================  ========  =======  =============  =============  =============
+
+The placed total is 8 x 21,714 + 71,279 cells (runs r02, r03).
 
 12 Targets
 ==========

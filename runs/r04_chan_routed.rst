@@ -61,7 +61,8 @@ from its report.
 The configuration now names the SRAM models. About 4,650 hold buffers were
 added, 17% of the cells, mostly on west-port inputs captured directly under a
 minimum input delay of zero with 5% derates on about 200 ps of insertion, and
-they raise the utilization from 58.8% at placement to 64.6% after routing,
+they raise the utilization from 58.8% at placement to 64.6% after routing
+(cells over row area by the floorplan check; 65.1% in the flow report),
 against the plan's 58%. The ``div_run`` input has only tens of picoseconds of
 setup left, because the divider is clocked about 190 ps ahead of the mean
 clock arrival at the port registers.
