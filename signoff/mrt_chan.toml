@@ -25,7 +25,7 @@ sdc  = ["constraints/mrt_chan.shift.sdc"]
 # Scan and crossings
 # ==============================================================
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"

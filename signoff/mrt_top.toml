@@ -23,6 +23,28 @@ name = "shift"
 sdc  = ["constraints/mrt_top.shift.sdc"]
 
 # ==============================================================
+# Ports
+# ==============================================================
+# Drivers and loads of every port, and the budgets of the ports that the
+# limits leave open: scan ports in func mode, every port in shift mode
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ==============================================================
 # Macros
 # ==============================================================
 [[macro]]
@@ -47,7 +69,7 @@ lib  = { slow = "build/mrt_chan/views/mrt_chan_slow.lib", typical = "build/mrt_c
 # Scan and crossings
 # ==============================================================
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
