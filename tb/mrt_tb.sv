@@ -277,7 +277,7 @@ module mrt_tb;
 
     mrt_tb_ctrl ctrl (
       .rst_n       (ctrl_rst_n[c]),
-      .core_up     (core_up),
+      .core_up     (core_up && start_edges == 3'd4),
       .channel     (3'(c)),
       .mc_clk      (mc_clk[c]),
       .req_valid   (mc_req_valid[c]),
@@ -816,6 +816,16 @@ module mrt_tb;
       void'(send_read(addr));
     end
     wait_quiet();
+
+    // same line in a reused entry
+    note("same line in a reused queue entry");
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      refuse_read_pct[c]  = 0;
+      refuse_write_pct[c] = 0;
+      reorder[c]          = 1'b0;
+    end
+    for (int first = 0; first < NUM_CHAN; first += 4)
+      stepped_queue_round(first);
   endtask
 
   // ------------------------------------------------------------
@@ -900,6 +910,35 @@ module mrt_tb;
   // ------------------------------------------------------------
   // errors: misses, partial writes, opcodes, poison, stray responses
   // ------------------------------------------------------------
+  // Flushed writes of channel 2, decode misses and stray responses of
+  // channels 4 and 5 raise records from three sources around one cycle. The
+  // misses and strays start offset cycles after channel 2 enters reset.
+  task automatic records_together(int offset);
+    int     writes [4];
+    longint start;
+    write_rsp_hold[2] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      writes[i] = send_write(host_addr(0, 3'd2, next_line(2)), rand_line());
+    for (int i = 0; i < 4; i++)
+      while (requests[writes[i]].state != STATE_SEEN && core_cycle < watchdog_cycles)
+        @(posedge clk_core);
+    cycles(8);
+    start = core_cycle + 4;
+    for (int i = 0; i < REQ_CREDITS; i++)
+      void'(send_read(miss_addr(), start + offset));
+    for (int c = 4; c < 7; c++) begin
+      stray_from[c]  = start + offset;
+      stray_burst[c] = 3;
+    end
+    while (core_cycle < start)
+      @(posedge clk_core);
+    rst_ch_n[2] <= 1'b0;
+    cycles(24);
+    rst_ch_n[2]       <= 1'b1;
+    write_rsp_hold[2] = 1'b0;
+    wait_quiet();
+  endtask
+
   task automatic test_errors();
     logic [45:0] addr;
     int          num;
@@ -979,6 +1018,13 @@ module mrt_tb;
     void'(send_read(host_addr(0, 3'd1, 31'd10)));
     void'(send_read(host_addr(0, 3'd2, 31'd10)));
     wait_quiet();
+
+    // Records of three sources in one cycle take consecutive sequence
+    // numbers. The time from a channel reset to the records of its flushed
+    // writes is not specified, so the other two sources are swept across it.
+    note("records of three sources together");
+    for (int offset = -6; offset <= 30; offset += 3)
+      records_together(offset);
 
     // ordinary traffic after the errors
     light_refusals();
@@ -1121,6 +1167,31 @@ module mrt_tb;
       fail("no records reported lost with the error FIFO full");
     if (30 - lost_total < ERR_DEPTH)
       fail($sformatf("only %0d records kept by a %0d-record FIFO", 30 - lost_total, ERR_DEPTH));
+
+    // Stray responses back to back on four channels use up the error credits
+    // of each partition while the error FIFO still has room, so every event
+    // must come out as a record of its own, in the order of its partition
+    note("error events of four partitions back to back");
+    for (int first = 0; first < NUM_CHAN; first += 4) begin
+      for (int c = first; c < first + 4; c++)
+        stray_burst[c] = 8;
+      for (int c = first; c < first + 4; c++)
+        while (stray_burst[c] != 0 && core_cycle < watchdog_cycles)
+          @(posedge clk_core);
+      wait_quiet();
+    end
+
+    // All eight at once with the FIFO full, where each event is either
+    // recorded or counted as lost
+    note("error events of every partition with the error FIFO full");
+    start          = lost_total;
+    mgmt_ready_pct = 0;
+    for (int c = 0; c < NUM_CHAN; c++)
+      stray_burst[c] = 16;
+    cycles(300);
+    mgmt_ready_pct = 100;
+    wait_quiet();
+    note($sformatf("%0d of %0d events counted as lost", lost_total - start, NUM_CHAN * 16));
   endtask
 
   // ------------------------------------------------------------
@@ -1325,6 +1396,136 @@ module mrt_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Same-line order from a full queue
+  // ------------------------------------------------------------
+  localparam int PATTERN_PAIRS    = 0;
+  localparam int PATTERN_DISTINCT = 1;
+  localparam int PATTERN_CHAIN    = 2;
+
+  // The queue fills in arrival order while nothing issues, so request k of a
+  // pattern stands in entry k. PAIRS puts entries 0 and 3 on one line, and
+  // entries 4 and 20 on another with entries 5 to 19 waiting on a third line
+  // between them. DISTINCT gives every entry a line of its own. CHAIN puts
+  // entries 0 to 15 and 20 on one line.
+  function automatic logic [30:0] pattern_line(int pattern, logic [30:0] base, int k);
+    case (pattern)
+      PATTERN_PAIRS:
+        if (k == 3)
+          return base;
+        else if (k == 20)
+          return base + 31'd4;
+        else if (k >= 5 && k <= 19)
+          return base + 31'd5;
+      PATTERN_CHAIN:
+        if (k <= 15 || k == 20)
+          return base;
+      default: ;
+    endcase
+    return base + 31'(k);
+  endfunction
+
+  function automatic logic [30:0] fresh_lines(int channel, int count);
+    logic [30:0] first;
+    first = next_line(channel);
+    fresh_line[channel] += count - 1;
+    return first;
+  endfunction
+
+  task automatic wait_port(int nums [NUM_CHAN], int first);
+    for (int c = first; c < first + 4; c++)
+      while (requests[nums[c]].port_cycle == 0 && core_cycle < watchdog_cycles)
+        @(posedge clk_core);
+  endtask
+
+  // Four channels are reset while a full queue of reads is sent to each, and
+  // all of it issues from the first cycle after the reset. The line of entry
+  // 0 is refused twice, so its window is still open when entries 1 and 2
+  // have gone. parity sets the clk_ch phase at which the entries arrive.
+  task automatic reset_queue_round(int first, int pattern, int parity);
+    logic [30:0] base [NUM_CHAN];
+    wait_quiet();
+    for (int c = first; c < first + 4; c++)
+      rst_ch_n[c] <= 1'b0;
+    cycles(8);
+    while (core_cycle % 2 != longint'(parity))
+      @(posedge clk_core);
+    for (int c = first; c < first + 4; c++) begin
+      base[c] = fresh_lines(c, QUEUE_DEPTH);
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        void'(send_read(host_addr(0, 3'(c), pattern_line(pattern, base[c], k))));
+      if (pattern == PATTERN_PAIRS) begin
+        refuse_line[c]       = base[c];
+        refuse_line_count[c] = 2;
+      end
+    end
+    wait_link_empty();
+    cycles(40);
+    for (int c = first; c < first + 4; c++)
+      rst_ch_n[c] <= 1'b1;
+    wait_quiet();
+  endtask
+
+  // Every id of four channels is held by a write while a CHAIN queue fills.
+  // Two responses let entry 0, refused until further notice, and entry 16
+  // issue. Two more requests then take entries 0 and 16, the second on the
+  // line of the chain, so it is younger than entry 20 in a higher entry.
+  task automatic stepped_queue_round(int first);
+    logic [30:0] base  [NUM_CHAN];
+    int          head  [NUM_CHAN];
+    int          other [NUM_CHAN];
+    bit          done;
+    wait_quiet();
+    for (int c = first; c < first + 4; c++) begin
+      rsp_hold[c] = 1'b1;
+      for (int i = 0; i < IDS; i++)
+        void'(send_write(host_addr(0, 3'(c), next_line(c)), rand_line()));
+    end
+    do begin
+      @(posedge clk_core);
+      done = 1'b1;
+      for (int c = first; c < first + 4; c++)
+        if (inflight_now[c] < IDS)
+          done = 1'b0;
+    end while (!done && core_cycle < watchdog_cycles);
+
+    for (int c = first; c < first + 4; c++) begin
+      base[c] = fresh_lines(c, QUEUE_DEPTH);
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        int num;
+        num = send_read(host_addr(0, 3'(c), pattern_line(PATTERN_CHAIN, base[c], k)));
+        if (k == 0)
+          head[c] = num;
+        if (k == 16)
+          other[c] = num;
+      end
+    end
+    wait_link_empty();
+    cycles(40);
+
+    for (int c = first; c < first + 4; c++) begin
+      refuse_line[c]       = base[c];
+      refuse_line_count[c] = 1000;
+      rsp_allow[c]         = 1;
+    end
+    wait_port(head, first);
+    for (int c = first; c < first + 4; c++)
+      rsp_allow[c] = 1;
+    wait_port(other, first);
+
+    for (int c = first; c < first + 4; c++) begin
+      void'(send_read(host_addr(0, 3'(c), next_line(c))));
+      void'(send_read(host_addr(0, 3'(c), base[c])));
+    end
+    wait_link_empty();
+    cycles(40);
+    for (int c = first; c < first + 4; c++) begin
+      refuse_line_count[c] = 0;
+      rsp_hold[c]          = 1'b0;
+    end
+    wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------
   // rst_ch: channel resets in mid-traffic
   // ------------------------------------------------------------
   task automatic test_rst_ch();
@@ -1399,6 +1600,18 @@ module mrt_tb;
     rst_ch_n[1] <= 1'b1;
     wait_quiet();
     reset_extra[1] = 0;
+
+    // full queues after a channel reset
+    note("full queues after channel resets");
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      refuse_read_pct[c] = 0;
+      reorder[c]         = 1'b0;
+    end
+    for (int parity = 0; parity < 2; parity++)
+      for (int first = 0; first < NUM_CHAN; first += 4)
+        reset_queue_round(first, parity == 0 ? PATTERN_PAIRS : PATTERN_DISTINCT, parity);
+    for (int first = 0; first < NUM_CHAN; first += 4)
+      reset_queue_round(first, PATTERN_DISTINCT, 0);
   endtask
 
   // ------------------------------------------------------------

@@ -63,6 +63,7 @@ module mrt_tb_ctrl (
 
   held_t       held [$];
   replay_t     replays [$];
+  longint      line_beat [logic [30:0]];
   beat_t       prev;
   longint      cycle;
   int          hold_count;
@@ -73,6 +74,7 @@ module mrt_tb_ctrl (
 
   send_t       send_kind;
   int          send_index_id;
+  int          stray_id;
   logic        send_second;
   logic        rsp_valid_q;
 
@@ -98,6 +100,7 @@ module mrt_tb_ctrl (
   function automatic void clear_state();
     held.delete();
     replays.delete();
+    line_beat.delete();
     prev        = '0;
     refuse_q    = 1'b0;
     rsp_valid_q = 1'b0;
@@ -113,6 +116,7 @@ module mrt_tb_ctrl (
     reset_reported = 1'b0;
     random_state   = '0;
     send_index_id  = 0;
+    stray_id       = 0;
     rsp_id         = '0;
     rsp_write      = 1'b0;
     rsp_data       = '0;
@@ -199,7 +203,7 @@ module mrt_tb_ctrl (
     end else if (!rst_n) begin
       // In reset: after the synchronizer the partition offers and takes nothing
       reset_cycles <= reset_cycles + 1;
-      if (reset_cycles >= 4 && (req_valid !== 1'b0 || rsp_ready !== 1'b0) && !reset_reported) begin
+      if (core_up && reset_cycles >= 4 && (req_valid !== 1'b0 || rsp_ready !== 1'b0) && !reset_reported) begin
         fail($sformatf("controller port %0d active during its reset (valid %b, rsp_ready %b)",
                        channel, req_valid, rsp_ready));
         reset_reported <= 1'b1;
@@ -272,10 +276,23 @@ module mrt_tb_ctrl (
       if (cur.valid && !cur.second)
         ctrl_port_seen(channel, cur.write, cur.addr, 1'b0, 1'b1);
 
+      // A request to a line is selected only after the refusal window of the
+      // previous request to that line has ended, which is the cycle after its
+      // last beat, and it is selected at least one cycle before its first beat
+      if (cur.valid && !cur.second && !is_replay && line_beat.exists(cur.addr) &&
+          cycle - line_beat[cur.addr] < 3)
+        fail($sformatf("controller port %0d: id %0d to line %h sent %0d clk_ch cycles after the last beat of another request to that line",
+                       channel, cur.id, cur.addr, cycle - line_beat[cur.addr]));
+      if (cur.valid)
+        line_beat[cur.second ? prev.addr : cur.addr] = cycle;
+
       // refusal of this beat, given in the next cycle
       refuse_next_beat = 1'b0;
       if (refusable(cur)) begin
-        if (refuse_next[channel] > 0) begin
+        if (refuse_line_count[channel] > 0 && cur.addr == refuse_line[channel]) begin
+          refuse_line_count[channel]--;
+          refuse_next_beat = 1'b1;
+        end else if (refuse_next[channel] > 0) begin
           refuse_next[channel]--;
           refuse_next_beat = 1'b1;
         end else
@@ -338,6 +355,19 @@ module mrt_tb_ctrl (
           rsp_poison  <= 1'b0;
           rsp_valid_q <= 1'b1;
           inject_stray_id[channel] = -1;
+        end else if (stray_burst[channel] > 0 && longint'(core_cycle) >= stray_from[channel]) begin
+          // stray responses back to back
+          while (held_position(5'(stray_id)) >= 0)
+            stray_id = (stray_id + 1) % IDS;
+          expect_record(4'(channel), CODE_STRAY_ID, 16'(stray_id), 1, 1);
+          send_kind    = SEND_STRAY;
+          rsp_id      <= 5'(stray_id);
+          rsp_write   <= 1'b1;
+          rsp_data    <= '0;
+          rsp_poison  <= 1'b0;
+          rsp_valid_q <= 1'b1;
+          stray_id     = (stray_id + 1) % IDS;
+          stray_burst[channel]--;
         end else if (inject_mismatch[channel] && held.size() != 0 && !held[0].write) begin
           expect_record(4'(channel), CODE_KIND, 16'(held[0].id), 1, 1);
           send_kind    = SEND_STRAY;
@@ -347,7 +377,8 @@ module mrt_tb_ctrl (
           rsp_poison  <= 1'b0;
           rsp_valid_q <= 1'b1;
           inject_mismatch[channel] = 1'b0;
-        end else if (!rsp_hold[channel] && longint'(core_cycle) >= rsp_release_cycle &&
+        end else if ((!rsp_hold[channel] || rsp_allow[channel] > 0) &&
+                     longint'(core_cycle) >= rsp_release_cycle &&
                      random_below(100) >= rsp_gap_pct[channel]) begin
           int choice;
           int ready_count;
@@ -360,6 +391,8 @@ module mrt_tb_ctrl (
                 choice = i;
             end
           if (choice >= 0) begin
+            if (rsp_hold[channel])
+              rsp_allow[channel]--;
             send_kind     = SEND_HELD;
             send_index_id = held[choice].id;
             send_second   = 1'b0;

@@ -237,6 +237,11 @@ package mrt_tb_pkg;
   int     poison_reads      [NUM_CHAN];
   int     inject_stray_id   [NUM_CHAN];
   bit     inject_mismatch   [NUM_CHAN];
+  int     stray_burst       [NUM_CHAN];
+  longint stray_from        [NUM_CHAN];
+  int     rsp_allow         [NUM_CHAN];
+  logic [30:0] refuse_line  [NUM_CHAN];
+  int     refuse_line_count [NUM_CHAN];
   longint rsp_release_cycle;
 
   // controller observations
@@ -267,6 +272,11 @@ package mrt_tb_pkg;
       poison_reads[c]     = 0;
       inject_stray_id[c]  = -1;
       inject_mismatch[c]  = 1'b0;
+      stray_burst[c]      = 0;
+      stray_from[c]       = 0;
+      rsp_allow[c]        = 0;
+      refuse_line[c]      = '0;
+      refuse_line_count[c] = 0;
     end
     rsp_release_cycle = 0;
   endfunction
