@@ -659,17 +659,17 @@ Hold uncertainty                                 8 ps               sign-off che
 Port budget, west                                400 ps             sign-off checks sdc, slack and clocks
 Port budget, east                                900 ps             sign-off checks sdc and slack, against ``mcN_clk``
 Port budget, north                               2.0 ns             sign-off checks sdc and slack, against ``mgmt_clk``
-Insertion delay, clk_core / clk_ch               600 / 710 ps       ``scripts/check_clocks.tcl``
-Skew in each domain                              100 ps             ``scripts/check_clocks.tcl``
-Spread of clk_ch across partitions               100 ps             ``scripts/check_clocks.tcl``
-Timing across the hierarchy                      no negative slack  ``scripts/flat_timing.tcl``
+Insertion delay, clk_core / clk_ch               600 / 710 ps       ``scripts/check_clocks.tcl`` (not written)
+Skew in each domain                              100 ps             ``scripts/check_clocks.tcl`` (not written)
+Spread of clk_ch across partitions               100 ps             ``scripts/check_clocks.tcl`` (not written)
+Timing across the hierarchy                      no negative slack  ``scripts/flat_timing.tcl`` (not written)
 Request latency, queue empty                     18 core cycles     bench run ``+test=latency``
 Read latency, oldest read                        14 core cycles     bench run ``+test=latency``
 Retry loop, refusal to replay                    1 clk_ch cycle     bench run ``+test=latency``
 Throughput, requests, writes and DRS             1 a core cycle     bench run ``+test=workload``, sign-off goals
 SLVT share of cells                              28% at most        ``scripts/check_vt.py``
 IR drop per rail, partition / top                1% / 2%            sign-off check ir on each level
-IR drop per rail, levels added                   3%                 ``scripts/check_ir.py``
+IR drop per rail, levels added                   3%                 ``scripts/check_ir.py`` (not written)
 Partition utilization                            58%                ``scripts/check_floorplan.py``
 Channels between partitions                      10 um at most      ``scripts/check_floorplan.py``
 Cells, partition / top                           46,000 / 34,000    sign-off check size
