@@ -750,6 +750,8 @@ module mrt_tb;
     logic [45:0] addr;
     int          pair_read  [24];
     int          pair_write [24];
+    // The same-line waits in every queue entry take about 80000 cycles
+    watchdog_cycles = 120000;
     bring_up();
     program_decoder(0, 24'h010, 24'h010, make_ctrl(1'b1, IW_1, 3'd0, 3'd0, 12'h000));
     wait_quiet();
@@ -814,6 +816,86 @@ module mrt_tb;
       addr = host_addr(0, 3'(rand_below(8)), 31'(80 + rand_below(2)));
       void'(send_write(addr, rand_line()));
       void'(send_read(addr));
+    end
+    wait_quiet();
+
+    // Long responses keep most ids of channel 0 in flight, so the same-line
+    // waits fall on many queue entries and many ids
+    note("same-line waits on channel 0 over many ids");
+    refuse_read_pct[0]  = 40;
+    refuse_write_pct[0] = 40;
+    latency_max[0]      = 40;
+    reorder[0]          = 1'b1;
+    for (int k = 0; k < 400; k++) begin
+      addr = host_addr(0, 3'd0, 31'(100 + rand_below(6)));
+      if (rand_below(2) == 0)
+        void'(send_read(addr));
+      else
+        void'(send_write(addr, rand_line()));
+      if (rand_below(2) == 0)
+        void'(send_read(host_addr(0, 3'd0, next_line(0))));
+    end
+    wait_quiet();
+
+    // Reads of a line refused until further notice hold the first entries of
+    // channel 0, so the read that follows a write to its line waits in entry
+    // depth on the write's id. Reads sent just before the write vary that id.
+    note("same-line waits in every queue entry of channel 0");
+    refuse_read_pct[0]  = 0;
+    refuse_write_pct[0] = 50;
+    latency_max[0]      = 12;
+    for (int depth = 0; depth < QUEUE_DEPTH - 2; depth++) begin
+      logic [30:0] held;
+      held                 = next_line(0);
+      refuse_line[0]       = held;
+      refuse_line_count[0] = 1000;
+      void'(send_read(host_addr(0, 3'd0, held)));
+      cycles(12);
+      for (int k = 0; k < depth; k++)
+        void'(send_read(host_addr(0, 3'd0, held)));
+      wait_link_empty();
+      cycles(6);
+      for (int k = 0; k < 6; k++) begin
+        longint when;
+        int     extra;
+        extra = (k * 5 + depth) % (QUEUE_DEPTH - 1 - depth);
+        when  = core_cycle + 4;
+        for (int j = 0; j < extra; j++)
+          void'(send_read(host_addr(0, 3'd0, next_line(0)), when));
+        when = when + extra + 2;
+        addr = host_addr(0, 3'd0, next_line(0));
+        void'(send_write(addr, rand_line(), 1'b0, RWD_MEMWR, when));
+        void'(send_read(addr, when + 2 + k % 4));
+        wait_link_empty();
+        cycles(k % 3);
+      end
+      cycles(24);
+      refuse_line_count[0] = 0;
+      wait_quiet();
+    end
+    refuse_read_pct[0]  = 0;
+    refuse_write_pct[0] = 0;
+    latency_max[0]      = 6;
+
+    // Decoders 1 and 2 reach channel lines with bits 26 to 30 set, and alias
+    // decoder 0's lines in their lower bits
+    note("channel 0 lines with high address bits");
+    program_decoder(1, 24'h020, 24'h010, make_ctrl(1'b1, IW_1, 3'd0, 3'd0, 12'hF80));
+    program_decoder(2, 24'h030, 24'h010, make_ctrl(1'b1, IW_1, 3'd0, 3'd0, 12'h480));
+    wait_quiet();
+    for (int k = 0; k < 48; k++) begin
+      logic [30:0] low;
+      low = 31'(300 + k * 37);
+      void'(send_write(host_addr(0, 3'd0, low), rand_line()));
+      void'(send_write(host_addr(1, 3'd0, low | 31'h7C00_0000), rand_line()));
+      void'(send_write(host_addr(2, 3'd0, low | 31'h2400_0000), rand_line()));
+    end
+    for (int k = 0; k < 48; k++) begin
+      logic [30:0] low;
+      low = 31'(300 + k * 37);
+      void'(send_read(host_addr(0, 3'd0, low)));
+      void'(send_read(host_addr(1, 3'd0, low | 31'h7C00_0000)));
+      void'(send_read(host_addr(2, 3'd0, low | 31'h2400_0000)));
     end
     wait_quiet();
 
@@ -1583,6 +1665,30 @@ module mrt_tb;
     wait_quiet();
     if (flushed_reads + flushed_writes - flushed < IDS)
       fail($sformatf("%0d requests flushed by the reset of channel 5, %0d were in flight",
+                     flushed_reads + flushed_writes - flushed, IDS));
+
+    // Channel 0 holds reads on most ids and writes on the last ones, and is
+    // reset with all of them in flight and more queued
+    note("channel 0 reset with reads and writes on many ids");
+    flushed            = flushed_reads + flushed_writes;
+    rsp_hold[0]        = 1'b1;
+    refuse_read_pct[0] = 0;
+    for (int i = 0; i < IDS + 12; i++)
+      if (i >= IDS - 6 && i % 2 == 0)
+        void'(send_write(host_addr(0, 3'd0, next_line(0), rand_below(12)), rand_line()));
+      else
+        void'(send_read(host_addr(0, 3'd0, next_line(0), rand_below(12))));
+    while (inflight_now[0] < IDS && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    cycles(120);
+    rst_ch_n[0] <= 1'b0;
+    cycles(2);
+    rsp_hold[0] = 1'b0;
+    cycles(40);
+    rst_ch_n[0] <= 1'b1;
+    wait_quiet();
+    if (flushed_reads + flushed_writes - flushed < IDS)
+      fail($sformatf("%0d requests flushed by the reset of channel 0, %0d were in flight",
                      flushed_reads + flushed_writes - flushed, IDS));
 
     // the controller leaves reset after the partition and refuses until then
