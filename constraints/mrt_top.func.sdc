@@ -100,9 +100,9 @@ foreach port [lsort [get_ports mc*_clk]] {
 }
 
 # Crossings between the synchronous clocks take the larger setup margin
-foreach clock $ch_clocks {
-  set_clock_uncertainty -setup 50 -from [get_clocks clk_core] -to [get_clocks $clock]
-  set_clock_uncertainty -setup 50 -from [get_clocks $clock] -to [get_clocks clk_core]
+foreach ch_clock $ch_clocks {
+  set_clock_uncertainty -setup 50 -from [get_clocks clk_core] -to [get_clocks $ch_clock]
+  set_clock_uncertainty -setup 50 -from [get_clocks $ch_clock] -to [get_clocks clk_core]
 }
 set_clock_uncertainty -setup 100 -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
 set_clock_uncertainty -setup 100 -from [get_clocks clk_mgmt] -to [get_clocks clk_core]
@@ -145,14 +145,14 @@ set_output_delay {*}$at_core -min 0            $link_outputs
 # East interface, controllers, clk_chN at mcN_clk
 # ==============================================================
 set controller_budget 900
-foreach clock $ch_clocks {
-  set prefix mc[string range $clock 6 end]_
+foreach ch_clock $ch_clocks {
+  set prefix mc[string range $ch_clock 6 end]_
   set inputs  [get_ports -filter "direction == input" ${prefix}*]
   set outputs [get_ports -filter "direction == output" [list ${prefix}req_* ${prefix}rsp_*]]
-  set_input_delay  -clock $clock -max $controller_budget $inputs
-  set_input_delay  -clock $clock -min 0                  $inputs
-  set_output_delay -clock $clock -max $controller_budget $outputs
-  set_output_delay -clock $clock -min 0                  $outputs
+  set_input_delay  -clock $ch_clock -max $controller_budget $inputs
+  set_input_delay  -clock $ch_clock -min 0                  $inputs
+  set_output_delay -clock $ch_clock -max $controller_budget $outputs
+  set_output_delay -clock $ch_clock -min 0                  $outputs
 }
 
 # The partition's timing view refers its controller port to its clk_core
@@ -161,15 +161,15 @@ foreach clock $ch_clocks {
 # through those pins get the whole clk_ch cycle, as inside the partition.
 # The flow's port clock check proves on each placed partition that every
 # register at that port is on clk_ch alone.
-foreach clock $ch_clocks {
-  set forward [get_ports mc[string range $clock 6 end]_clk]
+foreach ch_clock $ch_clocks {
+  set forward [get_ports mc[string range $ch_clock 6 end]_clk]
   set partition [get_cells -of_objects [get_pins -of_objects [get_nets [get_name $forward]] -filter "direction == output"]]
   set port_inputs  [get_pins -of_objects $partition -filter "direction == input && name =~ mc_*"]
   set port_outputs [get_pins -of_objects $partition -filter "direction == output && (name =~ mc_req_* || name =~ mc_rsp_*)"]
-  set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $clock]
-  set_multicycle_path -hold  1 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $clock]
-  set_multicycle_path -setup 2 -end   -from [get_clocks $clock] -to $port_inputs
-  set_multicycle_path -hold  1 -end   -from [get_clocks $clock] -to $port_inputs
+  set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $ch_clock]
+  set_multicycle_path -hold  1 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $ch_clock]
+  set_multicycle_path -setup 2 -end   -from [get_clocks $ch_clock] -to $port_inputs
+  set_multicycle_path -hold  1 -end   -from [get_clocks $ch_clock] -to $port_inputs
 }
 
 # ==============================================================
@@ -212,3 +212,10 @@ set_input_delay  {*}$at_core -max $test_budget $test_inputs
 set_input_delay  {*}$at_core -min 0            $test_inputs
 set_output_delay {*}$at_core -max $test_budget $test_outputs
 set_output_delay {*}$at_core -min 0            $test_outputs
+
+# The scan outputs are read only in shift. Here each follows the last
+# flop of a partition's chain, and from the southern partitions it
+# crosses the die to the north edge, about 700 um, so these paths get two
+# core cycles; the hold check stays at the launching edge.
+set_multicycle_path -setup 2 -end -to $test_outputs
+set_multicycle_path -hold  1 -end -to $test_outputs

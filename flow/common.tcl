@@ -93,6 +93,14 @@ proc load_stage {stage corners} {
   read_libraries $corners
   read_sdc $::level_sdc
   set_layer_values
+
+  # Before the tree the ideal clock's slew reaches register pins only, so
+  # a hardened block's clock pin would take the slew of the whole
+  # unbuffered clock net into its output arcs. It gets that of a built
+  # tree instead.
+  if {[info exists ::place(block_clock_pins)]} {
+    set_assigned_transition $::place(block_clock_slew) [get_pins $::place(block_clock_pins)]
+  }
 }
 
 proc save_stage {stage} {
@@ -105,11 +113,46 @@ proc save_stage {stage} {
 # partition name in each chain.
 proc write_scan_chains {def_file order_file} {
   set chains {}
+  set previous {}
   set input [open $order_file]
   while {[gets $input line] >= 0} {
     if {[string match "#*" $line] || [string match "chain\t*" $line]} { continue }
     lassign [split $line "\t"] chain position instance clock scan_in scan_out
+
+    # A hardened block's own elements stand in its chain: the block takes
+    # their place, entered by its pin on the net of the element before
+    if {[regexp {^(.*?[^\\])/} $instance -> block_name]} {
+      if {[lindex $previous 0] eq $block_name} { continue }
+      set block_inst [[ord::get_db_block] findInst $block_name]
+      set nets [list [[[[ord::get_db_block] findInst [lindex $previous 0]] findITerm [lindex $previous 1]] getNet]]
+      set block_input {}
+      for {set depth 0} {$depth < 16 && $block_input eq "" && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {$inst eq $block_inst} {
+              set block_input [[$iterm getMTerm] getName]
+            } elseif {[[$inst getMaster] getName] ne "" && [llength [$inst getITerms]] <= 4} {
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+              }
+            }
+          }
+        }
+        set nets $next
+      }
+      if {$block_input eq ""} {
+        error "scan chain $chain enters $block_name by no pin"
+      }
+      set block_output [string map [list $::scan(block_input_pin) $::scan(block_output_pin)] $block_input]
+      dict lappend chains $chain [format "      %s ( IN %s ) ( OUT %s )" $block_name $block_input $block_output]
+      set previous [list $block_name $block_output]
+      continue
+    }
     dict lappend chains $chain [format "      %s ( IN %s ) ( OUT %s )" $instance $scan_in $scan_out]
+    set previous [list $instance $scan_out]
   }
   close $input
 
@@ -214,6 +257,56 @@ proc clock_leaves {clock {apart {}}} {
   return $found
 }
 
+# Insertion of a hardened block's clock from its pin, from the block's
+# own final report: mean, least and largest, for one scene and clock
+proc block_insertion {scene clock_name {part mean}} {
+  set input [open $::env(BLOCK_CLOCKS)]
+  set text [read $input]
+  close $input
+  set pattern [format {(?n)^\s+%s\s+%s\s+\d+ leaves, insertion\s+([-\d.]+) ps \(\s*([-\d.]+) to\s+([-\d.]+)\)} $scene $clock_name]
+  if {![regexp $pattern $text -> mean least largest]} {
+    error "no insertion of $clock_name at $scene in $::env(BLOCK_CLOCKS)"
+  }
+  return [set $part]
+}
+
+# Leaves of the hardened blocks at each scene: the arrival at their clock
+# pins plus their own insertion
+proc block_leaf_lines {} {
+  set lines {}
+  foreach mode [dict keys $::level_sdc_by_mode] {
+    set scenes [lmap scene [sta::scenes] {
+      if {[regsub {_[^_]+$} [$scene name] ""] eq $mode} { $scene name } else { continue }
+    }]
+    if {![llength $scenes]} { continue }
+    set_mode $mode
+    foreach scene $scenes {
+      set arrivals {}
+      set clock_name ""
+      foreach pin [get_pins $::clock(block_clock_pins)] {
+        set clock_name [get_name [lindex [get_property $pin clocks] 0]]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+        set head "($clock_name ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+          error "no arrival of $clock_name at [get_full_name $pin]"
+        }
+        lappend arrivals [expr {($early + $late) / 2.0}]
+      }
+      set least   [tcl::mathfunc::min {*}$arrivals]
+      set largest [tcl::mathfunc::max {*}$arrivals]
+      set mean    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      lappend lines [format "  %-12s %-9s %5d block pins at %6.1f ps (%6.1f to %6.1f), block leaves %6.1f ps (%6.1f to %6.1f)" \
+        $scene $clock_name [llength $arrivals] $mean $least $largest \
+        [expr {$mean + [block_insertion $scene $clock_name]}] \
+        [expr {$least + [block_insertion $scene $clock_name least]}] \
+        [expr {$largest + [block_insertion $scene $clock_name largest]}]]
+    }
+  }
+  set_mode [lindex [dict keys $::level_sdc_by_mode] 0]
+  return $lines
+}
+
 # Stages from the clock tree on: paths, limits and clocks of every scene,
 # and one summary line a scene
 proc report_scenes {stage} {
@@ -261,7 +354,28 @@ proc report_scenes {stage} {
     }
   }
   set_mode [lindex [dict keys $::level_sdc_by_mode] 0]
+  if {[info exists ::clock(block_clock_pins)]} {
+    puts $summary [join [block_leaf_lines] "\n"]
+  }
   close $summary
+}
+
+# Ends whose hold the level cannot mend, named with their reason in the
+# level's settings, are left out of hold repair and timed again for the
+# reports
+proc hold_repair_exclusions {action} {
+  if {![info exists ::checks(hold_left)]} { return }
+  set modes [lsort -unique [lmap scene [sta::scenes] {regsub {_[^_]+$} [$scene name] ""}]]
+  foreach mode $modes {
+    set_mode $mode
+    set pins [get_pins -filter "direction == input" $::checks(hold_left)]
+    if {$action eq "leave"} {
+      set_false_path -hold -to $pins
+    } else {
+      unset_path_exceptions -hold -to $pins
+    }
+  }
+  set_mode [lindex $modes 0]
 }
 
 # ==============================================================

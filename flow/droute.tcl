@@ -33,9 +33,11 @@ detailed_route -output_drc $level_dir/reports/5_4_droute_drc.rpt \
 # Extraction drops the router's patches, so the markers are mended again
 # before the database is written
 extract_parasitics -for_timing
+hold_repair_exclusions leave
 repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
   -hold_args [list -max_buffer_percent $clock(hold_buffers)] \
   -route_args [list -top_routing_layer $route(top_layer) -or_seed $route(seed)]
+hold_repair_exclusions restore
 finish_route
 
 set violations [router_violations $level_dir/reports/5_4_droute_drc.rpt]

@@ -217,34 +217,59 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Scan stitching by location, clock trees and repair, global and
 # detailed route, fill and the final database. Every stage from the
 # clock tree on times both modes at the slow and the fast corner.
-ROUTED_LEVELS := $(PARTITION)
+ROUTED_LEVELS := $(PARTITION) mrt_top
+
+# The top's chains go on through the partitions' chains, and its clock
+# tree lands with the partitions' own insertion, so it reads both from
+# the routed partition. Its GDS takes in the partition's, and the SRAMs,
+# which the kit ships without layout, stay empty cells.
+STITCH_SCRIPT_mrt_chan := flow/scan_stitch.tcl
+STITCH_SCRIPT_mrt_top  := flow/top_stitch.tcl
+CTS_SCRIPT_mrt_chan    := flow/cts.tcl
+CTS_SCRIPT_mrt_top     := flow/top_cts.tcl
+
+BLOCK_CHAINS := $(BUILD)/$(PARTITION)/scan_chains.tsv
+BLOCK_CLOCKS := $(BUILD)/$(PARTITION)/reports/6_final_summary.txt
+BLOCK_GDS    := $(BUILD)/$(PARTITION)/6_final.gds
+
+BLOCK_INPUTS_mrt_chan  :=
+BLOCK_INPUTS_mrt_top   := $(BLOCK_CHAINS) $(BLOCK_CLOCKS)
+BLOCK_ENV_mrt_chan     :=
+BLOCK_ENV_mrt_top      := BLOCK_CHAINS=$(BLOCK_CHAINS) BLOCK_CLOCKS=$(BLOCK_CLOCKS)
+STREAM_INPUTS_mrt_chan :=
+STREAM_INPUTS_mrt_top  := $(BLOCK_GDS)
+STREAM_OPTIONS_mrt_chan :=
+STREAM_OPTIONS_mrt_top := --blocks $(BLOCK_GDS) --allow-empty 'fake.*'
+
+$(BLOCK_CHAINS): $(BUILD)/$(PARTITION)/5_1_stitch.odb ;
+$(BLOCK_CLOCKS): $(BUILD)/$(PARTITION)/6_final.odb ;
 
 # $(call routed_rules,LEVEL)
 define routed_rules
 
-$(1)_ROUTED_ENV = $$($(1)_ENV) LEVEL_SHIFT_SDC=$$(SHIFT_SDC_$(1))
+$(1)_ROUTED_ENV = $$($(1)_ENV) LEVEL_SHIFT_SDC=$$(SHIFT_SDC_$(1)) $$(BLOCK_ENV_$(1))
 $(1)_SDCS := $$(SDC_$(1)) $$(SHIFT_SDC_$(1))
+$(1)_ROUTED_INPUTS := $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) $$(BLOCK_INPUTS_$(1))
 
-$$($(1)_DIR)/stamps/stitch: $$($(1)_DIR)/5_dplace.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) \
-                            flow/scan_stitch.tcl FORCE
+$$($(1)_DIR)/stamps/stitch: $$($(1)_DIR)/5_dplace.odb $$($(1)_ROUTED_INPUTS) $$(STITCH_SCRIPT_$(1)) FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/5_1_stitch.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/cts.tcl FORCE
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/5_1_stitch.odb $$($(1)_ROUTED_INPUTS) $$(CTS_SCRIPT_$(1)) FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_2_cts.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/groute.tcl FORCE
+$$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_2_cts.odb $$($(1)_ROUTED_INPUTS) flow/groute.tcl FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/droute: $$($(1)_DIR)/5_3_groute.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/droute.tcl FORCE
+$$($(1)_DIR)/stamps/droute: $$($(1)_DIR)/5_3_groute.odb $$($(1)_ROUTED_INPUTS) flow/droute.tcl FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_droute.odb $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) flow/final.tcl FORCE
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_droute.odb $$($(1)_ROUTED_INPUTS) flow/final.tcl FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/5_1_stitch.odb: $$($(1)_DIR)/stamps/stitch
 	@echo "scan stitch of $(1)"
-	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/scan_stitch.tcl > $$($(1)_DIR)/logs/5_1_stitch.log 2>&1 \
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) $$(STITCH_SCRIPT_$(1)) > $$($(1)_DIR)/logs/5_1_stitch.log 2>&1 \
 	  || { tail -30 $$($(1)_DIR)/logs/5_1_stitch.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/5_1_stitch.txt
 $$($(1)_DIR)/5_2_cts.odb: $$($(1)_DIR)/stamps/cts
 	@echo "clock tree of $(1)"
-	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/cts.tcl > $$($(1)_DIR)/logs/5_2_cts.log 2>&1 \
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) $$(CTS_SCRIPT_$(1)) > $$($(1)_DIR)/logs/5_2_cts.log 2>&1 \
 	  || { tail -30 $$($(1)_DIR)/logs/5_2_cts.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/5_2_cts_summary.txt
 $$($(1)_DIR)/5_3_groute.odb: $$($(1)_DIR)/stamps/groute
@@ -269,10 +294,10 @@ $$($(1)_FINAL) &: $$($(1)_DIR)/stamps/final
 	@cat $$($(1)_DIR)/reports/6_final.txt $$($(1)_DIR)/reports/6_final_summary.txt
 
 # GDS streamed from the final DEF, with the cells as instances
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/stream.py $(FLOW_SETUP)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/stream.py $(FLOW_SETUP) $$(STREAM_INPUTS_$(1))
 	@echo "GDS of $(1)"
 	@$(PYTHON) flow/stream.py $$< $$@.new --top $(1) --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $$(MACRO_LEFS_$(1)) --cells $(CELL_GDS) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $$(MACRO_LEFS_$(1)) --cells $(CELL_GDS) $$(STREAM_OPTIONS_$(1)) \
 	  > $$($(1)_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/6_final_gds.log; exit 1; }
 	@mv -f $$@.new $$@
 	@tail -1 $$($(1)_DIR)/logs/6_final_gds.log
@@ -338,9 +363,32 @@ $(VIEWS_ALL) &: $(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS)
 $(PARTITION)-views: $(VIEWS_ALL)
 
 # ==============================================================
+# Hand-off views of the top
+# ==============================================================
+# Abstract and a timing view for each corner, each corner in a session
+# of its own with that corner's parasitics; the netlist and the
+# parasitics are the final stage's.
+TOP_VIEWS_DIR := $(BUILD)/mrt_top/views
+TOP_VIEWS     := $(TOP_VIEWS_DIR)/mrt_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS_DIR)/mrt_top_$(corner).lib)
+
+$(BUILD)/mrt_top/stamps/views: $(mrt_top_FINAL) $(SDC_mrt_top) $(FLOW_COMMON) flow/views.tcl FORCE
+	$(stamp)
+
+$(TOP_VIEWS) &: $(BUILD)/mrt_top/stamps/views
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@echo "views of mrt_top"
+	@$(foreach corner,slow typical fast, \
+	  $(mrt_top_ENV) VIEWS_CORNER=$(corner) VIEWS_FROM=$(BUILD)/mrt_top/6_final.odb VIEWS_DIR=$(TOP_VIEWS_DIR) \
+	  VIEWS_SPEF=$(BUILD)/mrt_top/6_final_$(corner).spef \
+	  $(PNR_RUN) flow/views.tcl > $(BUILD)/mrt_top/logs/views_$(corner).log 2>&1 \
+	  || { tail -20 $(BUILD)/mrt_top/logs/views_$(corner).log; exit 1; };)
+
+mrt_top-views: $(TOP_VIEWS)
+
+# ==============================================================
 # Groups
 # ==============================================================
 flow-synth: $(foreach level,$(LEVELS),$(level)-synth)
 flow-place: $(foreach level,$(LEVELS),$(level)-place)
 
-.PHONY: flow-synth flow-place $(PARTITION)-views
+.PHONY: flow-synth flow-place $(PARTITION)-views mrt_top-views

@@ -18,7 +18,14 @@ set_dont_use $place(dont_use)
 unset_dont_use $clock(allowed)
 set_dont_use $clock(barred)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+# One share of the tracks held back on every layer, or one a layer
+if {[llength $route(adjustment)] == 1} {
+  set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+} else {
+  foreach {layer share} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 
 # ==============================================================
 # Global route
@@ -33,9 +40,12 @@ global_route -congestion_report_file $congestion_file
 # Repair on routed estimates
 # ==============================================================
 estimate_parasitics -global_routing
+hold_repair_exclusions leave
 repair_design
+set repair_options [expr {[info exists route(repair_options)] ? $route(repair_options) : {}}]
 repair_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
-  -max_buffer_percent $clock(hold_buffers)
+  -max_buffer_percent $clock(hold_buffers) {*}$repair_options
+hold_repair_exclusions restore
 detailed_placement
 check_placement -verbose
 global_connect

@@ -10,8 +10,12 @@ import layout_facts as facts_lib
 
 PARTITION = "mrt_chan"
 
-# Channel between partitions: 19 rows, the nearest to 5 um
-CHANNEL = 5.13
+# Channel between partitions, about 5 um. Partitions stand on the common
+# grid of the M4 and M6 tracks, so that each edge pin meets a track of the
+# top at the same height: the channel is the rest of a pitch of whole grid
+# steps.
+CHANNEL = 5.0
+PIN_GRID = 0.192
 
 # SRAM columns from west to east, each found by its master
 TAG_MASTER = "fakeram7_128x64"
@@ -42,12 +46,16 @@ def by_master(facts, master):
     return sorted(found, key=lambda m: natural_key(m["name"]))
 
 
+def partition_pitch(part):
+    return facts_lib.snap_up(part["height"] + CHANNEL, PIN_GRID)
+
+
 def partition_column(facts):
     parts = by_master(facts, PARTITION)
     if not parts:
         raise SystemExit("macros: no partition instance found")
     width = parts[0]["width"]
-    height = len(parts) * parts[0]["height"] + (len(parts) - 1) * CHANNEL
+    height = (len(parts) - 1) * partition_pitch(parts[0]) + parts[0]["height"] + PIN_GRID
     return {"width": width, "height": height, "count": len(parts)}
 
 
@@ -72,9 +80,13 @@ def place_top(facts, size):
 
     # Partition column, flush with the east edge, channel 0 at the south
     parts = by_master(facts, PARTITION)
+    pitch = partition_pitch(parts[0])
+    first = facts_lib.snap_up(core_y0, PIN_GRID)
+    if first + (len(parts) - 1) * pitch + parts[0]["height"] > core_y1:
+        raise SystemExit("macros: the partition column does not fit the core")
     for index, part in enumerate(sorted(parts, key=lambda m: natural_key(m["name"]))):
         x = die_x1 - part["width"]
-        y = core_y0 + index * (part["height"] + CHANNEL)
+        y = first + index * pitch
         placed.append({"name": part["name"], "master": part["master"], "x": x, "y": y,
                        "width": part["width"], "height": part["height"], "orient": "R0"})
 

@@ -31,13 +31,13 @@ set pins(edge_margin)       1.5
 # ==============================================================
 # M1 and M2 rails, M5 and M6 straps over the top region, M7 straps over
 # the whole die that join the partitions' M6 pins and the SRAMs' M4 pins
-# through M5.
+# through M5. The M7 straps are the block's supply pins.
 set pdn(rail_width)         0.018
 # Straps: layer, width, spacing, pitch, offset from the core origin (um)
 set pdn(straps)             {{M5 0.120 0.072 5.4  0.300}
                              {M6 0.288 0.096 5.4  0.513}
                              {M7 0.544 0.544 10.8 2.000}}
-set pdn(grid_options)       {}
+set pdn(grid_options)       {-pins M7}
 set pdn(strap_options)      {}
 # The kit's rules want M6 to M7 via cuts 45 nm apart, which the default arrays miss
 set pdn(connects)           {{-layers {M1 M2}}
@@ -72,6 +72,44 @@ set scan(keep)              {*divider_state* *_sync.stage* *_hold.stage*}
 set scan(enable)            scan_en
 
 # ==============================================================
+# Scan stitching
+# ==============================================================
+# Sixteen chains. Chain k runs through the k-th band of the top's flops
+# from the south, the bands cut by height in equal counts, and then
+# through chain k % 2 of partition k / 2 to scan_out[k]. Inside a band
+# the management flops come first. A DLLx1 lockup latch on the launching
+# clock stands at each change of domain and at each entry into a
+# partition, whose flops take the clock through its own tree.
+set scan(inputs)            {}
+set scan(outputs)           {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan(inputs)  "scan_in\[$chain\]"
+  lappend scan(outputs) "scan_out\[$chain\]"
+}
+set scan(domains)           {clk_mgmt clk_core}
+set scan(input_pin)         SI
+set scan(output_pin)        QN
+set scan(clock_pin)         CLK
+set scan(strip_height)      3.0
+set scan(never_last)        {*_sync.stage*}
+set scan(lockup_cell)       DLLx1_ASAP7_75t_L
+set scan(lockup_data_pin)   D
+set scan(lockup_enable_pin) CLK
+set scan(lockup_output_pin) Q
+set scan(repeaters)         {BUF* INV* HB*}
+
+# Partition chains
+set scan(block_name)        u_chan_%d
+set scan(block_chains)      2
+set scan(block_input_pin)   scan_in
+set scan(block_output_pin)  scan_out
+
+# Port buffers, added with the chains; clock ports are the tree's
+set scan(clock_ports)       {clk_core clk_scan}
+set scan(port_buffer)       BUFx2_ASAP7_75t_R
+set scan(port_buffer_pattern) BUF*
+
+# ==============================================================
 # Checks
 # ==============================================================
 # Endpoints that set_max_delay alone bounds: first stages of the reset
@@ -80,14 +118,121 @@ set scan(enable)            scan_en
 # stitched, as the partitions tie theirs low.
 set checks(bounded_ends)    {{*_sync.stage\[0\]*} */rst_ch_n {scan_out\[*}}
 
+# The partitions' controller response inputs run straight from the die's
+# east edge, where no cell can stand, and their hold in the partition's
+# timing view is the partition's to mend. Hold repair leaves them; the
+# reports still time them.
+set checks(hold_left)       {u_chan_*/mc_rsp_* u_chan_*/mc_req_refuse}
+
 # ==============================================================
 # Placement
 # ==============================================================
 set place(routing_layers)   M2-M7
 set place(clock_layers)     M4-M7
 set place(clock_wire_layer) M5
-set place(density)          0.60
+# The top's cells fill about a quarter of the room between the macros,
+# so a low target spreads them off the SRAM pin channels and the link
+# port strip, where global routing crowds
+set place(density)          0.40
 set place(corners)          {slow}
 set place(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
                              DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R}
 set place(seed)             1
+
+# Slew at the partitions' clock pins until the tree is built (ps)
+set place(block_clock_pins) {u_chan_*/clk_core}
+set place(block_clock_slew) 30
+
+# ==============================================================
+# Clock tree
+# ==============================================================
+# Repair sees both modes at the slow and the fast corner
+set clock(modes)            {func shift}
+set clock(corners)          {slow fast}
+
+# Root mux, management divider, its inverter and the management mux in
+# LVT at these drives
+set clock(path_cells)       {DFFHQN DFFHQNx2_ASAP7_75t_L
+                             INV    INVx3_ASAP7_75t_L
+                             OA222  OA222x2_ASAP7_75t_L}
+set clock(source)           clk_core
+set clock(divider)          *u_mgmt_divider.divider_state*
+set clock(divided)          clk_mgmt
+set clock(forwarded)        mgmt_clk
+set clock(offset_registers) {*divider_state*}
+
+# Clock gates built of a latch and an AND gate
+set clock(gate_latches)     *enable_latched*
+set clock(gate_latch_output) Q
+set clock(gate_latch_clock) CLK
+
+# LVT tree cells; skew limit per domain (ps)
+set clock(buffers)          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                             BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock(max_skew)         50
+set clock(options)          {-no_gate_clones -apply_ndr half}
+
+# The SRAM clock pins wait outside the build and then hang on the leaf
+# net of the register tree nearest each pin, so the tree builder puts
+# them on no tree of their own ahead of the registers.
+set clock(sram_masters)     {fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64}
+set clock(sram_clock_pins)  {clk wclk rclk}
+
+# Partition trunk: a binary tree of LVT buffers from the root mux along
+# the west edge of the partition column, balanced by its shape, one level
+# a halving of the column, two partition pins at each last buffer.
+set clock(block_master)     mrt_chan
+set clock(block_clock_pin)  clk_core
+set clock(block_clock_pins) {u_chan_*/clk_core}
+set clock(block_clocks)     {clk_ch*}
+set clock(trunk_buffers)    {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(trunk_entry_buffer) BUFx16f_ASAP7_75t_L
+set clock(trunk_leaf_pins)  2
+set clock(trunk_offset)     4.0
+
+# Every clk_core leaf, the partitions' included, lands at one time at
+# the slow corner: delay cells go ahead of the register tree or of the
+# trunk, whichever is early, and ahead of the clk_mgmt tree. A step is
+# one delay cell (ps).
+set clock(delay_cell)       BUFx4_ASAP7_75t_L
+set clock(delay_limit)      16
+set clock(delay_step)       20
+set clock(leaf_sample)      8
+
+# Repair after the tree (ps), as in the partition. The SRAM inputs want
+# about 50 ps of hold, which hold repair pads.
+set clock(setup_margin)     20
+set clock(hold_margin)      10
+set clock(hold_buffers)     40
+set clock(allowed)          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R *_ASAP7_75t_SL}
+set clock(barred)           {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL}
+
+# ==============================================================
+# Routing
+# ==============================================================
+# Signals on M2 to M7 with pin access on M1, clocks on M4 to M7, supply
+# straps and pins on M7
+set route(signal_layers)    M2-M7
+set route(clock_layers)     M4-M7
+set route(top_layer)        M7
+# Tracks held back by layer: the lower layers carry the pin access of
+# the SRAM columns and the link port, the upper ones the long buses
+set route(adjustment)       {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
+set route(setup_margin)     10
+set route(hold_margin)      10
+set route(seed)             1
+
+# On global routes the top misses by a few paths only; repair that keeps
+# the tree of buffers from placement and changes few cells keeps the
+# spine beside the partition column from filling up
+set route(repair_options)   {-skip_buffer_removal -few_cells}
+
+# ASAP7 gives no antenna rules and has no diode; bridges would serve
+set route(antenna_repair)   {-jumper_only -ratio_margin 30}
+
+# ==============================================================
+# Fill
+# ==============================================================
+set fill(cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                             FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -18,6 +18,49 @@ def layer_map(tech_file):
     return options, tech.dbu
 
 
+def merge_block(layout, gds):
+    """Fills a hardened block's cell from its own GDS. Cells that the
+    layout already holds with the same name and extent, the kit's cells
+    and vias, are shared; any other is copied under the block's name."""
+    block = db.Layout()
+    block.read(gds)
+    tops = block.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"stream: {gds} has {len(tops)} top cells")
+    block_top = tops[0]
+    target = layout.cell(block_top.name)
+    if target is None:
+        sys.exit(f"stream: the design has no cell {block_top.name} for {gds}")
+    if layout.dbu != block.dbu:
+        sys.exit(f"stream: {gds} has another database unit")
+
+    copies = {}
+
+    def copy_into(source, destination):
+        for layer in block.layer_indexes():
+            info = block.get_info(layer)
+            destination.shapes(layout.layer(info)).insert(source.shapes(layer))
+        for instance in source.each_inst():
+            child = instance.cell
+            array = instance.cell_inst.dup()
+            array.cell_index = cell_for(child).cell_index()
+            destination.insert(array)
+
+    def cell_for(source):
+        if source.cell_index() in copies:
+            return copies[source.cell_index()]
+        found = layout.cell(source.name)
+        if found is not None and not found.is_empty() and found.bbox() == source.bbox():
+            copies[source.cell_index()] = found
+            return found
+        copy = layout.create_cell(f"{block_top.name}_{source.name}")
+        copies[source.cell_index()] = copy
+        copy_into(source, copy)
+        return copy
+
+    copy_into(block_top, target)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -27,6 +70,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells without layout")
+    parser.add_argument("--blocks", nargs="+", default=[], help="GDS files of hardened blocks")
     args = parser.parse_args()
 
     # DEF with the technology's vias; the LEF paths are given in full, since
@@ -49,6 +93,8 @@ def main():
             cell.clear()
     for gds in args.cells:
         layout.read(gds)
+    for gds in args.blocks:
+        merge_block(layout, gds)
 
     # Only the design's own tree goes into the stream
     stream = db.Layout()

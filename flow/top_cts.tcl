@@ -1,0 +1,500 @@
+# ==============================================================
+# top_cts.tcl  top clock trees, partition trunk, timing repair
+# ==============================================================
+
+source flow/common.tcl
+
+read_db $level_dir/5_1_stitch.odb
+read_scenes $clock(modes) $clock(corners)
+set_layer_values
+set_dont_use $place(dont_use)
+set_routing_layers -signal $place(routing_layers) -clock $place(clock_layers)
+set_wire_rc -clock -layer $place(clock_wire_layer)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+  }
+  return $inputs
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc move_pins {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# ==============================================================
+# Roots and the management clock path
+# ==============================================================
+# The root mux is the one load of the clk_core port, and its output the
+# root of every clk_core register. The management mux is the source of
+# the divided clock; between it and the divider registers stand only
+# single-input cells.
+set port_net [[$block findBTerm $clock(source)] getNet]
+set root_mux {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isOutputSignal]} { set root_mux [$iterm getInst] }
+}
+if {$root_mux eq ""} {
+  error "cts: the port $clock(source) drives nothing"
+}
+set root_net [output_net $root_mux]
+
+set mgmt_pin [get_property [get_clocks $clock(divided)] sources]
+set mgmt_mux [$block findInst [get_full_name [get_cells -of_objects $mgmt_pin]]]
+set dividers [lmap cell [get_cells $clock(divider)] {$block findInst [get_full_name $cell]}]
+
+set path_cells [concat $root_mux $mgmt_mux $dividers]
+set test_inputs {}
+foreach input [signal_inputs $mgmt_mux] {
+  set driver [net_driver [$input getNet]]
+  if {$driver eq ""} {
+    lappend test_inputs $input
+    continue
+  }
+  set walked {}
+  while {$driver ne "" && $driver ni $dividers && [llength [signal_inputs $driver]] == 1} {
+    lappend walked $driver
+    set driver [net_driver [[lindex [signal_inputs $driver] 0] getNet]]
+  }
+  if {$driver in $dividers} {
+    lappend path_cells {*}$walked
+  }
+}
+set path_cells [lsort -unique $path_cells]
+
+# LVT cells of the clock budget
+foreach inst $path_cells {
+  set base [regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
+  if {![dict exists $clock(path_cells) $base]} {
+    error "cts: no clock path cell is set for [$inst getName] ([[$inst getMaster] getName])"
+  }
+  $inst swapMaster [$db findMaster [dict get $clock(path_cells) $base]]
+}
+
+# ==============================================================
+# Sinks that wait outside the build
+# ==============================================================
+# SRAM clock pins and partition clock pins leave the root net; the
+# management mux's test inputs, straight from the test clock port, wait
+# too, so that the management registers get a tree of their own.
+set sram_pins {}
+set block_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $clock(sram_masters)} {
+    foreach pin $clock(sram_clock_pins) {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend sram_pins $iterm }
+    }
+  } elseif {[$master getName] eq $clock(block_master)} {
+    lappend block_pins [$inst findITerm $clock(block_clock_pin)]
+  }
+}
+set sram_waiting [odb::dbNet_create $block clock_sram_waiting]
+set block_waiting [odb::dbNet_create $block clock_partition_waiting]
+set test_waiting [odb::dbNet_create $block clock_test_waiting]
+set test_net [[lindex $test_inputs 0] getNet]
+move_pins $sram_pins $sram_waiting
+move_pins $block_pins $block_waiting
+move_pins $test_inputs $test_waiting
+
+# The forwarded clock port hangs on the management mux during the build,
+# without the port buffer that it got with the other ports
+set forward_port [$block findBTerm $clock(forwarded)]
+set forward_driver [net_driver [$forward_port getNet]]
+if {$forward_driver ne "" && $forward_driver ne $mgmt_mux} {
+  remove_buffers [get_cells [$forward_driver getName]]
+}
+
+# The partitions' forwarded clocks have no way from clk_core while their
+# pins wait, so they go until the constraints are read again after the
+# tree
+foreach mode $clock(modes) {
+  set_mode $mode
+  set forwarded [get_clocks -quiet $clock(block_clocks)]
+  if {[llength $forwarded]} {
+    delete_generated_clock $forwarded
+  }
+}
+set_mode [lindex $clock(modes) 0]
+
+# ==============================================================
+# Register trees
+# ==============================================================
+estimate_parasitics -placement
+stage_hook cts
+clock_tree_synthesis -buf_list $clock(buffers) -max_skew $clock(max_skew) {*}$clock(options)
+
+# The divider registers are clocked straight from the root mux, ahead of
+# the clk_core tree
+foreach divider $dividers {
+  set divider_clock [$divider findITerm CLK]
+  if {[$divider_clock getNet] ne $root_net} {
+    move_pins [list $divider_clock] $root_net
+  }
+}
+
+# A clock gate is a latch and an AND gate. The tree builder takes the
+# latch for one more register and clocks it at the leaves, but it has to
+# close when the AND's clock input rises, so it moves onto that net and
+# beside the gate, and the buffers that placement put between them go.
+set gate_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match $clock(gate_latches) [$inst getName]]} { continue }
+  set net [[$inst findITerm $clock(gate_latch_output)] getNet]
+  set gate_clock {}
+  set gate {}
+  set between {}
+  while {$net ne "NULL" && $gate_clock eq ""} {
+    set next "NULL"
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { continue }
+      set load_inst [$load getInst]
+      set inputs [signal_inputs $load_inst]
+      if {[llength $inputs] == 1} {
+        set next [output_net $load_inst]
+        lappend between $load_inst
+        continue
+      }
+      set gated 0
+      foreach iterm [$load_inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set gated 1
+        }
+      }
+      foreach input $inputs {
+        if {$gated && $input ne $load && [[$input getNet] getSigType] eq "CLOCK"} {
+          set gate_clock [$input getNet]
+          set gate $load_inst
+        }
+      }
+    }
+    set net $next
+  }
+  if {$gate_clock ne ""} {
+    move_pins [list [$inst findITerm $clock(gate_latch_clock)]] $gate_clock
+    $inst setLocation {*}[$gate getLocation]
+    $inst setPlacementStatus PLACED
+    lappend gate_buffers {*}[lmap buffer $between {$buffer getName}]
+  }
+}
+if {[llength $gate_buffers]} {
+  remove_buffers [get_cells $gate_buffers]
+}
+
+# ==============================================================
+# Forwarded management clock
+# ==============================================================
+# It leaves from a copy of the clk_mgmt leaf buffer nearest its pin, on
+# that buffer's input, so it reaches the pin with the management
+# registers and not from the mux
+set ::clock_tree_built 1
+set forward_box [[lindex [$forward_port getBPins] 0] getBBox]
+set forward_x   [expr {([$forward_box xMin] + [$forward_box xMax]) / 2}]
+set forward_y   [expr {([$forward_box yMin] + [$forward_box yMax]) / 2}]
+set nearest {}
+set nearest_distance Inf
+foreach clock_pin [all_registers -clock $clock(divided) -clock_pins] {
+  set iterm [[$block findInst [get_full_name [get_cells -of_objects $clock_pin]]] findITerm [get_property $clock_pin lib_pin_name]]
+  set leaf [net_driver [$iterm getNet]]
+  if {$leaf eq "" || $leaf eq $mgmt_mux} { continue }
+  lassign [$leaf getLocation] x y
+  set distance [expr {abs($x - $forward_x) + abs($y - $forward_y)}]
+  if {$distance < $nearest_distance} {
+    set nearest_distance $distance
+    set nearest $leaf
+  }
+}
+if {$nearest eq ""} {
+  error "cts: the tree of $clock(divided) has no leaf buffer"
+}
+set mgmt_net [$forward_port getNet]
+$forward_port disconnect
+$mgmt_net rename ${clock(divided)}_root
+set forward_driver [odb::dbInst_create $block [$nearest getMaster] $clock(forwarded)_driver]
+set leaf_input [lindex [signal_inputs $nearest] 0]
+[$forward_driver findITerm [[$leaf_input getMTerm] getName]] connect [$leaf_input getNet]
+set forward_net [odb::dbNet_create $block $clock(forwarded)]
+$forward_net setSigType CLOCK
+[$forward_driver findITerm Y] connect $forward_net
+$forward_port connect $forward_net
+$forward_driver setLocation {*}[$nearest getLocation]
+$forward_driver setPlacementStatus PLACED
+
+move_pins $test_inputs $test_net
+odb::dbNet_destroy $test_waiting
+
+# ==============================================================
+# Partition trunk
+# ==============================================================
+# Each level stands at the middle of the pins below it, on a column just
+# west of the partitions, so every path from the root mux to a partition
+# pin has the same buffers and the same wire.
+set trunk_cells {}
+set trunk_x Inf
+foreach iterm $block_pins {
+  set trunk_x [expr {min($trunk_x, [[$iterm getBBox] xMin] / double($dbu) - $clock(trunk_offset))}]
+}
+
+proc trunk_level {pins input_net level index} {
+  set ys [lmap pin $pins {lindex $pin 1}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set master [lindex $::clock(trunk_buffers) [expr {min($level, [llength $::clock(trunk_buffers)] - 1)}]]
+  set name clock_trunk_${level}_$index
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($::trunk_x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_cells $name
+
+  if {[llength $pins] <= $::clock(trunk_leaf_pins)} {
+    move_pins [lmap pin $pins {lindex $pin 0}] $net
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  trunk_level [lrange $pins 0 [expr {$half - 1}]] $net [expr {$level + 1}] [expr {2 * $index}]
+  trunk_level [lrange $pins $half end] $net [expr {$level + 1}] [expr {2 * $index + 1}]
+}
+
+set trunk_pins [lsort -real -index 1 [lmap iterm $block_pins {
+  list $iterm [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]
+}]]
+# The trunk leaves the root mux through a buffer beside it, so that the
+# mux drives no long wire
+set trunk_entry_net [odb::dbNet_create $block clock_trunk_entry]
+$trunk_entry_net setSigType CLOCK
+trunk_level $trunk_pins $trunk_entry_net 0 0
+set trunk_root [odb::dbInst_create $block [$db findMaster $clock(trunk_entry_buffer)] clock_trunk_entry]
+$trunk_root setLocation {*}[$root_mux getLocation]
+$trunk_root setPlacementStatus PLACED
+[$trunk_root findITerm A] connect $root_net
+[$trunk_root findITerm Y] connect $trunk_entry_net
+lappend trunk_cells clock_trunk_entry
+odb::dbNet_destroy $block_waiting
+
+# ==============================================================
+# Leaf times
+# ==============================================================
+# Mean clock arrival, midway between early and late, at the slow corner
+# of the functional mode: of a sample of the registers of a clock, or of
+# the partition pins plus the partition's own insertion from its pin
+set scene_first [[lindex [sta::scenes] 0] name]
+
+proc pin_arrival {pin clock_name} {
+  with_output_to_variable text [list report_arrival -scene $::scene_first -digits 6 $pin]
+  set head "($clock_name ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no arrival of $clock_name at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc register_leaves {clock_name} {
+  set pins [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins]
+  set values {}
+  set index 0
+  foreach pin $pins {
+    if {[incr index] % $::clock(leaf_sample) && [llength $pins] > 100} { continue }
+    set kept 1
+    foreach pattern $::clock(offset_registers) {
+      if {[string match $pattern [get_full_name $pin]]} { set kept 0 }
+    }
+    if {[get_property [$pin instance] is_macro]} { set kept 0 }
+    if {$kept} { lappend values [pin_arrival $pin $clock_name] }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc block_leaves {} {
+  set values [lmap pin [get_pins $::clock(block_clock_pins)] {pin_arrival $pin $::clock(source)}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] + [block_insertion $::scene_first $::clock(source)]}]
+}
+
+# Inserts one delay cell ahead of the pins of a group and returns its input
+proc delay_ahead {pins name} {
+  set first [lindex $pins 0]
+  set x [expr {[lindex [[$first getInst] getLocation] 0] / double($::dbu)}]
+  set y [expr {[lindex [[$first getInst] getLocation] 1] / double($::dbu)}]
+  set cell [insert_buffer -buffer_cell $::clock(delay_cell) \
+              -load_pins [get_pins [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]] \
+              -buffer_name $name -net_name ${name}_net -location [list $x $y]]
+  lappend ::delay_cells $cell
+  set inst [$::block findInst [get_full_name $cell]]
+  return [list [$inst findITerm A]]
+}
+
+# ==============================================================
+# Delay ahead of the early tree
+# ==============================================================
+# The register tree's entry is every load of the root net but the
+# dividers and the trunk
+set delay_cells {}
+set tree_entry {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] in $dividers || [$iterm getInst] eq $trunk_root} { continue }
+  lappend tree_entry $iterm
+}
+set trunk_entry [list [$trunk_root findITerm A]]
+
+set report [open $level_dir/reports/5_2_cts_delay.txt w]
+estimate_parasitics -placement
+set core [register_leaves $clock(source)]
+set partition [block_leaves]
+puts $report [format "clk_core leaves: top %.1f ps, partitions %.1f ps" $core $partition]
+set step $clock(delay_step)
+set count 0
+while {abs($core - $partition) > $step / 2} {
+  if {[incr count] > $clock(delay_limit)} {
+    error "cts: $clock(delay_limit) delay cells leave the top's leaves [format %.1f [expr {$core - $partition}]] ps from the partitions'"
+  }
+  set before [expr {abs($core - $partition)}]
+  if {$core < $partition} {
+    set tree_entry [delay_ahead $tree_entry clock_delay_tree_$count]
+  } else {
+    set trunk_entry [delay_ahead $trunk_entry clock_delay_trunk_$count]
+  }
+  estimate_parasitics -placement
+  set core [register_leaves $clock(source)]
+  set partition [block_leaves]
+  set step [expr {abs($before - abs($core - $partition))}]
+  puts $report [format "delay cell %d: clk_core leaves: top %.1f ps, partitions %.1f ps" $count $core $partition]
+}
+
+# The management tree waits behind its mux for the clk_core leaves
+set mgmt_entry {}
+foreach iterm [[output_net $mgmt_mux] getITerms] {
+  if {![$iterm isOutputSignal]} { lappend mgmt_entry $iterm }
+}
+set mgmt [register_leaves $clock(divided)]
+puts $report [format "clk_mgmt leaves: %.1f ps" $mgmt]
+set step $clock(delay_step)
+set count 0
+while {$core - $mgmt > $step / 2} {
+  if {[incr count] > $clock(delay_limit)} {
+    error "cts: $clock(delay_limit) delay cells leave clk_mgmt [format %.1f [expr {$core - $mgmt}]] ps early"
+  }
+  set before $mgmt
+  set mgmt_entry [delay_ahead $mgmt_entry clock_delay_mgmt_$count]
+  estimate_parasitics -placement
+  set mgmt [register_leaves $clock(divided)]
+  set step [expr {$mgmt - $before}]
+  puts $report [format "delay cell %d: clk_mgmt leaves: %.1f ps" $count $mgmt]
+}
+
+# ==============================================================
+# SRAM clock pins on the register tree
+# ==============================================================
+# Each takes the leaf net nearest it whose path from the root mux holds
+# no clock gate and that no other SRAM clock pin has taken, so that no
+# leaf net carries the load of two
+proc ungated {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} { return 0 }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq $::root_net} { return 1 }
+    set inst [net_driver $net]
+    if {$inst eq ""} { return 0 }
+  }
+  return 0
+}
+
+set leaves {}
+foreach pin [all_registers -rise_clock [get_clocks $clock(source)] -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[[$inst getMaster] isBlock]} { continue }
+  set leaf [net_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+  if {$leaf eq "" || [$leaf getName] in $trunk_cells} { continue }
+  if {$leaf ne "" && ![dict exists $leaves $leaf]} {
+    dict set leaves $leaf [ungated $leaf]
+  }
+}
+set sram_leaves 0
+set taken {}
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set best {}
+  set best_distance Inf
+  dict for {leaf open} $leaves {
+    if {!$open || [dict exists $taken $leaf]} { continue }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  if {$best eq ""} {
+    error "cts: the register tree has no ungated leaf for [[$iterm getInst] getName]"
+  }
+  move_pins [list $iterm] [output_net $best]
+  dict set taken $best 1
+  incr sram_leaves
+}
+odb::dbNet_destroy $sram_waiting
+puts $report "SRAM clock pins on register leaf nets: $sram_leaves"
+close $report
+
+# Repair leaves the hand-built clock path as it is
+set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $forward_driver] {$inst getName}] $trunk_cells]]
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
+
+# ==============================================================
+# Port budgets from the built tree
+# ==============================================================
+foreach mode $clock(modes) {
+  read_sdc -mode $mode [dict get $level_sdc_by_mode $mode]
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $clock(modes) 0]
+
+# ==============================================================
+# Repair and legal places
+# ==============================================================
+unset_dont_use $clock(allowed)
+set_dont_use $clock(barred)
+
+estimate_parasitics -placement
+report_scenes 5_2_cts_tree
+hold_repair_exclusions leave
+repair_timing -setup_margin $clock(setup_margin) -hold_margin $clock(hold_margin) \
+  -max_buffer_percent $clock(hold_buffers)
+hold_repair_exclusions restore
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies 5_2_cts
+
+estimate_parasitics -placement
+check_endpoints 5_2_cts
+report_scenes 5_2_cts
+save_stitched_stage 5_2_cts
