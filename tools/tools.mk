@@ -31,8 +31,12 @@ PNR_HOOKS     := tools/pnr_hooks.tcl
 # corner, whose conditional arcs time them in both. In shift the scan
 # enable also opens the clock gates, so where the register that its input
 # delay refers to is a gated one, the timer cuts that loop at the
-# reference.
-PNR_ALLOW     := STA-9764,STA-9716:scan_out,STA-3792,STA-1556,STA-1122,STA-7710
+# reference. The SRAMs have one typical view, which the top reads once
+# for each corner. In shift the top holds each partition's div_run at 0,
+# which stops its divider while the partition's clock mux takes its
+# registers past it; the view, written in functional mode, cannot follow
+# that inside.
+PNR_ALLOW     := STA-9764,STA-9716:scan_out,STA-3792,STA-1556,STA-1122,STA-7710,STA-1140,STA-3793
 PNR_RUN        = $(PNR) -no_splash -no_init -threads $(THREADS) --no-guess --allow $(PNR_ALLOW) -exit
 
 # Pictures and the port clock check run in OpenROAD itself, from DEF
