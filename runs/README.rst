@@ -1,0 +1,41 @@
+.. ==============================================================
+.. README.rst  table of the runs of Altona-MRT
+.. ==============================================================
+
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at
+the SS corner at 1.0 GHz unless a corner is named, and hold before the clock
+tree is with ideal clocks. ``signoff.csv`` holds the figures that the
+sign-off command recorded for its own record check.
+
+The runs are listed below.
+
+=====  =========  ================  =========  ==========  ===========  ========  =====  ===========
+Run    Level      Stage reached     WNS (ps)   TNS (ps)    Hold (ps)    Overflow  DRC    Area (um2)
+=====  =========  ================  =========  ==========  ===========  ========  =====  ===========
+r01    mrt_chan   synthesis         n/a        n/a         n/a          n/a       n/a    3,326.8
+r02    mrt_chan   placement         0.0        0           -9.9 ideal   n/a       n/a    3,991.4
+r02    mrt_top    placement         -93.9      -2,597.5    -9.9 ideal   n/a       n/a    71,805.1
+r03    mrt_top    placement         0.0        0           -9.9 ideal   n/a       n/a    73,080.1
+r04    mrt_chan   GDS and views     0.0        0           +15.6, FF    0         0      4,385.4
+                                                           +4.1
+r05    both       bench on RTL      n/a        n/a         n/a          n/a       n/a    n/a
+r06    mrt_chan   full sign-off     0.0        0           +4.7 worst   0         0      4,354.2
+r07    both       mutant check      n/a        n/a         n/a          n/a       n/a    n/a
+=====  =========  ================  =========  ==========  ===========  ========  =====  ===========
+
+The area is the cell area that the run reports, macros and partitions
+included at the top. The DRC count of r04 is the router's, and r06's is the
+sign-off deck's count of rules beyond a stock block's.
+
+The records are the following.
+
+* ``r01_synth_queue_depth.rst``: first synthesis and the queue depth
+* ``r02_place_first.rst``: first placement of both levels
+* ``r03_top_spine.rst``: top timing closed at placement
+* ``r04_chan_routed.rst``: partition routed, GDS and views
+* ``r05_bench.rst``: the twelve bench runs on the RTL
+* ``r06_chan_signoff.rst``: full sign-off of the partition
+* ``r07_mutants.rst``: mutant survivors answered by the bench
