@@ -14,7 +14,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 LEVEL_CFGS  := signoff/mrt_chan.toml signoff/mrt_top.toml
 
-.PHONY: all test ci model model-ref bench early signoff
+.PHONY: all test ci model model-ref bench early views signoff
 
 all: flow-place
 
@@ -62,7 +62,11 @@ ci: model-ref bench xstate
 # ==============================================================
 # Full sign-off, outside CI
 # ==============================================================
-signoff:
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner,
+# netlist and SPEF; the SDC of each mode is in constraints/
+views: mrt_chan-route mrt_chan-views mrt_top-route mrt_top-views
+
+signoff: views
 	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan
 	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top
 

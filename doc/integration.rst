@@ -164,21 +164,24 @@ Partition chain    Length (run r04)     Inverts
 Both levels are delivered as the views listed below. The partition's views
 serve analysis of the top, and the top's GDS contains the eight partitions.
 
-.. The build target is to be confirmed once the Makefile has its view rules.
+``make views`` builds them from a clean checkout, in ``build/mrt_chan/`` and
+``build/mrt_top/`` (the final database, ``6_final.gds``, ``6_final.v`` and
+``6_final_CORNER.spef``, and the abstract and timing views in ``views/``).
+In this pass only the partition's views are built, since the top is not yet
+routed.
 
-================  ===========================================  ===============
-View              Content                                      Build target,
-                                                               to be confirmed
-================  ===========================================  ===============
-GDS               layout of ``mrt_top`` and of ``mrt_chan``    ``make views``
-LEF               abstract of each level                       ``make views``
-Liberty           timing model of each level at SS (0.63 V,    ``make views``
-                  100 C) and FF (0.77 V, 0 C)
-Netlist           routed Verilog netlist of each level         ``make views``
-SPEF              parasitics of each level, for each corner    ``make views``
-SDC               constraints of each level for ``func`` and   ``make views``
-                  ``shift``
-================  ===========================================  ===============
+================  ===========================================
+View              Content
+================  ===========================================
+GDS               layout of ``mrt_top`` and of ``mrt_chan``
+LEF               abstract of each level
+Liberty           timing model of each level for the slow,
+                  typical and fast corners
+Netlist           routed Verilog netlist of each level
+SPEF              parasitics of each level, for each corner
+SDC               constraints of each level for ``func`` and
+                  ``shift``, in ``constraints/``
+================  ===========================================
 
 The kit's SRAM macros have a typical timing view only. Liberty figures
 through an SRAM are therefore estimates.

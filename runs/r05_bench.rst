@@ -35,3 +35,10 @@ head read with eight returns        11        14
 retry_loop_ch_cycles                1         1
 requests held with all tables full  472       472
 ==================================  ========  ======
+
+A later trace of the pipeline stage by stage, with probes outside the
+repository, gave 13 core cycles for the request and 12 for the read. The
+bench's controller model takes its cycle count after the clk_ch edge has
+advanced it, which adds one cycle to the request figure and takes one from
+the read figure. Both limits hold on either count; the counting is a listed
+weakness of the bench.
