@@ -38,9 +38,9 @@ bench:
 # ==============================================================
 # Constraints and taps of each level before routing
 # ==============================================================
-early: mrt_chan-stitch mrt_top-synth
+early: mrt_chan-stitch mrt_top-synth $(VIEWS_ALL)
 	$(SIGNOFF) run signoff/mrt_chan.toml --early $(BUILD)/mrt_chan/$(CI_STAGE).def --out $(SIGNOFF_OUT)/mrt_chan.early
-	$(SIGNOFF) run signoff/mrt_top.toml --early $(BUILD)/mrt_top/synth.v --out $(SIGNOFF_OUT)/mrt_top.early
+	$(SIGNOFF) run signoff/mrt_top.toml --early $(BUILD)/mrt_top/synth.v -D chan_views=$(VIEWS_DIR) --out $(SIGNOFF_OUT)/mrt_top.early
 
 # ==============================================================
 # Continuous integration

@@ -6,6 +6,11 @@ include = "signoff/mrt_top.limits.toml"
 design  = "designs/mrt_top.json"
 patience = 3
 
+# The partition's views; an early run before the partition is routed
+# names its placement views here
+[vars]
+chan_views = "build/mrt_chan/views"
+
 [files]
 synth = "build/mrt_top/synth.v"
 def   = "build/mrt_top/6_final.def"
@@ -61,9 +66,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "mrt_chan"
-lef  = "build/mrt_chan/views/mrt_chan.lef"
+lef  = "$chan_views/mrt_chan.lef"
 gds  = "build/mrt_chan/6_final.gds"
-lib  = { slow = "build/mrt_chan/views/mrt_chan_slow.lib", typical = "build/mrt_chan/views/mrt_chan_typical.lib", fast = "build/mrt_chan/views/mrt_chan_fast.lib" }
+lib  = { slow = "$chan_views/mrt_chan_slow.lib", typical = "$chan_views/mrt_chan_typical.lib", fast = "$chan_views/mrt_chan_fast.lib" }
 
 # ==============================================================
 # Scan and crossings
