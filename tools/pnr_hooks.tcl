@@ -55,3 +55,9 @@ proc pnr_hook_droute {} {
 proc pnr_hook_final {} {
   check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
 }
+
+# Exact shapes within 1.5 um of the block's edge, where the level above
+# reaches its pins, and the inside closed
+proc pnr_abstract_options {} {
+  return {-bloat_factor 0 -edge_detail 1.5}
+}

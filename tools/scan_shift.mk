@@ -22,12 +22,19 @@ SCAN_SHIFT_OPTIONS = --top scan_shift_tb --seed 1 --threads $(SCAN_SHIFT_THREADS
 # Pin that carries the shift clock, and the inputs that the level sees
 # held in shift. Every other input is left unknown. A level may also name
 # the netlists of its blocks and the models of its macros.
-SCAN_SHIFT_LEVELS           := mrt_chan
+SCAN_SHIFT_LEVELS           := mrt_chan mrt_top
 
 SCAN_SHIFT_CLOCK_mrt_chan   := clk_core
 SCAN_SHIFT_HOLD_mrt_chan    := scan_mode=1 scan_en=1 div_run=0 rst_core_sync_n=0
 SCAN_SHIFT_BLOCKS_mrt_chan  :=
 SCAN_SHIFT_SOURCES_mrt_chan :=
+
+# The top's chains run through the partitions' routed netlist, and its
+# SRAMs are the project's models
+SCAN_SHIFT_CLOCK_mrt_top    := clk_scan
+SCAN_SHIFT_HOLD_mrt_top     := scan_mode=1 scan_en=1 clk_core=0
+SCAN_SHIFT_BLOCKS_mrt_top   := $(BUILD)/mrt_chan/6_final.v
+SCAN_SHIFT_SOURCES_mrt_top  := $(sort $(wildcard rtl/macros/*.sv))
 
 # ==============================================================
 # Rules of one level
