@@ -108,6 +108,13 @@ proc save_stage {stage} {
   write_def $::level_dir/$stage.def
 }
 
+# Routing blockage on one layer, corners in microns
+proc routing_blockage {layer x0 y0 x1 y1} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 # Chain order of the stitched stages as a SCANCHAINS section of the DEF,
 # which the database itself does not keep. OpenROAD's DEF reader needs a
 # partition name in each chain.
@@ -193,6 +200,15 @@ proc router_violations {report_file} {
   set count [regexp -all -line {^\s*violation type} [read $input]]
   close $input
   return $count
+}
+
+# Options of the block abstract: exact shapes, or the tool's own choice
+# where its include names one
+proc abstract_options {} {
+  if {[info commands ::pnr_abstract_options] ne ""} {
+    return [::pnr_abstract_options]
+  }
+  return {-bloat_factor 0}
 }
 
 # Runs a hook of the place-and-route tool if its include defines one
@@ -362,7 +378,9 @@ proc report_scenes {stage} {
 
 # Ends whose hold the level cannot mend, named with their reason in the
 # level's settings, are left out of hold repair and timed again for the
-# reports
+# reports. Taking the exception back also takes the hold side of the
+# constraints' own multicycles at these ends, so the constraints are read
+# again after it.
 proc hold_repair_exclusions {action} {
   if {![info exists ::checks(hold_left)]} { return }
   set modes [lsort -unique [lmap scene [sta::scenes] {regsub {_[^_]+$} [$scene name] ""}]]
@@ -373,9 +391,23 @@ proc hold_repair_exclusions {action} {
       set_false_path -hold -to $pins
     } else {
       unset_path_exceptions -hold -to $pins
+      read_sdc -mode $mode [dict get $::level_sdc_by_mode $mode]
+      set_propagated_clock [all_clocks]
     }
   }
   set_mode [lindex $modes 0]
+}
+
+# Routing layers that the level's settings give to some nets, such as a
+# clock trunk, for every step that routes or estimates them
+proc net_layers {} {
+  if {![info exists ::route(net_layers)]} { return }
+  foreach {pattern layers} $::route(net_layers) {
+    set nets [get_nets -quiet $pattern]
+    if {[llength $nets]} {
+      set_net_routing -layers $layers $nets
+    }
+  }
 }
 
 # ==============================================================

@@ -18,6 +18,7 @@ set_dont_use $place(dont_use)
 unset_dont_use $clock(allowed)
 set_dont_use $clock(barred)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+net_layers
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ==============================================================

@@ -11,8 +11,9 @@ import macros as macro_lib
 
 
 def partition_outline(facts, args):
-    """Square core at the planned utilization of the scan-ready cells."""
-    area = facts["cell_area"] + facts["scan_growth"]
+    """Square core at the planned utilization of the routed cells, taken
+    as the scan-ready cells grown by the layout's measured share."""
+    area = (facts["cell_area"] + facts["scan_growth"]) * args.layout_growth
     side = facts_lib.snap_up(math.sqrt(area / args.utilization), args.side_step)
     return side, side
 
@@ -39,6 +40,7 @@ def main():
     parser.add_argument("--side-step", type=float, required=True)
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--site", required=True)
+    parser.add_argument("--layout-growth", type=float, default=1.0)
     args = parser.parse_args()
 
     facts = facts_lib.read_json(args.facts)

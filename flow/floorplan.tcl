@@ -101,7 +101,8 @@ close $facts
 # ==============================================================
 exec $::env(PYTHON) flow/floorplan.py $level_dir/floorplan_facts.json $level_dir/floorplan.tcl \
   --level $level --utilization $floorplan(utilization) --side-step $floorplan(side_step) \
-  --core-margin $floorplan(core_margin) --site $floorplan(site) 2>@ stderr
+  --core-margin $floorplan(core_margin) --site $floorplan(site) \
+  --layout-growth [expr {[info exists floorplan(layout_growth)] ? $floorplan(layout_growth) : 1.0}] 2>@ stderr
 source $level_dir/floorplan.tcl
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -129,6 +130,10 @@ foreach strap $pdn(straps) {
 }
 if {[llength $macros]} {
   lappend pin_options --macros $level_dir/macros_placed.json
+}
+if {[info exists pins(length)]} {
+  lappend pin_options --pin-length $pins(length) --setback $pins(setback) \
+    --setback-layers {*}$pins(setback_layers)
 }
 exec $::env(PYTHON) flow/pins.py $level_dir/floorplan_facts.json $level_dir/floorplan_size.json \
   $level_dir/pins.tcl {*}$pin_options 2>@ stderr

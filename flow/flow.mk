@@ -348,7 +348,8 @@ $(PORT_CLOCKS): $(VIEWS_FROM) $(SDC_$(PARTITION)) flow/port_clocks.tcl
 	$(OPENROAD_RUN) flow/port_clocks.tcl > $@ 2>&1 || { grep -A20 "^port clocks" $@; exit 1; }
 
 $(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS): $(VIEWS_FROM) $(PORT_CLOCKS) $(SDC_$(PARTITION)) \
-    $(foreach corner,slow typical fast,$(call VIEWS_SPEF,$(corner))) $(FLOW_COMMON) flow/views.tcl FORCE
+    $(foreach corner,slow typical fast,$(call VIEWS_SPEF,$(corner))) $(FLOW_COMMON) flow/views.tcl \
+    flow/abstract.py $(mrt_chan_CFG) FORCE
 	$(stamp)
 
 $(VIEWS_ALL) &: $(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS)

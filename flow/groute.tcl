@@ -18,6 +18,8 @@ set_dont_use $place(dont_use)
 unset_dont_use $clock(allowed)
 set_dont_use $clock(barred)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+net_layers
+
 # One share of the tracks held back on every layer, or one a layer
 if {[llength $route(adjustment)] == 1} {
   set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
@@ -40,9 +42,11 @@ global_route -congestion_report_file $congestion_file
 # Repair on routed estimates
 # ==============================================================
 estimate_parasitics -global_routing
-hold_repair_exclusions leave
-repair_design
+if {![info exists route(design_repair)] || $route(design_repair)} {
+  repair_design
+}
 set repair_options [expr {[info exists route(repair_options)] ? $route(repair_options) : {}}]
+hold_repair_exclusions leave
 repair_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
   -max_buffer_percent $clock(hold_buffers) {*}$repair_options
 hold_repair_exclusions restore

@@ -22,6 +22,9 @@ TRACKS = {
 # Least spacing on the pin layers, um
 SPACING = {"M4": 0.040, "M5": 0.040, "M6": 0.040, "M7": 0.040}
 
+# Least width of the pin layers, um
+WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
+
 MANUFACTURING_GRID = 0.001
 
 

@@ -25,16 +25,20 @@ COLUMNS = [TAG_MASTER, WLINE_MASTER, ROB_MASTER]
 
 # Widths across the top region, um: link port logic at the west edge,
 # a routing channel west of each column for its pins, and the spine
-# between the last column and the partitions.
-PORT_STRIP = 14.0
-PIN_CHANNEL = 6.0
+# between the last column and the partitions. The link port's 1,600 nets
+# pass the tag column through the port strip, and each column's pins
+# turn into its channel; at 14 and 6 um both overflowed global routing.
+PORT_STRIP = 20.0
+PIN_CHANNEL = 9.0
 SPINE = 10.0
 
 # Vertical gap between macros of one column, um (four rows)
 MACRO_GAP = 1.08
 
-SITE_WIDTH = 0.054
-ROW_HEIGHT = 0.27
+# The SRAMs' pins stand on M4 at the west edge, on the kit's M4 and M5
+# track grid when the macro's origin is; the router finds no way into
+# them otherwise
+SRAM_GRID = 0.048
 
 
 def natural_key(name):
@@ -97,16 +101,42 @@ def place_top(facts, size):
         column = by_master(facts, master)
         if not column:
             continue
-        pitch = facts_lib.snap_up(column[0]["height"] + MACRO_GAP, ROW_HEIGHT)
+        pitch = facts_lib.snap_up(column[0]["height"] + MACRO_GAP, SRAM_GRID)
         height = pitch * (len(column) - 1) + column[0]["height"]
-        y = snap(centre - height / 2, core_y0, ROW_HEIGHT)
+        y = snap(centre - height / 2, 0.0, SRAM_GRID)
         for macro in column:
             placed.append({"name": macro["name"], "master": master,
-                           "x": snap(x, core_x0, SITE_WIDTH), "y": y,
+                           "x": snap(x, 0.0, SRAM_GRID), "y": y,
                            "width": macro["width"], "height": macro["height"], "orient": "R0"})
             y += pitch
         x += column_width(facts, master) + PIN_CHANNEL
     return placed
+
+
+# Routing blockages, um. A partition's abstract leaves a band along its
+# north and south edges open on M5 and M6, where the top's supply straps
+# would run beside its own and break the via spacing. The SRAM pins take
+# no via from M3 or M5, whose landing would come too close to the
+# macro's own supply pins, and are reached along M4 from the west.
+PARTITION_EDGE_BAND = 1.0
+PARTITION_BAND_LAYERS = ("M5", "M6")
+SRAM_PIN_STRIP = 0.3
+SRAM_STRIP_LAYERS = ("M3", "M5")
+
+
+def blockages(placed):
+    found = []
+    for macro in placed:
+        x0, y0 = macro["x"], macro["y"]
+        x1, y1 = x0 + macro["width"], y0 + macro["height"]
+        if macro["master"] == PARTITION:
+            for layer in PARTITION_BAND_LAYERS:
+                found.append((layer, (x0, y0, x1, y0 + PARTITION_EDGE_BAND)))
+                found.append((layer, (x0, y1 - PARTITION_EDGE_BAND, x1, y1)))
+        else:
+            for layer in SRAM_STRIP_LAYERS:
+                found.append((layer, (x0, y0, x0 + SRAM_PIN_STRIP, y1)))
+    return found
 
 
 def main():
@@ -128,6 +158,8 @@ def main():
             out.write(f"place_macro -macro_name {{{macro['name']}}} "
                       f"-location {{{facts_lib.on_grid(macro['x']):.3f} {facts_lib.on_grid(macro['y']):.3f}}} "
                       f"-orientation {macro['orient']} -exact\n")
+        for layer, box in blockages(placed):
+            out.write(f"routing_blockage {layer} {' '.join(f'{facts_lib.on_grid(v):.3f}' for v in box)}\n")
 
 
 if __name__ == "__main__":

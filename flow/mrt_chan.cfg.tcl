@@ -5,9 +5,12 @@
 # ==============================================================
 # Floorplan
 # ==============================================================
-# Square core at 58% of the scan-ready cell area (scan flops counted at
-# the size of their scan twins), sides in steps of four rows and 20 sites.
+# Square core at 58% of the routed cell area, sides in steps of four
+# rows and 20 sites. The routed cells are the scan-ready cells (scan flops
+# counted at the size of their scan twins) grown by the clock tree, the
+# hold buffers and the taps, 12.4% in run r10.
 set floorplan(utilization)  0.58
+set floorplan(layout_growth) 1.124
 set floorplan(side_step)    1.08
 set floorplan(core_margin)  1.08
 set floorplan(site)         asap7sc7p5t
@@ -22,6 +25,13 @@ set pins(layers)            {M4 M6}
 set pins(upper_share)       0.49
 set pins(track_step)        2
 set pins(edge_margin)       1.5
+
+# Pins reach 1 um into the partition and its own wires keep out of the
+# outer 0.8 um on every layer, so the top's router finds only pin metal
+# there and its abstract shows the band open
+set pins(length)            1.0
+set pins(setback)           0.8
+set pins(setback_layers)    {M1 M2 M3 M4 M5 M6}
 
 # ==============================================================
 # Power grid
@@ -143,12 +153,14 @@ set clock(delay_cell)       BUFx4_ASAP7_75t_L
 set clock(ch_after_core)    50
 set clock(delay_limit)      10
 
-# Repair after the tree (ps). Every port input that a register takes
-# directly needs hold padding against the zero minimum delay of the port
-# budget, so the hold buffers (HB) and the SLVT logic cells are free from
-# here on, and hold repair may add buffers up to this share of the cells.
+# Repair after the tree (ps). The port inputs that a register takes
+# directly and the scan paths need hold padding, so the hold buffers (HB)
+# and the SLVT logic cells are free from here on, and hold repair may add
+# buffers up to this share of the cells. Hold is repaired to 6 ps beyond
+# the limit, the most that timing across the hierarchy was seen to lose
+# against the partition alone.
 set clock(setup_margin)     20
-set clock(hold_margin)      10
+set clock(hold_margin)      6
 set clock(hold_buffers)     40
 set clock(allowed)          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R *_ASAP7_75t_SL}
 set clock(barred)           {SDF* ICG* DFF* DHL* DLL* *x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL}
@@ -163,7 +175,7 @@ set route(clock_layers)     M4-M6
 set route(top_layer)        M6
 set route(adjustment)       0.25
 set route(setup_margin)     10
-set route(hold_margin)      10
+set route(hold_margin)      6
 set route(seed)             1
 
 # ASAP7 gives no antenna rules and has no diode; bridges would serve

@@ -44,6 +44,10 @@ set pdn(connects)           {{-layers {M1 M2}}
                              {-layers {M2 M5}}
                              {-layers {M5 M6}}
                              {-layers {M6 M7} -cut_pitch {0.34 0.08}}}
+# The top's M5 and M6 straps end 3 um short of each partition's west
+# edge, so that wires reach its M4 and M6 pins there: block, width (um),
+# layers
+set pdn(strap_keepout)      {mrt_chan 3.0 {M5 M6}}
 set pdn(macro_grids)        {
   partition_grid {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
                  {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
@@ -187,6 +191,7 @@ set clock(block_clock_pins) {u_chan_*/clk_core}
 set clock(block_clocks)     {clk_ch*}
 set clock(trunk_buffers)    {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock(trunk_entry_buffer) BUFx16f_ASAP7_75t_L
+set clock(root_buffer)      BUFx16f_ASAP7_75t_L
 set clock(trunk_leaf_pins)  2
 set clock(trunk_offset)     4.0
 
@@ -195,6 +200,7 @@ set clock(trunk_offset)     4.0
 # trunk, whichever is early, and ahead of the clk_mgmt tree. A step is
 # one delay cell (ps).
 set clock(delay_cell)       BUFx4_ASAP7_75t_L
+set clock(delay_driver)     BUFx16f_ASAP7_75t_L
 set clock(delay_limit)      16
 set clock(delay_step)       20
 set clock(leaf_sample)      8
@@ -222,10 +228,23 @@ set route(setup_margin)     10
 set route(hold_margin)      10
 set route(seed)             1
 
-# On global routes the top misses by a few paths only; repair that keeps
-# the tree of buffers from placement and changes few cells keeps the
-# spine beside the partition column from filling up
-set route(repair_options)   {-skip_buffer_removal -few_cells}
+# On global routes the tree is priced on the layers it will take, and its
+# leaves spread about 70 ps wider than on the placement or, later, on
+# extracted wires. Hold padded for that spread filled the SRAM pin
+# channels and overflowed, so hold is repaired on the tree's estimate and
+# on the extracted wires alone, and setup here.
+set route(repair_options)   {-setup}
+
+# Slew and load are repaired on the placement and after the tree. On
+# global routes the repair would also buffer every net into or over a
+# partition for sharper edges against crosstalk, which no limit asks
+# for: 68,888 buffers, after which the spine and the link port strip
+# overflowed. It is left out here.
+set route(design_repair)    0
+
+# The partition trunk runs on the two top layers, whose wires are the
+# least resistive
+set route(net_layers)       {clock_trunk_* M6-M7}
 
 # ASAP7 gives no antenna rules and has no diode; bridges would serve
 set route(antenna_repair)   {-jumper_only -ratio_margin 30}

@@ -46,7 +46,27 @@ foreach {name options connects} $pdn(macro_grids) {
   }
 }
 
+# Straps stop short of a hardened block's pin edge, which the block's
+# signals reach on the strap layers; these keep-outs hold the straps alone
+# and go once the grid stands
+set keepouts {}
+if {[info exists pdn(strap_keepout)]} {
+  lassign $pdn(strap_keepout) master width layers
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} { continue }
+    set box [$inst getBBox]
+    foreach layer $layers {
+      lappend keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMin] - round($width * $dbu)}] [$box yMin] [expr {[$box xMin] - round(0.1 * $dbu)}] [$box yMax]]
+    }
+  }
+}
+
 pdngen
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 check_supplies pdn
 
 stage_hook pdn

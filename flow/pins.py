@@ -4,6 +4,7 @@
 # ==============================================================
 
 import argparse
+import math
 import re
 
 import layout_facts as facts_lib
@@ -128,6 +129,33 @@ def top_pins(facts, size, args, straps, macros):
     return placed, taken
 
 
+# ==============================================================
+# Pin bands
+# ==============================================================
+def band_blockages(placed, die, setback, layers):
+    """Blockages that keep the level's own wires out of the band along
+    its west and east edges: whole layers, and on the pin layers each
+    track that carries no pin. A track's blockage is one wire wide, since
+    a wider shape would want the wide-metal spacing from the pins."""
+    found = []
+    for side, x0 in (("west", die[0]), ("east", die[2] - setback)):
+        x1 = x0 + setback
+        for layer in layers:
+            pin_tracks = {round(y, 4) for s, _, l, y in placed if s == side and l == layer}
+            if not pin_tracks or "y" not in facts_lib.TRACKS[layer]:
+                found.append((layer, (x0, die[1], x1, die[3])))
+                continue
+            offset, pitch = facts_lib.TRACKS[layer]["y"]
+            half = facts_lib.WIDTH[layer] / 2
+            index = math.ceil((die[1] + half - offset) / pitch)
+            while offset + index * pitch + half <= die[3]:
+                y = round(offset + index * pitch, 4)
+                if y not in pin_tracks:
+                    found.append((layer, (x0, y - half, x1, y + half)))
+                index += 1
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="pin placement")
     parser.add_argument("facts")
@@ -142,6 +170,9 @@ def main():
     parser.add_argument("--strap", nargs=5, action="append", default=[],
                         metavar=("LAYER", "WIDTH", "SPACING", "PITCH", "OFFSET"))
     parser.add_argument("--macros")
+    parser.add_argument("--pin-length", type=float, default=0.0)
+    parser.add_argument("--setback", type=float, default=0.0)
+    parser.add_argument("--setback-layers", nargs="+", default=[])
     args = parser.parse_args()
 
     facts = facts_lib.read_json(args.facts)
@@ -171,8 +202,14 @@ def main():
                 x, y = fixed[side], position
             else:
                 x, y = position, fixed[side]
+            size = ""
+            if args.pin_length and side in ("west", "east"):
+                size = f"-pin_size {{{args.pin_length:.3f} {facts_lib.WIDTH[layer]:.3f}}} "
             out.write(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                      f"-location {{{x:.4f} {y:.4f}}} -force_to_die_boundary\n")
+                      f"-location {{{x:.4f} {y:.4f}}} {size}-force_to_die_boundary\n")
+        if args.setback:
+            for layer, box in band_blockages(placed, die, args.setback, args.setback_layers):
+                out.write(f"routing_blockage {layer} {' '.join(f'{facts_lib.on_grid(v):.3f}' for v in box)}\n")
         for (side, layer), count in sorted(counts.items()):
             out.write(f"# {side:5s} {layer}: {count} pins\n")
 

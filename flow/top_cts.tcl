@@ -61,6 +61,14 @@ if {$root_mux eq ""} {
 }
 set root_net [output_net $root_mux]
 
+# A strong buffer beside the mux drives the trees, so that the mux drives
+# one pin
+set root_buffer [insert_buffer -buffer_cell $clock(root_buffer) -net [get_nets [$root_net getName]] \
+                   -buffer_name clock_root_buffer -net_name clock_root \
+                   -location [lmap value [$root_mux getLocation] {expr {$value / double($dbu)}}]]
+set root_buffer [$block findInst [get_full_name $root_buffer]]
+set root_net [output_net $root_buffer]
+
 set mgmt_pin [get_property [get_clocks $clock(divided)] sources]
 set mgmt_mux [$block findInst [get_full_name [get_cells -of_objects $mgmt_pin]]]
 set dividers [lmap cell [get_cells $clock(divider)] {$block findInst [get_full_name $cell]}]
@@ -296,6 +304,7 @@ $trunk_root setPlacementStatus PLACED
 [$trunk_root findITerm Y] connect $trunk_entry_net
 lappend trunk_cells clock_trunk_entry
 odb::dbNet_destroy $block_waiting
+net_layers
 
 # ==============================================================
 # Leaf times
@@ -336,12 +345,21 @@ proc block_leaves {} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values] + [block_insertion $::scene_first $::clock(source)]}]
 }
 
-# Inserts one delay cell ahead of the pins of a group and returns its input
+# Inserts one delay cell ahead of the pins of a group and returns its input,
+# at the centre of their cells. At the first of them the tree's root
+# would stand wherever that branch lies, and the other branches would
+# pay the wire there and back.
 proc delay_ahead {pins name} {
   set first [lindex $pins 0]
-  set x [expr {[lindex [[$first getInst] getLocation] 0] / double($::dbu)}]
-  set y [expr {[lindex [[$first getInst] getLocation] 1] / double($::dbu)}]
-  set cell [insert_buffer -buffer_cell $::clock(delay_cell) \
+  set xs [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $::dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $::dbu}]
+  # The first cell ahead of a group drives its whole load, the others one
+  # delay cell each
+  set master [expr {[llength $::delay_cells] && [string match clock_delay_* [[$first getInst] getName]] ? \
+                    $::clock(delay_cell) : $::clock(delay_driver)}]
+  set cell [insert_buffer -buffer_cell $master \
               -load_pins [get_pins [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]] \
               -buffer_name $name -net_name ${name}_net -location [list $x $y]]
   lappend ::delay_cells $cell
@@ -373,7 +391,7 @@ while {abs($core - $partition) > $step / 2} {
   if {[incr count] > $clock(delay_limit)} {
     error "cts: $clock(delay_limit) delay cells leave the top's leaves [format %.1f [expr {$core - $partition}]] ps from the partitions'"
   }
-  set before [expr {abs($core - $partition)}]
+  set before [list $core $partition]
   if {$core < $partition} {
     set tree_entry [delay_ahead $tree_entry clock_delay_tree_$count]
   } else {
@@ -382,7 +400,7 @@ while {abs($core - $partition) > $step / 2} {
   estimate_parasitics -placement
   set core [register_leaves $clock(source)]
   set partition [block_leaves]
-  set step [expr {abs($before - abs($core - $partition))}]
+  set step [expr {max(abs($core - [lindex $before 0]), abs($partition - [lindex $before 1]))}]
   puts $report [format "delay cell %d: clk_core leaves: top %.1f ps, partitions %.1f ps" $count $core $partition]
 }
 
@@ -462,7 +480,7 @@ puts $report "SRAM clock pins on register leaf nets: $sram_leaves"
 close $report
 
 # Repair leaves the hand-built clock path as it is
-set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $forward_driver] {$inst getName}] $trunk_cells]]
+set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $root_buffer $forward_driver] {$inst getName}] $trunk_cells]]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
 }

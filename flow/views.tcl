@@ -28,6 +28,21 @@ if {$spef ne ""} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+# Abstract with exact shapes near the edges, whose pin bands must hold
+# the pins alone
 if {$corner eq "slow"} {
-  write_abstract_lef $views_dir/$level.lef
+  # The band's own blockages keep the partition's wires out and are no
+  # metal, so the abstract leaves them out; this session saves nothing
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set band [expr {round($pins(setback) * $dbu)}]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] <= [$die xMin] + $band || [$box xMin] >= [$die xMax] - $band} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef {*}[abstract_options] $views_dir/$level.full.lef
+  exec $::env(PYTHON) flow/abstract.py $views_dir/$level.full.lef $views_dir/$level.lef \
+    --setback $pins(setback) --layers {*}$pins(setback_layers) 2>@ stderr
 }

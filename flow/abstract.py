@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# ==============================================================
+# abstract.py  partition abstract with open pin bands
+# ==============================================================
+
+import argparse
+import re
+import sys
+
+RECT = re.compile(r"^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;")
+
+
+TOLERANCE = 0.002
+
+
+def on_pin(box, pins):
+    """The box without the part that lies on a pin of its layer: None when
+    it lies wholly on one, else the box itself or the part beyond the pin
+    along the pin's own track."""
+    for pin in pins:
+        same_track = abs(box[1] - pin[1]) <= TOLERANCE and abs(box[3] - pin[3]) <= TOLERANCE
+        inside = (box[0] >= pin[0] - TOLERANCE and box[1] >= pin[1] - TOLERANCE
+                  and box[2] <= pin[2] + TOLERANCE and box[3] <= pin[3] + TOLERANCE)
+        if inside:
+            return None
+        if same_track and box[0] < pin[2] and box[2] > pin[0]:
+            if box[0] >= pin[0] - TOLERANCE:
+                return (pin[2], box[1], box[2], box[3])
+            if box[2] <= pin[2] + TOLERANCE:
+                return (box[0], box[1], pin[0], box[3])
+    return box
+
+
+def read_pins(lines):
+    """Pin rectangles by layer, and the block's width."""
+    pins = {}
+    width = None
+    in_pin = False
+    layer = None
+    for line in lines:
+        size = SIZE.match(line)
+        if size:
+            width = float(size.group(1))
+        if re.match(r"^\s*PIN\s", line):
+            in_pin = True
+        elif re.match(r"^\s*END\s", line) and in_pin and not re.match(r"^\s*END\s*$", line):
+            if not re.match(r"^\s*END\s+(PORT)?\s*$", line):
+                in_pin = False
+        if not in_pin:
+            continue
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+        rect = RECT.match(line)
+        if rect:
+            pins.setdefault(layer, []).append(tuple(float(v) for v in rect.groups()))
+    return pins, width
+
+
+def main():
+    parser = argparse.ArgumentParser(description="open the pin bands of a block abstract")
+    parser.add_argument("lef_in")
+    parser.add_argument("lef_out")
+    parser.add_argument("--setback", type=float, required=True)
+    parser.add_argument("--layers", nargs="+", required=True)
+    args = parser.parse_args()
+
+    with open(args.lef_in) as handle:
+        lines = handle.read().splitlines()
+    pins, width = read_pins(lines)
+    if width is None:
+        sys.exit(f"abstract: no SIZE in {args.lef_in}")
+
+    # Obstructions that are the pins' own metal go, and wires along a pin's
+    # track start where the pin ends; any other shape in a band is a fault
+    # of the block's layout
+    kept = []
+    dropped = 0
+    faults = []
+    in_obs = False
+    layer = None
+    for line in lines:
+        if re.match(r"^\s*OBS\s*$", line):
+            in_obs = True
+        elif in_obs and re.match(r"^\s*END\s*$", line):
+            in_obs = False
+        if in_obs:
+            found = LAYER.match(line)
+            if found:
+                layer = found.group(1)
+            rect = RECT.match(line)
+            if rect:
+                box = on_pin(tuple(float(v) for v in rect.groups()), pins.get(layer, []))
+                if box is None:
+                    dropped += 1
+                    continue
+                line = f"     RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;"
+                in_band = box[0] < args.setback or box[2] > width - args.setback
+                if layer in args.layers and in_band:
+                    faults.append(f"{layer} {box}")
+        kept.append(line)
+
+    if faults:
+        for fault in faults[:20]:
+            print(f"abstract: shape in the pin band: {fault}", file=sys.stderr)
+        sys.exit(f"abstract: {len(faults)} shapes in the {args.setback} um pin bands")
+
+    with open(args.lef_out, "w") as out:
+        out.write("\n".join(kept) + "\n")
+    print(f"abstract: {dropped} pin shapes taken out of the obstructions, pin bands of "
+          f"{args.setback} um open on {' '.join(args.layers)}")
+
+
+if __name__ == "__main__":
+    main()
