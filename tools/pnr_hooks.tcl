@@ -55,3 +55,11 @@ proc pnr_hook_droute {} {
 proc pnr_hook_final {} {
   check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
 }
+
+# The project's flat checks judge their own figures and end the run by
+# them. Linked flat, the partitions' pins are hierarchical, so the top's
+# exceptions that end at them (written for the partition's timing view)
+# match no path and are dropped with STA-3440.
+proc pnr_hook_flat {} {
+  check_run -allow {{STA-3440:no path can end at 'u_chan_}} {}
+}
