@@ -1,5 +1,5 @@
 # ==============================================================
-# checks.mk  floorplan, scan and Vt checks of placed levels
+# checks.mk  the project's own checks of placed and routed levels
 # ==============================================================
 
 BUILD              ?= build
@@ -26,3 +26,151 @@ check-vt-mrt_top:
 	python3 scripts/check_vt.py $(CHECK_DEF_mrt_top) --block mrt_chan=$(CHECK_DEF_mrt_chan)
 
 .PHONY: check-floorplan-mrt_chan check-floorplan-mrt_top check-vt-mrt_chan check-vt-mrt_top
+
+# ==============================================================
+# Routed inputs of the flat checks
+# ==============================================================
+# Each level's final netlist and the parasitics of each corner; the top
+# reads the partition's file once for each instance
+FINAL_DIR_mrt_top  ?= $(BUILD)/mrt_top
+FINAL_DIR_mrt_chan ?= $(BUILD)/mrt_chan
+CHECKS_OUT         ?= $(BUILD)/checks
+
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= slow fast
+FLAT_BLOCK_mrt_top := $(PARTITION)
+FLAT_BLOCK_mrt_chan :=
+
+SDC_mrt_top_func   ?= constraints/mrt_top.func.sdc
+SDC_mrt_top_shift  ?= constraints/mrt_top.shift.sdc
+SDC_mrt_chan_func  ?= constraints/mrt_chan.func.sdc
+SDC_mrt_chan_shift ?= constraints/mrt_chan.shift.sdc
+
+# In the functional mode each partition divides clk_core at its divider
+# register; in shift its clock mux passes the test clock
+DIVIDED_func       := clk_ch
+DIVIDED_shift      :=
+
+# Ends that only set_max_delay bounds: the first stages of the reset
+# synchronizers. Flat, the partitions' channel resets lose the top's
+# bound, which ends at the partition's pin.
+FLAT_BOUNDED_ENDS  := *_sync.stage\[0\]*
+
+# $(call flat_env,LEVEL,MODE,CORNER)
+flat_env = FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+  FLAT_TOP_NETLIST=$(FINAL_DIR_$(1))/6_final.v FLAT_TOP_SPEF=$(FINAL_DIR_$(1))/6_final_$(3).spef \
+  FLAT_SDC=$(SDC_$(1)_$(2)) FLAT_MACRO_LIBS="$(SRAM_LIBS)" \
+  FLAT_BLOCK=$(FLAT_BLOCK_$(1)) FLAT_BLOCK_COUNT=8 \
+  FLAT_BLOCK_NETLIST=$(FINAL_DIR_$(PARTITION))/6_final.v \
+  FLAT_BLOCK_SPEF=$(FINAL_DIR_$(PARTITION))/6_final_$(3).spef \
+  FLAT_BLOCK_DIVIDED=$(DIVIDED_$(2)) FLAT_BLOCK_DIVIDER='*divider_state*' FLAT_BLOCK_MASTER=clk_core \
+  FLAT_BOUNDED_ENDS='$(FLAT_BOUNDED_ENDS)'
+
+# One session: the summary from the log, or its last lines where the
+# script ended before it. $(call flat_run,SCRIPT,LEVEL,MODE,CORNER,ENV)
+flat_log = $(CHECKS_OUT)/$(1)_$(2)_$(3)_$(4).log
+flat_run = { $(call flat_env,$(2),$(3),$(4)) $(5) $(PNR_RUN) scripts/$(1).tcl > $(call flat_log,$(1),$(2),$(3),$(4)) 2>&1; \
+  code=$$?; grep -q '^\(PASS\|FAIL\) ' $(call flat_log,$(1),$(2),$(3),$(4)) \
+  && sed -n '/^\(flat timing\|clock arrivals\) of/,/^\(PASS\|FAIL\) /p; /^FAIL input/p' $(call flat_log,$(1),$(2),$(3),$(4)) \
+  || { tail -5 $(call flat_log,$(1),$(2),$(3),$(4)); echo "FAIL $(1) $(2) $(3) $(4): the session ended with $$code"; }; \
+  test $$code = 0; }
+
+# ==============================================================
+# Flat timing across the hierarchy
+# ==============================================================
+# Setup and hold of every mode at the slow and the fast corner, one
+# session each, with the worst paths across each partition's boundary
+check-flat-timing-%:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  $(call flat_run,flat_timing,$*,$(mode),$(corner),FLAT_REPORT=$(CHECKS_OUT)/flat_timing_$*_$(mode)_$(corner).txt) || status=1;)) \
+	if [ $$status = 0 ]; then echo "PASS flat timing of $*"; else echo "FAIL flat timing of $*"; fi; \
+	exit $$status
+
+check-flat-timing: check-flat-timing-mrt_top
+
+# ==============================================================
+# Insertion delay and skew
+# ==============================================================
+# Judged at the slow corner, reported at the fast one. The flat top is
+# held to the caps from the clk_core port; the partition alone to the
+# shares of the clock plan, from its clock pin.
+CLOCK_DOMAINS_mrt_top    := clk_core=clk_core clk_ch=clk_ch.* clk_mgmt=clk_mgmt
+CLOCK_DOMAINS_mrt_chan   := clk_core=clk_core clk_ch=clk_ch
+CLOCK_INSERTION_mrt_top  := clk_core=600 clk_ch=710
+CLOCK_INSERTION_mrt_chan := clk_core=250 clk_ch=300
+CLOCK_SPREAD_mrt_top     := 100
+CLOCK_SPREAD_mrt_chan    :=
+CLOCK_SKEW_LIMIT         := 100
+
+# The divider registers are clocked apart on purpose, as the layout
+# settings list them; the SRAMs' clock pins are leaves
+CLOCK_DIVIDERS           := *divider_state*
+
+clock_env = CLOCK_DOMAINS="$(CLOCK_DOMAINS_$(1))" CLOCK_INSERTION_LIMITS="$(CLOCK_INSERTION_$(1))" \
+  CLOCK_DIVIDERS='$(CLOCK_DIVIDERS)' CLOCK_MACROS="$(SRAM_NAMES)" \
+  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SPREAD_DOMAIN=clk_ch CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_$(1)) \
+  CLOCK_JUDGED=$(if $(filter slow,$(2)),1,0)
+
+check-clocks-%:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS), \
+	  $(call flat_run,check_clocks,$*,func,$(corner),$(call clock_env,$*,$(corner))) || status=1;) \
+	if [ $$status = 0 ]; then echo "PASS clock arrivals of $*"; else echo "FAIL clock arrivals of $*"; fi; \
+	exit $$status
+
+check-clocks: check-clocks-mrt_top
+
+.PHONY: check-flat-timing check-clocks
+
+# ==============================================================
+# IR drop of both levels added
+# ==============================================================
+# From the sign-off command's reports of each level, which must be of
+# the layouts named here. The top's analysis must take the SRAM powers
+# of the specification (mW).
+IR_DIR_mrt_chan ?= $(BUILD)/signoff/mrt_chan
+IR_DIR_mrt_top  ?= $(BUILD)/signoff/mrt_top
+IR_SRAM_MW      := fakeregfile_64x64=3 fakeregfile_128x64=3 fakeram7_128x64=2
+
+check-ir:
+	$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) --partition-def $(FINAL_DIR_mrt_chan)/6_final.def \
+	  --top $(IR_DIR_mrt_top) --top-def $(FINAL_DIR_mrt_top)/6_final.def --sram-mw $(IR_SRAM_MW)
+
+# The partition alone against its share of the limit
+check-ir-mrt_chan:
+	$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) --partition-def $(FINAL_DIR_mrt_chan)/6_final.def
+
+.PHONY: check-ir check-ir-mrt_chan
+
+# ==============================================================
+# Bad inputs
+# ==============================================================
+# Each check is run on an input that it must fail, on the routed
+# partition, and passes here only when it fails for the stated reason.
+# $(call expect_fail,NAME,COMMAND,PATTERN)
+expect_fail = mkdir -p $(CHECKS_OUT); \
+  if $(2) > $(CHECKS_OUT)/$(1).log 2>&1; then cat $(CHECKS_OUT)/$(1).log; echo "FAIL $(1): the check passed a bad input"; exit 1; fi; \
+  if ! grep -q '$(3)' $(CHECKS_OUT)/$(1).log; then cat $(CHECKS_OUT)/$(1).log; echo "FAIL $(1): the check failed for another reason"; exit 1; fi; \
+  grep '$(3)' $(CHECKS_OUT)/$(1).log; echo "PASS $(1): the check failed on the bad input"
+
+# A setup margin of a whole core cycle
+check-flat-timing-bad:
+	@$(call expect_fail,$@,$(MAKE) --no-print-directory check-flat-timing-mrt_chan FLAT_MODES=func FLAT_CORNERS=slow \
+	  SDC_mrt_chan_func=tests/cases/flat_timing_tight.sdc,^  setup .* FAIL$$)
+
+# 100 ps of source latency on clk_core
+check-clocks-bad:
+	@$(call expect_fail,$@,$(MAKE) --no-print-directory check-clocks-mrt_chan FLAT_CORNERS=slow \
+	  SDC_mrt_chan_func=tests/cases/clock_late_source.sdc,insertion .* FAIL$$)
+
+# A top whose drop at one partition's pins uses up the whole limit
+check-ir-bad:
+	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
+	  --partition-def $(FINAL_DIR_mrt_chan)/6_final.def --top tests/cases/ir_top_bad --sram-mw $(IR_SRAM_MW),u_chan_5 .* FAIL$$)
+
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad
+
+.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-bad-inputs
