@@ -84,8 +84,8 @@ specification, and the last column names the run or check that shows it.
      - serious
      - The divider path uses LVT cells for 140 ps, and the clk_ch tree spans
        only the east half, 160 ps. clk_ch leaves land near 600 ps.
-     - the project's insertion, skew and flat timing scripts, not written
-       yet; the partition's own trees are measured in run r04
+     - ``scripts/check_clocks.tcl`` and ``scripts/flat_timing.tcl``, run on
+       the partition of run r04 alone; the routed top is not measured yet
    * - DR-09
      - Top registers were clocked at the trunk taps, 300 ps, while partition
        leaves land at 550 ps. The 250 ps of clk_core skew needed about 4,800
@@ -93,8 +93,8 @@ specification, and the last column names the run or check that shows it.
      - serious
      - Top registers and SRAMs get 250 ps of tree below the taps, so all
        clk_core leaves land near 550 ps.
-     - the project's insertion, skew and flat timing scripts, not written
-       yet; the partition's own trees are measured in run r04
+     - ``scripts/check_clocks.tcl`` and ``scripts/flat_timing.tcl``, run on
+       the partition of run r04 alone; the routed top is not measured yet
    * - DR-10
      - 1,180 west-edge pins on alternating M4 and M6 left about 90 pins
        without an M6 slot once the power straps were counted.
@@ -121,8 +121,8 @@ specification, and the last column names the run or check that shows it.
        down the trunk, 312 ps with RVT buffers against 300 ps.
      - minor
      - clk_core and clk_scan enter on the west edge at the die's centre line.
-     - ``scripts/check_floorplan.py``; the insertion script is not written
-       yet
+     - ``scripts/check_floorplan.py``; ``scripts/check_clocks.tcl`` once the
+       top is routed
    * - DR-14
      - The read latency table counted the clk_ch input register as one core
        cycle.

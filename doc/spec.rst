@@ -571,9 +571,11 @@ The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
 SRAM, 16 x 3 + 4 x 2 = 56 mW in all, about 89 mA at 0.63 V. All SRAMs are at
 the top, so this current loads the top's share only.
 
-IR drop is not measured yet on either level. The sign-off check of the routed
-partition could not run in run r04, because the bench did not build there,
-and the top is not routed.
+The routed partition drops 1.20 mV on VDD and 1.21 mV on VSS in its own
+sign-off, 0.17% of the 0.70 V at which that analysis runs (run r06). The top is
+not routed, so its drop and the sum of the two levels are not measured yet.
+The sum is taken by ``scripts/check_ir.py`` from the sign-off reports of both
+levels, at each partition's supply terminal in the top's analysis.
 
 10 Scan
 =======
@@ -659,17 +661,17 @@ Hold uncertainty                                 8 ps               sign-off che
 Port budget, west                                400 ps             sign-off checks sdc, slack and clocks
 Port budget, east                                900 ps             sign-off checks sdc and slack, against ``mcN_clk``
 Port budget, north                               2.0 ns             sign-off checks sdc and slack, against ``mgmt_clk``
-Insertion delay, clk_core / clk_ch               600 / 710 ps       ``scripts/check_clocks.tcl`` (not written)
-Skew in each domain                              100 ps             ``scripts/check_clocks.tcl`` (not written)
-Spread of clk_ch across partitions               100 ps             ``scripts/check_clocks.tcl`` (not written)
-Timing across the hierarchy                      no negative slack  ``scripts/flat_timing.tcl`` (not written)
+Insertion delay, clk_core / clk_ch               600 / 710 ps       ``scripts/check_clocks.tcl``
+Skew in each domain                              100 ps             ``scripts/check_clocks.tcl``
+Spread of clk_ch across partitions               100 ps             ``scripts/check_clocks.tcl``
+Timing across the hierarchy                      no negative slack  ``scripts/flat_timing.tcl``
 Request latency, queue empty                     18 core cycles     bench run ``+test=latency``
 Read latency, oldest read                        14 core cycles     bench run ``+test=latency``
 Retry loop, refusal to replay                    1 clk_ch cycle     bench run ``+test=latency``
 Throughput, requests, writes and DRS             1 a core cycle     bench run ``+test=workload``, sign-off goals
 SLVT share of cells                              28% at most        ``scripts/check_vt.py``
 IR drop per rail, partition / top                1% / 2%            sign-off check ir on each level
-IR drop per rail, levels added                   3%                 ``scripts/check_ir.py`` (not written)
+IR drop per rail, levels added                   3%                 ``scripts/check_ir.py``
 Partition utilization                            58%                ``scripts/check_floorplan.py``
 Channels between partitions                      10 um at most      ``scripts/check_floorplan.py``
 Cells, partition / top                           46,000 / 34,000    sign-off check size
