@@ -66,9 +66,12 @@ ci: model-ref bench xstate
 # netlist and SPEF; the SDC of each mode is in constraints/
 views: mrt_chan-route mrt_chan-views mrt_top-route mrt_top-views
 
+# The project's own checks read both levels' routed files and sign-off
+# reports, and each runs even where another fails
 signoff: views
 	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan
 	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top
+	$(MAKE) -k check-flat-timing check-clocks check-ir
 
 # ==============================================================
 # Pictures for the documents
