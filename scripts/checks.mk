@@ -36,9 +36,9 @@ FINAL_DIR_mrt_top  ?= $(BUILD)/mrt_top
 FINAL_DIR_mrt_chan ?= $(BUILD)/mrt_chan
 CHECKS_OUT         ?= $(BUILD)/checks
 
-FLAT_MODES         ?= func shift
-FLAT_CORNERS       ?= slow fast
-FLAT_BLOCK_mrt_top := $(PARTITION)
+FLAT_MODES          ?= func shift
+FLAT_CORNERS        ?= slow fast
+FLAT_BLOCK_mrt_top  := $(PARTITION)
 FLAT_BLOCK_mrt_chan :=
 
 SDC_mrt_top_func   ?= constraints/mrt_top.func.sdc
@@ -47,9 +47,11 @@ SDC_mrt_chan_func  ?= constraints/mrt_chan.func.sdc
 SDC_mrt_chan_shift ?= constraints/mrt_chan.shift.sdc
 
 # In the functional mode each partition divides clk_core at its divider
-# register; in shift its clock mux passes the test clock
+# register; in shift its clock mux passes the test clock. The layout
+# settings list the divider registers as clocked apart on purpose.
 DIVIDED_func       := clk_ch
 DIVIDED_shift      :=
+DIVIDERS           := *divider_state*
 
 # Ends that only set_max_delay bounds: the first stages of the reset
 # synchronizers. Flat, the partitions' channel resets lose the top's
@@ -63,7 +65,7 @@ flat_env = FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
   FLAT_BLOCK=$(FLAT_BLOCK_$(1)) FLAT_BLOCK_COUNT=8 \
   FLAT_BLOCK_NETLIST=$(FINAL_DIR_$(PARTITION))/6_final.v \
   FLAT_BLOCK_SPEF=$(FINAL_DIR_$(PARTITION))/6_final_$(3).spef \
-  FLAT_BLOCK_DIVIDED=$(DIVIDED_$(2)) FLAT_BLOCK_DIVIDER='*divider_state*' FLAT_BLOCK_MASTER=clk_core \
+  FLAT_BLOCK_DIVIDED=$(DIVIDED_$(2)) FLAT_BLOCK_DIVIDER='$(DIVIDERS)' FLAT_BLOCK_MASTER=clk_core \
   FLAT_BOUNDED_ENDS='$(FLAT_BOUNDED_ENDS)'
 
 # One session: the summary from the log, or its last lines where the
@@ -104,12 +106,8 @@ CLOCK_SPREAD_mrt_top     := 100
 CLOCK_SPREAD_mrt_chan    :=
 CLOCK_SKEW_LIMIT         := 100
 
-# The divider registers are clocked apart on purpose, as the layout
-# settings list them; the SRAMs' clock pins are leaves
-CLOCK_DIVIDERS           := *divider_state*
-
 clock_env = CLOCK_DOMAINS="$(CLOCK_DOMAINS_$(1))" CLOCK_INSERTION_LIMITS="$(CLOCK_INSERTION_$(1))" \
-  CLOCK_DIVIDERS='$(CLOCK_DIVIDERS)' CLOCK_MACROS="$(SRAM_NAMES)" \
+  CLOCK_DIVIDERS='$(DIVIDERS)' CLOCK_MACROS="$(SRAM_NAMES)" \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SPREAD_DOMAIN=clk_ch CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_$(1)) \
   CLOCK_JUDGED=$(if $(filter slow,$(2)),1,0)
 
