@@ -60,4 +60,11 @@ proc pnr_hook_final {} {
 # reaches its pins, and the inside closed
 proc pnr_abstract_options {} {
   return {-bloat_factor 0 -edge_detail 1.5}
+
+# The project's flat checks judge their own figures and end the run by
+# them. Linked flat, the partitions' pins are hierarchical, so the top's
+# exceptions that end at them (written for the partition's timing view)
+# match no path and are dropped with STA-3440.
+proc pnr_hook_flat {} {
+  check_run -allow {{STA-3440:no path can end at 'u_chan_}} {}
 }
