@@ -60,6 +60,7 @@ proc pnr_hook_final {} {
 # reaches its pins, and the inside closed
 proc pnr_abstract_options {} {
   return {-bloat_factor 0 -edge_detail 1.5}
+}
 
 # The project's flat checks judge their own figures and end the run by
 # them. Linked flat, the partitions' pins are hierarchical, so the top's
