@@ -113,10 +113,19 @@ set west_external 700
 set west_inputs  [get_ports -filter "direction == input" {dsp_* wd_* rd_* cpl_* err_* div_run rst_core_sync_n}]
 set west_outputs [get_ports -filter "direction == output" {dsp_* wd_* rd_* cpl_* err_*}]
 set at_core [at_mean_arrival clk_core]
+
+# Hold budgets at FF. Every west input is launched by a top register on
+# clk_core, whose clock to output is at least 24.7 ps, and whose leaf
+# comes at most 10 ps before the partition's mean, so an input changes
+# no earlier than 15 ps after the mean. A top register that takes an
+# output holds for -4 ps with its leaf at most 10 ps after the mean, so
+# an output must not change before 6 ps after it.
+set west_hold_in  15
+set west_hold_out -6
 set_input_delay  {*}$at_core -max $west_external $west_inputs
-set_input_delay  {*}$at_core -min 0              $west_inputs
+set_input_delay  {*}$at_core -min $west_hold_in  $west_inputs
 set_output_delay {*}$at_core -max $west_external $west_outputs
-set_output_delay {*}$at_core -min 0              $west_outputs
+set_output_delay {*}$at_core -min $west_hold_out $west_outputs
 
 # Channel reset, asynchronous: the partition synchronizes its assertion
 # and release on clk_core, so only a bound to the first stage is kept.
@@ -145,6 +154,6 @@ set_output_delay {*}$at_pin -min 0              $east_outputs
 set test_inputs  [get_ports scan_in*]
 set test_outputs [get_ports scan_out*]
 set_input_delay  {*}$at_core -max $west_external $test_inputs
-set_input_delay  {*}$at_core -min 0              $test_inputs
+set_input_delay  {*}$at_core -min $west_hold_in  $test_inputs
 set_output_delay {*}$at_core -max $west_external $test_outputs
-set_output_delay {*}$at_core -min 0              $test_outputs
+set_output_delay {*}$at_core -min $west_hold_out $test_outputs

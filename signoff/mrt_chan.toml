@@ -49,10 +49,12 @@ reason = "a lockup latch on the launching clock joins the clk_core and clk_ch se
 # ==============================================================
 # Port budgets
 # ==============================================================
+# West hold budgets from the top's launching and capturing registers at
+# FF, as the specification derives them
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns  = [0.015, 0.7]
+output_ns = [-0.006, 0.7]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
 
