@@ -37,10 +37,10 @@ module mrt_req_path
   output logic [NUM_CHAN-1:0][SLOT_W-1:0]      dsp_slot,
   input  logic [NUM_CHAN-1:0]                  dsp_credit,
 
-  // Write-data bus, one data set for each pair of partitions
+  // Write-data bus, one data set for each half of the column
   output logic [NUM_CHAN-1:0]                  wd_valid,
-  output logic [NUM_CHAN/2-1:0][LINE_W-1:0]    wd_data,
-  output logic [NUM_CHAN/2-1:0]                wd_poison,
+  output logic [1:0][LINE_W-1:0]               wd_data,
+  output logic [1:0]                           wd_poison,
   input  logic [NUM_CHAN-1:0]                  wd_credit,
 
   // ROB slot allocation

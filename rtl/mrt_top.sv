@@ -224,7 +224,7 @@ module mrt_top (
   // ------------------------------------------------------------
 
   // Dispatch fields come from a register set beside each partition, and
-  // write data from one beside each pair of partitions
+  // write data from one bus for each half of the column
   logic [7:0]        dsp_valid;
   logic [7:0]        dsp_cmd;
   logic [7:0][30:0]  dsp_addr;
@@ -232,8 +232,8 @@ module mrt_top (
   logic [7:0][6:0]   dsp_slot;
   logic [7:0]        dsp_credit;
   logic [7:0]        wd_valid;
-  logic [3:0][511:0] wd_data;
-  logic [3:0]        wd_poison;
+  logic [1:0][511:0] wd_data;
+  logic [1:0]        wd_poison;
   logic [7:0]        wd_credit;
   logic [7:0]        rd_req;
   logic [7:0]        rd_gnt;
@@ -527,8 +527,8 @@ module mrt_top (
     .dsp_slot        (dsp_slot[2]),
     .dsp_credit      (dsp_credit[2]),
     .wd_valid        (wd_valid[2]),
-    .wd_data         (wd_data[1]),
-    .wd_poison       (wd_poison[1]),
+    .wd_data         (wd_data[0]),
+    .wd_poison       (wd_poison[0]),
     .wd_credit       (wd_credit[2]),
     .rd_req          (rd_req[2]),
     .rd_gnt          (rd_gnt[2]),
@@ -576,8 +576,8 @@ module mrt_top (
     .dsp_slot        (dsp_slot[3]),
     .dsp_credit      (dsp_credit[3]),
     .wd_valid        (wd_valid[3]),
-    .wd_data         (wd_data[1]),
-    .wd_poison       (wd_poison[1]),
+    .wd_data         (wd_data[0]),
+    .wd_poison       (wd_poison[0]),
     .wd_credit       (wd_credit[3]),
     .rd_req          (rd_req[3]),
     .rd_gnt          (rd_gnt[3]),
@@ -625,8 +625,8 @@ module mrt_top (
     .dsp_slot        (dsp_slot[4]),
     .dsp_credit      (dsp_credit[4]),
     .wd_valid        (wd_valid[4]),
-    .wd_data         (wd_data[2]),
-    .wd_poison       (wd_poison[2]),
+    .wd_data         (wd_data[1]),
+    .wd_poison       (wd_poison[1]),
     .wd_credit       (wd_credit[4]),
     .rd_req          (rd_req[4]),
     .rd_gnt          (rd_gnt[4]),
@@ -674,8 +674,8 @@ module mrt_top (
     .dsp_slot        (dsp_slot[5]),
     .dsp_credit      (dsp_credit[5]),
     .wd_valid        (wd_valid[5]),
-    .wd_data         (wd_data[2]),
-    .wd_poison       (wd_poison[2]),
+    .wd_data         (wd_data[1]),
+    .wd_poison       (wd_poison[1]),
     .wd_credit       (wd_credit[5]),
     .rd_req          (rd_req[5]),
     .rd_gnt          (rd_gnt[5]),
@@ -723,8 +723,8 @@ module mrt_top (
     .dsp_slot        (dsp_slot[6]),
     .dsp_credit      (dsp_credit[6]),
     .wd_valid        (wd_valid[6]),
-    .wd_data         (wd_data[3]),
-    .wd_poison       (wd_poison[3]),
+    .wd_data         (wd_data[1]),
+    .wd_poison       (wd_poison[1]),
     .wd_credit       (wd_credit[6]),
     .rd_req          (rd_req[6]),
     .rd_gnt          (rd_gnt[6]),
@@ -772,8 +772,8 @@ module mrt_top (
     .dsp_slot        (dsp_slot[7]),
     .dsp_credit      (dsp_credit[7]),
     .wd_valid        (wd_valid[7]),
-    .wd_data         (wd_data[3]),
-    .wd_poison       (wd_poison[3]),
+    .wd_data         (wd_data[1]),
+    .wd_poison       (wd_poison[1]),
     .wd_credit       (wd_credit[7]),
     .rd_req          (rd_req[7]),
     .rd_gnt          (rd_gnt[7]),

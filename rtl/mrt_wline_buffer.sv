@@ -29,10 +29,10 @@ module mrt_wline_buffer
   input  logic [NUM_CHAN-1:0]               sent_pick,
   input  logic [WLINE_W-1:0]                sent_line,
 
-  // Write-data bus, one register set beside each pair of partitions
+  // Write-data bus, one data register set for each half of the column
   output logic [NUM_CHAN-1:0]               wd_valid,
-  output logic [NUM_CHAN/2-1:0][LINE_W-1:0] wd_data,
-  output logic [NUM_CHAN/2-1:0]             wd_poison
+  output logic [1:0][LINE_W-1:0]            wd_data,
+  output logic [1:0]                        wd_poison
 );
 
   localparam int LINES    = mrt_pkg::WLINES;
@@ -152,7 +152,7 @@ module mrt_wline_buffer
   // Write-data bus registers
   // ------------------------------------------------------------
 
-  localparam int PAIRS = NUM_CHAN / 2;
+  localparam int HALF = NUM_CHAN / 2;
 
   logic [NUM_CHAN-1:0] spine_valid;
   logic [LINE_W-1:0]   spine_data;
@@ -181,36 +181,39 @@ module mrt_wline_buffer
     spine_poison <= poison_q[sent_line];
   end
 
-  // The spine register feeds a copy beside each pair of partitions, which
-  // loads only for a line to one of its two partitions. Write-data
+  // The spine register feeds a copy for each half of the column, which
+  // stands near it at the centre and drives one bus past the four
+  // partitions of its half, so one copy of the line crosses each partition
+  // row. A copy loads only for a line to one of its partitions. Write-data
   // credits are spent at the scheduler, so a line in either stage holds
   // its credit.
-  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
-    logic              pair_clk;
-    logic [LINE_W-1:0] pair_data;
-    logic              pair_poison;
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic              half_clk;
+    logic [LINE_W-1:0] half_data;
+    logic              half_poison;
 
-    mrt_clk_gate u_pair_gate (
+    mrt_clk_gate u_half_gate (
       .clk         (clk),
-      .enable      (spine_valid[2*k] | spine_valid[2*k+1]),
+      .enable      (|spine_valid[h*HALF +: HALF]),
       .test_enable (scan_en),
-      .gclk        (pair_clk)
+      .gclk        (half_clk)
     );
 
-    always_ff @(posedge pair_clk) begin
-      pair_data   <= spine_data;
-      pair_poison <= spine_poison;
+    always_ff @(posedge half_clk) begin
+      half_data   <= spine_data;
+      half_poison <= spine_poison;
     end
 
-    assign wd_data[k]   = pair_data;
-    assign wd_poison[k] = pair_poison;
+    assign wd_data[h]   = half_data;
+    assign wd_poison[h] = half_poison;
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        wd_valid[2*k+1:2*k] <= 2'b00;
-      else
-        wd_valid[2*k+1:2*k] <= spine_valid[2*k+1:2*k];
-    end
+  // One valid register for each partition
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wd_valid <= '0;
+    else
+      wd_valid <= spine_valid;
   end
 
 endmodule
