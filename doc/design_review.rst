@@ -8,8 +8,10 @@ Altona-MRT design review
 
 Each row below is a fault found by working a concrete case through the plan
 before design work. The DR rows come from the first review and the R2 rows
-from a second reading of the fixed plan. Every fix is part of the design
-specification, and the last column names the run or check that shows it.
+from a second reading of the fixed plan. The R3 row comes from the review of
+the spine after the top's first global route. Every fix is part of the
+design specification, and the last column names the run or check that shows
+it.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +176,23 @@ specification, and the last column names the run or check that shows it.
        at the top. A missed write frees its line and returns NDR. Both report
        an error.
      - bench ``+test=errors``, ``model/mrt_ref.py``
+   * - R3-1
+     - The top's first global route overflowed on 12% of the die, up to 143%
+       at the spine mouth near (37.6, 400.1) um (run r08). At the cut between
+       ``u_chan_4`` and ``u_chan_5``, 2,373 spine wires met 1,805 tracks
+       within the spine's reach, east of the ROB column and on M7 over the
+       partitions, 131%. All eight 265-bit beat buses ran to the ROB
+       memories, and the write data crossed that cut twice, to the outer
+       pair's copy and from the inner pair's copy.
+     - serious
+     - Each collection tree is a chain in each half of the column with a link
+       at each partition's row, so one low and one high bus per half reaches
+       the root, and the write data has one copy for each half, which drives
+       its four partitions. Register stages and latency are unchanged. The
+       worst cut falls to 1,393 wires, 77%, and the top region must be at
+       least 78.0 um wide to keep every cut below 75% (specification,
+       section 8).
+     - bench, all twelve runs; top global route after the change
 
 A row stays open until the run in its last column passes. The measured
 partition placed the 864 west-edge pins of DR-10 in 1,329 slots (run r02).

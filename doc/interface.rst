@@ -169,8 +169,9 @@ Port                   Dir  Width  Clock     Description
 ``dsp_credit``         out  1      clk_core  pulse, one queue entry freed
 ``wd_valid``           in   1      clk_core  this partition's line is on the
                                              write-data bus
-``wd_data``            in   512    clk_core  write-data bus, shared by all
-                                             eight partitions
+``wd_data``            in   512    clk_core  write-data bus, shared by the
+                                             four partitions of one half
+                                             of the column
 ``wd_poison``          in   1      clk_core  write poison, shared
 ``wd_credit``          out  1      clk_core  pulse, one write-data buffer
                                              freed

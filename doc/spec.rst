@@ -71,7 +71,7 @@ Write-line buffer     top        64 lines in eight 64x64 two-port SRAMs, free
                                  map, one owed list for each partition linked
                                  through the lines, write-data scheduler,
                                  write-data register and a copy of it for
-                                 each pair of partitions
+                                 each half of the column
 Dispatch              top        queue credits of each partition, dispatch
                                  register and a copy of it beside each
                                  partition
@@ -79,8 +79,9 @@ Reorder buffer        top        128 lines in eight 128x64 two-port SRAMs,
                                  slot allocation in request order, slot tables,
                                  return grant scheduler, a beat register for
                                  each partition, two 256-bit collection trees
-                                 that merge the beat registers into one root
-                                 register each, DRS in request order
+                                 that merge the beat registers along each
+                                 half of the column into one root register
+                                 each, DRS in request order
 Completion            top        two completion entries for each partition,
                                  round robin, tag lookup, NDR
 Error and management  top        two error entries for each partition, error
@@ -107,8 +108,10 @@ Channel clocking      partition  divide-by-2, clk_scan bypass of the divider,
 
 Every partition output is registered at the top before any logic. The
 dispatch header reaches each partition from a copy of the dispatch register
-for that partition, and the write data from a copy for each pair of
-partitions (run r03).
+for that partition (run r03). The write data reaches the four partitions of
+each half of the column from one copy of the write-data register, and the
+collection trees merge the return beats along the column, as section 8
+derives from the wires that cross each partition row.
 
 3 Pipeline and latency
 ======================
@@ -141,7 +144,7 @@ Cycle        Clock     Stage
 8            clk_core  dispatch register copy beside the partition, SRAM
                        data in the write-data register
 9            clk_core  partition input register, write-data register copy
-                       beside the pair of partitions
+                       for the half of the column
 10           clk_core  queue entry and its ready flag written, line in a
                        write-data buffer of the partition
 11 or 12     clk_core  grant register, loaded only at the clk_core edge in
@@ -152,9 +155,13 @@ Cycle        Clock     Stage
 The pipeline takes 12 cycles, or 13 when edge 11 is a rising edge of clk_ch
 and the grant waits a cycle, which leaves five of the 18 cycles spare. The
 dispatch header and the write data each cross the partition column in two
-register stages, one near the SRAMs and one beside the partitions, because a
-single stage over about 700 um of the column missed timing by 94 ps (run
-r02). A write's line leaves the scheduler in the cycle after decoding when
+register stages, because a single stage over about 700 um of the column
+missed timing by 94 ps (run r02). The dispatch header passes a register near
+the SRAMs and a copy beside each partition. The write data passes the
+write-data register and a copy for each half of the column, which stands
+near it at the centre and drives its half, about 300 um to the outermost
+partition, within the 330 um that the partition's west input budget allows
+for. A write's line leaves the scheduler in the cycle after decoding when
 its partition holds a write-data credit and owes no older line, so it reaches
 the partition with its header.
 
@@ -253,7 +260,7 @@ Cycles    Step
 1         credit count and open flag of the write-data scheduler
 1         scheduler picks the partition, write-line SRAM read
 1         SRAM data in the write-data register
-1         write-data register copy beside the pair of partitions
+1         write-data register copy for the half of the column
 1         line in the write-data buffer, queue entry ready
 1 or 2    grant register, at the clk_core edge in the middle of a clk_ch
           cycle
@@ -509,10 +516,114 @@ and ROB SRAMs stand in two columns centred on the die's horizontal centre line,
 with the tag banks and the decoders beside them. A spine between the SRAMs and
 the partition column carries the dispatch buses, the write-data bus and the
 return beats north and south, and it branches east into each partition's west
-edge. Each of these crosses the column in two register stages, the dispatch
-header and the write data through a copy of their register for each partition
-or pair of partitions, and the returns through a register for each partition
-ahead of the collection trees.
+edge. The dispatch header passes a copy of its register beside each
+partition. The write data passes one copy of its register for each half of
+the column, which drives one bus past the four partitions of that half. Each
+return beat is registered beside its partition, and each collection tree is a
+chain in each half of the column, from the outer partition to the centre,
+with a link at each partition's row that adds that partition's beat. The two
+chains of a tree meet at its root register beside the ROB memories, so one
+low and one high bus from each half reach the ROB. The chain's links are kept
+as separate wires through synthesis, which otherwise joins beats of both
+halves in one gate.
+
+The width of the top region is set by the wires that run north and south
+through it. They are counted at seven cuts, one through the channel between
+each two neighbouring partitions. The cut between ``u_chan_3`` and
+``u_chan_4`` lies on the die's horizontal centre line (y = 355.8 um). The cuts
+2/3 (y = 266.5 um) and 4/5 (y = 445.0 um) pass through the write-line and ROB
+columns, and the centre line also through the tag banks. The wires that cross
+each cut are listed below bus by bus, for the RTL with the pair copies and the
+trees merged at the ROB (before) and for the RTL described above (after).
+
+======================================  =======  =========  ==========  ==========  ==========  =========  =======
+Bus (wires of one copy)                 0/1      1/2        2/3         3/4         4/5         5/6        6/7
+======================================  =======  =========  ==========  ==========  ==========  =========  =======
+Return beats (265)                      265      530        1010 / 594  1060 / 530  1115 / 594  530        265
+Write data (513)                        513      513        1026 / 577  513         1026 / 577  513        513
+Dispatch (48 shared, 1 a partition)     49       50         51          52          51          50         49
+Other partition signals and steering    29 / 31  58 / 62    103 / 93    132 / 124   103 / 93    58 / 62    29 / 31
+Resets, scan, management and clocks     10       15         20          24          78          79         81
+Link port data and headers              0        0          289         512         269         0          0
+Total                                   866 /    1166 /     2499 /      2293 /      2642 /      1230 /     937 /
+                                        868      1170       1624        1755        1662        1234       939
+======================================  =======  =========  ==========  ==========  ==========  =========  =======
+
+A net counts once at a cut when it has pins on both sides. The counts place
+the top's central units on the centre line, a register that serves one
+partition in that partition's row, and the merge of each 64-bit slice of the
+ROB, and of the write-line buffer, beside its memory's data pins. The
+partitions' ``rd_`` pins lie in the south part of their west edge and their
+``wd_`` pins in the north part. Before the change every partition's beat bus
+ran to the ROB memories, and at the cuts 2/3 and 4/5, where the two memories
+of one 64-bit slice lie on both sides, every partition's bits of that slice
+crossed as well. The write data crossed the cuts 2/3 and 4/5 twice, on its
+way from the spine register to the outer pair's copy and from the inner
+pair's copy to its two partitions. After the change one chain of each tree
+crosses each cut, with the bits that a slice memory on the far side of the
+cut needs. The other partition signals are 29 a partition (``rd_req``,
+``rd_gnt``, ``dsp_credit``, ``wd_credit``, ``wd_valid``, completions, errors,
+their credits, ``div_run`` and the core reset), and the steering wires that
+the scheduler sends to the trees' selects. The link port's data and headers
+are counted from the pin order of ``flow/pins.py``. The top's local nets
+among its central units are not counted. All counts are estimates from the
+RTL and the floorplan scripts, not from a routed run.
+
+The vertical tracks at each cut are counted from the pitches of the kit's
+technology LEF, 36 nm on M3, 48 nm on M5 and 64 nm on M7, over the 76.7 um of
+the top region and the 84.2 um of the partition column. Each pair of M5
+straps (120 nm wide, 72 nm apart, every 5.4 um) blocks 10 M5 tracks, and with
+its stacked vias to the M2 rails 10 M3 tracks. Each pair of M7 straps (544 nm
+wide, 544 nm apart, every 10.8 um) blocks 22 M7 tracks. The SRAMs block M1 to
+M4 over their outlines, so M3 is lost there. The router holds back 25% of M3,
+15% of M5 and 10% of M7. The partitions route M1 to M6, so M7 over the column
+is free apart from the straps.
+
+At the three cuts through the SRAM columns a spine wire reaches the tracks
+west of the ROB column only by crossing the SRAM columns, over which M1 to M4
+are blocked and M6 carries the SRAMs' own data to and from the link port.
+The spine's reach there is the 16.2 um of the top region east of the ROB
+column and M7 over the partition column, and the link port's data, which
+runs west of the ROB column, is left out of the demand against it. At the
+other four cuts the spine reaches the whole region. The usable tracks are
+listed below.
+
+=============  ========  ========  ==========  ==========  ============  ============
+Cut            M3        M5        M7, region  M7, column  Whole region  Spine reach
+=============  ========  ========  ==========  ==========  ============  ============
+0/1, 1/2,      1492      1239      938         1025        4695          4695
+5/6, 6/7
+2/3, 4/5       1166      1239      938         1025        4368          1805
+3/4            838       1239      938         1025        4041          1805
+=============  ========  ========  ==========  ==========  ============  ============
+
+The demand over the supply is listed below. Over the whole region it stays
+at or below 60% at every cut, before the change as well, yet the first
+global route of the top overflowed at the spine (run r08). Within the
+spine's reach three cuts were over their supply before the change.
+
+=============  ===================  ===================
+Cut            Whole region         Spine reach
+               (before / after)     (before / after)
+=============  ===================  ===================
+0/1            18% / 18%            18% / 18%
+1/2            25% / 25%            25% / 25%
+2/3            57% / 37%            122% / 74%
+3/4            57% / 43%            99% / 69%
+4/5            60% / 38%            131% / 77%
+5/6            26% / 26%            26% / 26%
+6/7            20% / 20%            20% / 20%
+=============  ===================  ===================
+
+Before the change the spine needed up to 1.3 times the tracks within its
+reach, which agrees with the overflow of run r08. After it the worst cut,
+4/5, is at 77%. Keeping every cut below 75% takes 17.5 um east of the ROB
+column, so the top region must be at least 78.0 um wide, 1.3 um more than
+now, which the 1.08 um step of the outline makes 78.8 um and a die 163.1 um
+wide. The peak of run r08 at (37.6, 400.1) um lies, in the floorplan of
+``flow/macros.py``, in the pin channel between the tag banks and the
+write-line column at the north end of the tag banks, which this count does
+not cover. The top's next global route shows whether it moves with the spine.
 
 The pins of each edge are counted from the port lists. Pins on a vertical edge
 use the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and pins on
