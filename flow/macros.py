@@ -30,7 +30,9 @@ COLUMNS = [TAG_MASTER, WLINE_MASTER, ROB_MASTER]
 # turn into its channel; at 14 and 6 um both overflowed global routing.
 PORT_STRIP = 20.0
 PIN_CHANNEL = 9.0
-SPINE = 10.0
+# The spine keeps every row of the partition column under three quarters
+# of the tracks it can reach (the specification's wire count asks 12.3 um)
+SPINE = 13.0
 
 # Vertical gap between macros of one column, um (four rows)
 MACRO_GAP = 1.08
