@@ -436,6 +436,39 @@ The top's clock tree, its trunk included, is not built yet. The insertion
 delays from the ``clk_core`` pin, the skew over both levels and the spread of
 clk_ch across the partitions are therefore not measured.
 
+The partition's west ports are timed against the mean clk_core arrival at
+its port registers. Of the 1,000 ps cycle the top keeps 700 ps for its
+register's clock to output, the spine's wire and repeaters and the
+collection link, and the partition 300 ps for its input or output register
+and the buffers to the pin. The hold budgets follow from what the top
+guarantees at FF and are given below.
+
+==================  =======  ===================================================
+Budget              Value    Derivation at FF
+==================  =======  ===================================================
+Input, maximum      700 ps   top share of the cycle
+Input, minimum      15 ps    top register's clock to output, 24.7 ps after the
+                             5% early derate (DFFHQNx1, LVT), less 10 ps by
+                             which its leaf may come before the partition's
+                             mean, with no credit for the spine's wire
+Output, maximum     700 ps   top share of the cycle
+Output, minimum     -6 ps    top register's hold time of -4 ps, with its leaf
+                             up to 10 ps after the partition's mean, so an
+                             output must not change before 6 ps after the mean
+==================  =======  ===================================================
+
+The 10 ps is the spread that the top's tree is balanced to at FF between
+the leaves of its port registers and the partition's mean leaf. The flat
+timing check (``scripts/flat_timing.tcl``) times every boundary path with
+both levels' own wires and clocks, so its figure, not these budgets, shows
+whether hold holds across the boundary. The controller's response and
+refusal inputs reach the die's east edge with no top cell between, and read
+through the partition's timing view the top saw their hold 44 ps short
+(run r11), because the view cannot take back the clock pessimism of the path
+that ``mc_clk`` and the clk_ch tree share inside the partition. The
+partition's hold repair therefore holds these inputs 50 ps longer than their
+budget asks.
+
 7 Resets and modes
 ==================
 

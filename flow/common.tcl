@@ -378,19 +378,29 @@ proc report_scenes {stage} {
 
 # Ends whose hold the level cannot mend, named with their reason in the
 # level's settings, are left out of hold repair and timed again for the
-# reports. Taking the exception back also takes the hold side of the
-# constraints' own multicycles at these ends, so the constraints are read
-# again after it.
+# reports. Inputs that the level must hold for longer than their budget
+# asks, also named with their reason, take a lower minimum input delay
+# while hold is repaired. Taking either back also takes the hold side of
+# the constraints' own multicycles, so the constraints are read again
+# after it.
 proc hold_repair_exclusions {action} {
-  if {![info exists ::checks(hold_left)]} { return }
+  if {![info exists ::checks(hold_left)] && ![info exists ::checks(hold_extra)]} { return }
   set modes [lsort -unique [lmap scene [sta::scenes] {regsub {_[^_]+$} [$scene name] ""}]]
   foreach mode $modes {
     set_mode $mode
-    set pins [get_pins -filter "direction == input" $::checks(hold_left)]
     if {$action eq "leave"} {
-      set_false_path -hold -to $pins
+      if {[info exists ::checks(hold_left)]} {
+        set_false_path -hold -to [get_pins -filter "direction == input" $::checks(hold_left)]
+      }
+      if {[info exists ::checks(hold_extra)] && [dict exists $::checks(hold_extra) $mode]} {
+        lassign [dict get $::checks(hold_extra) $mode] clock reference ports extra
+        set_input_delay -min [expr {-$extra}] -clock $clock -reference_pin [get_ports $reference] \
+          [get_ports -filter "direction == input" $ports]
+      }
     } else {
-      unset_path_exceptions -hold -to $pins
+      if {[info exists ::checks(hold_left)]} {
+        unset_path_exceptions -hold -to [get_pins -filter "direction == input" $::checks(hold_left)]
+      }
       read_sdc -mode $mode [dict get $::level_sdc_by_mode $mode]
       set_propagated_clock [all_clocks]
     }

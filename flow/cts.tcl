@@ -252,8 +252,10 @@ unset_dont_use $clock(allowed)
 set_dont_use $clock(barred)
 
 estimate_parasitics -placement
+hold_repair_exclusions leave
 repair_timing -setup_margin $clock(setup_margin) -hold_margin $clock(hold_margin) \
   -max_buffer_percent $clock(hold_buffers)
+hold_repair_exclusions restore
 detailed_placement
 check_placement -verbose
 global_connect

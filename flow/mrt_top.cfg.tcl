@@ -44,9 +44,10 @@ set pdn(connects)           {{-layers {M1 M2}}
                              {-layers {M2 M5}}
                              {-layers {M5 M6}}
                              {-layers {M6 M7} -cut_pitch {0.34 0.08}}}
-# The top's M5 and M6 straps end 3 um short of each partition's west
-# edge, so that wires reach its M4 and M6 pins there: block, width (um),
-# layers
+# The top's M5 and M6 straps end 3 um short of the partition column, so
+# that wires reach the partitions' M4 and M6 pins, and leave the column's
+# channels, where their vias to M7 came too close to the partitions' own
+# (r11): block, width (um), layers
 set pdn(strap_keepout)      {mrt_chan 3.0 {M5 M6}}
 set pdn(macro_grids)        {
   partition_grid {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
@@ -193,6 +194,9 @@ set clock(trunk_buffers)    {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASA
 set clock(trunk_entry_buffer) BUFx16f_ASAP7_75t_L
 set clock(root_buffer)      BUFx16f_ASAP7_75t_L
 set clock(trunk_leaf_pins)  2
+# Trunk wires at twice the width and spacing on every layer: the segments
+# of up to 190 um took 60 to 90 ps each at the least width (r11)
+set clock(trunk_rule)       *2
 set clock(trunk_offset)     4.0
 
 # Every clk_core leaf, the partitions' included, lands at one time at

@@ -46,19 +46,27 @@ foreach {name options connects} $pdn(macro_grids) {
   }
 }
 
-# Straps stop short of a hardened block's pin edge, which the block's
-# signals reach on the strap layers; these keep-outs hold the straps alone
-# and go once the grid stands
+# The level's own straps on the keep-out layers stop short of the column
+# of hardened blocks, whose pin edge the block's signals reach on those
+# layers and whose own straps join the level's from above. The channels
+# between the blocks hold no rows, so no strap is wanted there either.
+# These keep-outs hold the straps alone and go once the grid stands.
 set keepouts {}
 if {[info exists pdn(strap_keepout)]} {
   lassign $pdn(strap_keepout) master width layers
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set column_x {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master} { continue }
-    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend column_x [[$inst getBBox] xMin]
+    }
+  }
+  if {[llength $column_x]} {
+    set x0 [expr {[tcl::mathfunc::min {*}$column_x] - round($width * $dbu)}]
     foreach layer $layers {
       lappend keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
-        [expr {[$box xMin] - round($width * $dbu)}] [$box yMin] [expr {[$box xMin] - round(0.1 * $dbu)}] [$box yMax]]
+        $x0 [$die yMin] [$die xMax] [$die yMax]]
     }
   }
 }

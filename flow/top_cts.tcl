@@ -306,6 +306,14 @@ lappend trunk_cells clock_trunk_entry
 odb::dbNet_destroy $block_waiting
 net_layers
 
+# Wide trunk wires: the trunk's long segments are most of its delay
+if {[info exists clock(trunk_rule)]} {
+  create_ndr -name clock_trunk -width $clock(trunk_rule) -spacing $clock(trunk_rule)
+  foreach name $trunk_cells {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+}
+
 # ==============================================================
 # Leaf times
 # ==============================================================
