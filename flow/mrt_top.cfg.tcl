@@ -44,11 +44,12 @@ set pdn(connects)           {{-layers {M1 M2}}
                              {-layers {M2 M5}}
                              {-layers {M5 M6}}
                              {-layers {M6 M7} -cut_pitch {0.34 0.08}}}
-# The top's M5 and M6 straps end 3 um short of the partition column, so
-# that wires reach the partitions' M4 and M6 pins, and leave the column's
-# channels, where their vias to M7 came too close to the partitions' own
-# (r11): block, width (um), layers
-set pdn(strap_keepout)      {mrt_chan 3.0 {M5 M6}}
+# The top's M5 straps stop 3 um short of the partition column, and its M6
+# straps 3 um short of each partition and 1 um clear of it north and
+# south, so that wires reach the partitions' M4 and M6 pins and the
+# channels' M6 straps keep their vias to M7 away from the partitions'
+# own: block, reach west (um), margin (um), column layers, block layers
+set pdn(strap_keepout)      {mrt_chan 3.0 1.0 {M5} {M6}}
 set pdn(macro_grids)        {
   partition_grid {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
                  {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}

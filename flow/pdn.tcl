@@ -46,27 +46,35 @@ foreach {name options connects} $pdn(macro_grids) {
   }
 }
 
-# The level's own straps on the keep-out layers stop short of the column
-# of hardened blocks, whose pin edge the block's signals reach on those
-# layers and whose own straps join the level's from above. The channels
-# between the blocks hold no rows, so no strap is wanted there either.
-# These keep-outs hold the straps alone and go once the grid stands.
+# The level's own straps stay off the column of hardened blocks, whose
+# pin edge the block's signals reach on the strap layers and whose own
+# straps join the level's from above. The straps of the horizontal layer
+# still cross the channels between the blocks, which ties the column's
+# top straps to the rest of the grid, but keep a margin from each block,
+# where their vias came too close to the block's own (r11). These
+# keep-outs hold the straps alone and go once the grid stands.
 set keepouts {}
 if {[info exists pdn(strap_keepout)]} {
-  lassign $pdn(strap_keepout) master width layers
+  lassign $pdn(strap_keepout) master width margin column_layers block_layers
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
-  set column_x {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend column_x [[$inst getBBox] xMin]
-    }
-  }
-  if {[llength $column_x]} {
-    set x0 [expr {[tcl::mathfunc::min {*}$column_x] - round($width * $dbu)}]
-    foreach layer $layers {
+  set blocks [lmap inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} { continue }
+    $inst getBBox
+  }]
+  if {[llength $blocks]} {
+    set reach [expr {round($width * $dbu)}]
+    set apart [expr {round($margin * $dbu)}]
+    set x0 [expr {[tcl::mathfunc::min {*}[lmap box $blocks {$box xMin}]] - $reach}]
+    foreach layer $column_layers {
       lappend keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
         $x0 [$die yMin] [$die xMax] [$die yMax]]
+    }
+    foreach box $blocks {
+      foreach layer $block_layers {
+        lappend keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+          [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $apart}] [$die xMax] [expr {[$box yMax] + $apart}]]
+      }
     }
   }
 }
