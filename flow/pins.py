@@ -88,6 +88,12 @@ def partition_pins(facts, size, args, straps):
     return placed, taken
 
 
+# Ports that lie exactly on a hardened block's pin, with its shape: centre
+# x and y, width and height (um). The router sees the block's pin there,
+# so a port moved to the nearest free track would leave the edge.
+EXACT = {}
+
+
 def top_pins(facts, size, args, straps, macros):
     ports = facts["ports"]
     taken = set()
@@ -126,6 +132,8 @@ def top_pins(facts, size, args, straps, macros):
             taken.add(name)
             y = macro["y"] + (shape["y0"] + shape["y1"]) / 2
             placed.append(("east", name, shape["layer"], round(y, 4)))
+            EXACT[name] = (macro["x"] + (shape["x0"] + shape["x1"]) / 2, y,
+                           shape["x1"] - shape["x0"], shape["y1"] - shape["y0"])
     return placed, taken
 
 
@@ -202,6 +210,11 @@ def main():
                 x, y = fixed[side], position
             else:
                 x, y = position, fixed[side]
+            if name in EXACT:
+                x, y, width, height = EXACT[name]
+                out.write(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                          f"-location {{{x:.4f} {y:.4f}}} -pin_size {{{width:.3f} {height:.3f}}}\n")
+                continue
             size = ""
             if args.pin_length and side in ("west", "east"):
                 size = f"-pin_size {{{args.pin_length:.3f} {facts_lib.WIDTH[layer]:.3f}}} "
