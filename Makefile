@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/xstate.mk
 include tools/scan_shift.mk
+include tools/bench.mk
 include scripts/checks.mk
 
 SIGNOFF     ?= signoff
@@ -52,7 +53,7 @@ CI_STAGE := 5_1_stitch
 
 test: ci
 
-ci: model-ref bench xstate
+ci: model-ref bench latency-trace xstate
 	$(MAKE) mrt_chan-stitch
 	$(MAKE) equiv-mrt_chan EQUIV_STAGE=$(CI_STAGE)
 	$(MAKE) scan-shift-mrt_chan SCAN_SHIFT_STAGE=$(CI_STAGE)

@@ -127,8 +127,8 @@ specification, and the last column names the run or check that shows it.
      - The read latency table counted the clk_ch input register as one core
        cycle.
      - minor
-     - Every clk_ch stage counts as two core cycles. The read pipeline uses
-       12 of the 14 cycles.
+     - Every clk_ch stage counts as two core cycles. The read latency,
+       counted as the specification defines it, is 11 of the 14 cycles.
      - bench ``+test=latency``
    * - DR-15
      - Nothing kept SLVT within 28% of the cells although the clock budgets

@@ -476,13 +476,10 @@ beats after it.
 7 Latency
 =========
 
-The latency limits of the block are listed below. Request latency is counted
-from the clk_core edge that presents the M2S transfer at the west port to the
-clk_ch edge that presents its first beat at the east port, with the
-partition's queue empty, no request ahead of it in the block, and all credits
-available. Read latency is counted from the clk_ch edge that presents the last
-read data beat at the east port to the clk_core edge that presents its DRS,
-with the read the oldest in the ROB and ``s2m_drs_ready`` 1.
+The latency limits of the block are listed below. The transfers at which
+each latency starts and ends, the conditions under which it is taken, and the
+counting of clk_ch edges in core cycles are defined in the design
+specification, section 3.1.
 
 =====================================  =========================================
 Latency                                Limit

@@ -113,89 +113,161 @@ partitions (run r03).
 3 Pipeline and latency
 ======================
 
-The request latency target is 18 core cycles with the queue empty, and the
-read latency target is 14 core cycles for the oldest read. Their measuring
-points are defined in the interface specification, section 7. A stage on
-clk_ch counts as two core cycles, because a clk_ch register captures on
-alternate clk_core edges.
+The requirements limit the request latency to 18 core cycles with the queue
+empty, and the read latency to 14 core cycles for the oldest read. This
+section defines where each latency starts and ends, lists the stages that fill
+it, and gives the measured figures.
+
+3.1 Measuring points
+--------------------
+
+Each latency runs from a transfer into the block to a transfer out of it, and
+each end is the clock edge at which that transfer is taken at the block's pin.
+The two ends of each latency are listed below.
+
+=======  ================================  ====================================
+Latency  Starts at                         Ends at
+=======  ================================  ====================================
+Request  the clk_core edge at which the    the rising edge of ``mcN_clk`` at
+         west port takes the request,      which the request's first beat is at
+         with ``m2s_req_valid`` and        the controller pin, which is the edge
+         ``m2s_req_ready`` 1, or           that ends the clk_ch cycle in which
+         ``m2s_rwd_valid`` and             ``mcN_req_valid`` is 1 with the beat,
+         ``m2s_rwd_ready`` 1, and a        and at which the controller takes it
+         credit held by the link layer
+Read     the rising edge of ``mcN_clk``    the clk_core edge at which the DRS
+         at which the controller's last    transfer of the line is taken, with
+         data beat of the line is taken    ``s2m_drs_valid`` and
+         at the pin, with                  ``s2m_drs_ready`` 1
+         ``mcN_rsp_valid`` and
+         ``mcN_rsp_ready`` 1
+=======  ================================  ====================================
+
+A latency is the number of clk_core edges after its starting edge, up to and
+including its ending edge. clk_ch is clk_core divided by two, and every rising
+edge of clk_ch and of ``mcN_clk`` falls on a rising clk_core edge. A clk_ch
+edge is counted as the clk_core edge that it falls on, so a clk_ch cycle
+counts as two core cycles. The controller port is timed against ``mcN_clk``
+at its pin, and a beat that the partition launches at one rising edge of
+``mcN_clk`` is taken by the controller at the next, which ends the request
+latency.
+
+The request latency is taken with the partition's queue empty, no other
+request in the block, every credit available and no refusal. The read latency
+is taken with the read the oldest in the ROB and ``s2m_drs_ready`` held at 1.
+
+3.2 Request pipeline
+--------------------
 
 Reads and writes pass the same request stages, and a write's line travels
-beside its header. The stages are listed below. Cycle k ends with the k-th
-clk_core edge after the edge that presents the transfer at the west port.
+beside its header. The stages are listed below by the edge that loads them,
+counted from the starting edge of section 3.1 as edge 0.
 
-===========  ========  =======================================================
-Cycle        Clock     Stage
-===========  ========  =======================================================
-1            clk_core  west input register
-2            clk_core  accept register, RwD data written to the write-line
-                       SRAMs
-3            clk_core  decoder range match, CfgWr written
-4            clk_core  matched decoder's fields taken, first stage of the
-                       divide by three
-5            clk_core  second stage of the divide by three
-6            clk_core  device address and channel pick into the dispatch
-                       head register, a write's line to the write-data
-                       scheduler
-7            clk_core  tag and slot allocation, tag SRAM write, dispatch
-                       register, scheduler pick and write-line SRAM read
-8            clk_core  dispatch register copy beside the partition, SRAM
-                       data in the write-data register
-9            clk_core  partition input register, write-data register copy
-                       beside the pair of partitions
-10           clk_core  queue entry and its ready flag written, line in a
-                       write-data buffer of the partition
-11 or 12     clk_core  grant register, loaded only at the clk_core edge in
-                       the middle of a clk_ch cycle
-12 or 13     clk_ch    east output register
-===========  ========  =======================================================
+==========  ========  =======================================================
+Edge        Clock     Stage
+==========  ========  =======================================================
+0           clk_core  west input register
+1           clk_core  accept register, RwD data written to the write-line
+                      SRAMs
+2           clk_core  decoder range match, CfgWr written
+3           clk_core  matched decoder's fields taken, first stage of the
+                      divide by three
+4           clk_core  second stage of the divide by three
+5           clk_core  device address and channel pick into the dispatch
+                      head register, a write's line to the write-data
+                      scheduler
+6           clk_core  tag and slot allocation, tag SRAM write, dispatch
+                      register, scheduler pick and write-line SRAM read
+7           clk_core  dispatch register copy beside the partition, SRAM
+                      data in the write-data register
+8           clk_core  partition input register, write-data register copy
+                      beside the pair of partitions
+9           clk_core  queue entry and its ready flag written, line in a
+                      write-data buffer of the partition
+10 or 11    clk_core  grant register, loaded only at the clk_core edge in
+                      the middle of a clk_ch cycle
+11 or 12    clk_ch    east output register, ``mcN_req_valid`` at the pin
+13 or 14    clk_ch    first beat taken by the controller, end of the
+                      request latency
+==========  ========  =======================================================
 
-The pipeline takes 12 cycles, or 13 when edge 11 is a rising edge of clk_ch
-and the grant waits a cycle, which leaves five of the 18 cycles spare. The
-dispatch header and the write data each cross the partition column in two
+The request latency is 13 core cycles, or 14 when edge 10 is a rising edge of
+clk_ch and the grant waits a cycle, which leaves four of the 18 cycles spare.
+The dispatch header and the write data each cross the partition column in two
 register stages, one near the SRAMs and one beside the partitions, because a
 single stage over about 700 um of the column missed timing by 94 ps (run
 r02). A write's line leaves the scheduler in the cycle after decoding when
 its partition holds a write-data credit and owes no older line, so it reaches
 the partition with its header.
 
-The read pipeline is listed below, from the clk_ch edge that presents the
-last data beat at the east port.
+3.3 Read pipeline
+-----------------
 
-===========  ========  =======================================================
-Cycles       Clock     Stage
-===========  ========  =======================================================
-2            clk_ch    east input register
-1            clk_core  line buffer written, ``rd_req`` register
-1            clk_core  ``rd_req`` registered at the top
-1            clk_core  request count of the partition
-1            clk_core  grant register, ``rd_gnt`` sent
-1            clk_core  ``rd_gnt`` registered in the partition
-1            clk_core  low half in the partition's return register
-1            clk_core  low half in the top's beat register, high half in the
-                       return register
-1            clk_core  low half in the root register of its collection tree,
-                       high half in its beat register
-1            clk_core  low half held one cycle, high half in the root
-                       register of its tree
-1            clk_core  DRS output register, both halves written to the ROB
-===========  ========  =======================================================
+The read return is listed below by the edge that loads each stage, counted
+from the starting edge of section 3.1, at which the partition's east input
+register takes the last data beat, as edge 0.
 
-The read pipeline uses 12 of the 14 cycles. A line that completes the head
-slot goes from the root registers straight into the DRS output register, and
-a line behind the head waits in the ROB until its slot reaches the head. The
-two spare cycles cover the case in which the partition that holds the head
-line returns another line first. The grant scheduler never grants one
-partition in two consecutive cycles, so the head line then follows two cycles
-later. Host tags are looked up in slot order up to eight slots ahead of the
-head, so the DRS tag lookup adds no cycle.
+==========  ========  =======================================================
+Edge        Clock     Stage
+==========  ========  =======================================================
+0           clk_ch    east input register
+1           clk_core  line buffer written, ``rd_req`` register
+2           clk_core  ``rd_req`` registered at the top
+3           clk_core  request count of the partition
+4           clk_core  grant register, ``rd_gnt`` sent
+5           clk_core  ``rd_gnt`` registered in the partition
+6           clk_core  low half in the partition's return register
+7           clk_core  low half in the top's beat register, high half in the
+                      return register
+8           clk_core  low half in the root register of its collection tree,
+                      high half in its beat register
+9           clk_core  low half held one cycle, high half in the root
+                      register of its tree
+10          clk_core  DRS output register, ``s2m_drs_valid`` at the pin, both
+                      halves written to the ROB
+11          clk_core  DRS transfer taken, end of the read latency
+==========  ========  =======================================================
 
-The bench measures 14 cycles of request latency for reads and for writes, and
-11 cycles of read latency for the head read, also with all eight partitions
-returning at once (run r05). Its controller model reads the cycle count after
-the clk_ch edge has advanced it, which adds one cycle to the request figure
-and takes one from the read figure. The stage counts above are the RTL's own.
+The read latency is 11 core cycles, which leaves three of the 14 cycles
+spare. A line that completes the head slot goes from the root registers
+straight into the DRS output register, and a line behind the head waits in
+the ROB until its slot reaches the head. The spare cycles cover the case in
+which the partition that holds the head line returns another line first. The
+grant scheduler never grants one partition in two consecutive cycles, so the
+head line then follows two cycles later. Host tags are looked up in slot
+order up to eight slots ahead of the head, so the DRS tag lookup adds no
+cycle.
 
-The retry loop has one clk_ch cycle, as measured by the bench (run r05).
+3.4 Measured latency
+--------------------
+
+The bench measures both latencies in its run ``+test=latency`` from the times
+of the two port transfers of section 3.1, for a read and a write on each
+channel, each sent once in each phase of clk_ch. A stage trace, bound into the
+same run by ``make latency-trace``, prints for each of these requests the
+stage registers that hold it after every clk_core edge and counts the same
+edges. The bench's figure for the head read with all eight partitions
+returning at once comes from its run ``+test=starve``, which the trace does
+not cover. The figures of run r09 are listed below.
+
+==================================  =====  ===========  =====
+Latency                             Bench  Stage trace  Limit
+==================================  =====  ===========  =====
+Request latency, read               14     14           18
+Request latency, write              14     14           18
+Read latency, oldest read           11     11           14
+Read latency, head read among       11     not traced   14
+eight returns
+==================================  =====  ===========  =====
+
+The trace names registers inside the design, which the sign-off command's
+bench runs may not do, so only ``make latency-trace`` binds it in. That run
+fails when the trace and the bench disagree.
+
+3.5 Retry loop
+--------------
+
+The retry loop has one clk_ch cycle, as measured by the bench (run r09).
 ``mc_req_refuse`` is not registered in the partition. It selects the replay
 at the input of the east output register directly, so a refusal presented in
 clk_ch cycle n+1 sends the replay in cycle n+2. The path has the 2.0 ns
@@ -281,10 +353,11 @@ Tags, 512           The queues and in-flight tables hold at most
                     8 x (28 + 32) = 480 requests at ``QUEUE_DEPTH`` 28,
                     which leaves 32 tags for the top's pipeline and for
                     answers waiting for their lookup.
-ROB slots, 128      A slot is allocated in cycle 7 and its request's first
-                    beat leaves in cycle 12 or 13. The slot frees when its
-                    line enters the DRS output register, 12 cycles after the
-                    last beat, so it is held at most 18 cycles plus the
+ROB slots, 128      A slot is allocated at edge 6 of section 3.2 and the
+                    controller takes its read at edge 13 or 14. The slot
+                    frees when its line enters the DRS output register, 10
+                    edges after the last data beat is taken (section 3.3),
+                    so it is held at most 8 + 10 = 18 cycles plus the
                     controller's read time. One read a core cycle is carried
                     while that time stays within 128 - 18 = 110 ns.
 Request ids, 32     At one request every 8 core cycles a channel carries a
@@ -292,7 +365,8 @@ Request ids, 32     At one request every 8 core cycles a channel carries a
                     rate of one a clk_ch cycle it carries 64 ns.
 Write lines, 64     One write a core cycle is carried while a line is held at
                     most 64 cycles from its acceptance to its read for the
-                    wd bus, of which the pipeline itself takes 7.
+                    wd bus, of which the pipeline itself takes 6 (section
+                    3.2).
 ==================  ===========================================================
 
 5 Memories

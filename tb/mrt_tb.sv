@@ -1279,16 +1279,16 @@ module mrt_tb;
   // ------------------------------------------------------------
   // latency: request, read and retry loop
   // ------------------------------------------------------------
-  // From the clk_core edge that presents the M2S transfer to the clk_ch edge that presents
-  // the first beat, which is the controller's sampling edge less one clk_ch cycle
+  // From the clk_core edge that takes the M2S transfer to the mcN_clk edge at which the
+  // controller takes the first beat at its pin (design specification, section 3)
   function automatic int request_latency(int num);
-    return int'(requests[num].port_cycle - 2 - requests[num].offer_cycle);
+    return core_cycles_between(requests[num].accept_ps, requests[num].port_ps);
   endfunction
 
-  // From the clk_ch edge that presents the last data beat to the clk_core edge that presents
-  // the DRS, one cycle before the DRS is first sampled
+  // From the mcN_clk edge that transfers the last read data beat to the clk_core edge
+  // that completes the DRS transfer
   function automatic int read_latency(int num);
-    return int'(requests[num].drs_valid_cycle - 1 - requests[num].last_offer_cycle);
+    return core_cycles_between(requests[num].last_beat_ps, requests[num].drs_ps);
   endfunction
 
   task automatic test_latency();
@@ -1305,6 +1305,7 @@ module mrt_tb;
     wait_quiet();
 
     // one request at a time, queue empty, read at the head of the reorder buffer
+    trace_window  = 1'b1;
     read_request  = 0;
     write_request = 0;
     read_data     = 0;
@@ -1325,6 +1326,8 @@ module mrt_tb;
         if (request_latency(num) > write_request)
           write_request = request_latency(num);
       end
+
+    trace_window = 1'b0;
 
     // retry loop: one refused read and one refused write
     refuse_next[4] = 1;
@@ -1347,6 +1350,13 @@ module mrt_tb;
     if (retry_loop_count < 2 || retry_loop_max != 1)
       fail($sformatf("retry loop: %0d replays, longest %0d clk_ch cycles, expected 1",
                      retry_loop_count, retry_loop_max));
+    if (trace_on) begin
+      $display("stage trace: request latency %0d for reads, %0d for writes, read latency %0d",
+               trace_read_request, trace_write_request, trace_read_return);
+      if (trace_read_request != read_request || trace_write_request != write_request ||
+          trace_read_return != read_data)
+        fail("the stage trace and the bench disagree on the latencies");
+    end
   endtask
 
   // ------------------------------------------------------------

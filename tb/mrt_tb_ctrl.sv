@@ -330,8 +330,6 @@ module mrt_tb_ctrl (
           if (!held[position].write && !send_second) begin
             send_second = 1'b1;
             rsp_data   <= held[position].data[511:256];
-            if (held[position].num >= 0)
-              requests[held[position].num].last_offer_cycle = core_cycle;
           end else begin
             ctrl_responded(held[position].num, held[position].poison);
             held.delete(position);
@@ -401,8 +399,6 @@ module mrt_tb_ctrl (
             rsp_data     <= held[choice].write ? '0 : held[choice].data[255:0];
             rsp_poison   <= !held[choice].write && held[choice].poison;
             rsp_valid_q  <= 1'b1;
-            if (held[choice].write && held[choice].num >= 0)
-              requests[held[choice].num].last_offer_cycle = core_cycle;
             // A read answered with poison on both beats gives one record
             if (!held[choice].write && held[choice].poison)
               expect_record(4'(channel), CODE_POISON, 16'(held[choice].id), 1, 1);

@@ -200,7 +200,6 @@ module mrt_tb_link (
           may_send(link_req_queue[0]) && random_percent() >= link_gap_pct) begin
         req_pending = link_req_queue.pop_front();
         req_now--;
-        requests[req_pending].offer_cycle = core_cycle;
         m2s_req_opcode <= requests[req_pending].opcode;
         m2s_req_addr   <= requests[req_pending].addr;
         m2s_req_tag    <= requests[req_pending].tag;
@@ -209,7 +208,6 @@ module mrt_tb_link (
           may_send(link_rwd_queue[0]) && random_percent() >= link_gap_pct) begin
         rwd_pending = link_rwd_queue.pop_front();
         rwd_now--;
-        requests[rwd_pending].offer_cycle = core_cycle;
         m2s_rwd_opcode <= requests[rwd_pending].opcode[1:0];
         m2s_rwd_addr   <= requests[rwd_pending].addr;
         m2s_rwd_tag    <= requests[rwd_pending].tag;
@@ -252,8 +250,6 @@ module mrt_tb_link (
       drs_hold      <= s2m_drs_valid === 1'b1 && !s2m_drs_ready;
       drs_payload_q <= {s2m_drs_tag, s2m_drs_data, s2m_drs_poison};
 
-      if (s2m_drs_valid === 1'b1)
-        drs_valid_seen(s2m_drs_tag);
       if (s2m_drs_valid === 1'b1 && s2m_drs_ready)
         drs_transfer(s2m_drs_tag, s2m_drs_data, s2m_drs_poison);
       if (s2m_ndr_valid === 1'b1 && s2m_ndr_ready)

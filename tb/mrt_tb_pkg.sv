@@ -203,6 +203,13 @@ package mrt_tb_pkg;
   bit              checks_on;
   bit              verbose;
 
+  // stage trace, bound in by the trace target only
+  bit              trace_on;
+  bit              trace_window;
+  int              trace_read_request;
+  int              trace_write_request;
+  int              trace_read_return;
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= 25)
@@ -211,6 +218,21 @@ package mrt_tb_pkg;
 
   function automatic void note(string message);
     $display("cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Port transfer times
+  // ------------------------------------------------------------
+  // Every clk_ch edge falls on a clk_core edge at the same time, so the
+  // time between two port transfers gives whole core cycles
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic int core_cycles_between(longint from_ps, longint to_ps);
+    longint period_ps;
+    period_ps = longint'(period_ns * 1000.0);
+    return int'((to_ps - from_ps + period_ps / 2) / period_ps);
   endfunction
 
   // ------------------------------------------------------------

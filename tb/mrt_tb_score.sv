@@ -49,14 +49,15 @@ package mrt_tb_score;
     logic         rsp_poisoned;
     int           exposure;
     longint       not_before;
-    longint       offer_cycle;
     longint       accept_cycle;
     longint       port_cycle;
     longint       seen_cycle;
-    longint       last_offer_cycle;
     longint       last_beat_cycle;
-    longint       drs_valid_cycle;
     longint       done_cycle;
+    longint       accept_ps;
+    longint       port_ps;
+    longint       last_beat_ps;
+    longint       drs_ps;
   } request_t;
 
   typedef struct packed {
@@ -324,6 +325,7 @@ package mrt_tb_score;
     r              = requests[num];
     r.state        = STATE_ACCEPTED;
     r.accept_cycle = core_cycle;
+    r.accept_ps    = now_ps();
     if (r.kind inside {KIND_READ, KIND_WRITE, KIND_PARTIAL})
       r.route = decode(ref_decoders, r.addr);
     case (r.kind)
@@ -382,12 +384,6 @@ package mrt_tb_score;
     return unmarked_flushes[r.exposure] <= unmarked_allowed[r.exposure];
   endfunction
 
-  function automatic void drs_valid_seen(logic [15:0] tag);
-    if (drs_order.size() != 0 && requests[drs_order[0]].tag == tag &&
-        requests[drs_order[0]].drs_valid_cycle == 0)
-      requests[drs_order[0]].drs_valid_cycle = core_cycle;
-  endfunction
-
   function automatic void drs_transfer(logic [15:0] tag, logic [511:0] data, logic poison);
     int       num;
     request_t r;
@@ -425,6 +421,7 @@ package mrt_tb_score;
     end
     r.state      = STATE_DONE;
     r.done_cycle = core_cycle;
+    r.drs_ps     = now_ps();
     requests[num] = r;
     open_requests--;
     release_tag(r.tag);
@@ -484,8 +481,10 @@ package mrt_tb_score;
     num = find_pending(channel, write, line, position);
     if (num < 0)
       return;
-    if (requests[num].port_cycle == 0)
+    if (requests[num].port_cycle == 0) begin
       requests[num].port_cycle = core_cycle;
+      requests[num].port_ps    = now_ps();
+    end
     if (in_reset)
       requests[num].flush_may = 1'b1;
     else if (live && requests[num].exposure >= 0 && !requests[num].flush_may)
@@ -531,6 +530,7 @@ package mrt_tb_score;
     requests[num].state           = STATE_RESPONDED;
     requests[num].rsp_poisoned    = poisoned;
     requests[num].last_beat_cycle = core_cycle;
+    requests[num].last_beat_ps    = now_ps();
   endfunction
 
   // Controller of one channel reset: what it held is lost and must come back as an error
