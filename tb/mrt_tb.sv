@@ -837,9 +837,11 @@ module mrt_tb;
     end
     wait_quiet();
 
-    // Reads of a line refused until further notice hold the first entries of
-    // channel 0, so the read that follows a write to its line waits in entry
-    // depth on the write's id. Reads sent just before the write vary that id.
+    // Reads of a refused line hold the first entries of channel 0, so the
+    // read that follows a write to its line waits in entry depth on the
+    // write's id. Reads sent just before the write vary that id. No write
+    // starts while the first read replays in every other cycle, so the
+    // refusals end after 50, once each depth's requests are sent.
     note("same-line waits in every queue entry of channel 0");
     refuse_read_pct[0]  = 0;
     refuse_write_pct[0] = 50;
@@ -848,7 +850,7 @@ module mrt_tb;
       logic [30:0] held;
       held                 = next_line(0);
       refuse_line[0]       = held;
-      refuse_line_count[0] = 1000;
+      refuse_line_count[0] = 50;
       void'(send_read(host_addr(0, 3'd0, held)));
       cycles(12);
       for (int k = 0; k < depth; k++)

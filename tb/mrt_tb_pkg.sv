@@ -15,7 +15,7 @@ package mrt_tb_pkg;
   localparam int ROB_SLOTS   = 128;
   localparam int WLINES      = 64;
   localparam int WD_BUFFERS  = 3;
-  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_DEPTH = 28;
   localparam int ERR_DEPTH   = 16;
 
   localparam logic [2:0] REQ_MEMRD     = 3'd0;
