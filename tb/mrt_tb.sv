@@ -263,6 +263,7 @@ module mrt_tb;
 
   for (genvar c = 0; c < NUM_CHAN; c++) begin : g_ctrl
     logic [2:0] start_edges;
+    logic [2:0] pin_edges;
 
     // The mcN_ outputs are defined from the fifth mcN_clk edge after a core
     // reset, so the controller stays in reset through the first four.
@@ -271,6 +272,24 @@ module mrt_tb;
         start_edges <= 3'd0;
       else if (start_edges != 3'd4)
         start_edges <= start_edges + 3'd1;
+    end
+
+    // The clk_ch logic works from the fifth rising edge of mcN_clk. Until
+    // then mcN_rsp_ready is 0 from the first edge and every mcN_req_ output
+    // from the second, as the controller sees them at edges 2 to 5.
+    always @(posedge mc_clk[c] or negedge core_up) begin
+      if (!core_up) begin
+        pin_edges <= 3'd0;
+      end else begin
+        if (checks_on && pin_edges >= 3'd1 && pin_edges <= 3'd4 && mc_rsp_ready[c] !== 1'b0)
+          fail($sformatf("mc%0d_rsp_ready is %b at mc%0d_clk edge %0d after the core reset, before the channel logic works",
+                         c, mc_rsp_ready[c], c, pin_edges + 3'd1));
+        if (checks_on && pin_edges >= 3'd2 && pin_edges <= 3'd4 && mc_req_valid[c] !== 1'b0)
+          fail($sformatf("mc%0d_req_valid is %b at mc%0d_clk edge %0d after the core reset, before the channel logic works",
+                         c, mc_req_valid[c], c, pin_edges + 3'd1));
+        if (pin_edges != 3'd7)
+          pin_edges <= pin_edges + 3'd1;
+      end
     end
 
     assign ctrl_rst_n[c] = rst_ch_n[c] && core_up && start_edges == 3'd4;
@@ -1432,6 +1451,65 @@ module mrt_tb;
     if (worst > 14)
       fail($sformatf("head read latency %0d core cycles with eight returns on one edge, limit 14",
                      worst));
+
+    // A read that waits in queue entry e for the refusal window of an older
+    // read to its line is ready once that read is accepted, and is then the
+    // oldest ready entry. Two rounds give the older read different ids.
+    note("same-line wait ends in every queue entry of channel 1");
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+      for (int round = 0; round < 2; round++)
+        wait_end_round(3'd1, entry, round * 9);
+  endtask
+
+  // Line H is refused until further notice, so its first read replays and
+  // the reads behind it hold entries 0 to entry-1. Read Q0 of line Q is
+  // refused in the other port cycles while Q1 takes the entry behind them.
+  // Reads held at the controller keep their ids and shift the ids of the
+  // reads that follow.
+  task automatic wait_end_round(logic [2:0] channel, int entry, int held);
+    logic [30:0] line_h;
+    logic [30:0] line_q;
+    int          head;
+    int          first;
+    int          second;
+    int          younger;
+    wait_quiet();
+    rsp_hold[channel] = 1'b1;
+    for (int i = 0; i < held; i++)
+      void'(send_read(host_addr(0, channel, next_line(channel))));
+    line_h                     = next_line(channel);
+    line_q                     = next_line(channel);
+    refuse_line[channel]       = line_h;
+    refuse_line_count[channel] = 1000;
+    refuse_other[channel]       = line_q;
+    refuse_other_count[channel] = 1000;
+
+    head = send_read(host_addr(0, channel, line_h));
+    while (requests[head].port_cycle == 0 && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    for (int i = 0; i < entry; i++)
+      void'(send_read(host_addr(0, channel, line_h)));
+    first = send_read(host_addr(0, channel, line_q));
+    while (requests[first].port_cycle == 0 && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    second = send_read(host_addr(0, channel, line_q));
+    wait_link_empty();
+    cycles(8);
+
+    refuse_other_count[channel] = 0;
+    while (requests[first].state == STATE_ACCEPTED && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    cycles(12);
+    younger = send_read(host_addr(0, channel, next_line(channel)));
+    wait_link_empty();
+    cycles(24);
+    refuse_line_count[channel] = 0;
+    rsp_hold[channel]          = 1'b0;
+    wait_quiet();
+    if (requests[second].port_cycle == 0 || requests[younger].port_cycle == 0 ||
+        requests[second].port_cycle > requests[younger].port_cycle)
+      fail($sformatf("queue entry %0d: %s, ready since its line's older read was accepted, issued after the younger %s",
+                     entry, describe(second), describe(younger)));
   endtask
 
   // ------------------------------------------------------------
@@ -1622,6 +1700,9 @@ module mrt_tb;
   // ------------------------------------------------------------
   // rst_ch: channel resets in mid-traffic
   // ------------------------------------------------------------
+  // First ROB slots of the rounds that hold a read on every id
+  localparam int FLUSH_SLOT_BASE [6] = '{0, 33, 66, 100, 8, 48};
+
   task automatic test_rst_ch();
     int progress [NUM_CHAN];
     int flushed;
@@ -1730,6 +1811,63 @@ module mrt_tb;
         reset_queue_round(first, parity == 0 ? PATTERN_PAIRS : PATTERN_DISTINCT, parity);
     for (int first = 0; first < NUM_CHAN; first += 4)
       reset_queue_round(first, PATTERN_DISTINCT, 0);
+
+    // Each id holds a read at the reset, at slot offsets that set and clear
+    // every slot bit of every id over the rounds
+    note("channel 2 reset with a read on every id");
+    flushed = flushed_reads;
+    foreach (FLUSH_SLOT_BASE[round])
+      flush_every_id_round(3'd2, FLUSH_SLOT_BASE[round]);
+    if (flushed_reads - flushed != IDS * $size(FLUSH_SLOT_BASE))
+      fail($sformatf("%0d reads flushed by the resets of channel 2, %0d were in flight",
+                     flushed_reads - flushed, IDS * $size(FLUSH_SLOT_BASE)));
+
+    // The resets returned the buffers of issued writes only, so each
+    // partition still holds exactly its three write-data buffers
+    note("write-data buffers after the channel resets");
+    write_buffers_held();
+  endtask
+
+  // Reads that take their ROB slots from base on, one for each id of the
+  // channel, all in flight when the channel is reset
+  task automatic flush_every_id_round(logic [2:0] channel, int base);
+    int pad;
+    wait_quiet();
+    pad = (base - read_slot_next + ROB_SLOTS) % ROB_SLOTS;
+    for (int i = 0; i < pad; i++)
+      void'(send_read(host_addr(0, 3'd7, next_line(7))));
+    wait_link_empty();
+    rsp_hold[channel] = 1'b1;
+    for (int i = 0; i < IDS; i++)
+      void'(send_read(host_addr(0, channel, next_line(channel))));
+    while (inflight_now[channel] < IDS && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    cycles(8);
+    rst_ch_n[channel] <= 1'b0;
+    cycles(16);
+    rsp_hold[channel]  = 1'b0;
+    rst_ch_n[channel] <= 1'b1;
+    wait_quiet();
+  endtask
+
+  // Writes to every channel are refused, so each write line and write-data
+  // buffer fills and holds one write; more credits than buffers let more in
+  task automatic write_buffers_held();
+    int held;
+    wait_quiet();
+    for (int c = 0; c < NUM_CHAN; c++)
+      refuse_write_pct[c] = 100;
+    rwd_times.delete();
+    for (int i = 0; i < WLINES + NUM_CHAN * WD_BUFFERS + 16; i++)
+      void'(send_write(host_addr(0, 3'(i % 8), next_line(i % 8)), rand_line()));
+    cycles(600);
+    held = rwd_times.size();
+    if (held != WLINES + NUM_CHAN * WD_BUFFERS)
+      fail($sformatf("%0d writes taken with every write refused, expected %0d lines + %0d buffers",
+                     held, WLINES, NUM_CHAN * WD_BUFFERS));
+    for (int c = 0; c < NUM_CHAN; c++)
+      refuse_write_pct[c] = 0;
+    wait_quiet();
   endtask
 
   // ------------------------------------------------------------

@@ -292,6 +292,9 @@ module mrt_tb_ctrl (
         if (refuse_line_count[channel] > 0 && cur.addr == refuse_line[channel]) begin
           refuse_line_count[channel]--;
           refuse_next_beat = 1'b1;
+        end else if (refuse_other_count[channel] > 0 && cur.addr == refuse_other[channel]) begin
+          refuse_other_count[channel]--;
+          refuse_next_beat = 1'b1;
         end else if (refuse_next[channel] > 0) begin
           refuse_next[channel]--;
           refuse_next_beat = 1'b1;

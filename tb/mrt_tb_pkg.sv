@@ -264,6 +264,8 @@ package mrt_tb_pkg;
   int     rsp_allow         [NUM_CHAN];
   logic [30:0] refuse_line  [NUM_CHAN];
   int     refuse_line_count [NUM_CHAN];
+  logic [30:0] refuse_other [NUM_CHAN];
+  int     refuse_other_count [NUM_CHAN];
   longint rsp_release_cycle;
 
   // controller observations
@@ -299,6 +301,8 @@ package mrt_tb_pkg;
       rsp_allow[c]        = 0;
       refuse_line[c]      = '0;
       refuse_line_count[c] = 0;
+      refuse_other[c]     = '0;
+      refuse_other_count[c] = 0;
     end
     rsp_release_cycle = 0;
   endfunction

@@ -105,6 +105,9 @@ package mrt_tb_score;
   int             flushed_reads;
   int             flushed_writes;
 
+  // ROB slots are taken in accept order of reads, from slot 0 after a core reset
+  int             read_slot_next;
+
   // ------------------------------------------------------------
   // Helpers
   // ------------------------------------------------------------
@@ -330,6 +333,7 @@ package mrt_tb_score;
       r.route = decode(ref_decoders, r.addr);
     case (r.kind)
       KIND_READ: begin
+        read_slot_next = (read_slot_next + 1) % ROB_SLOTS;
         if (r.route.hit) begin
           line            = ref_line(r.route.channel, r.route.line);
           r.expect_data   = line.data;
@@ -579,6 +583,7 @@ package mrt_tb_score;
     lost_total       = 0;
     record_seq_known = 1'b0;
     ref_decoders     = '0;
+    read_slot_next   = 0;
   endfunction
 
   // ------------------------------------------------------------
@@ -642,6 +647,7 @@ package mrt_tb_score;
     ndr_times.delete();
     flushed_reads    = 0;
     flushed_writes   = 0;
+    read_slot_next   = 0;
   endfunction
 
 endpackage
