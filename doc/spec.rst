@@ -737,8 +737,10 @@ Insertion delay, clk_core / clk_ch               600 / 710 ps       ``scripts/ch
 Skew in each domain                              100 ps             ``scripts/check_clocks.tcl`` (not written)
 Spread of clk_ch across partitions               100 ps             ``scripts/check_clocks.tcl`` (not written)
 Timing across the hierarchy                      no negative slack  ``scripts/flat_timing.tcl`` (not written)
-Request latency, queue empty                     18 core cycles     bench run ``+test=latency``
-Read latency, oldest read                        14 core cycles     bench run ``+test=latency``
+Request latency, queue empty                     18 core cycles     bench run ``+test=latency``, trace in
+                                                                    ``make latency-trace``
+Read latency, oldest read                        14 core cycles     bench run ``+test=latency``, trace in
+                                                                    ``make latency-trace``
 Retry loop, refusal to replay                    1 clk_ch cycle     bench run ``+test=latency``
 Throughput, requests, writes and DRS             1 a core cycle     bench run ``+test=workload``, sign-off goals
 SLVT share of cells                              28% at most        ``scripts/check_vt.py``

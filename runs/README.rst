@@ -26,6 +26,7 @@ r06    mrt_chan   full sign-off     0.0        0           +4.7 worst   0       
 r07    both       mutant check      n/a        n/a         n/a          n/a       n/a    n/a
 r08    mrt_top    clock tree        0.0        0           -45.6        n/a       n/a    74,177.0
 r08    mrt_top    global route      -41.9      -99.2       -1,052.1     12% over  n/a    74,674.1
+r09    both       bench, mutants    n/a        n/a         n/a          n/a       n/a    n/a
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -42,3 +43,5 @@ The records are the following.
 * ``r06_chan_signoff.rst``: full sign-off of the partition
 * ``r07_mutants.rst``: mutant survivors answered by the bench
 * ``r08_top_tree.rst``: top scan, clock tree and first global route
+* ``r09_bench_latency_mutants.rst``: latency measuring points and mutant
+  survivors
