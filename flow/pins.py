@@ -88,9 +88,11 @@ def partition_pins(facts, size, args, straps):
     return placed, taken
 
 
-# Ports that lie exactly on a hardened block's pin, with its shape: centre
-# x and y, width and height (um). The router sees the block's pin there,
-# so a port moved to the nearest free track would leave the edge.
+# Ports that lie exactly on a hardened block's pin, on the outer half of
+# its shape: centre x and y, width and height (um). The router sees the
+# block's pin there, so a port moved to the nearest free track would leave
+# the edge, and a port as long as the pin would touch the block's own
+# wires at the pin's inner end.
 EXACT = {}
 
 
@@ -132,8 +134,9 @@ def top_pins(facts, size, args, straps, macros):
             taken.add(name)
             y = macro["y"] + (shape["y0"] + shape["y1"]) / 2
             placed.append(("east", name, shape["layer"], round(y, 4)))
-            EXACT[name] = (macro["x"] + (shape["x0"] + shape["x1"]) / 2, y,
-                           shape["x1"] - shape["x0"], shape["y1"] - shape["y0"])
+            length = (shape["x1"] - shape["x0"]) / 2
+            EXACT[name] = (macro["x"] + shape["x1"] - length / 2, y,
+                           length, shape["y1"] - shape["y0"])
     return placed, taken
 
 
