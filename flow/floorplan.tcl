@@ -139,6 +139,20 @@ exec $::env(PYTHON) flow/pins.py $level_dir/floorplan_facts.json $level_dir/floo
   $level_dir/pins.tcl {*}$pin_options 2>@ stderr
 source $level_dir/pins.tcl
 
+# Ports wired straight to a hardened block's pins lie on those pins at the
+# die's edge, where no cell can stand, so no repair may buffer them
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} { continue }
+  set direct 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set direct 0 }
+  }
+  if {$direct} {
+    $net setDoNotTouch 1
+  }
+}
+
 check_macros floorplan
 
 stage_hook floorplan

@@ -333,7 +333,9 @@ foreach {bterm net} $feedthroughs {
 }
 
 # No later repair may put a cell on them either
-set_dont_touch [get_nets [lmap {bterm net} $feedthroughs {$net getName}]]
+foreach {bterm net} $feedthroughs {
+  $net setDoNotTouch 1
+}
 puts $report "ports wired straight to partition pins: [expr {[llength $feedthroughs] / 2}]"
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
