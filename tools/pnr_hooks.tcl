@@ -69,3 +69,70 @@ proc pnr_abstract_options {} {
 proc pnr_hook_flat {} {
   check_run -allow {{STA-3440:no path can end at 'u_chan_}} {}
 }
+
+# ==============================================================
+# Commands and options beyond OpenROAD's
+# ==============================================================
+# The flow calls these through its own wrappers, which take plain
+# OpenROAD commands where a hook is missing.
+
+# Scene names, in the order of definition; the scenes are objects here
+proc pnr_scene_names {} {
+  return [lmap scene [sta::scenes] {$scene name}]
+}
+
+# Seed of global placement
+proc pnr_global_placement_options {seed} {
+  return [list -random_seed $seed]
+}
+
+# Skew limit of the tree builder; clock gates are not cloned
+proc pnr_tree_options {max_skew} {
+  return [list -max_skew $max_skew -no_gate_clones]
+}
+
+# Repair that also buffers case-held ports such as the scan enable
+proc pnr_repair_design_case_ports {} {
+  repair_design -case_ports
+}
+
+# Layer range of named nets, such as the clock trunk
+proc pnr_route_layers_of_nets {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# The detailed router's top layer, given at each call
+proc pnr_top_layer_options {layer} {
+  return [list -top_routing_layer $layer]
+}
+
+# Extraction rules, which the wire estimates follow as well
+proc pnr_extraction_rules {file} {
+  set_extraction_rules_file $file
+}
+
+proc pnr_extract_for_timing {} {
+  extract_parasitics -for_timing
+}
+
+# Rounds of repair on extracted wires, each routed and extracted again
+proc pnr_repair_on_routes {setup_margin hold_margin hold_buffers route_options} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -max_buffer_percent $hold_buffers] -route_args $route_options
+}
+
+# Extraction drops the router's patches, so the markers are mended again
+# before the database is written
+proc pnr_mend_route_markers {} {
+  finish_route
+}
+
+# The router's own check of the routed design
+proc pnr_check_routes {report_file} {
+  detailed_route -check_only -output_drc $report_file
+}
+
+# Count of faults in the routed metal
+proc pnr_wiring_faults {} {
+  return [check_wiring]
+}
