@@ -195,11 +195,23 @@ proc save_stitched_stage {stage} {
 
 # Markers that the router's own check leaves, counted in its report
 proc router_violations {report_file} {
-  detailed_route -check_only -output_drc $report_file
+  if {[info commands ::pnr_check_routes] ne ""} {
+    ::pnr_check_routes $report_file
+  } else {
+    drt::check_drc -output_file $report_file
+  }
   set input [open $report_file]
   set count [regexp -all -line {^\s*violation type} [read $input]]
   close $input
   return $count
+}
+
+# Faults of the routed metal, where the router counts them
+proc wiring_faults {} {
+  if {[info commands ::pnr_wiring_faults] ne ""} {
+    return [::pnr_wiring_faults]
+  }
+  return "not checked"
 }
 
 # Options of the block abstract: exact shapes, or the tool's own choice
@@ -209,6 +221,88 @@ proc abstract_options {} {
     return [::pnr_abstract_options]
   }
   return {-bloat_factor 0}
+}
+
+# ==============================================================
+# Steps that the router's include may do its own way
+# ==============================================================
+# Each falls back to plain OpenROAD where the include has no hook.
+proc scene_names {} {
+  if {[info commands ::pnr_scene_names] ne ""} {
+    return [::pnr_scene_names]
+  }
+  return [get_scenes]
+}
+
+proc global_placement_options {seed} {
+  if {[info commands ::pnr_global_placement_options] ne ""} {
+    return [::pnr_global_placement_options $seed]
+  }
+  return {}
+}
+
+proc tree_options {max_skew} {
+  if {[info commands ::pnr_tree_options] ne ""} {
+    return [::pnr_tree_options $max_skew]
+  }
+  return {}
+}
+
+proc repair_design_case_ports {} {
+  if {[info commands ::pnr_repair_design_case_ports] ne ""} {
+    ::pnr_repair_design_case_ports
+    return
+  }
+  repair_design
+}
+
+# Seed of every detailed route, and its top layer where the router takes
+# one apart from set_routing_layers
+proc detailed_route_options {top_layer seed} {
+  set options {}
+  if {[info commands ::pnr_top_layer_options] ne ""} {
+    set options [::pnr_top_layer_options $top_layer]
+  }
+  return [concat $options -or_seed $seed]
+}
+
+proc extraction_rules {file} {
+  set ::extraction_rules $file
+  if {[info commands ::pnr_extraction_rules] ne ""} {
+    ::pnr_extraction_rules $file
+  }
+}
+
+# Extracted parasitics handed to the timer
+proc extract_for_timing {} {
+  if {[info commands ::pnr_extract_for_timing] ne ""} {
+    ::pnr_extract_for_timing
+    return
+  }
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::level_dir/extracted.spef
+  read_spef $::level_dir/extracted.spef
+}
+
+# Timing repair on extracted wires, then the changed nets routed again
+proc repair_on_routes {setup_margin hold_margin hold_buffers route_options} {
+  if {[info commands ::pnr_repair_on_routes] ne ""} {
+    ::pnr_repair_on_routes $setup_margin $hold_margin $hold_buffers $route_options
+    return
+  }
+  global_route
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffers
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$route_options
+}
+
+# Markers left after the repair's last route
+proc mend_route_markers {} {
+  if {[info commands ::pnr_mend_route_markers] ne ""} {
+    ::pnr_mend_route_markers
+  }
 }
 
 # Runs a hook of the place-and-route tool if its include defines one
@@ -291,8 +385,8 @@ proc block_insertion {scene clock_name {part mean}} {
 proc block_leaf_lines {} {
   set lines {}
   foreach mode [dict keys $::level_sdc_by_mode] {
-    set scenes [lmap scene [sta::scenes] {
-      if {[regsub {_[^_]+$} [$scene name] ""] eq $mode} { $scene name } else { continue }
+    set scenes [lmap scene [scene_names] {
+      if {[regsub {_[^_]+$} $scene ""] eq $mode} { set scene } else { continue }
     }]
     if {![llength $scenes]} { continue }
     set_mode $mode
@@ -327,7 +421,7 @@ proc block_leaf_lines {} {
 # and one summary line a scene
 proc report_scenes {stage} {
   set file $::level_dir/reports/${stage}_timing.txt
-  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set scenes [scene_names]
   set report [open $file w]
   close $report
   foreach scene $scenes {
@@ -383,7 +477,7 @@ proc report_scenes {stage} {
 # again after it.
 proc hold_repair_exclusions {action} {
   if {![info exists ::checks(hold_left)]} { return }
-  set modes [lsort -unique [lmap scene [sta::scenes] {regsub {_[^_]+$} [$scene name] ""}]]
+  set modes [lsort -unique [lmap scene [scene_names] {regsub {_[^_]+$} $scene ""}]]
   foreach mode $modes {
     set_mode $mode
     set pins [get_pins -filter "direction == input" $::checks(hold_left)]
@@ -404,8 +498,11 @@ proc net_layers {} {
   if {![info exists ::route(net_layers)]} { return }
   foreach {pattern layers} $::route(net_layers) {
     set nets [get_nets -quiet $pattern]
-    if {[llength $nets]} {
-      set_net_routing -layers $layers $nets
+    if {![llength $nets]} { continue }
+    if {[info commands ::pnr_route_layers_of_nets] ne ""} {
+      ::pnr_route_layers_of_nets $layers $nets
+    } else {
+      puts "net layers: $pattern keeps the layers of its kind, as plain OpenROAD sets none for single nets"
     }
   }
 }

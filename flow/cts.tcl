@@ -92,7 +92,7 @@ foreach input $test_inputs {
 # ==============================================================
 estimate_parasitics -placement
 stage_hook cts
-clock_tree_synthesis -buf_list $clock(buffers) -max_skew $clock(max_skew) {*}$clock(options)
+clock_tree_synthesis -buf_list $clock(buffers) {*}[tree_options $clock(max_skew)] {*}$clock(options)
 
 # The divider is clocked straight from the pin, ahead of the clk_core
 # tree
@@ -181,7 +181,7 @@ $forward_driver setPlacementStatus PLACED
 # Delay ahead of the clk_core tree
 # ==============================================================
 set ::clock_tree_built 1
-set scene_first [[lindex [sta::scenes] 0] name]
+set scene_first [lindex [scene_names] 0]
 proc leaf_offset {} {
   set ch   [dict get [clock_leaves $::clock(divided) $::clock(offset_registers)] $::scene_first]
   set core [dict get [clock_leaves $::clock(source) $::clock(offset_registers)] $::scene_first]

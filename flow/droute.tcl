@@ -19,38 +19,34 @@ unset_dont_use $clock(allowed)
 set_dont_use $clock(barred)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 net_layers
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ==============================================================
 # Detailed route
 # ==============================================================
 stage_hook droute
-detailed_route -output_drc $level_dir/reports/5_4_droute_drc.rpt \
-  -top_routing_layer $route(top_layer) -or_seed $route(seed)
+set route_options [detailed_route_options $route(top_layer) $route(seed)]
+detailed_route -output_drc $level_dir/reports/5_4_droute_drc.rpt {*}$route_options
 
 # ==============================================================
 # Repair on extracted wires
 # ==============================================================
-# Extraction drops the router's patches, so the markers are mended again
-# before the database is written
-extract_parasitics -for_timing
+extract_for_timing
 hold_repair_exclusions leave
-repair_routed_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
-  -hold_args [list -max_buffer_percent $clock(hold_buffers)] \
-  -route_args [list -top_routing_layer $route(top_layer) -or_seed $route(seed)]
+repair_on_routes $route(setup_margin) $route(hold_margin) $clock(hold_buffers) $route_options
 hold_repair_exclusions restore
-finish_route
+mend_route_markers
 
 set violations [router_violations $level_dir/reports/5_4_droute_drc.rpt]
 set report [open $level_dir/reports/5_4_droute.txt w]
 puts $report "router violations: $violations"
-puts $report "wiring faults: [check_wiring]"
+puts $report "wiring faults: [wiring_faults]"
 close $report
 
 # The database is written before extraction, which drops the router's
 # patches
 save_stitched_stage 5_4_droute
 
-extract_parasitics -for_timing
+extract_for_timing
 check_endpoints 5_4_droute
 report_scenes 5_4_droute

@@ -13,7 +13,7 @@ foreach mode $clock(modes) {
   set_propagated_clock [all_clocks]
 }
 set_mode [lindex $clock(modes) 0]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ==============================================================
 # Fill
@@ -74,7 +74,7 @@ set report [open $level_dir/reports/6_final.txt w]
 puts $report "fillers: $filler_count"
 puts $report "taps: $tap_count"
 puts $report "router violations: $violations"
-puts $report "wiring faults: [check_wiring]"
+puts $report "wiring faults: [wiring_faults]"
 close $report
 
 # ==============================================================
@@ -89,7 +89,7 @@ write_verilog -remove_cells [concat $fill(cells) $taps(cell)] $level_dir/6_final
 # ==============================================================
 # The kit has one set of extraction rules, so every corner's file holds
 # the same extraction.
-extract_parasitics
+extract_parasitics -ext_model_file $::extraction_rules
 foreach corner {slow typical fast} {
   write_spef $level_dir/6_final_$corner.spef
 }

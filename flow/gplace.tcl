@@ -12,7 +12,7 @@ set_routing_layers -signal $place(routing_layers) -clock $place(clock_layers)
 set_wire_rc -clock -layer $place(clock_wire_layer)
 
 stage_hook gplace
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement -timing_driven -density $place(density) {*}[global_placement_options $place(seed)]
 
 check_endpoints 4_gplace
 check_macros 4_gplace

@@ -143,7 +143,7 @@ set clock(gate_latch_clock) CLK
 set clock(buffers)          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock(max_skew)         40
-set clock(options)          {-no_gate_clones -apply_ndr half}
+set clock(options)          {-apply_ndr half}
 
 # The clk_ch leaves follow the divider, so they come well after the
 # clk_core leaves of a tree built for least latency. Buffers between the

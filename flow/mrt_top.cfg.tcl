@@ -174,7 +174,7 @@ set clock(gate_latch_clock) CLK
 set clock(buffers)          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock(max_skew)         50
-set clock(options)          {-no_gate_clones -apply_ndr half}
+set clock(options)          {-apply_ndr half}
 
 # The SRAM clock pins wait outside the build and then hang on the leaf
 # net of the register tree nearest each pin, so the tree builder puts

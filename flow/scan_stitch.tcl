@@ -264,7 +264,7 @@ foreach bterm [$block getBTerms] {
 # In functional mode the enable is held by case analysis, so repair
 # leaves its net alone unless told to buffer such ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_case_ports
 
 set enable_net [[$block findBTerm $scan(enable)] getNet]
 proc enable_tree {net depth} {

@@ -153,7 +153,7 @@ set_mode [lindex $clock(modes) 0]
 # ==============================================================
 estimate_parasitics -placement
 stage_hook cts
-clock_tree_synthesis -buf_list $clock(buffers) -max_skew $clock(max_skew) {*}$clock(options)
+clock_tree_synthesis -buf_list $clock(buffers) {*}[tree_options $clock(max_skew)] {*}$clock(options)
 
 # The divider registers are clocked straight from the root mux, ahead of
 # the clk_core tree
@@ -312,7 +312,7 @@ net_layers
 # Mean clock arrival, midway between early and late, at the slow corner
 # of the functional mode: of a sample of the registers of a clock, or of
 # the partition pins plus the partition's own insertion from its pin
-set scene_first [[lindex [sta::scenes] 0] name]
+set scene_first [lindex [scene_names] 0]
 
 proc pin_arrival {pin clock_name} {
   with_output_to_variable text [list report_arrival -scene $::scene_first -digits 6 $pin]
