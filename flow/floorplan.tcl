@@ -139,16 +139,25 @@ exec $::env(PYTHON) flow/pins.py $level_dir/floorplan_facts.json $level_dir/floo
   $level_dir/pins.tcl {*}$pin_options 2>@ stderr
 source $level_dir/pins.tcl
 
-# Ports wired straight to a hardened block's pins lie on those pins at the
-# die's edge, where no cell can stand, so no repair may buffer them
+# Ports that lie on a hardened block's pin at the die's edge, where no
+# cell can stand, are wired straight to it, and no repair may buffer them
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || ![llength [$net getITerms]]} { continue }
-  set direct 1
+  set port_box [$bterm getBBox]
+  set on_pin 0
   foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { set direct 0 }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set on_pin 0
+      break
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMin] <= [$port_box xMax] && [$port_box xMin] <= [$pin_box xMax] &&
+        [$pin_box yMin] <= [$port_box yMax] && [$port_box yMin] <= [$pin_box yMax]} {
+      set on_pin 1
+    }
   }
-  if {$direct} {
+  if {$on_pin} {
     $net setDoNotTouch 1
   }
 }

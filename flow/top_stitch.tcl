@@ -324,6 +324,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$direct} {
     lappend feedthroughs $bterm $net
+    $net setDoNotTouch 0
     $bterm disconnect
   }
 }
