@@ -166,42 +166,6 @@ Reads and writes pass the same request stages, and a write's line travels
 beside its header. The stages are listed below by the edge that loads them,
 counted from the starting edge of section 3.1 as edge 0.
 
-Cycle        Clock     Stage
-===========  ========  =======================================================
-1            clk_core  west input register
-2            clk_core  accept register, RwD data written to the write-line
-                       SRAMs
-3            clk_core  decoder range match, CfgWr written
-4            clk_core  matched decoder's fields taken, first stage of the
-                       divide by three
-5            clk_core  second stage of the divide by three
-6            clk_core  device address and channel pick into the dispatch
-                       head register, a write's line to the write-data
-                       scheduler
-7            clk_core  tag and slot allocation, tag SRAM write, dispatch
-                       register, scheduler pick and write-line SRAM read
-8            clk_core  dispatch register copy beside the partition, SRAM
-                       data in the write-data register
-9            clk_core  partition input register, write-data register copy
-                       for the half of the column
-10           clk_core  queue entry and its ready flag written, line in a
-                       write-data buffer of the partition
-11 or 12     clk_core  grant register, loaded only at the clk_core edge in
-                       the middle of a clk_ch cycle
-12 or 13     clk_ch    east output register
-===========  ========  =======================================================
-
-The pipeline takes 12 cycles, or 13 when edge 11 is a rising edge of clk_ch
-and the grant waits a cycle, which leaves five of the 18 cycles spare. The
-dispatch header and the write data each cross the partition column in two
-register stages, because a single stage over about 700 um of the column
-missed timing by 94 ps (run r02). The dispatch header passes a register near
-the SRAMs and a copy beside each partition. The write data passes the
-write-data register and a copy for each half of the column, which stands
-near it at the centre and drives its half, about 300 um to the outermost
-partition, within the 330 um that the partition's west input budget allows
-for. A write's line leaves the scheduler in the cycle after decoding when
-=======
 ==========  ========  =======================================================
 Edge        Clock     Stage
 ==========  ========  =======================================================
@@ -623,35 +587,43 @@ west of the column. The link ports are on the west edge, the controller ports
 on the east edge, and management, resets and test on the north edge.
 Partitions route M1 to M6, and the top routes to M7.
 
-The partition core is sized so that the synthesized cell area, with each flop
-counted at the size of its scan twin, fills 58% of it, in steps of four rows.
-The first plan assumed a mean cell of 0.146 um2 and a 76 um square for
-23,000 cells. At ``QUEUE_DEPTH`` 28 the partition synthesized to 20,283 cells
-of 3,326.8 um2 (run r01), 0.164 um2 a cell, so its core came out larger. The
-top region takes the width that its SRAM columns, their pin channels and the
-spine need, or that its cells need at 58%, whichever is wider. The sizes of
-the placed levels are listed below.
+The partition core is sized so that its routed cells fill 58% of it. The
+routed cell area is taken as the synthesized area, with each flop counted at
+the size of its scan twin, grown by the share that the clock tree, the hold
+buffers and the taps added in run r10 (12.4%). The side is rounded up to a
+step of four rows (1.08 um). The top region takes the width that its SRAM
+columns, their pin channels and the spine need, or that its cells need at
+58%, whichever is wider.
 
-=================  ========================  ==================================
-Region             Size (um)                 Content
-=================  ========================  ==================================
-Partition          84.24 x 84.24, core       top interface on the west edge,
-                   82.08 x 82.08 (runs r02,  controller port on the east edge,
-                   r04)                      clk_core logic in the west half,
-                                             clk_ch logic in the east half
-Partition column   84.24 x 709.8             8 x 84.24 + 7 x 5.13
-Top region         76.7 x 712                link port, SRAMs, decoders, spine
-Die                160.9 x 712 (run r02)     column height and a margin set
-                                             the height
-=================  ========================  ==================================
+The die outline of both levels, stated at RTL freeze (commit 996ee4e), and
+its derivation are given below.
 
-The channels between partitions are 5.13 um, 19 rows of 0.27 um, the row
-count nearest to 5 um (runs r02, r03). The placed partition fills 58.8% to
-59.2% of its core (runs r02, r04). The clock tree and its repair add about
-4,650 hold buffers, 17% of the cells, mostly on west-port inputs that a
-register takes directly under a minimum input delay of zero, and they raise
-the utilization to 64.6%, and to 65.1% once routed (run r04), against the 58%
-planned.
+==================  =================================================  ===================
+Quantity            Derivation                                         Value
+==================  =================================================  ===================
+Partition cells     synthesized 3,326.8 um2 and 499.6 um2 of scan       3,826.4 um2
+                    twins (run r12)
+Partition, routed   x 1.124, the growth measured in run r10             4,300.9 um2
+estimate
+Partition core      4,300.9 / 0.58 = 7,415 um2, side 86.11 um, up to    86.40 x 86.40 um
+                    80 steps of 1.08 um
+Partition die       core and a 1.08 um margin on each side             88.56 x 88.56 um,
+                                                                       7,842.9 um2
+Partition column    8 x 88.56 um and 7 channels of 5.136 um, the        88.56 x 744.43 um
+                    pitch rounded to the 0.192 um pin grid
+Top region          port strip 20, SRAM columns 16.72, 8.36 and 8.36,  89.64 um wide
+                    two pin channels of 9, spine 13, rounded up to
+                    1.08 um steps with the core margin
+Die                 column and top region, 1.08 um margins; the        179.28 x 746.82 um,
+                    column stands flush with the east edge             133,890 um2
+==================  =================================================  ===================
+
+The channels between partitions are 5.136 um wide, against the 10 um that
+the requirements allow. The routed partition fills 59.0% of its core (run
+r12), within a point of the 58% planned. Its hold buffers sit mostly behind
+scan flops (shift paths from one flop's output to the next flop's scan
+input) and on the ``wd_data`` inputs, each of which feeds three write-data
+buffers (run r10).
 
 The top region is arranged by data flow. The west port pins sit in the middle
 300 um of the west edge beside the ingress and egress registers. The write-line

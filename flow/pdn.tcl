@@ -79,6 +79,18 @@ if {[info exists pdn(strap_keepout)]} {
   }
 }
 
+# The lower layers' shapes stop short of the die's east edge, where the
+# column stands flush and the supply pins are the top layer's alone
+if {[info exists pdn(east_keepout)]} {
+  lassign $pdn(east_keepout) width layers
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  foreach layer $layers {
+    lappend keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$die xMax] - round($width * $dbu)}] [$die yMin] [$die xMax] [$die yMax]]
+  }
+}
+
 pdngen
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout

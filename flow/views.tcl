@@ -28,11 +28,11 @@ if {$spef ne ""} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
-# Abstract with exact shapes near the edges, whose pin bands must hold
-# the pins alone
-if {$corner eq "slow"} {
-  # The band's own blockages keep the partition's wires out and are no
-  # metal, so the abstract leaves them out; this session saves nothing
+# A partition's abstract must show its pin bands open: the band's own
+# blockages keep the partition's wires out and are no metal, so they are
+# left out (this session saves nothing), and the pins' own metal is taken
+# out of the obstructions
+if {$corner eq "slow" && [info exists pins(setback)]} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
   set band [expr {round($pins(setback) * $dbu)}]
@@ -45,4 +45,6 @@ if {$corner eq "slow"} {
   write_abstract_lef {*}[abstract_options] $views_dir/$level.full.lef
   exec $::env(PYTHON) flow/abstract.py $views_dir/$level.full.lef $views_dir/$level.lef \
     --setback $pins(setback) --layers {*}$pins(setback_layers) 2>@ stderr
+} elseif {$corner eq "slow"} {
+  write_abstract_lef {*}[abstract_options] $views_dir/$level.lef
 }
