@@ -16,3 +16,5 @@ partitions. It is described in the documents below.
   at both levels
 * ``integration.rst``, the rules for chip integration and the hand-off views
 * ``design_review.rst``, the faults found in the plan and their fixes
+* ``release.rst``, the release note of release 1.0, with what it contains
+  and what is signed off

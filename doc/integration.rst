@@ -10,23 +10,87 @@ Altona-MRT is delivered as a hardened top level, ``mrt_top``, that contains
 eight hardened channel partitions, ``mrt_chan``. The chip connects the link
 layer to its west edge, eight subchannel controllers to its east edge, and the
 management controller, the reset controller and the test controller to its
-north edge. The notes below are the rules that the chip must keep around the
-block. The ports themselves are specified in the interface specification.
+north edge. These notes give the rules that the chip must keep around the
+block and the figures that it needs to place, feed, clock and time it. The
+ports themselves are specified in the interface specification.
+
+Every figure names the run that made it (``runs/``). The partition was laid
+out in run r10 and rebuilt in run r12, whose layout is the one delivered. The
+top was routed in the sessions of run r11. Its rebuild in run r12 reached
+placement and stopped at scan stitching, so the top has no recorded routed
+layout and no figure below is taken from a routed top. Figures are at the SS
+corner (0.63 V, 100 C) unless another corner is named.
 
 1 Clocks
 ========
 
+1.1 Clock pins
+--------------
+
 The chip drives two clocks into the block, and the block forwards two clocks
 out. The clocks at the boundary are listed below.
 
-=============  ===  ========  ============================================
+=============  ===  ========  ==================================================
 Pin            Dir  Rate      Connection
-=============  ===  ========  ============================================
-``clk_core``   in   1.0 GHz   chip PLL, west edge at the die's centre line
-``clk_scan``   in   100 MHz   test controller, west edge beside clk_core
+=============  ===  ========  ==================================================
+``clk_core``   in   1.0 GHz   chip PLL, west edge at y = 373.404 um on M4
+``clk_scan``   in   100 MHz   test controller, west edge at y = 373.200 um on
+                              M6, used in shift only
 ``mcN_clk``    out  500 MHz   clk_ch of partition N, to controller N
 ``mgmt_clk``   out  250 MHz   clk_mgmt, to the management controller
-=============  ===  ========  ============================================
+=============  ===  ========  ==================================================
+
+The test controller holds ``clk_scan`` low in the functional mode, because the
+functional constraints time the block with ``clk_scan`` at 0.
+
+1.2 What the chip delivers at clk_core
+--------------------------------------
+
+The block is timed with ``clk_core`` at its pin and no source latency. The
+constraints take a 50% duty cycle, and the clock-gate latches are open while
+the clock is low, so the chip's tree must keep the duty cycle near 50%. The
+margin for duty-cycle error was not measured. The constraints allow 30 ps of
+setup uncertainty and 8 ps of hold uncertainty on clk_core, which must cover
+the jitter of the chip's PLL and tree at the pin. Every input, ``clk_core``
+included, was timed as driven by a ``BUFx4_ASAP7_75t_L``, so the chip's driver
+must give a transition at the pin no slower than that cell into the pin's
+load. The transition that this gives at the top's pin was not reported in a
+recorded run.
+
+The block's own insertion delay from the pins is listed below. The top's
+figures were taken after its clock tree was built and before routing, and
+the top's fast corner was not measured.
+
+=====================================  ===============  ===============  =====
+Leaves, from the clock pin             SS               FF               Run
+=====================================  ===============  ===============  =====
+Partition clk_core leaves, from the    198.1 ps mean,   116.5 ps mean,   r12
+partition's pin                        192.7 to 203.2   111.0 to 123.1
+Partition clk_ch leaves, from the      251.2 ps mean,   137.0 ps mean,   r12
+partition's pin                        248.1 to 253.2   134.4 to 139.7
+``mc_clk``, from the partition's pin,  275.2 ps         not measured     r12
+late arrival
+Partition pins, from the top's pin,    287.4 ps         not measured     r11
+before routing
+Top leaves, from the top's pin,        479.3 to 526.9   not measured     r11
+before routing
+All clk_core leaves, routed, flat      not measured     not measured
+=====================================  ===============  ===============  =====
+
+The requirements cap the insertion from the ``clk_core`` pin at 600 ps for
+clk_core and 710 ps for clk_ch, and the clock plan lands every clk_core leaf
+near 550 ps (design specification, section 6). The caps are held on the flat
+design by the project's clock check, which has not run on a routed top.
+
+The west port budgets count from the mean arrival of clk_core at the block's
+port registers, planned near 550 ps after the pin. The link layer's registers
+must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
+that mean arrival, at the slow and at the fast corner. The mean arrival at
+the port registers was not measured on a recorded run, and it will be given
+with the top's timing views.
+
+1.3 Port budgets and forwarded clocks
+-------------------------------------
 
 The forwarded clocks are the clocks of their ports. Controller N and the
 management controller run their side of the port on the forwarded clock they
@@ -39,7 +103,8 @@ The port budgets give the outside path its share of each cycle, as listed
 below. The outside share covers the path from the reference edge through the
 outside register to the block's input pin, and from the block's output pin to
 the outside register including its setup time. For hold, every outside path
-must take at least 0 ps.
+must take at least 0 ps. Any delay that the chip puts between ``mcN_clk`` or
+``mgmt_clk`` and the outside registers counts inside the outside share.
 
 =========================  ==========================================  =======  ======
 Ports                      Reference edge                              Outside  Cycle
@@ -48,12 +113,16 @@ Ports                      Reference edge                              Outside  
                            their mean arrival
 ``mcN_*``                  ``mcN_clk`` at the block's pin              900 ps   2.0 ns
 ``mgmt_err_*``             ``mgmt_clk`` at the block's pin             2.0 ns   4.0 ns
+``scan_in``, ``scan_out``  clk_core at the mean arrival, functional    400 ps   1.0 ns
+                           mode
+``scan_*``                 clk_scan at the chain registers' mean       4.0 ns   10.0 ns
+                           arrival, shift mode
 =========================  ==========================================  =======  ======
 
-The link layer's registers must therefore be clocked near the block's
-port-register arrival of clk_core. That arrival is planned near 550 ps after
-the ``clk_core`` pin. The top's clock tree is not built yet, so the arrival is
-not measured at either corner. It will be given with the top's timing views.
+The constraints define ``clk_ch0`` to ``clk_ch7`` as clk_core divided by 2
+on the ``mcN_clk`` pins, and ``clk_mgmt_fwd`` as clk_mgmt on ``mgmt_clk``.
+Setup uncertainty is 50 ps on the clk_ch clocks and 100 ps on the management
+clocks, and hold uncertainty is 8 ps on all of them.
 
 2 Controller rules
 ==================
@@ -117,6 +186,8 @@ response that the partition still waits for, and the partition takes the
 next read's low half as the missing high half. The controller must take a
 pulse of 16 clk_core cycles, which is 8 ``mcN_clk`` cycles.
 
+The chip connects each reset as listed below.
+
 ================  ===========================================================
 Reset             Chip connection
 ================  ===========================================================
@@ -126,7 +197,35 @@ Reset             Chip connection
 ================  ===========================================================
 
 The three resets need no order between them. A channel held in reset while
-the core runs keeps its requests queued until it is released.
+the core runs keeps its requests queued until it is released. The
+constraints bound the path from ``rst_core_n`` and ``rst_mgmt_n`` to the
+first synchronizer stage by one clk_core cycle, and from each ``rst_ch_n``
+pin to its partition by two, so the chip's own reset paths need only reach
+the pins.
+
+The first edges at which each port can be used after a reset ends are
+listed below. Edge 1 is the first edge of the named clock that samples the
+pin at 1, and the interface specification, section 12.2, gives the full
+sequence.
+
+================  =========  ============================================================
+Reset             Clock      First use
+================  =========  ============================================================
+``rst_core_n``    clk_core   ``m2s_*_ready`` 1 from edge 4, first transfer accepted at
+                             edge 5. ``mcN_clk`` first rises at edge 4, and the controller
+                             port works from edge 12, the fifth rising edge of
+                             ``mcN_clk``. ``mgmt_clk`` first rises at edge 5, and the
+                             oldest record may be presented from edge 21.
+``rst_ch_n[i]``   clk_core   the clk_ch logic of partition i works from edge 4 or 5,
+                             whichever is a rising edge of ``mcN_clk``
+``rst_mgmt_n``    mgmt_clk   the read-out works from edge 4 and may present the oldest
+                             record from edge 5
+================  =========  ============================================================
+
+Each reset and shift has a bench run of its own (``rst_core``, ``rst_ch``,
+``rst_mgmt`` and ``shift``), which asserts it alone in mid-traffic and makes
+an access in the first cycle after it ends. All four pass on the RTL (runs
+r05 and r09). They were not run on the routed netlists of either level.
 
 Shift is entered and left with ``rst_core_n`` asserted. The chip asserts
 ``rst_core_n`` before ``scan_mode`` rises, and releases it after
@@ -138,71 +237,293 @@ registers and dividers are held in reset across the change.
 5 Scan
 ======
 
-The block is specified for scan shift only. The chip's test controller drives
-``scan_mode``, ``scan_en`` and ``scan_in[15:0]`` on the north edge, reads
-``scan_out[15:0]`` there, and drives ``clk_scan`` on the west edge. The
-sixteen chains shift at 100 MHz while ``scan_mode`` and ``scan_en`` are both
-1. Their routing through the top and the partitions is given in the design
-specification, section 10.
+The block is specified for scan shift only, and it has no capture mode. The
+chip's test controller drives ``scan_mode``, ``scan_en`` and ``scan_in[15:0]``
+on the north edge, reads ``scan_out[15:0]`` there, and drives ``clk_scan`` on
+the west edge. In the functional mode ``scan_mode`` and ``scan_en`` are held
+at 0. Shift mode is entered in the steps below, and left in the reverse
+order.
 
-Each chain inverts its pattern when it holds an odd number of flops. The
-length and polarity of each chain are delivered with the netlist. The top's
-chains are not stitched yet, so their lengths and polarities are not known.
-Chain k ends in chain k % 2 of partition k / 2, whose lengths are listed
-below with a lockup latch each, which does not invert.
+1. Assert ``rst_core_n`` while clk_core runs (section 4).
+2. Raise ``scan_mode``. The clk_core root then carries clk_scan, every reset
+   synchronizer is held asserted, and the valids, readies and credits of the
+   ports are held at 0 (interface specification, section 12.3).
+3. Raise ``scan_en`` and run ``clk_scan`` at up to 100 MHz. The value of
+   ``clk_core`` does not matter while ``scan_mode`` is 1.
 
-=================  ===================  =======
-Partition chain    Length (run r04)     Inverts
-=================  ===================  =======
-0                  3,427 flops          yes
-1                  3,426 flops          no
-=================  ===================  =======
+After ``scan_en`` and ``scan_mode`` fall and clk_core runs, the release of
+``rst_core_n`` restarts all eight dividers on one clk_core edge, as after an
+ordinary reset.
 
-6 Hand-off views
-================
+Top chain k runs from ``scan_in[k]`` through the top's segment k, then
+through chain k % 2 of partition k / 2, to ``scan_out[k]``. A lockup latch
+stands at each entry into a partition and at each change of clock domain,
+and none inverts. ASAP7 scan flops have only an inverted output, so a chain
+inverts its pattern when it holds an odd number of flops. The partition's
+chains are listed below.
 
-Both levels are delivered as the views listed below. The partition's views
-serve analysis of the top, and the top's GDS contains the eight partitions.
+=================  ====================  ==============  =======  =====
+Partition chain    Flops                 Lockup latches  Inverts  Run
+=================  ====================  ==============  =======  =====
+0                  3,427, clk_core then  1               yes      r12
+                   clk_ch
+1                  3,426, clk_core then  1               no       r12
+                   clk_ch
+=================  ====================  ==============  =======  =====
 
-``make views`` builds them from a clean checkout, in ``build/mrt_chan/`` and
-``build/mrt_top/`` (the final database, ``6_final.gds``, ``6_final.v`` and
-``6_final_CORNER.spef``, and the abstract and timing views in ``views/``).
-In this pass only the partition's views are built, since the top is not yet
-routed.
+The top's chains were not stitched in a recorded run, because the stitching
+of run r12 stopped with an error. Their lengths and inversions are therefore
+not measured, and they will be given with the top's netlist. The shift
+simulation (``tests/scan_shift``) was not run on the netlists of run r12.
 
-================  ===========================================
-View              Content
-================  ===========================================
-GDS               layout of ``mrt_top`` and of ``mrt_chan``
-LEF               abstract of each level
-Liberty           timing model of each level for the slow,
-                  typical and fast corners
-Netlist           routed Verilog netlist of each level
-SPEF              parasitics of each level, for each corner
-SDC               constraints of each level for ``func`` and
-                  ``shift``, in ``constraints/``
-================  ===========================================
+6 Outline and pins
+==================
 
-The kit's SRAM macros have a typical timing view only. Liberty figures
-through an SRAM are therefore estimates.
+6.1 Top level
+-------------
 
-7 Power and IR drop
-===================
+The top is a rectangle. The partitions stand in one column flush with the east
+edge, channel 0 at the south, and the top's own logic and the 20 SRAMs lie
+west of the column. The outline of run r12 is listed below.
 
-The block's IR-drop limit is 3% of 0.63 V on each rail, 18.9 mV, shared as
-1% inside each partition and 2% in the top. The top's share is counted from
-its M7 straps, which run north to south across the whole die. The chip feeds
-the block through those straps from the chip's grid above, and the drop in the
-chip's grid down to the M7 straps is outside the block's 3%. The analysis
-takes 3 mW for each two-port SRAM and 2 mW for each single-port SRAM. The
-limits of each level are listed below.
+======================  ================================================
+Item                    Value (um)
+======================  ================================================
+Die                     179.28 x 746.82
+Core                    1.08 to 179.28 in x, 1.08 to 745.74 in y
+Partition column        x = 90.72 to 179.28
+Partition ``u_chan_i``  origin (90.72, 1.152 + 93.696 i), orientation R0
+Channels                5.136 between partitions
+Horizontal centre line  y = 373.41
+Routing layers          M1 to M7
+======================  ================================================
 
-=============  =======  ============
-Level          Limit    Worst drop
-=============  =======  ============
-``mrt_chan``   6.3 mV   not measured
-``mrt_top``    12.6 mV  not measured
-=============  =======  ============
+The block uses M1 to M7, so the chip may route over it on M8 and M9 only. The
+pins of each edge are listed below by layer (run r12).
 
-The sign-off check of the routed partition could not run in run r04, because the bench did not build there, and the top
-is not routed.
+=====  =====  =====  =====  =====  =====  ===================================
+Edge   Pins   M4     M5     M6     M7     Extent (um)
+=====  =====  =====  =====  =====  =====  ===================================
+West   1,199  659           540           y = 223.45 to 523.36
+North  79            43            36     x = 2.60 to 89.20
+East   4,504  2,296         2,208         563 beside each partition
+South  none
+=====  =====  =====  =====  =====  =====  ===================================
+
+West and north pins are 84 nm long on M4 and M5 and 70 nm on M6 and M7, at
+least two tracks apart. Each east pin lies on its partition's own pin, on the
+same layer and at the same height, and takes the outer 0.5 um of it. The pin
+groups of the west and north edges are placed as listed below, from south to
+north and from west to east.
+
+=====  =====================================================  =================
+Edge   Group                                                  Extent (um)
+=====  =====================================================  =================
+West   ``s2m_drs_*``                                          223.45 to 366.49
+West   ``s2m_ndr_*``                                          366.86 to 371.39
+West   ``clk_scan``, ``clk_core``                             373.20, 373.40
+West   ``m2s_rwd_*``                                          375.42 to 507.86
+West   ``m2s_req_*``                                          507.90 to 523.36
+North  ``scan_out``, ``scan_mode``, ``scan_in``, ``scan_en``  2.60 to 39.80
+North  ``mgmt_err_*``, ``mgmt_clk``                           41.04 to 78.88
+North  ``rst_ch_n[7:0]``, ``rst_mgmt_n``, ``rst_core_n``      80.70 to 89.20
+=====  =====================================================  =================
+
+The top's abstract (LEF) was not built in a recorded run.
+
+6.2 Channel partition
+---------------------
+
+The partition is a square of 88.56 um with a core of 86.40 um, routed on M1 to
+M6 (runs r10 and r12). Its pins are 1.0 um long and 24 nm wide on M4 or 32 nm
+on M6, at least two tracks apart, and keep 1.5 um from the ends of each core
+edge. The pins of each edge are listed below (run r12).
+
+=====  =====  =====  =====  ==========================================
+Edge   Pins   M4     M6     Groups from south to north (y, um)
+=====  =====  =====  =====  ==========================================
+West   864    441    423    ``rd_*`` 2.60 to 27.95, ``err_*`` and
+                            ``cpl_*`` 28.05 to 30.44, scan, resets,
+                            ``div_run`` and ``clk_core`` 30.48 to
+                            31.25, ``dsp_*`` 31.40 to 36.18, ``wd_*``
+                            36.30 to 85.93
+East   563    287    276    ``mc_rsp_*`` 2.60 to 41.68, ``mc_clk``
+                            41.94, ``mc_req_*`` 41.96 to 85.93
+=====  =====  =====  =====  ==========================================
+
+The partition's own wires keep out of the outer 0.8 um of its west and east
+edges on every layer, and only pin metal lies there. On M4 and M6 each track
+that carries no pin is blocked in that band by a shape one wire wide, so that
+the top's wires meet the ordinary spacing at the pins (runs r10 and r12).
+
+7 Supply and IR drop
+====================
+
+7.1 Supply pins
+---------------
+
+The supply pins of both levels are their straps on the top layer of their
+grid. The chip feeds the block through the top's M7 straps from M8 above. The
+straps of run r12 are listed below.
+
+============  =====  ==========  ==============  ======  ======  =====  =========================
+Level         Layer  Direction   Count           Width   Gap     Pitch  Extent (um)
+============  =====  ==========  ==============  ======  ======  =====  =========================
+``mrt_top``   M7     vertical    17 VDD, 17 VSS  0.544   0.544   10.8   y = 1.071 to 745.749,
+                                                                        VDD x = 4.168 to 176.968
+``mrt_chan``  M6     horizontal  16 VDD, 16 VSS  0.288   0.096   5.4    x = 1.08 to 87.48,
+                                                                        VDD y = 1.977 to 82.977
+============  =====  ==========  ==============  ======  ======  =====  =========================
+
+Widths, gaps and pitches are in um. The gap is the space between a VDD strap
+and the VSS strap beside it, and the x and y figures are strap centres. The
+VSS straps lie one width and one gap below or west of their VDD straps.
+Below its straps each level has M5 straps and M1 and M2 rails, and the top
+joins each partition's M6 straps from its M7 straps. The top's M1 and M2 rails and M6 straps in the channels between the
+partitions reach the east edge, and the layout marks their ends there as
+supply pins as well. The chip connects the supply through the M7 straps
+alone.
+
+7.2 IR-drop budget
+------------------
+
+The limit is 3% of 0.63 V on each rail, 18.9 mV, and the drops of the two
+levels add at a partition's cells. The design specification, section 9,
+shares it between the levels as listed below. The whole 3% is counted from
+the M7 straps, so the chip's own grid and bumps have no share of it. The
+drop from the chip's supply down to the M7 straps must be held within the
+chip's own budget.
+
+=============  =======  =======  =====================================  ===========================
+Level          Share    Limit    Measured from                          Worst drop
+=============  =======  =======  =====================================  ===========================
+``mrt_chan``   1%       6.3 mV   its M6 strap pins to its cells         1.21 mV on the layout of
+                                                                        run r04 (run r06), not
+                                                                        measured on run r12
+``mrt_top``    2%       12.6 mV  the M7 straps to its cells, SRAMs and  not measured
+                                 the partitions' strap pins
+Both added     3%       18.9 mV  the M7 straps to a partition's cells   not measured
+=============  =======  =======  =====================================  ===========================
+
+The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
+SRAM, 56 mW for the 20 SRAMs. The partition drew 8.06 mW on the bench's
+sustained workload (run r06, layout of run r04). The power of the whole block
+was not measured.
+
+8 Hand-off views and timing models
+==================================
+
+8.1 Views
+---------
+
+Both levels are delivered as the views listed below. ``make views`` builds
+them from a clean checkout in ``build/mrt_chan/`` and ``build/mrt_top/``.
+The partition's views serve analysis of the top, and the top's GDS contains
+the eight partitions. In run r12 the partition's views were built, and none
+of the top's.
+
+=========  ================================================================
+View       Content
+=========  ================================================================
+GDS        ``6_final.gds`` of each level. The kit's SRAM macros have no
+           layout, so the top's GDS holds them as empty cells.
+LEF        ``views/LEVEL.lef``, the abstract of each level
+Liberty    ``views/LEVEL_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+Netlist    ``6_final.v``, the routed netlist without fill and tap cells
+SPEF       ``6_final_slow.spef``, ``_typical.spef`` and ``_fast.spef``
+SDC        ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+=========  ================================================================
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction.
+
+8.2 Timing models
+-----------------
+
+Each Liberty view is written from the routed database with its corner's
+parasitics and propagated clocks, one corner in each session, so that no
+corner takes another's clock-to-output times. The corners are listed below.
+
+=========  =======  =======  ===========
+View       Process  Supply   Temperature
+=========  =======  =======  ===========
+slow       SS       0.63 V   100 C
+typical    TT       0.70 V   25 C
+fast       FF       0.77 V   0 C
+=========  =======  =======  ===========
+
+The views are written from the functional constraints, so they model the
+functional mode only. They are written without the driving cells that the
+constraints otherwise put on every input, the clock port's included, because
+the model would count that cell's delay into every arc and the chip's own
+driver takes its place.
+
+The partition's abstract keeps the exact shapes within 1.5 um of the west and
+east edges and covers the rest of the block with obstructions. Its pin bands are open,
+with the pins' own metal taken out of the obstructions, and the script that
+writes it (``flow/abstract.py``) fails when any other shape lies in a band.
+The partition's abstract of run r12 passed that check.
+
+The kit gives the SRAM macros a typical view only. The constraints derate
+their delays by 10% at every corner, and every timing figure through an SRAM
+is an estimate, at the top and in the top's views.
+
+8.3 Timing exceptions
+---------------------
+
+The exceptions in the top's constraints are listed below with their reasons.
+
+========  ====================================  ==================================================
+Mode      Exception                             Reason
+========  ====================================  ==================================================
+func      ``scan_mode``, ``scan_en`` and        The root mux passes clk_core, no shift path
+          ``clk_scan`` held at 0                exists, and the test controller holds clk_scan
+                                                low.
+func      Multicycle of 2 (setup) and 1         The partition's timing view refers its
+          (hold) between clk_core and           controller port to its ``clk_core`` pin, while
+          ``clk_chN`` through each partition's  its registers there launch and capture only on
+          controller-port pins                  clk_ch edges. The flow checks on each partition
+                                                that every register at that port is on clk_ch
+                                                (297 start points and 565 end points, run r12).
+func      clk_mgmt defined on the output of     The tree builder stops on a generated clock at
+          the management clock mux              a register output.
+func      ``rst_core_n`` and ``rst_mgmt_n``     Asynchronous inputs into reset synchronizers.
+          bounded by 1.0 ns, hold not checked
+func      ``rst_ch_n`` to each partition's pin  Synchronized inside the partition, and the pin
+          bounded by 2.0 ns, hold not checked   of channel 0 lies across the die.
+func      Multicycle of 2 (setup) to            Read only in shift, and from the southern
+          ``scan_out``                          partitions it crosses the die, about 700 um.
+shift     ``scan_mode`` held at 1,              The root mux passes clk_scan.
+          ``clk_core`` at 0
+shift     Resets bounded by 10 ns, hold not     Every reset synchronizer is held by
+          checked                               ``scan_mode``.
+========  ====================================  ==================================================
+
+The partition's constraints add the case values of its own pins, the divided
+clock clk_ch with the divider's clock pin as its source, and the bound on its
+``rst_ch_n`` pin, each with its reason in ``constraints/``.
+
+9 Open at hand-off
+==================
+
+The block is not signed off. The open items stand in ``signoff/pending`` with
+their figures, and the release note (``doc/release.rst``) gives their state.
+Those that concern the chip are listed below.
+
+==========================================  ==============================================
+Item                                        State
+==========================================  ==============================================
+Routed top, its GDS, netlist and SPEF       not built in a recorded run, r12 stopped at
+                                            the top's scan stitching
+Top's LEF and Liberty                       not built
+Top's scan chain lengths and inversions     not measured
+clk_core arrival at the top's port          not measured
+registers and slew at the top's pin
+Insertion, skew and clk_ch spread of the    not measured
+flat design
+Timing across the hierarchy, flat           not measured on a routed top
+IR drop of the top and of both levels       not measured
+added
+Sign-off of the partition's layout of       not run, the last full sign-off was on the
+run r12                                     layout of run r04 (run r06)
+==========================================  ==============================================
