@@ -16,10 +16,12 @@ ports themselves are specified in the interface specification.
 
 Every figure names the run that made it (``runs/``). The partition was laid
 out in run r10 and rebuilt in run r12, whose layout is the one delivered. The
-top was routed in the sessions of run r11. Its rebuild in run r12 reached
-placement and stopped at scan stitching, so the top has no recorded routed
-layout and no figure below is taken from a routed top. Figures are at the SS
-corner (0.63 V, 100 C) unless another corner is named.
+top was routed in the sessions of run r11 and again in run r12, which took it
+through detailed route with no router violation. The final stage of run r12
+then stopped on the top's supply pins (section 7.1), so the top has no final
+database, GDS, netlist, parasitics or views. The top's figures below are
+those of its detailed route in run r12, on extracted wires. Figures are at
+the SS corner (0.63 V, 100 C) unless another corner is named.
 
 1 Clocks
 ========
@@ -54,40 +56,43 @@ setup uncertainty and 8 ps of hold uncertainty on clk_core, which must cover
 the jitter of the chip's PLL and tree at the pin. Every input, ``clk_core``
 included, was timed as driven by a ``BUFx4_ASAP7_75t_L``, so the chip's driver
 must give a transition at the pin no slower than that cell into the pin's
-load. The transition that this gives at the top's pin was not reported in a
-recorded run.
+load. At the top's pin that is 20.3 ps into 3.9 fF at SS and 10.8 ps into
+4.1 fF at FF (run r12).
 
-The block's own insertion delay from the pins is listed below. The top's
-figures were taken after its clock tree was built and before routing, and
-the top's fast corner was not measured.
+The block's own insertion delay is listed below. The top's figures count
+from the top's ``clk_core`` pin, and the partition's from its own pin.
 
 =====================================  ===============  ===============  =====
-Leaves, from the clock pin             SS               FF               Run
+Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Partition clk_core leaves, from the    198.1 ps mean,   116.5 ps mean,   r12
-partition's pin                        192.7 to 203.2   111.0 to 123.1
+Top clk_core leaves, 13,407            468.7 ps mean,   278.5 ps mean,   r12
+                                       448.0 to 519.1   265.7 to 309.8
+Partition clock pins, 8                328.3 ps mean,   214.4 ps mean,   r12
+                                       324.6 to 333.6   211.0 to 218.8
+Partition clk_core leaves, from the    526.4 ps mean,   330.9 ps mean,   r12
+top's pin                              517.3 to 536.8   322.0 to 341.9
+clk_mgmt leaves, 38                    453.9 ps mean,   267.6 ps mean,   r12
+                                       453.1 to 458.7   266.7 to 270.8
 Partition clk_ch leaves, from the      251.2 ps mean,   137.0 ps mean,   r12
 partition's pin                        248.1 to 253.2   134.4 to 139.7
 ``mc_clk``, from the partition's pin,  275.2 ps         not measured     r12
-late arrival
-Partition pins, from the top's pin,    287.4 ps         not measured     r11
-before routing
-Top leaves, from the top's pin,        479.3 to 526.9   not measured     r11
-before routing
-All clk_core leaves, routed, flat      not measured     not measured
+late clock path
+clk_ch leaves, from the top's pin      not measured     not measured
 =====================================  ===============  ===============  =====
 
 The requirements cap the insertion from the ``clk_core`` pin at 600 ps for
-clk_core and 710 ps for clk_ch, and the clock plan lands every clk_core leaf
-near 550 ps (design specification, section 6). The caps are held on the flat
-design by the project's clock check, which has not run on a routed top.
+clk_core and 710 ps for clk_ch, with 100 ps of skew in each domain, and the
+clock plan lands every clk_core leaf near 550 ps (design specification,
+section 6). Taken together, the figures above put every clk_core leaf that
+the flow reports between 448.0 and 536.8 ps at SS. The project's flat clock check, which judges the
+caps and the skew over both levels, has not run on the top.
 
 The west port budgets count from the mean arrival of clk_core at the block's
 port registers, planned near 550 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
-that mean arrival, at the slow and at the fast corner. The mean arrival at
-the port registers was not measured on a recorded run, and it will be given
-with the top's timing views.
+that mean arrival, at the slow and at the fast corner. The register that the
+constraints take for the mean arrival is clocked 504.4 ps after the pin at SS
+and 298.6 ps at FF, on the late clock path (run r12).
 
 1.3 Port budgets and forwarded clocks
 -------------------------------------
@@ -259,21 +264,22 @@ Top chain k runs from ``scan_in[k]`` through the top's segment k, then
 through chain k % 2 of partition k / 2, to ``scan_out[k]``. A lockup latch
 stands at each entry into a partition and at each change of clock domain,
 and none inverts. ASAP7 scan flops have only an inverted output, so a chain
-inverts its pattern when it holds an odd number of flops. The partition's
-chains are listed below.
+inverts its pattern when it holds an odd number of flops. The chains of run
+r12 are listed below.
 
-=================  ====================  ==============  =======  =====
-Partition chain    Flops                 Lockup latches  Inverts  Run
-=================  ====================  ==============  =======  =====
-0                  3,427, clk_core then  1               yes      r12
-                   clk_ch
-1                  3,426, clk_core then  1               no       r12
-                   clk_ch
-=================  ====================  ==============  =======  =====
+==================  =========  =================  =====  ========  =======
+Top chains          Top flops  Partition chain    Flops  Latches   Inverts
+==================  =========  =================  =====  ========  =======
+0, 2, 4, 6, 8, 10   839        0, 3,427 flops     4,266  2         no
+1, 3, 5, 7, 9       839        1, 3,426 flops     4,265  2         yes
+11, 13              838        1, 3,426 flops     4,264  2         no
+12, 14              838        0, 3,427 flops     4,265  2         yes
+15                  838        1, 3,426 flops     4,264  3         no
+==================  =========  =================  =====  ========  =======
 
-The top's chains were not stitched in a recorded run, because the stitching
-of run r12 stopped with an error. Their lengths and inversions are therefore
-not measured, and they will be given with the top's netlist. The shift
+Each partition chain runs through its clk_core flops and then, after its
+lockup latch, through its clk_ch flops. Chain 15 begins with the top's 34
+management flops, which a lockup latch of their own follows. The shift
 simulation (``tests/scan_shift``) was not run on the netlists of run r12.
 
 6 Outline and pins
@@ -381,8 +387,9 @@ VSS straps lie one width and one gap below or west of their VDD straps.
 Below its straps each level has M5 straps and M1 and M2 rails, and the top
 joins each partition's M6 straps from its M7 straps. The top's M1 and M2 rails and M6 straps in the channels between the
 partitions reach the east edge, and the layout marks their ends there as
-supply pins as well. The chip connects the supply through the M7 straps
-alone.
+supply pins as well. The final stage of run r12 accepts supply pins on M7
+alone and stopped there, so this is open. The chip connects the supply
+through the M7 straps alone.
 
 7.2 IR-drop budget
 ------------------
@@ -419,8 +426,8 @@ was not measured.
 Both levels are delivered as the views listed below. ``make views`` builds
 them from a clean checkout in ``build/mrt_chan/`` and ``build/mrt_top/``.
 The partition's views serve analysis of the top, and the top's GDS contains
-the eight partitions. In run r12 the partition's views were built, and none
-of the top's.
+the eight partitions. Run r12 built the partition's views and none of the
+top's.
 
 =========  ================================================================
 View       Content
@@ -513,12 +520,10 @@ Those that concern the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Routed top, its GDS, netlist and SPEF       not built in a recorded run, r12 stopped at
-                                            the top's scan stitching
+Top's final database, GDS, netlist and      not built, the final stage of run r12 stopped
+SPEF                                        on the supply pins at the east edge
 Top's LEF and Liberty                       not built
-Top's scan chain lengths and inversions     not measured
-clk_core arrival at the top's port          not measured
-registers and slew at the top's pin
+Top's figures on its final database         not measured
 Insertion, skew and clk_ch spread of the    not measured
 flat design
 Timing across the hierarchy, flat           not measured on a routed top

@@ -10,8 +10,8 @@ Release 1.0 of Altona-MRT is the CXL.mem request translator at full size, one
 top level ``mrt_top`` with 20 SRAM macros and eight copies of the channel
 partition ``mrt_chan``, in ASAP7 at 1.0 GHz. It holds the design, its bench
 and checks, its constraints and layout flow, and the documents that chip
-integration needs. The release is **not signed off**. Its full sign-off run is
-run r13, whose verdicts are given in section 3.
+integration needs. The release is **not signed off**. Its full sign-off is
+run r13, to which the verdicts of section 3 refer.
 
 1 Contents
 ==========
@@ -64,12 +64,13 @@ SDC        ``constraints/LEVEL.func.sdc``,        committed                    c
            ``LEVEL.shift.sdc``
 =========  =====================================  ===========================  =================
 
-Run r12 rebuilt the partition to GDS and views. Its rebuild of the top
-reached placement and stopped at scan stitching, which could not reconnect the
-partitions' scan inputs, because the nets that run straight from the top's
-ports to partition pins are now kept out of every change. The top has no
-routed layout from a recorded run. The integration notes
-(``doc/integration.rst``) say which of their figures rest on which run.
+Run r12 rebuilt the partition to GDS and views, and took the top through
+detailed route with no router violation. The top's final stage then stopped,
+because the top's grid in the channels between the partitions reaches the east
+edge on M1, M2 and M6, and that stage accepts supply pins on M7 alone. The top
+therefore has no final database, GDS, netlist, parasitics or views. The
+integration notes (``doc/integration.rst``) say which of their figures rest
+on which run.
 
 2 Verification and layout results
 ==================================
@@ -93,9 +94,21 @@ Partition layout, SS and FF                setup 0.0 ps, hold +24.8 ps (SS) and 
                                            violation
 Partition full sign-off                    every check but mutants passed, on the      r06
                                            layout of run r04
-Top clock tree, before routing             top leaves 479.3 to 526.9 ps, partition     r11
-                                           pins 287.4 ps
+Top layout at detailed route, SS and FF    setup 0.0 ps, hold +28.7 ps (SS) and        r12
+                                           +10.4 ps (FF) in ``func``, no router
+                                           violation
+Top clk_core leaves at detailed route      448.0 to 519.1 ps at SS, partitions'        r12
+                                           leaves 517.3 to 536.8 ps
 =========================================  ==========================================  =====
+
+The layout reports of both levels show a hold figure near -4.9 ns in shift,
+-4,937.8 ps at the partition's clock mux and -4,852.5 ps at the top's
+management clock mux (run r12). It is a clock-gating check that the timer
+infers where a stopped divider meets the test clock, and at the partition the
+sign-off command's own hold in shift was +15.1 ps (run r06). The top's report
+also shows the response inputs ``mcN_rsp_id[3]`` of partitions 1, 6 and 7 up
+to 0.5 ps short of hold in shift, read through the partition's timing view.
+Flat timing, which judges both, has not run on the top.
 
 The partition's full sign-off of run r06 judged the layout of run r04. The
 partition was laid out again in run r10, with open pin bands and new hold
@@ -135,12 +148,14 @@ open items at this release are listed below by group.
 ==========================================  ================================================
 Item                                        Reason
 ==========================================  ================================================
-Every check of ``mrt_top`` that reads its   The top has no routed layout from a recorded
-routed database or GDS                      run (runs r11 and r12).
-Flat timing, flat clock check and summed    These read both routed levels and their
-IR drop                                     sign-off reports, and the top is not routed.
-Views of the top                            Built from the routed top, which does not
-                                            exist yet.
+Every check of ``mrt_top`` that reads its   The top has no final database or GDS. Run r12
+final database or GDS                       stopped at the final stage on the top's
+                                            supply pins.
+Flat timing, flat clock check and summed    These read both levels' final netlists,
+IR drop                                     parasitics and sign-off reports, which the
+                                            top does not have.
+Views of the top                            Built from the top's final database, which
+                                            does not exist yet.
 Sign-off of the partition's layout of       Not run since the rebuild. The last full
 run r12                                     sign-off judged the layout of run r04 (run
                                             r06).
