@@ -69,10 +69,17 @@ views: mrt_chan-route mrt_chan-views mrt_top-route mrt_top-views
 
 # The project's own checks read both levels' routed files and sign-off
 # reports, and each runs even where another fails
+# Every check runs, and the target fails if any of them failed
+ROUTED_CHECKS := check-flat-timing check-clocks check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
+                 check-floorplan-mrt_chan check-vt-mrt_chan check-vt-mrt_top
+
 signoff: views
-	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan
-	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top
-	$(MAKE) -k check-flat-timing check-clocks check-ir
+	status=0; \
+	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan || status=1; \
+	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top || status=1; \
+	$(MAKE) -k $(ROUTED_CHECKS) CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/6_final.def \
+	  CHECK_DEF_mrt_top=$(BUILD)/mrt_top/6_final.def || status=1; \
+	exit $$status
 
 # ==============================================================
 # Pictures for the documents

@@ -16,7 +16,12 @@ LEVELS = ("mrt_chan", "mrt_top")
 PARTITION = "mrt_chan"
 
 UTILIZATION_PLAN = 58.0
-UTILIZATION_TOLERANCE = 3.0
+# The routed partition must stand within a point of the plan. A placed one
+# must leave room for the growth that the flow settings expect from the
+# clock tree and hold repair, and stand no more than 3 points below what
+# that growth leaves.
+UTILIZATION_TOLERANCE_ROUTED = 1.0
+UTILIZATION_TOLERANCE_PLACED = 3.0
 TOP_LAYER = {"mrt_chan": "M6", "mrt_top": "M7"}
 CHAINS_PLAN = {"mrt_chan": 2, "mrt_top": 16}
 PIN_TRACKS = 2
@@ -927,15 +932,18 @@ def check_unplaced(report, design):
     report.add(not loose, "components placed", figure)
 
 
-def check_utilization(report, design, library):
+def check_utilization(report, design, library, settings):
     cell_area = 0
     physical = 0
+    fillers = 0
     for component in design.components.values():
         macro = master_of(library, design, component)
         if macro.kind != "CORE":
             continue
         if macro.subclass in PHYSICAL_CLASSES:
             physical += 1
+            if macro.subclass == "SPACER":
+                fillers += 1
             continue
         cell_area += round(macro.width * design.dbu) * round(macro.height * design.dbu)
     core_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in (row_box(design, r) for r in design.rows))
@@ -943,11 +951,23 @@ def check_utilization(report, design, library):
         report.add(False, "utilization", "the DEF has no rows")
         return
     percent = 100.0 * cell_area / core_area
-    low = UTILIZATION_PLAN - UTILIZATION_TOLERANCE
-    high = UTILIZATION_PLAN + UTILIZATION_TOLERANCE
+    if fillers:
+        stage = "routed"
+        plan = UTILIZATION_PLAN
+        tolerance = UTILIZATION_TOLERANCE_ROUTED
+    else:
+        growth = settings.get("floorplan(layout_growth)")
+        if growth is None:
+            report.add(False, "utilization", "floorplan(layout_growth) is not set in the flow settings")
+            return
+        stage = f"placed, growth {float(growth):.3f} to come"
+        plan = UTILIZATION_PLAN / float(growth)
+        tolerance = UTILIZATION_TOLERANCE_PLACED
+    low = plan - tolerance
+    high = UTILIZATION_PLAN if not fillers else plan + tolerance
     figure = (f"{percent:.1f}% ({cell_area / design.dbu ** 2:.1f} of {core_area / design.dbu ** 2:.1f} um2 "
-              f"of rows, {physical} taps and fill left out; plan {UTILIZATION_PLAN:.0f}%, "
-              f"accepted {low:.0f}% to {high:.0f}%)")
+              f"of rows, {physical} taps and fill left out; {stage}; plan {plan:.1f}%, "
+              f"accepted {low:.1f}% to {high:.1f}%)")
     report.add(low <= percent <= high, "utilization", figure)
 
 
@@ -1232,7 +1252,7 @@ def check_partition(report, design, library, settings, config):
     die = design.die
     check_square(report, design, "die square", die[2] - die[0], die[3] - die[1], row_height)
     check_unplaced(report, design)
-    check_utilization(report, design, library)
+    check_utilization(report, design, library, settings)
     check_layers(report, PARTITION, settings, library, config)
 
     pins = PinPlace(design)
