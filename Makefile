@@ -14,7 +14,8 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 LEVEL_CFGS  := signoff/mrt_chan.toml signoff/mrt_top.toml
 
-.PHONY: all test ci model model-ref bench early views signoff
+.PHONY: all test ci ci-jobs ci-layout-checks model model-ref bench bench-mrt_top bench-mrt_chan \
+        early early-mrt_chan early-mrt_top views signoff
 
 all: flow-place
 
@@ -32,32 +33,59 @@ model:
 # ==============================================================
 # Bench, coverage and mutants on the RTL
 # ==============================================================
-bench:
-	$(SIGNOFF) run signoff/mrt_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mrt_top.bench
+# One run of each level; the partition is tested where it stands in
+# the top's bench, and its coverage and mutants are its own RTL's
+SIGNOFF_JOBS ?= $(THREADS)
+RTL_CHECKS   := lock,design,bench,coverage,mutants
+
+bench-mrt_top bench-mrt_chan: bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*.bench
+
+bench: bench-mrt_top bench-mrt_chan
 
 # ==============================================================
 # Constraints and taps of each level before routing
 # ==============================================================
-early: mrt_chan-stitch mrt_top-synth $(VIEWS_ALL)
-	$(SIGNOFF) run signoff/mrt_chan.toml --early $(BUILD)/mrt_chan/$(CI_STAGE).def --out $(SIGNOFF_OUT)/mrt_chan.early
-	$(SIGNOFF) run signoff/mrt_top.toml --early $(BUILD)/mrt_top/synth.v -D chan_views=$(VIEWS_DIR) --out $(SIGNOFF_OUT)/mrt_top.early
+early-mrt_chan: mrt_chan-stitch
+	$(SIGNOFF) run signoff/mrt_chan.toml --early $(BUILD)/mrt_chan/$(CI_STAGE).def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/mrt_chan.early
+
+early-mrt_top: mrt_top-synth $(VIEWS_ALL)
+	$(SIGNOFF) run signoff/mrt_top.toml --early $(BUILD)/mrt_top/synth.v -D chan_views=$(VIEWS_DIR) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/mrt_top.early
+
+early: early-mrt_chan early-mrt_top
 
 # ==============================================================
 # Continuous integration
 # ==============================================================
 # The partition is taken through placement and scan stitching; its
 # netlist is proved equal to the RTL, its chains are flushed, and the
-# placed design is held to the floorplan and scan targets.
-CI_STAGE := 5_1_stitch
+# placed design is held to the floorplan and scan targets. The top is
+# synthesized against the partition's placement views.
+CI_STAGE   := 5_1_stitch
+
+# CI_JOBS jobs at a time, each with an equal share of THREADS. The top's
+# RTL checks, the longest job, start first and hold one share
+# throughout; the other jobs follow one another in the second share.
+CI_JOBS    ?= 2
+CI_THREADS := $(shell expr $(THREADS) / $(CI_JOBS))
+
+CI_FIRST   := bench-mrt_top
+CI_REST    := model-ref xstate equiv-mrt_chan scan-shift-mrt_chan ci-layout-checks \
+              early-mrt_chan early-mrt_top bench-mrt_chan
 
 test: ci
 
-ci: model-ref bench xstate
-	$(MAKE) mrt_chan-stitch
-	$(MAKE) equiv-mrt_chan EQUIV_STAGE=$(CI_STAGE)
-	$(MAKE) scan-shift-mrt_chan SCAN_SHIFT_STAGE=$(CI_STAGE)
-	$(MAKE) check-floorplan-mrt_chan check-vt-mrt_chan CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/$(CI_STAGE).def
-	$(MAKE) early
+ci:
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-jobs THREADS=$(CI_THREADS) \
+	  PARTITION_VIEWS=placed EQUIV_STAGE=$(CI_STAGE) SCAN_SHIFT_STAGE=$(CI_STAGE) \
+	  CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/$(CI_STAGE).def
+
+ci-jobs: $(CI_FIRST) $(CI_REST)
+
+ci-layout-checks: mrt_chan-stitch
+	$(MAKE) check-floorplan-mrt_chan check-vt-mrt_chan
 
 # ==============================================================
 # Full sign-off, outside CI
