@@ -14,7 +14,7 @@ SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 LEVEL_CFGS  := signoff/mrt_chan.toml signoff/mrt_top.toml
 
-.PHONY: all test ci ci-jobs ci-layout-checks model model-ref bench bench-mrt_top bench-mrt_chan \
+.PHONY: all test ci ci-jobs ci-second ci-layout-checks model model-ref bench bench-mrt_top bench-mrt_chan \
         early early-mrt_chan early-mrt_top views signoff
 
 all: flow-place
@@ -72,8 +72,9 @@ CI_JOBS    ?= 2
 CI_THREADS := $(shell expr $(THREADS) / $(CI_JOBS))
 
 CI_FIRST   := bench-mrt_top
-CI_REST    := model-ref xstate equiv-mrt_chan scan-shift-mrt_chan ci-layout-checks \
-              early-mrt_chan early-mrt_top bench-mrt_chan
+CI_SECOND  := model-ref xstate equiv-mrt_chan scan-shift-mrt_chan ci-layout-checks \
+              early-mrt_chan early-mrt_top
+CI_LAST    := bench-mrt_chan
 
 test: ci
 
@@ -82,7 +83,13 @@ ci:
 	  PARTITION_VIEWS=placed EQUIV_STAGE=$(CI_STAGE) SCAN_SHIFT_STAGE=$(CI_STAGE) \
 	  CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/$(CI_STAGE).def
 
-ci-jobs: $(CI_FIRST) $(CI_REST)
+ci-jobs: $(CI_FIRST) ci-second
+
+# The partition's RTL checks come last, so that their simulator builds
+# do not meet the top's at the start, and run even where a job before
+# them failed
+ci-second:
+	$(MAKE) --keep-going $(CI_SECOND); status=$$?; $(MAKE) $(CI_LAST) && exit $$status
 
 ci-layout-checks: mrt_chan-stitch
 	$(MAKE) check-floorplan-mrt_chan check-vt-mrt_chan
