@@ -50,9 +50,10 @@ set pdn(connects)           {{-layers {M1 M2}}
 # channels' M6 straps keep their vias to M7 away from the partitions'
 # own: block, reach west (um), margin (um), column layers, block layers
 set pdn(strap_keepout)      {mrt_chan 3.0 1.0 {M5} {M6}}
-# The rails and the channels' M6 straps stop 0.5 um short of the east
-# edge, or they end there as supply pins (r12): width (um), layers
-set pdn(east_keepout)       {0.5 {M1 M2 M6}}
+# The rows end 3 um short of the column too. The channels' M6 straps stop
+# 0.5 um short of the east edge, or they end there as supply pins (r12):
+# width (um), layers
+set pdn(east_keepout)       {0.5 {M6}}
 set pdn(macro_grids)        {
   partition_grid {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
                  {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}

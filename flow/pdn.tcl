@@ -7,6 +7,39 @@ source flow/common.tcl
 read_db $level_dir/1_floorplan.odb
 
 # ==============================================================
+# Rows
+# ==============================================================
+# The rows end 3 um short of the column of hardened blocks: the channels
+# between the blocks are for routing, and cells there would want rails
+# up to the die's east edge
+if {[info exists pdn(strap_keepout)]} {
+  lassign $pdn(strap_keepout) master width
+  set block [ord::get_db_block]
+  set column_x {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend column_x [[$inst getBBox] xMin]
+    }
+  }
+  if {[llength $column_x]} {
+    set cut_x [expr {[tcl::mathfunc::min {*}$column_x] - round($width * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] xMax] <= $cut_x} { continue }
+      lassign [$row getOrigin] x y
+      set sites [expr {($cut_x - $x) / [$row getSpacing]}]
+      set name [$row getName]
+      set site [$row getSite]
+      set orient [$row getOrient]
+      set spacing [$row getSpacing]
+      odb::dbRow_destroy $row
+      if {$sites > 0} {
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+      }
+    }
+  }
+}
+
+# ==============================================================
 # Taps
 # ==============================================================
 tapcell -distance $taps(distance) \
