@@ -155,21 +155,6 @@ estimate_parasitics -placement
 stage_hook cts
 clock_tree_synthesis -buf_list $clock(buffers) {*}[tree_options $clock(max_skew)] {*}$clock(options)
 
-# The tree builder also buffers the nets from the clock ports to the root
-# mux and from the mux to the root buffer, which each drive one pin; such a
-# buffer only delays every leaf (52 ps in r12), so it goes again
-set root_path_buffers {}
-foreach start [concat [list [$root_buffer findITerm A]] [signal_inputs $root_mux]] {
-  set driver [net_driver [$start getNet]]
-  while {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
-    lappend root_path_buffers [$driver getName]
-    set driver [net_driver [[lindex [signal_inputs $driver] 0] getNet]]
-  }
-}
-if {[llength $root_path_buffers]} {
-  remove_buffers [get_cells $root_path_buffers]
-}
-
 # The divider registers are clocked straight from the root mux, ahead of
 # the clk_core tree
 foreach divider $dividers {
