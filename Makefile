@@ -103,8 +103,7 @@ ci-layout-checks: mrt_chan-stitch
 views: mrt_chan-route mrt_chan-views mrt_top-route mrt_top-views
 
 # The project's own checks read both levels' routed files and sign-off
-# reports, and each runs even where another fails
-# Every check runs, and the target fails if any of them failed
+# reports. Every check runs, and the target fails if any of them failed.
 ROUTED_CHECKS := check-flat-timing check-clocks check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
                  check-floorplan-mrt_chan check-vt-mrt_chan check-vt-mrt_top
 
@@ -124,6 +123,10 @@ doc/images/mrt_chan_routed.png: $(BUILD)/mrt_chan/mrt_chan_routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 480x480 -colors 64 $@
 
-doc-pictures: doc/images/mrt_chan_routed.png
+doc/images/mrt_top_routed.png: $(BUILD)/mrt_top/mrt_top_routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 160x640 -colors 64 $@
+
+doc-pictures: doc/images/mrt_chan_routed.png doc/images/mrt_top_routed.png
 
 .PHONY: doc-pictures

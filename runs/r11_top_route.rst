@@ -46,6 +46,15 @@ moved each east port 2.2 um into the die, over the partition's own wires,
 because the partition's 1 um pin held the edge track. Each east port now
 takes its partition pin's shape and place exactly.
 
+Run e then left 42 faults, all at two ports of seven partitions
+(``mcN_req_addr[22]`` and ``[25]``). Placement's timing repair had put a
+buffer between the partition pin and the port that lies on it, so the port
+and the pin, on two nets, overlapped at the die's edge. The nets of every
+port that lies on a partition pin are now marked do-not-touch in the
+database from the floorplan on. In run f the final stage found supply pins
+on M1, M2 and M6 at the east edge, where the channels' rows and straps ended;
+the top's rows now end 3 um short of the column.
+
 The figures of the runs at the slow corner follow.
 
 =====  ==================  ================  ===============  ==============
@@ -55,6 +64,10 @@ Run    Global route        Top leaves at     Partition pins   Detailed route
 r08    12% of the die      491.6 to 583.7    322.8 ps         not run
 a      253                 531.1 to 584.9    332.9 ps         12 (V6, VSS)
 b      26                  548.5 to 608.0    355.9 ps         not run
-c, d   see run e           443.2 to 490.1    257.6 ps         12 and 14 shorts
-e      see below           479.3 to 526.9    287.4 ps         see below
+c, d   not recorded        443.2 to 490.1    257.6 ps         12, 14 shorts
+e      not recorded        479.3 to 526.9    287.4 ps         42
+f      not recorded        not recorded      not recorded     0, supply pins
 =====  ==================  ================  ===============  ==============
+
+The routed result of these changes is run r12. Nothing in this record was
+run through the sign-off command.
