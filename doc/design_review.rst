@@ -192,7 +192,9 @@ it.
        worst cut falls to 1,393 wires, 77%, and the top region must be at
        least 78.0 um wide to keep every cut below 75% (specification,
        section 8).
-     - bench, all twelve runs; top global route after the change
+     - bench, all twelve runs (run r09); top global route, 26 congested
+       cells against 253 before (run r11), and the routed top with no
+       router violation (run r12)
 
 A row stays open until the run in its last column passes. The measured
 partition placed the 864 west-edge pins of DR-10 in 1,329 slots (run r02).

@@ -90,12 +90,15 @@ set scan(enable)            scan_en
 # the management flops come first. A DLLx1 lockup latch on the launching
 # clock stands at each change of domain and at each entry into a
 # partition, whose flops take the clock through its own tree.
-set scan(inputs)            {}
-set scan(outputs)           {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend scan(inputs)  "scan_in\[$chain\]"
-  lappend scan(outputs) "scan_out\[$chain\]"
-}
+set scan(inputs)          {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                            scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                            scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                            scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
+set scan(outputs)         {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                            scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                            scan_out[8] scan_out[9] scan_out[10]
+                            scan_out[11] scan_out[12] scan_out[13]
+                            scan_out[14] scan_out[15]}
 set scan(domains)           {clk_mgmt clk_core}
 set scan(input_pin)         SI
 set scan(output_pin)        QN
