@@ -275,7 +275,7 @@ proc trunk_level {pins input_net level index} {
   $inst setLocation [expr {round($::trunk_x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   lappend ::trunk_cells $name
@@ -294,7 +294,7 @@ set trunk_pins [lsort -real -index 1 [lmap iterm $block_pins {
 }]]
 # The trunk leaves the root mux through a buffer beside it, so that the
 # mux drives no long wire
-set trunk_entry_net [odb::dbNet_create $block clock_trunk_entry]
+set trunk_entry_net [odb::dbNet_create $block clock_trunk_entry_net]
 $trunk_entry_net setSigType CLOCK
 trunk_level $trunk_pins $trunk_entry_net 0 0
 set trunk_root [odb::dbInst_create $block [$db findMaster $clock(trunk_entry_buffer)] clock_trunk_entry]
@@ -310,7 +310,7 @@ net_layers
 if {[info exists clock(trunk_rule)]} {
   create_ndr -name clock_trunk -width $clock(trunk_rule) -spacing $clock(trunk_rule)
   foreach name $trunk_cells {
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net ${name}_net
   }
 }
 
