@@ -506,9 +506,28 @@ clk_core leaves, near the 50 ps planned. The divider is clocked about 190 ps
 ahead of the mean clock arrival at the port registers, which leaves the
 ``div_run`` input only tens of picoseconds of setup (run r04).
 
-The top's clock tree, its trunk included, is not built yet. The insertion
-delays from the ``clk_core`` pin, the skew over both levels and the spread of
-clk_ch across the partitions are therefore not measured.
+The top's trunk is a binary tree of LVT buffers on M6 and M7 just west of
+the partition column, from a buffer beside the root mux, with wires of twice
+the width and spacing. The top's registers and SRAMs hang on a tree that the
+tree builder makes, behind delay cells that bring its leaves to the
+partitions' leaves at the slow corner on estimated wires. The flat design's
+figures at SS, from the ``clk_core`` pin, are listed below (run r12).
+
+========  =====================  =========  ======  ======
+Domain    Leaves                 Insertion  Skew    Cap
+========  =====================  =========  ======  ======
+clk_core  top, 523.3 to 608.4    614.2 ps   90.8    600 ps
+          partitions, 588.7 to
+          614.2
+clk_ch    partitions, 642.3 to   662.4 ps   20.0    710 ps
+          662.4
+========  =====================  =========  ======  ======
+
+The clk_ch means of the eight partitions spread by 15.0 ps. The partitions'
+pins are reached at 406.6 ps, against the 300 ps planned for the trunk and
+the 346.5 ps that the tree was balanced to on estimated wires, so the
+partitions' leaves come about 60 ps after the top's and the clk_core
+insertion misses its cap by 14.2 ps (runs r12 and r13).
 
 The partition's west ports are timed against the mean clk_core arrival at
 its port registers. Of the 1,000 ps cycle the top keeps 700 ps for its

@@ -27,11 +27,22 @@ r07    both       mutant check      n/a        n/a         n/a          n/a     
 r08    mrt_top    clock tree        0.0        0           -45.6        n/a       n/a    74,177.0
 r08    mrt_top    global route      -41.9      -99.2       -1,052.1     12% over  n/a    74,674.1
 r09    both       bench, mutants    n/a        n/a         n/a          n/a       n/a    n/a
+r10    mrt_chan   GDS and views     0.0        0           +5.9, FF     0         0      4,367.7
+r11    mrt_top    detailed route    n/a        n/a         n/a          0         42     n/a
+r12    mrt_chan   full sign-off     0.0        0           +1.4 worst   0         0      4,402.3
+r12    mrt_top    GDS, sign-off     -167.1     n/a         -110.3       36 cells  2      80,522.2
+                  in part
+r13    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,690.5
+r14    mrt_top    GDS, netlist      0.0        0           +10.6, FF    n/a       0      80,522.2
+                  checks
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
-included at the top. The DRC count of r04 is the router's, and r06's is the
-sign-off deck's count of rules beyond a stock block's.
+included at the top. The DRC counts of r04, r10, r11, r13 and r14 are the
+router's, and those of r06 and r12 the sign-off deck's count of markers in
+rules beyond a stock block's. The top's WNS and hold of r12 are the sign-off
+command's at SS, read through the partition's timing view; those of r13 and
+r14 are the flow's own.
 
 The records are the following.
 
@@ -44,4 +55,9 @@ The records are the following.
 * ``r07_mutants.rst``: mutant survivors answered by the bench
 * ``r08_top_tree.rst``: top scan, clock tree and first global route
 * ``r09_bench_latency_mutants.rst``: latency measuring points and mutant
+* ``r10_chan_pins_hold.rst``: partition pin bands, hold budgets and outline
+* ``r11_top_route.rst``: top routed through the partition column
+* ``r12_both_routed.rst``: both levels routed, sign-off and own checks
+* ``r13_top_root_path.rst``: root path of the top's clock, attempt
+* ``r14_top_rebuilt.rst``: top rebuilt on the present flow, netlist checks
   survivors
