@@ -39,6 +39,11 @@ PNR_HOOKS     := tools/pnr_hooks.tcl
 PNR_ALLOW     := STA-9764,STA-9716:scan_out,STA-3792,STA-1556,STA-1122,STA-7710,STA-1140,STA-3793
 PNR_RUN        = $(PNR) -no_splash -no_init -threads $(THREADS) --no-guess --allow $(PNR_ALLOW) -exit
 
+# The top's timing view cannot carry the multicycles through the
+# partitions' controller pins, and says that it may be too tight there;
+# a model that is tighter than the design is safe to time against
+PNR_VIEWS_RUN  = $(PNR) -no_splash -no_init -threads $(THREADS) --no-guess --allow $(PNR_ALLOW),LPN-0006 -exit
+
 # Pictures and the port clock check run in OpenROAD itself, from DEF
 OPENROAD      := openroad
 OPENROAD_RUN   = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
