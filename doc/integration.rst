@@ -15,13 +15,9 @@ block and the figures that it needs to place, feed, clock and time it. The
 ports themselves are specified in the interface specification.
 
 Every figure names the run that made it (``runs/``). The partition was laid
-out in run r10 and rebuilt in run r12, whose layout is the one delivered. The
-top was routed in the sessions of run r11 and again in run r12, which took it
-through detailed route with no router violation. The final stage of run r12
-then stopped on the top's supply pins (section 7.1), so the top has no final
-database, GDS, netlist, parasitics or views. The top's figures below are
-those of its detailed route in run r12, on extracted wires. Figures are at
-the SS corner (0.63 V, 100 C) unless another corner is named.
+out in run r10 and rebuilt in run r12, and the top was routed in the runs of
+r11 and to GDS and views in run r12, whose layouts are the ones delivered.
+Figures are at the SS corner (0.63 V, 100 C) unless another corner is named.
 
 1 Clocks
 ========
@@ -65,20 +61,24 @@ from the top's ``clk_core`` pin, and the partition's from its own pin.
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,407            468.7 ps mean,   278.5 ps mean,   r12
-                                       448.0 to 519.1   265.7 to 309.8
-Partition clock pins, 8                328.3 ps mean,   214.4 ps mean,   r12
-                                       324.6 to 333.6   211.0 to 218.8
-Partition clk_core leaves, from the    526.4 ps mean,   330.9 ps mean,   r12
-top's pin                              517.3 to 536.8   322.0 to 341.9
-clk_mgmt leaves, 38                    453.9 ps mean,   267.6 ps mean,   r12
-                                       453.1 to 458.7   266.7 to 270.8
+Top clk_core leaves, 13,407            541.8 ps mean,   322.4 ps mean,   r12
+                                       523.3 to 608.4   313.3 to 358.3
+Partition clock pins, 8                406.6 ps mean,   272.2 ps mean,   r12
+                                       397.4 to 412.5   263.4 to 277.9
+Partition clk_core leaves, from the    604.7 ps mean,   388.7 ps mean,   r12
+top's pin                              588.7 to 614.2   374.4 to 401.4
+clk_mgmt leaves, 38                    506.6 ps mean,   305.3 ps mean,   r12
+                                       506.1 to 507.8   304.6 to 306.9
 Partition clk_ch leaves, from the      251.2 ps mean,   137.0 ps mean,   r12
 partition's pin                        248.1 to 253.2   134.4 to 139.7
-``mc_clk``, from the partition's pin,  275.2 ps         not measured     r12
-late clock path
-clk_ch leaves, from the top's pin      not measured     not measured
+clk_ch leaves, from the top's pin      654.7 ps mean,   408.4 ps mean,   r12
+                                       642.3 to 662.4   396.8 to 416.7
 =====================================  ===============  ===============  =====
+
+The partitions' clk_core leaves reach 614.2 ps, 14.2 ps over the cap, and
+trail the top's by about 60 ps, because the partition trunk took 60 ps more
+once routed than on the wires that the tree was balanced on (runs r12, r13).
+This is open in ``signoff/pending``.
 
 The requirements cap the insertion from the ``clk_core`` pin at 600 ps for
 clk_core and 710 ps for clk_ch, with 100 ps of skew in each domain, and the
@@ -404,18 +404,16 @@ chip's own budget.
 =============  =======  =======  =====================================  ===========================
 Level          Share    Limit    Measured from                          Worst drop
 =============  =======  =======  =====================================  ===========================
-``mrt_chan``   1%       6.3 mV   its M6 strap pins to its cells         1.21 mV on the layout of
-                                                                        run r04 (run r06), not
-                                                                        measured on run r12
+``mrt_chan``   1%       6.3 mV   its M6 strap pins to its cells         1.616 mV, 0.231% (run r12)
 ``mrt_top``    2%       12.6 mV  the M7 straps to its cells, SRAMs and  not measured
                                  the partitions' strap pins
 Both added     3%       18.9 mV  the M7 straps to a partition's cells   not measured
 =============  =======  =======  =====================================  ===========================
 
 The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
-SRAM, 56 mW for the 20 SRAMs. The partition drew 8.06 mW on the bench's
-sustained workload (run r06, layout of run r04). The power of the whole block
-was not measured.
+SRAM, 56 mW for the 20 SRAMs. The partition drew 8.27 mW on the bench's
+sustained workload (run r12). The power of the whole block was not measured:
+the top's sign-off run did not reach its power check.
 
 8 Hand-off views and timing models
 ==================================
@@ -520,15 +518,14 @@ Those that concern the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's final database, GDS, netlist and      not built, the final stage of run r12 stopped
-SPEF                                        on the supply pins at the east edge
-Top's LEF and Liberty                       not built
-Top's figures on its final database         not measured
-Insertion, skew and clk_ch spread of the    not measured
-flat design
-Timing across the hierarchy, flat           not measured on a routed top
+clk_core insertion from the top's pin       614.2 ps against 600 ps (run r12)
+Timing across the hierarchy, flat           setup -37.2 ps at SS, hold -33.8 ps at FF in
+                                            ``func`` and -34.6 ps in shift (run r12)
+Top's timing on the partition's view        setup -167.1 ps and hold -110.3 ps at SS in
+                                            ``func``, where flat timing reads the same
+                                            crossings as met (run r12)
 IR drop of the top and of both levels       not measured
 added
-Sign-off of the partition's layout of       not run, the last full sign-off was on the
-run r12                                     layout of run r04 (run r06)
+Two DRC markers at the top                  V5 spacing at two partition pins' inner end
+                                            (run r12)
 ==========================================  ==============================================

@@ -381,7 +381,7 @@ $(TOP_VIEWS) &: $(BUILD)/mrt_top/stamps/views
 	@$(foreach corner,slow typical fast, \
 	  $(mrt_top_ENV) VIEWS_CORNER=$(corner) VIEWS_FROM=$(BUILD)/mrt_top/6_final.odb VIEWS_DIR=$(TOP_VIEWS_DIR) \
 	  VIEWS_SPEF=$(BUILD)/mrt_top/6_final_$(corner).spef \
-	  $(PNR_RUN) flow/views.tcl > $(BUILD)/mrt_top/logs/views_$(corner).log 2>&1 \
+	  $(PNR_VIEWS_RUN) flow/views.tcl > $(BUILD)/mrt_top/logs/views_$(corner).log 2>&1 \
 	  || { tail -20 $(BUILD)/mrt_top/logs/views_$(corner).log; exit 1; };)
 
 mrt_top-views: $(TOP_VIEWS)

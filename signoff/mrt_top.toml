@@ -95,3 +95,8 @@ reason = "the channel reset pins are asynchronous; each partition synchronizes a
 what   = "latch"
 names  = ["*enable_latched*"]
 reason = "the latch of each clock gate wrapper holds its enable while the clock is high"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch on the launching clock stands at each change of domain in the top's chains and at each entry into a partition's chain"
