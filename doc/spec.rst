@@ -46,6 +46,11 @@ gearbox, the retry loop, the in-flight table, the read assembly and the
 controller port. The ports, registers and cycle rules seen from outside are
 specified in the interface specification (``doc/interface.rst``).
 
+The RTL is frozen at commit 996ee4e, the last change to ``rtl/``, which
+merges the return beats along the partition column. From there on an RTL
+change needs a reason from a report, a review row or a failing test, named
+in its commit and its run record. Coverage runs in CI from the freeze on.
+
 2 Units
 =======
 
