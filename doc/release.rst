@@ -153,8 +153,8 @@ Top's checks after its timing               Not reached before the session ended
 Top's size                                  43,041 cells at synthesis against an estimate
                                             of 17,000, inside the ceiling that the size
                                             check allows (design specification, 11).
-CI time                                     About 25 minutes in two lanes, against the 20
-                                            that CI aims at (README).
+CI time                                     28 minutes in two lanes on a clean clone,
+                                            against the 20 that CI aims at (README).
 ==========================================  ================================================
 
 The kit gives the SRAM macros a typical timing view only. Every timing figure
