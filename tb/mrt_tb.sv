@@ -265,6 +265,14 @@ module mrt_tb;
     logic [2:0] start_edges;
     logic [2:0] pin_edges;
 
+    // The run holds the core reset from time 0, so core_up may never fall
+    // before the first release. The counts start at 0 here, not at what a
+    // random start leaves in them.
+    initial begin
+      start_edges = 3'd0;
+      pin_edges   = 3'd0;
+    end
+
     // The mcN_ outputs are defined from the fifth mcN_clk edge after a core
     // reset, so the controller stays in reset through the first four.
     always @(posedge mc_clk[c] or negedge core_up) begin
@@ -274,9 +282,10 @@ module mrt_tb;
         start_edges <= start_edges + 3'd1;
     end
 
-    // The clk_ch logic works from the fifth rising edge of mcN_clk. Until
-    // then mcN_rsp_ready is 0 from the first edge and every mcN_req_ output
-    // from the second, as the controller sees them at edges 2 to 5.
+    // The clk_ch logic is held in reset for four clk_ch cycles and works
+    // from the fifth rising edge of mcN_clk. mcN_rsp_ready is 0 from the
+    // first edge and mcN_req_valid from the second, so the controller sees
+    // ready 0 at edges 2 to 5 and valid 0 at edges 3 to 5.
     always @(posedge mc_clk[c] or negedge core_up) begin
       if (!core_up) begin
         pin_edges <= 3'd0;
