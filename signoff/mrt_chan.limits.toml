@@ -32,3 +32,9 @@ name           = "clk_scan"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.0]
+
+# Outline at RTL freeze: 88.56 x 88.56 um, the square that holds the
+# partition at 58% utilization once routed
+[[goal]]
+figure = "die_area_um2"
+max    = 7843

@@ -92,3 +92,10 @@ min    = 1000
 [[goal]]
 figure = "bench_write_in_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: 179.28 x 746.82 um, the column of eight 88.56 um
+# partitions with 5.136 um channels beside the top region that the spine's
+# wire count sets
+[[goal]]
+figure = "die_area_um2"
+max    = 133890
