@@ -59,12 +59,31 @@ def read_pins(lines):
     return pins, width
 
 
+def read_cuts(path):
+    """Cut boxes by layer from lines of a layer name and four microns."""
+    cuts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                box = tuple(float(v) for v in words[1:])
+            except ValueError:
+                box = ()
+            if len(box) != 4:
+                sys.exit(f"abstract: {path}:{number}: not a layer and four numbers: {line.strip()}")
+            cuts.setdefault(words[0], []).append(box)
+    return cuts
+
+
 def main():
     parser = argparse.ArgumentParser(description="open the pin bands of a block abstract")
     parser.add_argument("lef_in")
     parser.add_argument("lef_out")
     parser.add_argument("--setback", type=float, required=True)
     parser.add_argument("--layers", nargs="+", required=True)
+    parser.add_argument("--cuts", help="the block's own cut boxes near its outline")
     args = parser.parse_args()
 
     with open(args.lef_in) as handle:
@@ -81,11 +100,25 @@ def main():
     faults = []
     in_obs = False
     layer = None
+    cuts = read_cuts(args.cuts) if args.cuts else {}
+    if args.cuts and not cuts:
+        sys.exit(f"abstract: no cut in {args.cuts}")
+    cuts_added = False
     for line in lines:
         if re.match(r"^\s*OBS\s*$", line):
             in_obs = True
         elif in_obs and re.match(r"^\s*END\s*$", line):
             in_obs = False
+
+            # The block's own cuts, which the top's router must keep its
+            # cut spacing from; a cut in a band is a fault of the layout
+            for cut_layer, boxes in sorted(cuts.items()):
+                kept.append(f"    LAYER {cut_layer} ;")
+                for box in boxes:
+                    kept.append(f"     RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;")
+                    if box[0] < args.setback or box[2] > width - args.setback:
+                        faults.append(f"{cut_layer} {box}")
+            cuts_added = True
         if in_obs:
             found = LAYER.match(line)
             if found:
@@ -102,6 +135,9 @@ def main():
                     faults.append(f"{layer} {box}")
         kept.append(line)
 
+    if cuts and not cuts_added:
+        sys.exit(f"abstract: no OBS section in {args.lef_in} to take the cuts")
+
     if faults:
         for fault in faults[:20]:
             print(f"abstract: shape in the pin band: {fault}", file=sys.stderr)
@@ -111,6 +147,9 @@ def main():
         out.write("\n".join(kept) + "\n")
     print(f"abstract: {dropped} pin shapes taken out of the obstructions, pin bands of "
           f"{args.setback} um open on {' '.join(args.layers)}")
+    if cuts:
+        counts = ", ".join(f"{len(boxes)} on {name}" for name, boxes in sorted(cuts.items()))
+        print(f"abstract: the block's own cuts added, {counts}")
 
 
 if __name__ == "__main__":
