@@ -169,6 +169,13 @@ check-ir-bad:
 	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
 	  --partition-def $(FINAL_DIR_mrt_chan)/6_final.def --top tests/cases/ir_top_bad --sram-mw $(IR_SRAM_MW),u_chan_5 .* FAIL$$)
 
-check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad
+# A partition cut in the west pin band, added to the routed partition's
+# abstract with the pin settings of the flow
+check-abstract-bad:
+	@$(call expect_fail,$@,$(PYTHON) flow/abstract.py $(FINAL_DIR_mrt_chan)/views/mrt_chan.full.lef \
+	  $(CHECKS_OUT)/abstract_bad.lef --setback 0.8 --layers M1 M2 M3 M4 M5 M6 \
+	  --cuts tests/cases/abstract_cut_in_band.txt,shape in the pin band: V5)
 
-.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-bad-inputs
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad
+
+.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad check-bad-inputs
