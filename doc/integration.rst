@@ -469,6 +469,12 @@ with the pins' own metal taken out of the obstructions, and the script that
 writes it (``flow/abstract.py``) fails when any other shape lies in a band.
 The partition's abstract of run r12 passed that check.
 
+The abstract also shows the partition's own cuts on V1 to V5 within 1.6 um of
+the outline, taken from the routed vias, so that the top's router keeps its
+cut spacing from them where it reaches a pin's inner end. A cut in a pin band
+fails the same check. The abstract of run r12 rebuilt this way (run r17)
+passed it with 28,318 cuts. The top has not yet been routed on it.
+
 The kit gives the SRAM macros a typical view only. The constraints derate
 their delays by 10% at every corner, and every timing figure through an SRAM
 is an estimate, at the top and in the top's views.
