@@ -105,7 +105,7 @@ views: mrt_chan-route mrt_chan-views mrt_top-route mrt_top-views
 # The project's own checks read both levels' routed files and sign-off
 # reports. Every check runs, and the target fails if any of them failed.
 ROUTED_CHECKS := check-flat-timing check-clocks check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
-                 check-floorplan-mrt_chan check-vt-mrt_chan check-vt-mrt_top
+                 check-floorplan-mrt_chan check-floorplan-mrt_top check-vt-mrt_chan check-vt-mrt_top
 
 signoff: views
 	status=0; \

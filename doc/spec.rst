@@ -666,6 +666,20 @@ low and one high bus from each half reach the ROB. The chain's links are kept
 as separate wires through synthesis, which otherwise joins beats of both
 halves in one gate.
 
+The SRAMs of one column stand 1.088 um (write-line) or 1.104 um (tag and
+ROB) apart, four rows rounded up to the 48 nm grid of their pins. Each SRAM
+has a halo of 2 um in the power grid and in the tap insertion. The halo
+keeps the rows, with their taps and their M1 and M2 rails, 2 um from the
+SRAM, so that no standard cell stands beside it without a rail. The M5 and
+M6 straps run on over the halo and the SRAM, and the SRAM's grid joins its
+M4 supply pins to the M5 straps. The halo is therefore a keep-out for
+standard cells and their rails, and not a spacing between macros. Two
+neighbouring SRAMs of a column stand in each other's halo, and the gap
+between them holds no row, rail or cell, only the M5 straps that feed both.
+The floorplan check holds the macros' outlines apart and every standard cell
+clear of each macro and its halo. On the routed top of run r14 it finds 17
+pairs of SRAMs in each other's halo, no overlap and no cell in a halo.
+
 The width of the top region is set by the wires that run north and south
 through it. They are counted at seven cuts, one through the channel between
 each two neighbouring partitions. The cut between ``u_chan_3`` and

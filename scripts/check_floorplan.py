@@ -1025,8 +1025,6 @@ def check_macros_and_halos(report, design, library, halos):
               if master_of(library, design, c).kind in ("BLOCK", "RING", "PAD")]
     outside = []
     halo_outside = []
-    crowded = []
-    gaps = []
     ringed = {}
     for component in blocks:
         box = component_box(library, design, component)
@@ -1040,40 +1038,58 @@ def check_macros_and_halos(report, design, library, halos):
         ringed[component.name] = (box, ring)
         if not inside(ring, die):
             halo_outside.append(component.name)
-    for name, (box, ring) in ringed.items():
-        for other, (other_box, _) in ringed.items():
-            if other != name and overlaps(ring, other_box):
-                crowded.append(f"{other} in the keep-out of {name}")
-                gaps.append(max(other_box[0] - box[2], box[0] - other_box[2],
-                                other_box[1] - box[3], box[1] - other_box[3], 0))
     report.add(bool(blocks) and not outside, "macros inside the die",
                f"{len(blocks) - len(outside)} of {len(blocks)} inside"
                + (f"; outside: {examples(outside)}" if outside else ""))
-
-    # Standard cells against every keep-out ring
-    cell_boxes = [component_box(library, design, c) for c in design.components.values()
-                  if master_of(library, design, c).kind == "CORE"]
-    intruders = defaultdict(int)
-    for name, (box, ring) in ringed.items():
-        if ring == box:
-            continue
-        for cell_box in cell_boxes:
-            if overlaps(cell_box, ring) and not overlaps(cell_box, box):
-                intruders[name] += 1
     given = ", ".join(f"{m} {'/'.join(f'{v:g}' for v in h)}" for m, h in sorted(halos.items()))
     report.add(not halo_outside, "keep-outs inside the die",
                f"{len(ringed) - len(halo_outside)} of {len(ringed)} (pdn(macro_grids) keep-outs, um "
                f"left/bottom/right/top: {given})"
                + (f"; outside: {examples(halo_outside)}" if halo_outside else ""))
-    figure = f"{len(crowded)} macros inside another macro's keep-out"
-    if crowded:
-        figure += f", closest {design.um(min(gaps)):.3f} um apart; {examples(crowded, 2)}"
-    report.add(not crowded, "macros clear of keep-outs", figure)
-    figure = f"{sum(intruders.values())} standard cells inside a macro keep-out"
-    if intruders:
-        worst = sorted(intruders.items(), key=lambda item: -item[1])[:2]
-        figure += "; " + ", ".join(f"{count} by {name}" for name, count in worst)
-    report.add(not intruders, "cells clear of keep-outs", figure)
+
+    # A keep-out holds rows and their rails away from a macro, not other
+    # macros, so between macros only the outlines must stay apart
+    names = sorted(ringed)
+    overlapping = []
+    in_halo = 0
+    gaps = []
+    for position, name in enumerate(names):
+        box, ring = ringed[name]
+        for other in names[position + 1:]:
+            other_box, other_ring = ringed[other]
+            if overlaps(box, other_box):
+                overlapping.append(f"{name} on {other}")
+                continue
+            if overlaps(ring, other_box) or overlaps(other_ring, box):
+                in_halo += 1
+            gaps.append(max(other_box[0] - box[2], box[0] - other_box[2],
+                            other_box[1] - box[3], box[1] - other_box[3]))
+    figure = f"{len(overlapping)} overlapping pairs"
+    if gaps:
+        figure += f", closest {design.um(min(gaps)):.3f} um apart"
+    figure += f"; {in_halo} pairs in each other's keep-out, which holds off cells alone"
+    if overlapping:
+        figure += f"; {examples(overlapping, 2)}"
+    report.add(bool(blocks) and not overlapping, "macros apart", figure)
+
+    # Standard cells against every macro and its keep-out
+    cell_boxes = [(c.name, component_box(library, design, c)) for c in design.components.values()
+                  if master_of(library, design, c).kind == "CORE"]
+    on_macro = defaultdict(list)
+    in_keepout = defaultdict(list)
+    for name, (box, ring) in ringed.items():
+        for cell, cell_box in cell_boxes:
+            if overlaps(cell_box, box):
+                on_macro[name].append(cell)
+            elif overlaps(cell_box, ring):
+                in_keepout[name].append(cell)
+    figure = (f"{sum(len(v) for v in on_macro.values())} standard cells on a macro, "
+              f"{sum(len(v) for v in in_keepout.values())} in a macro keep-out")
+    for title, found in (("on", on_macro), ("in the keep-out of", in_keepout)):
+        worst = sorted(found.items(), key=lambda item: -len(item[1]))[:2]
+        if worst:
+            figure += "; " + ", ".join(f"{examples(cells, 1)} {title} {name}" for name, cells in worst)
+    report.add(not on_macro and not in_keepout, "cells clear of macros", figure)
 
 
 # ==============================================================

@@ -169,6 +169,18 @@ check-ir-bad:
 	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
 	  --partition-def $(FINAL_DIR_mrt_chan)/6_final.def --top tests/cases/ir_top_bad --sram-mw $(IR_SRAM_MW),u_chan_5 .* FAIL$$)
 
-check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad
+# An SRAM moved onto its neighbour, and a cell on an SRAM with another
+# in an SRAM's keep-out, in a top of the partition column and one SRAM
+# column
+check-floorplan-sram-bad:
+	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
+	  --def tests/cases/floorplan_sram_on_sram.def,^FAIL  macros apart  *1 overlapping pairs)
 
-.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-bad-inputs
+check-floorplan-cell-bad:
+	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
+	  --def tests/cases/floorplan_cell_on_sram.def,^FAIL  cells clear of macros .*stray_inverter on .*stray_buffer in the keep-out)
+
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-floorplan-sram-bad check-floorplan-cell-bad
+
+.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-floorplan-sram-bad check-floorplan-cell-bad \
+        check-bad-inputs
