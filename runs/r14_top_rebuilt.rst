@@ -42,3 +42,21 @@ checks compare a partition's pins as the inputs of a black box. The lockup
 latches are now listed in the top's configuration. The other items stand in
 ``signoff/pending``. The rest of the top's checks were not run on this
 database.
+
+The channel resets were then listed under the scheme ``other``, limited to
+the partitions' ``rst_ch_n`` pins, with one entry for ``func`` and one for
+``shift``, since the synchronizer that the synchroniser and reset schemes
+look for stands inside the partition, whose own crossings check passes (run
+r12). The crossings check alone was run again on this top's final DEF, with
+the partition's views of r12, and passed all 7 items, the 16 channel reset
+crossings listed as not verified. Two other forms of the entry were tried
+on the same DEF and failed, as listed below.
+
+===========================================  ===================================
+Trial entry                                  Result
+===========================================  ===================================
+scheme ``reset`` in ``func``                 ``rst_ch_n[0]`` reaches
+                                             ``u_chan_0.rst_ch_n``, which is no
+                                             flip-flop, and 7 more, FAIL
+``to`` narrowed to ``u_chan_0.rst_ch_n``     7 crossings with no entry, FAIL
+===========================================  ===================================

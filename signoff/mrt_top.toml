@@ -85,11 +85,23 @@ from   = ["rst_core_n", "rst_mgmt_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through a two-stage synchronizer"
 
+# Each channel reset runs straight to its partition's rst_ch_n pin, and
+# the partition, a hardened block here, holds the synchronizer. The
+# partition's own run checks that synchronizer, and the levels check
+# holds the top to that run.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from   = ["rst_ch_n"]
+to     = ["u_chan_*.rst_ch_n"]
 modes  = ["func"]
-reason = "the channel reset pins are asynchronous; each partition synchronizes assertion and release on clk_core"
+reason = "each channel reset pin reaches only its partition's rst_ch_n pin, behind which the two-stage synchronizer u_clock.u_chan_reset_sync synchronizes assertion and release on clk_core; the partition's own crossings check finds that synchronizer and passes (run r12)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_ch_n"]
+to     = ["u_chan_*.rst_ch_n"]
+modes  = ["shift"]
+reason = "in shift, scan_mode holds each partition's channel reset synchronizer in reset, so the reset pin reaches no register; the partition's own crossings check finds no crossing from rst_ch_n in shift (run r12)"
 
 [[allow]]
 what   = "latch"
