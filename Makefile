@@ -16,7 +16,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 LEVEL_CFGS  := signoff/mrt_chan.toml signoff/mrt_top.toml
 
 .PHONY: all test ci ci-jobs ci-second ci-layout-checks model model-ref bench bench-mrt_top bench-mrt_chan \
-        early early-mrt_chan early-mrt_top views signoff
+        rtl-mrt_top mutants-mrt_top early early-mrt_chan early-mrt_top views signoff
 
 all: flow-place
 
@@ -34,13 +34,26 @@ model:
 # ==============================================================
 # Bench, coverage and mutants on the RTL
 # ==============================================================
-# One run of each level; the partition is tested where it stands in
-# the top's bench, and its coverage and mutants are its own RTL's
+# The partition is tested where it stands in the top's bench, and its
+# coverage and mutants are its own RTL's
 SIGNOFF_JOBS ?= $(THREADS)
-RTL_CHECKS   := lock,design,bench,coverage,mutants
+RTL_CHECKS   := lock,design,bench,coverage
 
-bench-mrt_top bench-mrt_chan: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*.bench
+bench-mrt_chan:
+	$(SIGNOFF) run signoff/mrt_chan.toml --only $(RTL_CHECKS),mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mrt_chan.bench
+
+# The mutant check converts the whole flattened design twice and runs as
+# many conversions at once as it has cores. At the top each conversion
+# peaks at 24.4 GB, so two at once overran a 48 GB machine and one was
+# stopped in every run. The top's mutants therefore run apart on one
+# core, which takes the conversions one after the other.
+bench-mrt_top: rtl-mrt_top mutants-mrt_top
+
+rtl-mrt_top:
+	$(SIGNOFF) run signoff/mrt_top.toml --only $(RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mrt_top.bench
+
+mutants-mrt_top:
+	$(SIGNOFF) run signoff/mrt_top.toml --only mutants -j 1 --out $(SIGNOFF_OUT)/mrt_top.mutants
 
 bench: bench-mrt_top bench-mrt_chan
 
@@ -66,21 +79,20 @@ early: early-mrt_chan early-mrt_top
 # synthesized against the partition's placement views.
 CI_STAGE   := 5_1_stitch
 
-# CI_JOBS jobs at a time, each with an equal share of THREADS. The top's
-# RTL checks, the longest job, start first and hold one share
-# throughout; the other jobs follow one another in the second share.
-CI_JOBS    ?= 2
-CI_THREADS := $(shell expr $(THREADS) / $(CI_JOBS))
+# Two lanes. The top's mutant check, the longest job, starts first and
+# holds one core throughout; the other jobs follow one another in the
+# second lane on the rest of THREADS, the top's bench and coverage first.
+CI_THREADS := $(shell expr $(THREADS) - 1)
 
-CI_FIRST   := bench-mrt_top
-CI_SECOND  := model-ref latency-trace xstate equiv-mrt_chan scan-shift-mrt_chan ci-layout-checks \
-              early-mrt_chan early-mrt_top
+CI_FIRST   := mutants-mrt_top
+CI_SECOND  := rtl-mrt_top model-ref latency-trace xstate equiv-mrt_chan scan-shift-mrt_chan \
+              ci-layout-checks early-mrt_chan early-mrt_top
 CI_LAST    := bench-mrt_chan
 
 test: ci
 
 ci:
-	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-jobs THREADS=$(CI_THREADS) \
+	$(MAKE) -j 2 --keep-going --output-sync=target ci-jobs THREADS=$(CI_THREADS) \
 	  PARTITION_VIEWS=placed EQUIV_STAGE=$(CI_STAGE) SCAN_SHIFT_STAGE=$(CI_STAGE) \
 	  CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/$(CI_STAGE).def
 

@@ -154,7 +154,11 @@ Top's size                                  43,041 cells at synthesis against an
                                             of 17,000, inside the ceiling that the size
                                             check allows (design specification, 11).
 CI time                                     28 minutes in two lanes on a clean clone,
-                                            against the 20 that CI aims at (README).
+                                            against the 20 that CI aims at, with one
+                                            analysis of the top's mutant check lost for
+                                            want of memory; about 45 to 50 minutes
+                                            estimated with that check on one core
+                                            (README).
 ==========================================  ================================================
 
 The kit gives the SRAM macros a typical timing view only. Every timing figure
