@@ -176,6 +176,19 @@ check-abstract-bad:
 	  $(CHECKS_OUT)/abstract_bad.lef --setback 0.8 --layers M1 M2 M3 M4 M5 M6 \
 	  --cuts tests/cases/abstract_cut_in_band.txt,shape in the pin band: V5)
 
-check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad
+# An SRAM moved onto its neighbour, and a cell on an SRAM with another
+# in an SRAM's keep-out, in a top of the partition column and one SRAM
+# column
+check-floorplan-sram-bad:
+	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
+	  --def tests/cases/floorplan_sram_on_sram.def,^FAIL  macros apart  *1 overlapping pairs)
 
-.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad check-bad-inputs
+check-floorplan-cell-bad:
+	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
+	  --def tests/cases/floorplan_cell_on_sram.def,^FAIL  cells clear of macros .*stray_inverter on .*stray_buffer in the keep-out)
+
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad \
+                  check-floorplan-sram-bad check-floorplan-cell-bad
+
+.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad check-floorplan-sram-bad \
+        check-floorplan-cell-bad check-bad-inputs
