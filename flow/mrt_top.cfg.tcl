@@ -190,27 +190,38 @@ set clock(options)          {-apply_ndr half}
 # them on no tree of their own ahead of the registers.
 set clock(sram_masters)     {fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64}
 set clock(sram_clock_pins)  {clk wclk rclk}
+set clock(sram_leaf_buffer) BUFx12f_ASAP7_75t_L
 
-# Partition trunk: a binary tree of LVT buffers from the root mux along
+# Partition trunk: a binary tree of LVT inverters from the root mux along
 # the west edge of the partition column, balanced by its shape, one level
-# a halving of the column, two partition pins at each last buffer.
+# a halving of the column, two partition pins at each last cell, with
+# repeaters between the levels.
 set clock(block_master)     mrt_chan
 set clock(block_clock_pin)  clk_core
 set clock(block_clock_pins) {u_chan_*/clk_core}
 set clock(block_clocks)     {clk_ch*}
-set clock(trunk_buffers)    {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(trunk_buffers)    {INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L}
 set clock(trunk_entry_buffer) BUFx16f_ASAP7_75t_L
 set clock(root_buffer)      BUFx16f_ASAP7_75t_L
 set clock(trunk_leaf_pins)  2
-# Trunk wires at twice the width and spacing on every layer: the segments
-# of up to 190 um took 60 to 90 ps each at the least width (r11)
-set clock(trunk_rule)       *2
 set clock(trunk_offset)     4.0
+# Inverters keep each driven branch of the trunk under 60 um: about
+# 0.3 ps/um at SS against 0.4 for buffers, whose first stage is small.
+# Wires of twice the width were priced so at the tree and tapered by the
+# router, which put the partition pins 60 ps later than the tree's
+# estimate (r12).
+set clock(trunk_span)       60.0
+set clock(trunk_repeater)   INVx11_ASAP7_75t_L
 
 # Every clk_core leaf, the partitions' included, lands at one time at
 # the slow corner: delay cells go ahead of the register tree or of the
 # trunk, whichever is early, and ahead of the clk_mgmt tree. A step is
 # one delay cell (ps).
+# Routed, the partitions' leaves came 24.6 ps later than estimated at
+# the tree and the top's mean leaf 9.5 ps earlier (r19); the top's
+# leaves are aimed at part of that difference, since a later top also
+# moves its latest leaves, which set the insertion delay.
+set clock(trunk_allowance)  15.0
 set clock(delay_cell)       BUFx4_ASAP7_75t_L
 set clock(delay_driver)     BUFx16f_ASAP7_75t_L
 set clock(delay_limit)      16

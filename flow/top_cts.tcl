@@ -266,11 +266,44 @@ foreach iterm $block_pins {
   set trunk_x [expr {min($trunk_x, [[$iterm getBBox] xMin] / double($dbu) - $clock(trunk_offset))}]
 }
 
-proc trunk_level {pins input_net level index} {
+# One trunk cell at (x, y) um, driven from input_net; returns its output net
+proc trunk_cell {master name x y input_net} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_cells $name
+  return $net
+}
+
+# Repeaters evenly spaced from (x0, y0) towards (x1, y1), so that no
+# cell of the trunk drives more than clock(trunk_span) of wire on one
+# branch. The routed trunk's delay grows with the square of an unbuffered
+# segment's length, and the estimate that the tree is balanced to misses
+# most of that (r12: 102.5 ps on one 93 um segment).
+proc trunk_repeaters {input_net x0 y0 x1 y1 name {extra 0}} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $::clock(trunk_span))) - 1 + $extra}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {$step / double($count + 1)}]
+    set net [trunk_cell $::clock(trunk_repeater) ${name}_$step \
+               [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net]
+  }
+  return $net
+}
+
+proc trunk_level {pins input_net level index from_y} {
   set ys [lmap pin $pins {lindex $pin 1}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   set master [lindex $::clock(trunk_buffers) [expr {min($level, [llength $::clock(trunk_buffers)] - 1)}]]
   set name clock_trunk_${level}_$index
+  if {$from_y ne ""} {
+    set input_net [trunk_repeaters $input_net $::trunk_x $from_y $::trunk_x $y clock_trunk_repeater_${level}_$index]
+  }
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {round($::trunk_x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
@@ -285,24 +318,51 @@ proc trunk_level {pins input_net level index} {
     return
   }
   set half [expr {[llength $pins] / 2}]
-  trunk_level [lrange $pins 0 [expr {$half - 1}]] $net [expr {$level + 1}] [expr {2 * $index}]
-  trunk_level [lrange $pins $half end] $net [expr {$level + 1}] [expr {2 * $index + 1}]
+  trunk_level [lrange $pins 0 [expr {$half - 1}]] $net [expr {$level + 1}] [expr {2 * $index}] $y
+  trunk_level [lrange $pins $half end] $net [expr {$level + 1}] [expr {2 * $index + 1}] $y
 }
 
 set trunk_pins [lsort -real -index 1 [lmap iterm $block_pins {
   list $iterm [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]
 }]]
-# The trunk leaves the root mux through a buffer beside it, so that the
-# mux drives no long wire
-set trunk_entry_net [odb::dbNet_create $block clock_trunk_entry_net]
-$trunk_entry_net setSigType CLOCK
-trunk_level $trunk_pins $trunk_entry_net 0 0
-set trunk_root [odb::dbInst_create $block [$db findMaster $clock(trunk_entry_buffer)] clock_trunk_entry]
-$trunk_root setLocation {*}[$root_mux getLocation]
-$trunk_root setPlacementStatus PLACED
-[$trunk_root findITerm A] connect $root_net
-[$trunk_root findITerm Y] connect $trunk_entry_net
-lappend trunk_cells clock_trunk_entry
+# The column's levels and repeaters first, from a net that the entry
+# drives later
+set trunk_middle [expr {([lindex $trunk_pins 0 1] + [lindex $trunk_pins end 1]) / 2.0}]
+set column_net [odb::dbNet_create $block clock_trunk_column_net]
+$column_net setSigType CLOCK
+trunk_level $trunk_pins $column_net 0 0 ""
+
+# The trunk leaves the root mux through a cell beside it, so that the mux
+# drives no long wire, and reaches the column's middle through repeaters.
+# It takes the mux's output ahead of the root buffer and the register
+# tree's first buffer, which are the register tree's own delay. Where the
+# trunk is built of inverters, the entry takes one repeater more if the
+# column's inverters and its own would leave the clock inverted at the
+# partition pins.
+proc inverting {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+set inversions 0
+set net [[lindex $trunk_pins 0 0] getNet]
+while {$net ne $column_net} {
+  set driver [net_driver $net]
+  incr inversions [inverting $driver]
+  set net [[lindex [signal_inputs $driver] 0] getNet]
+}
+lassign [lmap value [$root_mux getLocation] {expr {$value / double($dbu)}}] root_x root_y
+set entry_count [expr {int(ceil((abs($trunk_x - $root_x) + abs($trunk_middle - $root_y)) / $clock(trunk_span))) - 1}]
+set entry_inversions [expr {[string match INV* $clock(trunk_entry_buffer)] + \
+                            $entry_count * [string match INV* $clock(trunk_repeater)]}]
+set extra [expr {($inversions + $entry_inversions) % 2}]
+if {$extra && ![string match INV* $clock(trunk_repeater)]} {
+  error "cts: the trunk leaves the partition pins inverted, and its repeaters do not invert"
+}
+set trunk_entry_net [trunk_cell $clock(trunk_entry_buffer) clock_trunk_entry $root_x $root_y [output_net $root_mux]]
+set trunk_root [$block findInst clock_trunk_entry]
+set trunk_entry_net [trunk_repeaters $trunk_entry_net $root_x $root_y $trunk_x $trunk_middle \
+                       clock_trunk_repeater_entry $extra]
+move_pins [lmap iterm [$column_net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}] $trunk_entry_net
+odb::dbNet_destroy $column_net
 odb::dbNet_destroy $block_waiting
 net_layers
 
@@ -388,11 +448,19 @@ foreach iterm [$root_net getITerms] {
 }
 set trunk_entry [list [$trunk_root findITerm A]]
 
+# The partitions' leaves are aimed at as they will stand once routed:
+# the trunk's routed wires come later than their estimate here, and the
+# top's tree a little earlier (r19)
+proc block_target {} {
+  return [expr {[block_leaves] + $::clock(trunk_allowance)}]
+}
+
 set report [open $level_dir/reports/5_2_cts_delay.txt w]
 estimate_parasitics -placement
 set core [register_leaves $clock(source)]
-set partition [block_leaves]
-puts $report [format "clk_core leaves: top %.1f ps, partitions %.1f ps" $core $partition]
+set partition [block_target]
+puts $report [format "clk_core leaves: top %.1f ps, partitions %.1f ps with %.1f ps for routing" \
+                $core $partition $clock(trunk_allowance)]
 set step $clock(delay_step)
 set count 0
 while {abs($core - $partition) > $step / 2} {
@@ -407,7 +475,7 @@ while {abs($core - $partition) > $step / 2} {
   }
   estimate_parasitics -placement
   set core [register_leaves $clock(source)]
-  set partition [block_leaves]
+  set partition [block_target]
   set step [expr {max(abs($core - [lindex $before 0]), abs($partition - [lindex $before 1]))}]
   puts $report [format "delay cell %d: clk_core leaves: top %.1f ps, partitions %.1f ps" $count $core $partition]
 }
@@ -482,6 +550,13 @@ foreach iterm $sram_pins {
   move_pins [list $iterm] [output_net $best]
   dict set taken $best 1
   incr sram_leaves
+}
+
+# An SRAM clock pin loads its leaf as much as a dozen registers, so the
+# leaf's driver is made stronger, or its registers and the SRAM come up
+# to 60 ps after the others (r19)
+dict for {leaf open} $taken {
+  $leaf swapMaster [$db findMaster $clock(sram_leaf_buffer)]
 }
 odb::dbNet_destroy $sram_waiting
 puts $report "SRAM clock pins on register leaf nets: $sram_leaves"
