@@ -70,6 +70,13 @@ proc pnr_hook_flat {} {
   check_run -allow {{STA-3440:no path can end at 'u_chan_}} {}
 }
 
+# The aid that sets the partition's timing view beside its own paths
+# judges nothing, and its input and output delays of zero leave hold
+# misses that are no fault of the partition
+proc pnr_hook_view_arcs {} {
+  check_run {}
+}
+
 # ==============================================================
 # Commands and options beyond OpenROAD's
 # ==============================================================
