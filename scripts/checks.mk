@@ -144,6 +144,32 @@ check-ir-mrt_chan:
 .PHONY: check-ir check-ir-mrt_chan
 
 # ==============================================================
+# Timing view arcs
+# ==============================================================
+# An aid that judges nothing: the view's arcs at the named pins against
+# the partition's own paths, at the clock slew, input slew (ps) and
+# output load (fF) that the top gives them
+VIEW_ARCS_CORNER       ?= slow
+VIEW_ARCS_PINS         ?= wd_data[241] rd_data[3] mc_clk
+VIEW_ARCS_SLEWS        ?= 15.5 84.3 1.84
+VIEW_ARCS_VIEW         ?= $(VIEWS_DIR)/$(PARTITION)_$(VIEW_ARCS_CORNER).lib
+VIEW_ARCS_LIBS_slow    := $(LIBS_SLOW)
+VIEW_ARCS_LIBS_typical := $(LIBS_TYPICAL)
+VIEW_ARCS_LIBS_fast    := $(LIBS_FAST)
+VIEW_ARCS_OUT          := $(CHECKS_OUT)/view_arcs_$(VIEW_ARCS_CORNER)
+
+view-arcs:
+	@mkdir -p $(VIEW_ARCS_OUT)
+	@ARCS_DB=$(FINAL_DIR_$(PARTITION))/6_final.odb ARCS_SPEF=$(FINAL_DIR_$(PARTITION))/6_final_$(VIEW_ARCS_CORNER).spef \
+	ARCS_LIBS="$(VIEW_ARCS_LIBS_$(VIEW_ARCS_CORNER))" ARCS_SDC=$(SDC_$(PARTITION)_func) ARCS_VIEW=$(VIEW_ARCS_VIEW) \
+	ARCS_CLOCK=clk_core ARCS_PINS='$(VIEW_ARCS_PINS)' ARCS_CLOCK_SLEW=$(word 1,$(VIEW_ARCS_SLEWS)) \
+	ARCS_INPUT_SLEW=$(word 2,$(VIEW_ARCS_SLEWS)) ARCS_LOAD=$(word 3,$(VIEW_ARCS_SLEWS)) ARCS_WORK=$(VIEW_ARCS_OUT) \
+	$(PNR_RUN) scripts/view_arcs.tcl > $(VIEW_ARCS_OUT)/view_arcs.log 2>&1 || { tail -20 $(VIEW_ARCS_OUT)/view_arcs.log; exit 1; }
+	@sed -n '/^view arcs/,$$p' $(VIEW_ARCS_OUT)/view_arcs.log
+
+.PHONY: view-arcs
+
+# ==============================================================
 # Bad inputs
 # ==============================================================
 # Each check is run on an input that it must fail, on the routed
