@@ -35,6 +35,7 @@ r12    mrt_top    GDS, sign-off     -167.1     n/a         -110.3       36 cells
 r13    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,690.5
 r14    mrt_top    GDS, netlist      0.0        0           +10.6, FF    n/a       0      80,522.2
                   checks
+r15    both       view analysis     n/a        n/a         n/a          n/a       n/a    n/a
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
