@@ -37,6 +37,8 @@ r14    mrt_top    GDS, netlist      0.0        0           +10.6, FF    n/a     
                   checks
 r15    both       view analysis     n/a        n/a         n/a          n/a       n/a    n/a
 r17    mrt_chan   abstract only     n/a        n/a         n/a          n/a       n/a    n/a
+r18    mrt_top    GDS               0.0        0           +10.9, FF    n/a       0      80,707.2
+r19    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,708.3
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -44,7 +46,7 @@ included at the top. The DRC counts of r04, r10, r11, r13 and r14 are the
 router's, and those of r06 and r12 the sign-off deck's count of markers in
 rules beyond a stock block's. The top's WNS and hold of r12 are the sign-off
 command's at SS, read through the partition's timing view; those of r13 and
-r14 are the flow's own.
+r14 are the flow's own, as are those of r18 and r19.
 
 The records are the following.
 
@@ -62,5 +64,8 @@ The records are the following.
 * ``r12_both_routed.rst``: both levels routed, sign-off and own checks
 * ``r13_top_root_path.rst``: root path of the top's clock, attempt
 * ``r14_top_rebuilt.rst``: top rebuilt on the present flow, netlist checks
+* ``r15_partition_view.rst``: the partition's timing view against its own timing
 * ``r17_partition_pin_cuts.rst``: partition cuts shown in its abstract
+* ``r18_top_trunk_repeaters.rst``: partition trunk with buffer repeaters
+* ``r19_top_trunk_inverters.rst``: partition trunk of inverters
   survivors
