@@ -52,6 +52,10 @@ proc pnr_hook_droute {} {
   check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
 }
 
+proc pnr_hook_eco {} {
+  set_effort normal
+  check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
+}
 proc pnr_hook_final {} {
   check_run -allow {DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations}
 }
