@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-read_db $level_dir/5_4_droute.odb
+read_db $level_dir/5_5_eco.odb
 read_scenes $clock(modes) $clock(corners)
 set_layer_values
 foreach mode $clock(modes) {

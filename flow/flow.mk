@@ -215,8 +215,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Stages of a routed level
 # ==============================================================
 # Scan stitching by location, clock trees and repair, global and
-# detailed route, fill and the final database. Every stage from the
-# clock tree on times both modes at the slow and the fast corner.
+# detailed route, a timing ECO on the extracted wires, fill and the final
+# database. Every stage from the clock tree on times both modes at the
+# slow and the fast corner.
 ROUTED_LEVELS := $(PARTITION) mrt_top
 
 # The top's chains go on through the partitions' chains, and its clock
@@ -259,7 +260,9 @@ $$($(1)_DIR)/stamps/groute: $$($(1)_DIR)/5_2_cts.odb $$($(1)_ROUTED_INPUTS) flow
 	$$(stamp)
 $$($(1)_DIR)/stamps/droute: $$($(1)_DIR)/5_3_groute.odb $$($(1)_ROUTED_INPUTS) flow/droute.tcl FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_4_droute.odb $$($(1)_ROUTED_INPUTS) flow/final.tcl FORCE
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/5_4_droute.odb $$($(1)_ROUTED_INPUTS) flow/eco.tcl FORCE
+	$$(stamp)
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/5_5_eco.odb $$($(1)_ROUTED_INPUTS) flow/final.tcl FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/5_1_stitch.odb: $$($(1)_DIR)/stamps/stitch
@@ -282,6 +285,13 @@ $$($(1)_DIR)/5_4_droute.odb: $$($(1)_DIR)/stamps/droute
 	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/droute.tcl > $$($(1)_DIR)/logs/5_4_droute.log 2>&1 \
 	  || { tail -30 $$($(1)_DIR)/logs/5_4_droute.log; exit 1; }
 	@cat $$($(1)_DIR)/reports/5_4_droute.txt $$($(1)_DIR)/reports/5_4_droute_summary.txt
+
+# Last timing fixes on the routed database, from its extracted wires
+$$($(1)_DIR)/5_5_eco.odb: $$($(1)_DIR)/stamps/eco
+	@echo "timing ECO of $(1)"
+	@$$($(1)_ROUTED_ENV) $$(PNR_RUN) flow/eco.tcl > $$($(1)_DIR)/logs/5_5_eco.log 2>&1 \
+	  || { tail -30 $$($(1)_DIR)/logs/5_5_eco.log; exit 1; }
+	@cat $$($(1)_DIR)/reports/5_5_eco.txt $$($(1)_DIR)/reports/5_5_eco_summary.txt
 
 # The final stage writes the database with its DEF, the netlist and the
 # parasitics of each corner
@@ -314,11 +324,12 @@ $(1)-stitch: $$($(1)_DIR)/5_1_stitch.odb
 $(1)-cts:    $$($(1)_DIR)/5_2_cts.odb
 $(1)-groute: $$($(1)_DIR)/5_3_groute.odb
 $(1)-droute: $$($(1)_DIR)/5_4_droute.odb
+$(1)-eco:    $$($(1)_DIR)/5_5_eco.odb
 $(1)-final:  $$($(1)_FINAL)
 $(1)-gds:    $$($(1)_DIR)/6_final.gds
 $(1)-route:  $(1)-final $(1)-gds $$($(1)_DIR)/$(1)_routed.png
 
-.PHONY: $(1)-stitch $(1)-cts $(1)-groute $(1)-droute $(1)-final $(1)-gds $(1)-route
+.PHONY: $(1)-stitch $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-final $(1)-gds $(1)-route
 endef
 
 $(foreach level,$(ROUTED_LEVELS),$(eval $(call routed_rules,$(level))))
