@@ -16,7 +16,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 LEVEL_CFGS  := signoff/mrt_chan.toml signoff/mrt_top.toml
 
 .PHONY: all test ci ci-jobs ci-second ci-layout-checks model model-ref bench bench-mrt_top bench-mrt_chan \
-        rtl-mrt_top mutants-mrt_top early early-mrt_chan early-mrt_top views signoff
+        rtl-mrt_top mutants-mrt_top early early-mrt_chan early-mrt_top views views-readback signoff
 
 all: flow-place
 
@@ -113,6 +113,16 @@ ci-layout-checks: mrt_chan-stitch
 # Hand-off views of both levels: GDS, LEF, Liberty for each corner,
 # netlist and SPEF; the SDC of each mode is in constraints/
 views: mrt_chan-route mrt_chan-views mrt_top-route mrt_top-views
+	$(MAKE) views-readback
+
+# The abstracts and timing views are read back by the open place-and-route
+# tool, and the GDS of each level by the layout viewer's module
+views-readback:
+	READBACK_LEFS="$(VIEWS_LEF) $(TOP_VIEWS_DIR)/mrt_top.lef" READBACK_CELLS="mrt_chan mrt_top" \
+	READBACK_LIBS="$(VIEWS_LIB_SLOW) $(VIEWS_LIB_TYPICAL) $(VIEWS_LIB_FAST) $(filter %.lib,$(TOP_VIEWS))" \
+	$(OPENROAD_RUN) flow/views_readback.tcl
+	$(PYTHON) flow/views_readback.py $(BUILD)/mrt_chan/6_final.gds --top mrt_chan --def $(BUILD)/mrt_chan/6_final.def
+	$(PYTHON) flow/views_readback.py $(BUILD)/mrt_top/6_final.gds --top mrt_top --def $(BUILD)/mrt_top/6_final.def
 
 # The project's own checks read both levels' routed files and sign-off
 # reports. Every check runs, and the target fails if any of them failed.
