@@ -121,19 +121,29 @@ proc routing_blockage {layer x0 y0 x1 y1} {
 proc write_scan_chains {def_file order_file} {
   set chains {}
   set previous {}
+  set previous_chain {}
   set input [open $order_file]
   while {[gets $input line] >= 0} {
     if {[string match "#*" $line] || [string match "chain\t*" $line]} { continue }
     lassign [split $line "\t"] chain position instance clock scan_in scan_out
+    if {$chain ne $previous_chain} {
+      set previous {}
+      set previous_chain $chain
+    }
 
     # A hardened block's own elements stand in its chain: the block takes
-    # their place, entered by its pin on the net of the element before
+    # their place, entered by its pin on the net of the element before,
+    # or of the scan input port where the chain starts with it
     if {[regexp {^(.*?[^\\])/} $instance -> block_name]} {
       if {[lindex $previous 0] eq $block_name} { continue }
       set block_inst [[ord::get_db_block] findInst $block_name]
-      set nets [list [[[[ord::get_db_block] findInst [lindex $previous 0]] findITerm [lindex $previous 1]] getNet]]
+      if {$previous eq ""} {
+        set nets [list [[[ord::get_db_block] findBTerm [lindex $::scan(inputs) $chain]] getNet]]
+      } else {
+        set nets [list [[[[ord::get_db_block] findInst [lindex $previous 0]] findITerm [lindex $previous 1]] getNet]]
+      }
       set block_input {}
-      for {set depth 0} {$depth < 16 && $block_input eq "" && [llength $nets]} {incr depth} {
+      for {set depth 0} {$depth < 64 && $block_input eq "" && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
           foreach iterm [$net getITerms] {

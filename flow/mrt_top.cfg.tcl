@@ -84,12 +84,13 @@ set scan(enable)            scan_en
 # ==============================================================
 # Scan stitching
 # ==============================================================
-# Sixteen chains. Chain k runs through the k-th band of the top's flops
-# from the south, the bands cut by height in equal counts, and then
-# through chain k % 2 of partition k / 2 to scan_out[k]. Inside a band
-# the management flops come first. A DLLx1 lockup latch on the launching
-# clock stands at each change of domain and at each entry into a
-# partition, whose flops take the clock through its own tree.
+# Sixteen chains. Chain k runs from scan_in[k] through chain k % 2 of
+# partition k / 2, as the RTL joins them, and then through the k-th band
+# of the top's flops from the south to scan_out[k]. The bands are cut by
+# height in equal counts, and inside a band the management flops come
+# first. A DLLx1 lockup latch on the launching clock stands at each
+# change of domain and at each exit from a partition, whose flops take
+# the clock through its own tree.
 set scan(inputs)          {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                             scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11]
@@ -116,6 +117,7 @@ set scan(block_name)        u_chan_%d
 set scan(block_chains)      2
 set scan(block_input_pin)   scan_in
 set scan(block_output_pin)  scan_out
+set scan(block_domain)      clk_core
 
 # Port buffers, added with the chains; clock ports are the tree's
 set scan(clock_ports)       {clk_core clk_scan}

@@ -157,22 +157,46 @@ proc move_to_net {iterm net} {
   if {$old_net ne "NULL"} { remove_unloaded $old_net }
 }
 
-# Whether a net is driven from a pin through buffers and inverters alone
-proc fed_by {net iterm} {
+# The pin or port that drives a net through buffers and inverters alone
+proc source_of {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
     set driver {}
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} { set driver $candidate }
     }
-    if {$driver eq ""} { return 0 }
-    if {[$driver getInst] eq [$iterm getInst]} { return [expr {$driver eq $iterm}] }
+    if {$driver eq ""} { return {} }
     set inputs [lmap input [[$driver getInst] getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set input } else { continue }
     }]
-    if {[llength $inputs] != 1} { return 0 }
+    set repeater 0
+    foreach pattern $::scan(repeaters) {
+      if {[string match $pattern [[[$driver getInst] getMaster] getName]]} { set repeater 1 }
+    }
+    if {!$repeater || [llength $inputs] != 1} { return $driver }
     set net [[lindex $inputs 0] getNet]
   }
-  return 0
+  return {}
+}
+
+# Nearest place on a row west of a partition pin, since no row runs up
+# to the partition column
+proc row_point {x y} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y * $::dbu < [$box yMin] || $y * $::dbu >= [$box yMax] || [$box xMax] > $x * $::dbu} { continue }
+    if {$best eq "" || [$box xMax] > [lindex $best 0]} {
+      set best [list [$box xMax] [$box yMin]]
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no row west of ($x, $y)"
+  }
+  set width [[[ord::get_db] findMaster $::scan(lockup_cell)] getWidth]
+  return [list [expr {([lindex $best 0] - $width) / double($::dbu)}] [expr {[lindex $best 1] / double($::dbu)}]]
 }
 
 # Lockup latch, clocked by the launching domain so that its output moves
@@ -189,8 +213,8 @@ proc lockup_latch {name net domain x y} {
 # ==============================================================
 # Partition chains
 # ==============================================================
-# Chain k of the top goes on through chain k % 2 of partition k / 2, in
-# the order of the partition's own chain file
+# Chain k of the top starts with chain k % 2 of partition k / 2, in the
+# order of the partition's own chain file
 set block_rows {}
 set input [open $::env(BLOCK_CHAINS)]
 while {[gets $input line] >= 0} {
@@ -223,17 +247,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set block_input [$partition_inst findITerm "$scan(block_input_pin)\[$block_chain\]"]
   set block_output [$partition_inst findITerm "$scan(block_output_pin)\[$block_chain\]"]
 
-  # The chain's top segment takes the scan input port's net; the
-  # partition's scan input leaves it for the last lockup latch
-  set net [port_net $input_port]
-  move_to_net $block_input [odb::dbNet_create $block "scan_waiting_$chain"]
-  set pin_box [[lindex [[$block findBTerm $input_port] getBPins] 0] getBBox]
-  set here [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
-  set goal [pin_centre $block_input]
-
+  # The partition's chain comes first, on the scan input port that the
+  # netlist already brings to it
+  if {[source_of [$block_input getNet]] ne [$block findBTerm $input_port]} {
+    error "scan: $partition [[$block_input getMTerm] getName] is not fed by $input_port"
+  }
   set position 0
-  set length 0
+  set block_length 0
+  foreach row [dict get $block_rows $block_chain] {
+    lassign $row instance row_clock scan_in scan_out inverts
+    puts $order_file [join [list $chain $position "$partition/$instance" $row_clock $scan_in $scan_out $inverts] "\t"]
+    incr position
+    incr block_length
+  }
+
+  # The scan output port leaves the partition's pin for the end of the
+  # top segment
+  set output_bterm [$block findBTerm $output_port]
+  set output_net [$output_bterm getNet]
+  if {$output_net eq "NULL" || [source_of $output_net] ne $block_output} {
+    error "scan: $output_port is not fed by $partition [[$block_output getMTerm] getName]"
+  }
+  $output_bterm disconnect
+  remove_unloaded $output_net
+  set net [$block_output getNet]
+
+  # Lockup latch on the row end beside the partition's scan output, on
+  # the partition's clock. The top segment starts there.
   set lockups 0
+  set here [row_point {*}[pin_centre $block_output]]
+  set lockup_name "scan_lockup_${chain}_$lockups"
+  set net [lockup_latch $lockup_name $net $scan(block_domain) {*}$here]
+  puts $order_file [join [list $chain $position $lockup_name $scan(block_domain) \
+                            $scan(lockup_data_pin) $scan(lockup_output_pin) 0] "\t"]
+  incr position
+  incr lockups
+
+  set pin_box [[lindex [$output_bterm getBPins] 0] getBBox]
+  set goal [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+  set length 0
   set previous_inst {}
   set previous_domain {}
   foreach domain $scan(domains) {
@@ -267,42 +319,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan: chain $chain has no top flops"
   }
 
-  # No top segment may end on the first stage of a synchronizer
+  # No chain may end on the first stage of a synchronizer
   foreach pattern $scan(never_last) {
     if {[string match $pattern [$previous_inst getName]]} {
-      error "scan: the top segment of chain $chain would end on [$previous_inst getName]"
+      error "scan: chain $chain would end on [$previous_inst getName]"
     }
   }
+  $output_bterm connect $net
 
-  # Lockup latch at the crossing into the partition, whose flops take
-  # the clock through the partition's own tree
-  set lockup_name "scan_lockup_${chain}_$lockups"
-  set net [lockup_latch $lockup_name $net $previous_domain {*}$here]
-  puts $order_file [join [list $chain $position $lockup_name $previous_domain \
-                            $scan(lockup_data_pin) $scan(lockup_output_pin) 0] "\t"]
-  incr position
-  incr lockups
-  set waiting [$block_input getNet]
-  $block_input disconnect
-  $block_input connect $net
-  odb::dbNet_destroy $waiting
-
-  # The partition's chain, to the scan output port that the netlist
-  # already feeds from the partition's scan output
-  set block_length 0
-  foreach row [dict get $block_rows $block_chain] {
-    lassign $row instance row_clock scan_in scan_out inverts
-    puts $order_file [join [list $chain $position "$partition/$instance" $row_clock $scan_in $scan_out $inverts] "\t"]
-    incr position
-    incr block_length
-  }
-  if {![fed_by [port_net $output_port] $block_output]} {
-    error "scan: $output_port is not fed by $partition [[$block_output getMTerm] getName]"
-  }
-
-  puts $report [format "chain %d: %s to %s, %d top flops, %d lockup latches, then %s %s to %s, %d elements" \
-    $chain $input_port $output_port $length $lockups $partition [[$block_input getMTerm] getName] \
-    [[$block_output getMTerm] getName] $block_length]
+  puts $report [format "chain %d: %s to %s, %s %s to %s, %d elements, then %d lockup latches, %d top flops" \
+    $chain $input_port $output_port $partition [[$block_input getMTerm] getName] \
+    [[$block_output getMTerm] getName] $block_length $lockups $length]
 }
 close $order_file
 
@@ -318,6 +345,10 @@ set feedthroughs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || ![llength [$net getITerms]]} { continue }
+
+  # The scan inputs cross the die to their partitions, so repair may
+  # buffer them
+  if {[$bterm getName] in $scan(inputs)} { continue }
   set direct 1
   foreach iterm [$net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} { set direct 0 }
