@@ -165,10 +165,11 @@ set place(block_clock_slew) 30
 set clock(modes)            {func shift}
 set clock(corners)          {slow fast}
 
-# Root mux, management divider, its inverter and the management mux in
-# LVT at these drives
+# Root mux, management divider, its inverter, any buffer that placement
+# repair put after it, and the management mux in LVT at these drives
 set clock(path_cells)       {DFFHQN DFFHQNx2_ASAP7_75t_L
                              INV    INVx3_ASAP7_75t_L
+                             BUF    BUFx4_ASAP7_75t_L
                              OA222  OA222x2_ASAP7_75t_L}
 set clock(source)           clk_core
 set clock(divider)          *u_mgmt_divider.divider_state*
