@@ -213,9 +213,14 @@ set_input_delay  {*}$at_core -min 0            $test_inputs
 set_output_delay {*}$at_core -max $test_budget $test_outputs
 set_output_delay {*}$at_core -min 0            $test_outputs
 
-# The scan outputs are read only in shift. Here each follows the last
-# flop of a partition's chain, and from the southern partitions it
-# crosses the die to the north edge, about 700 um, so these paths get two
-# core cycles; the hold check stays at the launching edge.
+# The scan ports are used only in shift. Here each scan input runs to a
+# partition's chain, which no register reads while scan_en is 0 (the
+# partition's equivalence proof against its RTL, which leaves scan_in
+# open), and each scan output follows the last flop of a top segment.
+# Between the north edge and the southern partitions they cross the
+# die, about 700 um, so these paths get two core cycles; the hold check
+# stays at the launching edge.
+set_multicycle_path -setup 2 -end -from $test_inputs
+set_multicycle_path -hold  1 -end -from $test_inputs
 set_multicycle_path -setup 2 -end -to $test_outputs
 set_multicycle_path -hold  1 -end -to $test_outputs
