@@ -260,10 +260,10 @@ After ``scan_en`` and ``scan_mode`` fall and clk_core runs, the release of
 ``rst_core_n`` restarts all eight dividers on one clk_core edge, as after an
 ordinary reset.
 
-Top chain k runs from ``scan_in[k]`` through the top's segment k, then
-through chain k % 2 of partition k / 2, to ``scan_out[k]``. A lockup latch
-stands at each entry into a partition and at each change of clock domain,
-and none inverts. ASAP7 scan flops have only an inverted output, so a chain
+Top chain k runs from ``scan_in[k]`` through chain k % 2 of partition k / 2,
+then through the top's segment k, to ``scan_out[k]``. A lockup latch stands
+at each exit from a partition and at each change of clock domain, and none
+inverts. ASAP7 scan flops have only an inverted output, so a chain
 inverts its pattern when it holds an odd number of flops. The chains of run
 r12 are listed below.
 
@@ -278,9 +278,11 @@ Top chains          Top flops  Partition chain    Flops  Latches   Inverts
 ==================  =========  =================  =====  ========  =======
 
 Each partition chain runs through its clk_core flops and then, after its
-lockup latch, through its clk_ch flops. Chain 15 begins with the top's 34
-management flops, which a lockup latch of their own follows. The shift
-simulation (``tests/scan_shift``) was not run on the netlists of run r12.
+lockup latch, through its clk_ch flops. The top segment of chain 15 begins
+with the top's 34 management flops, which a lockup latch of their own
+follows. The shift simulation (``tests/scan_shift``) was not run on the
+netlists of run r12. The stitched top of run r16, in the present order, has
+the same counts, and every chain flushes in that simulation.
 
 6 Outline and pins
 ==================
@@ -496,8 +498,11 @@ func      ``rst_core_n`` and ``rst_mgmt_n``     Asynchronous inputs into reset s
           bounded by 1.0 ns, hold not checked
 func      ``rst_ch_n`` to each partition's pin  Synchronized inside the partition, and the pin
           bounded by 2.0 ns, hold not checked   of channel 0 lies across the die.
-func      Multicycle of 2 (setup) to            Read only in shift, and from the southern
-          ``scan_out``                          partitions it crosses the die, about 700 um.
+func      Multicycle of 2 (setup) from          Used only in shift, and between the north edge
+          ``scan_in`` and to ``scan_out``       and the southern partitions they cross the die,
+                                                about 700 um. With ``scan_en`` at 0 no register
+                                                reads ``scan_in`` (the partition's equivalence
+                                                proof).
 shift     ``scan_mode`` held at 1,              The root mux passes clk_scan.
           ``clk_core`` at 0
 shift     Resets bounded by 10 ns, hold not     Every reset synchronizer is held by

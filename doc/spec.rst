@@ -831,13 +831,15 @@ levels, at each partition's supply terminal in the top's analysis.
 =======
 
 Each partition has two scan chains, and the top has sixteen. Top chain
-k = 2p + j runs from ``scan_in[k]`` through the top's segment k and then
-through chain j of partition p to ``scan_out[k]``. A lockup latch stands at
-each crossing between the levels, so the skew between a top leaf and a
-partition leaf costs no hold margin in shift. Each partition chain runs
-through its share of the clk_core flops and then of the clk_ch flops, with a
-lockup latch at the change of clock, one in each chain. The chains shift at
-100 MHz on clk_scan.
+k = 2p + j runs from ``scan_in[k]`` through chain j of partition p, which the
+RTL joins to that port, and then through the top's segment k to
+``scan_out[k]``. The segment starts beside the partition's scan output pin
+with a lockup latch on clk_core, open in the low phase. The skew between a
+partition leaf and a top leaf then bears only on the short hop from the pin
+into the latch, whose hold is repaired with the other shift paths. Each
+partition chain runs through its share of the clk_core flops and then of the
+clk_ch flops, with a lockup latch at the change of clock, one in each chain.
+The chains shift at 100 MHz on clk_scan.
 
 ASAP7 scan flops have only a QN output, so each flop inverts and a chain
 inverts its pattern when it holds an odd number of flops. The lockup latches
@@ -852,7 +854,15 @@ Partition chain 0         3,427 flops and a lockup latch (run    yes
                           r04)
 Partition chain 1         3,426 flops and a lockup latch (run    no
                           r04)
-Top segments 0 to 15      not stitched yet
+Top segments 0 to 10      839 flops after a lockup latch (run    n/a
+                          r16)
+Top segments 11 to 15     838 flops after a lockup latch, with   n/a
+                          a second latch after the 34
+                          management flops of segment 15 (run
+                          r16)
+Top chains 0 to 15        4,264 to 4,266 flops and 2 lockup      1, 3, 5,
+                          latches, 3 in chain 15 (run r16)       7, 9, 12,
+                                                                 14
 ========================  =====================================  ========
 
 11 Sizes
