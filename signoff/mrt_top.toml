@@ -73,11 +73,13 @@ lib  = { slow = "$chan_views/mrt_chan_slow.lib", typical = "$chan_views/mrt_chan
 # ==============================================================
 # Scan and crossings
 # ==============================================================
+# The scan inputs reach the partitions' chains as in the RTL; only the
+# scan outputs are rewired, to the ends of the top's own chain segments
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan, and each scan output then follows the last flop of a top chain segment"
 
 [[crossing]]
 scheme = "reset"
@@ -99,4 +101,4 @@ reason = "the latch of each clock gate wrapper holds its enable while the clock 
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "a lockup latch on the launching clock stands at each change of domain in the top's chains and at each entry into a partition's chain"
+reason = "a lockup latch on the launching clock stands at each change of domain in the top's chains and at each exit from a partition's chain"
