@@ -111,17 +111,12 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc port_net {name} {
-  set port [[ord::get_db_block] findBTerm $name]
-  if {$port eq "NULL"} {
+proc port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
     error "scan: the design has no port $name"
   }
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $port connect $net
-  }
-  return $net
+  return $bterm
 }
 
 proc pin_centre {iterm} {
@@ -249,7 +244,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The partition's chain comes first, on the scan input port that the
   # netlist already brings to it
-  if {[source_of [$block_input getNet]] ne [$block findBTerm $input_port]} {
+  if {[source_of [$block_input getNet]] ne [port $input_port]} {
     error "scan: $partition [[$block_input getMTerm] getName] is not fed by $input_port"
   }
   set position 0
@@ -263,7 +258,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The scan output port leaves the partition's pin for the end of the
   # top segment
-  set output_bterm [$block findBTerm $output_port]
+  set output_bterm [port $output_port]
   set output_net [$output_bterm getNet]
   if {$output_net eq "NULL" || [source_of $output_net] ne $block_output} {
     error "scan: $output_port is not fed by $partition [[$block_output getMTerm] getName]"
