@@ -35,6 +35,7 @@ r12    mrt_top    GDS, sign-off     -167.1     n/a         -110.3       36 cells
 r13    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,690.5
 r14    mrt_top    GDS, netlist      0.0        0           +10.6, FF    n/a       0      80,522.2
                   checks
+r16    mrt_top    clock tree        0.0        0           +10.0, FF    n/a       n/a    79,000.8
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -60,4 +61,5 @@ The records are the following.
 * ``r12_both_routed.rst``: both levels routed, sign-off and own checks
 * ``r13_top_root_path.rst``: root path of the top's clock, attempt
 * ``r14_top_rebuilt.rst``: top rebuilt on the present flow, netlist checks
+* ``r16_top_scan_order.rst``: top chains enter the partitions first
   survivors
