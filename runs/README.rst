@@ -36,6 +36,7 @@ r13    mrt_top    GDS               0.0        0           +10.6, FF    n/a     
 r14    mrt_top    GDS, netlist      0.0        0           +10.6, FF    n/a       0      80,522.2
                   checks
 r15    both       view analysis     n/a        n/a         n/a          n/a       n/a    n/a
+r16    mrt_top    clock tree        0.0        0           +10.0, FF    n/a       n/a    79,000.8
 r17    mrt_chan   abstract only     n/a        n/a         n/a          n/a       n/a    n/a
 r18    mrt_top    GDS               0.0        0           +10.9, FF    n/a       0      80,707.2
 r19    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,708.3
@@ -65,6 +66,7 @@ The records are the following.
 * ``r13_top_root_path.rst``: root path of the top's clock, attempt
 * ``r14_top_rebuilt.rst``: top rebuilt on the present flow, netlist checks
 * ``r15_partition_view.rst``: the partition's timing view against its own timing
+* ``r16_top_scan_order.rst``: top chains enter the partitions first
 * ``r17_partition_pin_cuts.rst``: partition cuts shown in its abstract
 * ``r18_top_trunk_repeaters.rst``: partition trunk with buffer repeaters
 * ``r19_top_trunk_inverters.rst``: partition trunk of inverters
