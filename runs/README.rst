@@ -60,6 +60,7 @@ The records are the following.
 * ``r07_mutants.rst``: mutant survivors answered by the bench
 * ``r08_top_tree.rst``: top scan, clock tree and first global route
 * ``r09_bench_latency_mutants.rst``: latency measuring points and mutant
+  survivors
 * ``r10_chan_pins_hold.rst``: partition pin bands, hold budgets and outline
 * ``r11_top_route.rst``: top routed through the partition column
 * ``r12_both_routed.rst``: both levels routed, sign-off and own checks
@@ -70,4 +71,3 @@ The records are the following.
 * ``r17_partition_pin_cuts.rst``: partition cuts shown in its abstract
 * ``r18_top_trunk_repeaters.rst``: partition trunk with buffer repeaters
 * ``r19_top_trunk_inverters.rst``: partition trunk of inverters
-  survivors
