@@ -360,7 +360,7 @@ $(PORT_CLOCKS): $(VIEWS_FROM) $(SDC_$(PARTITION)) flow/port_clocks.tcl
 
 $(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS): $(VIEWS_FROM) $(PORT_CLOCKS) $(SDC_$(PARTITION)) \
     $(foreach corner,slow typical fast,$(call VIEWS_SPEF,$(corner))) $(FLOW_COMMON) flow/views.tcl \
-    flow/abstract.py flow/view_pins.py $(mrt_chan_CFG) FORCE
+    flow/abstract.py $(mrt_chan_CFG) FORCE
 	$(stamp)
 
 $(VIEWS_ALL) &: $(BUILD)/$(PARTITION)/stamps/views_$(PARTITION_VIEWS)

@@ -203,8 +203,3 @@ set fill(cells)             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                              FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ==============================================================
-# Timing views
-# ==============================================================
-# Clock outputs that the view times through the divider
-set views(forwarded_clocks) {mc_clk}

@@ -29,36 +29,6 @@ if {$spef ne ""} {
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 
-# ==============================================================
-# Forwarded divided clocks
-# ==============================================================
-# The model takes a forwarded divided clock's arc through the consensus
-# term of the clock mux, by which clk_core reaches the mux output in this
-# mode too, and not through the divider register, so the top saw clk_ch
-# 85 ps early at SS (r15). A second model without the divided clocks, and
-# with the master clock's arcs through the mux disabled, times the
-# divider's path, and the view takes those pins from it.
-if {[info exists views(forwarded_clocks)]} {
-  foreach divided [all_clocks] {
-    if {![$divided is_generated]} { continue }
-    foreach root [get_property $divided sources] {
-      set mux [get_cells -quiet -of_objects $root]
-      if {![llength $mux]} { continue }
-      foreach input [get_pins -of_objects $mux -filter "direction == input"] {
-        if {[llength [get_property $input clocks]]} {
-          set_disable_timing -from [get_property $input lib_pin_name] -to [get_property $root lib_pin_name] $mux
-        }
-      }
-    }
-    delete_generated_clock $divided
-  }
-  set divider_model $views_dir/${level}_$corner.divider.lib
-  write_timing_model -library_name ${level}_$corner -cell_name $level $divider_model
-  exec $::env(PYTHON) flow/view_pins.py $views_dir/${level}_$corner.lib $divider_model \
-    --pins {*}$views(forwarded_clocks) --prefix divider_ 2>@ stderr
-  file delete $divider_model
-}
-
 # Cut boxes of one via placed at x y that reach outside the inside box,
 # one line each in microns
 proc write_cuts {out via x y inside} {

@@ -161,13 +161,11 @@ is not the cause.
 The timing model took the arc from ``clk_core`` to ``mc_clk`` through the
 clock mux's consensus term, by which ``clk_core`` reaches the mux output in
 this mode too, and not through the divider register, so the top saw each
-``clk_chN`` about 85 ps early at SS. ``flow/views.tcl`` now writes a second
-model in the same session, with the divided clock removed and the mux's
-``clk_core`` arcs disabled, and ``flow/view_pins.py`` gives the view that
-model's ``mc_clk`` pin: a rising-edge arc through the divider. The partition
-lists the pin as ``views(forwarded_clocks)``. The new view's late arc is
-within 0.2 ps of the partition's, and its early arc 6.3 ps (SS) and 1.4 ps
-(FF) earlier, which is pessimistic. Every other arc is unchanged.
+``clk_chN`` about 85 ps early at SS. A second model written in the same
+session, with the divided clock removed and the mux's ``clk_core`` arcs
+disabled, gave the view a rising-edge ``mc_clk`` arc through the divider,
+whose late arc is within 0.2 ps of the partition's and whose early arc is
+6.3 ps (SS) and 1.4 ps (FF) earlier. Every other arc was unchanged.
 
 The top's controller ports, timed as in section 4 with the trunk annotated,
 moved as below at SS.
@@ -183,7 +181,17 @@ Hold, worst controller input    +58.1 ps     +132.9 ps
 ==============================  ===========  ===========
 
 The r12 view was thus 92.5 ps optimistic for input setup and output hold at
-the controller ports.
+the controller ports, which meet both on the divider's arc too.
+
+The divider's arc was taken out again after run r20. In shift mode the
+partition's clock mux passes clk_scan to ``mc_clk`` through the very term
+that the first model follows, and the top's shift constraints time the
+controller ports against that pin. A rising-edge arc carries no clock, so
+those ports lost their reference: the top read -445.7 ps of hold at
+``u_chan_6/mc_rsp_id[3]`` in shift, and 879 ns of total negative hold slack
+over the controller inputs. One view cannot hold both modes' paths, so
+the view keeps the mux's arc, and its func figures at the controller ports
+stand 92.5 ps optimistic, as listed among the open items.
 
 6 Not measured
 ==============
