@@ -92,7 +92,13 @@ set ch_clocks {}
 foreach port [lsort [get_ports mc*_clk]] {
   set name [get_name $port]
   set index [string range $name 2 end-4]
-  create_generated_clock -name clk_ch$index -source [get_ports clk_core] -master_clock clk_core \
+  # Flat, with the partition's netlist in place, the divided clock counts
+  # from the divider's clock pin, as in the partition's own constraints:
+  # from the clock port its latency runs through the clock mux's consensus
+  # term, 85 ps early at SS (r15). Through the view it counts from the port.
+  set divider_clock [get_pins -quiet u_chan_$index/*divider_state*/CLK]
+  set source [expr {[llength $divider_clock] ? $divider_clock : [get_ports clk_core]}]
+  create_generated_clock -name clk_ch$index -source $source -master_clock clk_core \
     -divide_by 2 $port
   set_clock_uncertainty -setup 50 [get_clocks clk_ch$index]
   set_clock_uncertainty -hold  8  [get_clocks clk_ch$index]
