@@ -40,6 +40,7 @@ r16    mrt_top    clock tree        0.0        0           +10.0, FF    n/a     
 r17    mrt_chan   abstract only     n/a        n/a         n/a          n/a       n/a    n/a
 r18    mrt_top    GDS               0.0        0           +10.9, FF    n/a       0      80,707.2
 r19    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,708.3
+r20    mrt_top    GDS               0.0        0           +10.7, FF    n/a       0      80,541.4
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -47,7 +48,7 @@ included at the top. The DRC counts of r04, r10, r11, r13 and r14 are the
 router's, and those of r06 and r12 the sign-off deck's count of markers in
 rules beyond a stock block's. The top's WNS and hold of r12 are the sign-off
 command's at SS, read through the partition's timing view; those of r13 and
-r14 are the flow's own, as are those of r18 and r19.
+r14 are the flow's own, as are those of r18 to r20.
 
 The records are the following.
 
@@ -71,3 +72,4 @@ The records are the following.
 * ``r17_partition_pin_cuts.rst``: partition cuts shown in its abstract
 * ``r18_top_trunk_repeaters.rst``: partition trunk with buffer repeaters
 * ``r19_top_trunk_inverters.rst``: partition trunk of inverters
+* ``r20_top_clock_balance.rst``: top clock balanced for the routed partitions
