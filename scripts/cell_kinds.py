@@ -21,7 +21,7 @@ MASTER_RULES = (
 NAME_RULES = (
     ("hold buffers", re.compile(r"^hold\d")),
     ("clock", re.compile(r"^(clkbuf_|clkload|clock_|scan_lockup_|\w+_clk_driver$)")),
-    ("repeaters", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|input|output|"
+    ("repeaters", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|input|output|"
                              r"place\d|gate_|scan_\w*buffer)")),
 )
 
