@@ -430,9 +430,9 @@ clk_scan    10.0 ns   test controller, west edge        every scanned register i
 
 clk_core and clk_scan enter on the west edge at the die's centre line, and a
 mux under ``scan_mode`` selects between them at the root. One trunk of LVT
-clock buffers on M7, balanced by hand, runs north and south along the
-partition column. It feeds the eight partition clock pins, and through a tree
-below its taps the top's registers and the 20 SRAM clock pins. Each partition
+inverters on M6 and M7, balanced by its shape, runs north and south along the
+partition column to the eight partition clock pins, and a tree from the same
+root reaches the top's registers and the 20 SRAM clock pins. Each partition
 builds its clk_core tree, its divider and a clk_ch tree below the divider.
 The insertion delay is split as follows.
 
@@ -511,28 +511,40 @@ clk_core leaves, near the 50 ps planned. The divider is clocked about 190 ps
 ahead of the mean clock arrival at the port registers, which leaves the
 ``div_run`` input only tens of picoseconds of setup (run r04).
 
-The top's trunk is a binary tree of LVT buffers on M6 and M7 just west of
-the partition column, from a buffer beside the root mux, with wires of twice
-the width and spacing. The top's registers and SRAMs hang on a tree that the
-tree builder makes, behind delay cells that bring its leaves to the
-partitions' leaves at the slow corner on estimated wires. The flat design's
-figures at SS, from the ``clk_core`` pin, are listed below (run r12).
+The top's trunk is a binary tree of LVT inverters on M6 and M7 just west of
+the partition column, with a level at the column's middle, one at each
+quarter and one at each pair of partitions. It takes the root mux's output
+through a BUFx16f beside the mux, ahead of the register tree's own buffers,
+and repeaters keep every driven branch under 60 um: 21 cells from the mux to
+each partition pin, an INVx13 at each level and INVx11 repeaters, with one
+repeater added on the entry where the count would leave the clock inverted.
+An inverter takes about 0.3 ps a micron of repeated M6 at SS against 0.4 for
+a buffer, whose first stage is small (runs r18, r19). The top's registers
+hang on a tree that the tree builder makes, and the SRAM clock pins on its
+ungated leaves, each such leaf driven by a BUFx12f. Delay cells ahead of the
+register tree bring its mean leaf to the partitions' mean leaf plus 15 ps at
+the slow corner on estimated wires, the part of the partitions' routed
+lateness that run r19 measured and that moves the top's latest leaves least.
+The flat design's figures at SS, from the ``clk_core`` pin, are listed below
+(run r21, ``make check-clocks``).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 523.3 to 608.4    614.2 ps   90.8    600 ps
-          partitions, 588.7 to
-          614.2
-clk_ch    partitions, 642.3 to   662.4 ps   20.0    710 ps
-          662.4
+clk_core  top, 503.2 to 558.6;   558.6 ps   55.4    600 ps
+          partitions, 515.1 to
+          538.1
+clk_ch    partitions             584.9 ps   18.2    710 ps
 ========  =====================  =========  ======  ======
 
-The clk_ch means of the eight partitions spread by 15.0 ps. The partitions'
-pins are reached at 406.6 ps, against the 300 ps planned for the trunk and
-the 346.5 ps that the tree was balanced to on estimated wires, so the
-partitions' leaves come about 60 ps after the top's and the clk_core
-insertion misses its cap by 14.2 ps (runs r12 and r13).
+The partition pins are reached at 329.0 ps, and the clk_ch means of the
+eight partitions spread by 13.1 ps. The top's mean leaf stands 4.6 ps before
+the partitions' at SS (522.5 against 527.1 ps) and 20.0 ps before at FF
+(311.2 against 331.2 ps): the seven BUFx4 delay cells ahead of the top's tree
+lose more of their delay from SS to FF than the trunk's inverters and the
+partitions' trees, so the balance holds to 10 ps at SS only. Against run
+r12 (614.2 ps, 406.6 ps at the pins) the trunk gained 78 ps and the flat
+insertion 56 ps (runs r18 to r21).
 
 The partition's west ports are timed against the mean clk_core arrival at
 its port registers. Of the 1,000 ps cycle the top keeps 700 ps for its
@@ -906,18 +918,48 @@ register copies of the dispatch header, the write data, the partition outputs
 and the core reset, added 3,951 more.
 
 The counts of each level are listed below. Synthesis is counted before the
-scan flop swap and layout buffers, and the partition's routed count includes
-about 4,650 hold buffers (run r04).
+scan flop swap and layout buffers. Placed and routed counts include the
+taps, and leave out fill.
 
 ===================  ========  =======  =============  =============  =============
 Cells                Estimate  Ceiling  Synthesized    Placed         Routed
 ===================  ========  =======  =============  =============  =============
-mrt_chan             23,000    46,000   20,283 (r01)   21,714 (r02)   27,402 (r04)
-mrt_top              17,000    34,000   41,106 (r03)   71,279 (r03)   not routed
-Block, placed        201,000                           244,991
+mrt_chan             23,000    46,000   20,283 (r21)   22,906 (r21)   28,557 (r21)
+mrt_top              17,000    34,000   42,773 (r21)   79,338 (r21)   104,323 (r21)
+Block, routed        201,000                                          332,779
 ===================  ========  =======  =============  =============  =============
 
-The placed total is 8 x 21,714 + 71,279 cells (runs r02, r03).
+The routed total is 8 x 28,557 + 104,323 cells. The routed cells of each
+level are divided by kind below, as ``scripts/cell_kinds.py`` counts them in
+the final DEF of run r21: logic is every cell that synthesis mapped, registers
+include the latches of the clock gates and the scan lockups, clock cells are
+the trees, the trunk and their delay cells, and repeaters are the buffers of
+slew, length and timing repair and the port buffers.
+
+==============  ==========  ==========
+Kind            mrt_chan    mrt_top
+==============  ==========  ==========
+Logic           13,384      30,482
+Registers       6,865       13,483
+Clock           220         653
+Repeaters       2,700       29,444
+Hold buffers    4,265       17,206
+Taps            1,123       13,055
+Routed          28,557      104,323
+==============  ==========  ==========
+
+The top's taps follow its 13,300 um2 of rows, most of them in the channels
+beside the partition column and the SRAM columns. Its repeaters drive the
+spine's long wires to eight partitions and the link port's 300 um. In run
+r14 the top held 32,971 hold buffers. Run r18, which changed only the
+partition trunk, held 32,811. Run r21 holds 17,206, after the balance of the
+top's tree to the partitions' routed leaves (runs r19, r20), the top's scan
+chains entering the partitions first (run r16), which removed the top's
+chain segments ahead of the partitions' pins, and the timing ECO stage. The
+three were not built apart, so the share of each in the 15,765 removed is
+not known. The ECO stage of run r21 added 7,881 of the 17,206, and 5,718 slew
+buffers, to mend two hold misses of 5.5 and 1.1 ps at FF: its repair round is
+broader than the misses it mends.
 
 12 Targets
 ==========
