@@ -89,8 +89,9 @@ set scan(enable)            scan_en
 # of the top's flops from the south to scan_out[k]. The bands are cut by
 # height in equal counts, and inside a band the management flops come
 # first. A DLLx1 lockup latch on the launching clock stands at each
-# change of domain and at each exit from a partition, whose flops take
-# the clock through its own tree.
+# change of domain, and a DHLx1, open while the top's clock is high, at
+# each exit from a partition, whose flops take the clock through its own
+# tree ahead of the top's.
 set scan(inputs)          {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                             scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11]
@@ -107,6 +108,7 @@ set scan(clock_pin)         CLK
 set scan(strip_height)      3.0
 set scan(never_last)        {*_sync.stage*}
 set scan(lockup_cell)       DLLx1_ASAP7_75t_L
+set scan(exit_lockup_cell)  DHLx1_ASAP7_75t_L
 set scan(lockup_data_pin)   D
 set scan(lockup_enable_pin) CLK
 set scan(lockup_output_pin) Q

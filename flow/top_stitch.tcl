@@ -194,10 +194,14 @@ proc row_point {x y} {
   return [list [expr {([lindex $best 0] - $width) / double($::dbu)}] [expr {[lindex $best 1] / double($::dbu)}]]
 }
 
-# Lockup latch, clocked by the launching domain so that its output moves
-# only in the low half of the shift cycle
-proc lockup_latch {name net domain x y} {
-  set lockup [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan(lockup_cell)] $name]
+# Lockup latch on a domain's root net. Clocked by the launching domain, a
+# latch open while the clock is low moves its output only in the low half
+# of the shift cycle.
+proc lockup_latch {name net domain x y {master ""}} {
+  if {$master eq ""} {
+    set master $::scan(lockup_cell)
+  }
+  set lockup [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $lockup setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $lockup setPlacementStatus PLACED
   [$lockup findITerm $::scan(lockup_data_pin)] connect $net
@@ -267,12 +271,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   remove_unloaded $output_net
   set net [$block_output getNet]
 
-  # Lockup latch on the row end beside the partition's scan output, on
-  # the partition's clock. The top segment starts there.
+  # Lockup latch on the row end beside the partition's scan output. In
+  # shift the partition's last flops, on its clk_ch tree past the divider,
+  # launch up to 130 ps before the top's leaves (r21), so the latch is on
+  # the top's clock and open while it is high: it holds the old bit over
+  # the top's edge and passes the new one after it. The top segment
+  # starts there.
   set lockups 0
   set here [row_point {*}[pin_centre $block_output]]
   set lockup_name "scan_lockup_${chain}_$lockups"
-  set net [lockup_latch $lockup_name $net $scan(block_domain) {*}$here]
+  set net [lockup_latch $lockup_name $net $scan(block_domain) {*}$here $scan(exit_lockup_cell)]
   puts $order_file [join [list $chain $position $lockup_name $scan(block_domain) \
                             $scan(lockup_data_pin) $scan(lockup_output_pin) 0] "\t"]
   incr position
