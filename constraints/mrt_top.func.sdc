@@ -88,18 +88,63 @@ set_clock_uncertainty -hold  8   [get_clocks clk_mgmt_fwd]
 # ==============================================================
 # Each partition divides clk_core by 2 and forwards its clk_ch on mcN_clk,
 # through the partition's timing view
+#
+# Flat, with the partition's netlist in place, clk_chN is defined as the
+# partition's own constraints define clk_ch: on the clock mux after the
+# divider register, with the divider's clock pin as source (from the
+# clock port its latency would run through the mux's consensus term,
+# 85 ps early at SS, r15). Its controller ports are then timed against
+# it at mcN_clk, as the partition times them, so that the common clock
+# path of the launching register and the forwarded clock is credited
+# once: with a second clock defined on the port, flat hold at FF read
+# -11.8 ps at mc6_req_addr[21] with no common-path credit (r22).
+# Through the view, clk_chN is defined on the port and counts from the
+# clock port.
+proc divided_mux_output {dividers} {
+  set feedback [lmap cell $dividers {get_full_name $cell}]
+  set fanin [get_pins -of_objects $dividers -filter "direction == input"]
+  for {set level 0} {$level < 3} {incr level} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $fanin] -filter "direction == output"]
+    set fanin {}
+    foreach driver $drivers {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {![llength $cell]} { continue }
+      lappend feedback [get_full_name $cell]
+      set fanin [concat $fanin [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  set pins [get_pins -of_objects $dividers -filter "direction == output"]
+  while {[llength $pins]} {
+    set next {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_full_name $cell] in $feedback} { continue }
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} {
+        return $output
+      }
+      lappend next $output
+    }
+    set pins $next
+  }
+  error "[get_full_name [lindex $dividers 0]]: no clock mux found after the divider"
+}
+
 set ch_clocks {}
+set ch_flat {}
 foreach port [lsort [get_ports mc*_clk]] {
   set name [get_name $port]
   set index [string range $name 2 end-4]
-  # Flat, with the partition's netlist in place, the divided clock counts
-  # from the divider's clock pin, as in the partition's own constraints:
-  # from the clock port its latency runs through the clock mux's consensus
-  # term, 85 ps early at SS (r15). Through the view it counts from the port.
-  set divider_clock [get_pins -quiet u_chan_$index/*divider_state*/CLK]
-  set source [expr {[llength $divider_clock] ? $divider_clock : [get_ports clk_core]}]
-  create_generated_clock -name clk_ch$index -source $source -master_clock clk_core \
-    -divide_by 2 $port
+  set dividers [get_cells -quiet u_chan_$index/*divider_state*]
+  if {[llength $dividers]} {
+    set source [get_pins -of_objects $dividers -filter "is_clock == 1"]
+    create_generated_clock -name clk_ch$index -source $source -master_clock clk_core \
+      -divide_by 2 [divided_mux_output $dividers]
+    dict set ch_flat clk_ch$index $port
+  } else {
+    create_generated_clock -name clk_ch$index -source [get_ports clk_core] -master_clock clk_core \
+      -divide_by 2 $port
+  }
   set_clock_uncertainty -setup 50 [get_clocks clk_ch$index]
   set_clock_uncertainty -hold  8  [get_clocks clk_ch$index]
   lappend ch_clocks clk_ch$index
@@ -155,10 +200,14 @@ foreach ch_clock $ch_clocks {
   set prefix mc[string range $ch_clock 6 end]_
   set inputs  [get_ports -filter "direction == input" ${prefix}*]
   set outputs [get_ports -filter "direction == output" [list ${prefix}req_* ${prefix}rsp_*]]
-  set_input_delay  -clock $ch_clock -max $controller_budget $inputs
-  set_input_delay  -clock $ch_clock -min 0                  $inputs
-  set_output_delay -clock $ch_clock -max $controller_budget $outputs
-  set_output_delay -clock $ch_clock -min 0                  $outputs
+  set at_port [list -clock $ch_clock]
+  if {[dict exists $ch_flat $ch_clock]} {
+    lappend at_port -reference_pin [dict get $ch_flat $ch_clock]
+  }
+  set_input_delay  {*}$at_port -max $controller_budget $inputs
+  set_input_delay  {*}$at_port -min 0                  $inputs
+  set_output_delay {*}$at_port -max $controller_budget $outputs
+  set_output_delay {*}$at_port -min 0                  $outputs
 }
 
 # The partition's timing view refers its controller port to its clk_core

@@ -98,7 +98,7 @@ check-flat-timing: check-flat-timing-mrt_top
 # Judged at the slow corner, reported at the fast one. The flat top is
 # held to the caps from the clk_core port; the partition alone to the
 # shares of the clock plan, from its clock pin.
-CLOCK_DOMAINS_mrt_top    := clk_core=clk_core clk_ch=clk_ch.* clk_mgmt=clk_mgmt
+CLOCK_DOMAINS_mrt_top    := clk_core=clk_core clk_ch=clk_ch* clk_mgmt=clk_mgmt
 CLOCK_DOMAINS_mrt_chan   := clk_core=clk_core clk_ch=clk_ch
 CLOCK_INSERTION_mrt_top  := clk_core=600 clk_ch=710
 CLOCK_INSERTION_mrt_chan := clk_core=250 clk_ch=300

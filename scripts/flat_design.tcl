@@ -126,6 +126,19 @@ proc flat_divided_root {dividers} {
   return {}
 }
 
+# Name of the clock defined on a pin, or empty
+proc flat_clock_at {pin} {
+  set full [get_full_name $pin]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $full} {
+        return [get_name $clock]
+      }
+    }
+  }
+  return ""
+}
+
 set divided_name $::env(FLAT_BLOCK_DIVIDED)
 set flat_divided_clocks {}
 if {$divided_name ne ""} {
@@ -136,9 +149,14 @@ if {$divided_name ne ""} {
       puts "FAIL input: no clock mux found after the divider of $instance"
       exit 1
     }
-    set name $divided_name.$instance
-    create_generated_clock -name $name -source [get_pins -of_objects $dividers -filter "is_clock == 1"] \
-      -master_clock $::env(FLAT_BLOCK_MASTER) -divide_by 2 $root
+    # Where the top's constraints already define the divided clock on the
+    # same pin, as the partition's constraints do, that clock is kept
+    set name [flat_clock_at $root]
+    if {$name eq ""} {
+      set name $divided_name.$instance
+      create_generated_clock -name $name -source [get_pins -of_objects $dividers -filter "is_clock == 1"] \
+        -master_clock $::env(FLAT_BLOCK_MASTER) -divide_by 2 $root
+    }
     lappend flat_divided_clocks $name
   }
 }
