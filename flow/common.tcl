@@ -482,9 +482,11 @@ proc report_scenes {stage} {
 
 # Ends whose hold the level cannot mend, named with their reason in the
 # level's settings, are left out of hold repair and timed again for the
-# reports. Inputs that the level must hold for longer than their budget
-# asks, also named with their reason, take a lower minimum input delay
-# while hold is repaired. Taking either back also takes the hold side of
+# reports. Ports that the level must hold for longer than their budget
+# asks, also named with their reason, take a lower minimum input or
+# output delay while hold is repaired, against a port's clock or, named
+# "mean", against the register nearest the clock's mean arrival, as the
+# constraints time them. Taking either back also takes the hold side of
 # the constraints' own multicycles, so the constraints are read again
 # after it.
 proc hold_repair_exclusions {action} {
@@ -498,8 +500,19 @@ proc hold_repair_exclusions {action} {
       }
       if {[info exists ::checks(hold_extra)] && [dict exists $::checks(hold_extra) $mode]} {
         lassign [dict get $::checks(hold_extra) $mode] clock reference ports extra
-        set_input_delay -min [expr {-$extra}] -clock $clock -reference_pin [get_ports $reference] \
-          [get_ports -filter "direction == input" $ports]
+        if {$reference eq "mean"} {
+          set at [at_mean_arrival $clock]
+        } else {
+          set at [list -clock $clock -reference_pin [get_ports $reference]]
+        }
+        set inputs  [get_ports -quiet -filter "direction == input" $ports]
+        set outputs [get_ports -quiet -filter "direction == output" $ports]
+        if {[llength $inputs]} {
+          set_input_delay -min [expr {-$extra}] {*}$at $inputs
+        }
+        if {[llength $outputs]} {
+          set_output_delay -min [expr {-$extra}] {*}$at $outputs
+        }
       }
     } else {
       if {[info exists ::checks(hold_left)]} {

@@ -141,6 +141,18 @@ set checks(bounded_ends)    {{*_sync.stage\[0\]*} */rst_ch_n {scan_out\[*}}
 # reports still time them.
 set checks(hold_left)       {u_chan_*/mc_rsp_* u_chan_*/mc_req_refuse}
 
+# The link outputs' hold counts from the mean clk_core arrival at the
+# block's registers, which flat is the partitions' (50,000 of 63,000
+# leaves) and through the timing view the top's alone. The top's leaves
+# stood 24.3 ps before that flat mean at FF, and the outputs missed hold
+# by 12.9 ps in func and 13.9 ps in shift flat (r22). Hold repair holds
+# them 30 ps longer than the budget asks: mode, clock, reference (the
+# register nearest the mean), ports and the extra hold (ps).
+set checks(hold_extra)      {
+  func  {clk_core mean {m2s_* s2m_*} 30}
+  shift {clk_scan mean {m2s_* s2m_*} 30}
+}
+
 # ==============================================================
 # Placement
 # ==============================================================
@@ -226,7 +238,12 @@ set clock(trunk_repeater)   INVx11_ASAP7_75t_L
 # the tree and the top's mean leaf 9.5 ps earlier (r19); the top's
 # leaves are aimed at part of that difference, since a later top also
 # moves its latest leaves, which set the insertion delay.
-set clock(trunk_allowance)  15.0
+# Routed in r22, the partitions' leaves came 31.5 ps later than estimated
+# at the tree and the top's mean leaf 15.5 ps earlier: the top stood
+# 22 ps before the partitions at SS and 30 ps at FF. The allowance now
+# takes the partitions' whole routed shift and about half of the top's,
+# which adds an eighth delay cell; the latest top leaf stays under 600 ps.
+set clock(trunk_allowance)  40.0
 set clock(delay_cell)       BUFx4_ASAP7_75t_L
 set clock(delay_driver)     BUFx16f_ASAP7_75t_L
 set clock(delay_limit)      16
