@@ -41,6 +41,9 @@ r17    mrt_chan   abstract only     n/a        n/a         n/a          n/a     
 r18    mrt_top    GDS               0.0        0           +10.9, FF    n/a       0      80,707.2
 r19    mrt_top    GDS               0.0        0           +10.6, FF    n/a       0      80,708.3
 r20    mrt_top    GDS               0.0        0           +10.7, FF    n/a       0      80,541.4
+r21    both       sign-off, cut     0.0        0           +6.8, FF     n/a       0      not kept
+                  off
+r22    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,085.2
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -48,7 +51,7 @@ included at the top. The DRC counts of r04, r10, r11, r13 and r14 are the
 router's, and those of r06 and r12 the sign-off deck's count of markers in
 rules beyond a stock block's. The top's WNS and hold of r12 are the sign-off
 command's at SS, read through the partition's timing view; those of r13 and
-r14 are the flow's own, as are those of r18 to r20.
+r14 are the flow's own, as are those of r18 to r22.
 
 The records are the following.
 
@@ -73,3 +76,6 @@ The records are the following.
 * ``r18_top_trunk_repeaters.rst``: partition trunk with buffer repeaters
 * ``r19_top_trunk_inverters.rst``: partition trunk of inverters
 * ``r20_top_clock_balance.rst``: top clock balanced for the routed partitions
+* ``r21_release_attempt.rst``: whole sign-off from a clean clone, cut off
+* ``r22_top_exit_lockups.rst``: exit lockups, flat hold at the controller and
+  link ports
