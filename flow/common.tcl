@@ -486,11 +486,14 @@ proc report_scenes {stage} {
 # asks, also named with their reason, take a lower minimum input or
 # output delay while hold is repaired, against a port's clock or, named
 # "mean", against the register nearest the clock's mean arrival, as the
-# constraints time them. Taking either back also takes the hold side of
+# constraints time them. Ports whose setup the level must meet with room
+# to spare take their budget, as the constraints give it, plus that room
+# as their maximum delay. Taking either back also takes the hold side of
 # the constraints' own multicycles, so the constraints are read again
 # after it.
 proc hold_repair_exclusions {action} {
-  if {![info exists ::checks(hold_left)] && ![info exists ::checks(hold_extra)]} { return }
+  if {![info exists ::checks(hold_left)] && ![info exists ::checks(hold_extra)] &&
+      ![info exists ::checks(setup_extra)]} { return }
   set modes [lsort -unique [lmap scene [scene_names] {regsub {_[^_]+$} $scene ""}]]
   foreach mode $modes {
     set_mode $mode
@@ -512,6 +515,19 @@ proc hold_repair_exclusions {action} {
         }
         if {[llength $outputs]} {
           set_output_delay -min [expr {-$extra}] {*}$at $outputs
+        }
+      }
+      if {[info exists ::checks(setup_extra)] && [dict exists $::checks(setup_extra) $mode]} {
+        lassign [dict get $::checks(setup_extra) $mode] clock reference ports budget extra
+        set at [expr {$reference eq "mean" ? [at_mean_arrival $clock] :
+                      [list -clock $clock -reference_pin [get_ports $reference]]}]
+        set inputs  [get_ports -quiet -filter "direction == input" $ports]
+        set outputs [get_ports -quiet -filter "direction == output" $ports]
+        if {[llength $inputs]} {
+          set_input_delay -max [expr {$budget + $extra}] {*}$at $inputs
+        }
+        if {[llength $outputs]} {
+          set_output_delay -max [expr {$budget + $extra}] {*}$at $outputs
         }
       }
     } else {

@@ -153,6 +153,17 @@ set checks(hold_extra)      {
   shift {clk_scan mean {m2s_* s2m_*} 30}
 }
 
+# The same offset works the other way for setup: in r23 the top's leaves
+# stood 13.7 ps after the flat mean at SS, and one link output missed
+# setup flat by 14.5 ps (s2m_drs_data[243]), while the flow's repair
+# against the top's own mean left it met. The routed trunk moved the
+# partitions' leaves by 15 ps between r22 and r23, so either sign can come.
+# Repair meets the link ports' setup with 25 ps to spare: mode, clock,
+# reference, ports, the constraints' budget and the room (ps).
+set checks(setup_extra)     {
+  func  {clk_core mean {m2s_* s2m_*} 400 25}
+}
+
 # ==============================================================
 # Placement
 # ==============================================================
