@@ -92,6 +92,19 @@ check-flat-timing-%:
 
 check-flat-timing: check-flat-timing-mrt_top
 
+# Named paths through partition pins, flat, for the comparison with the
+# top's view-based timing (a report, not a check):
+# make flat-paths FLAT_MODE=func FLAT_CORNER=slow FLAT_PATHS='max FROM PIN ...'
+FLAT_MODE   ?= func
+FLAT_CORNER ?= slow
+flat-paths:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call flat_env,mrt_top,$(FLAT_MODE),$(FLAT_CORNER)) FLAT_PATHS='$(FLAT_PATHS)' \
+	FLAT_REPORT=$(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).txt \
+	$(PNR_RUN) scripts/flat_paths.tcl > $(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1 \
+	|| { tail -20 $(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).log; exit 1; }
+	@tail -1 $(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).log
+
 # ==============================================================
 # Insertion delay and skew
 # ==============================================================
@@ -121,7 +134,7 @@ check-clocks-%:
 
 check-clocks: check-clocks-mrt_top
 
-.PHONY: check-flat-timing check-clocks
+.PHONY: check-flat-timing check-clocks flat-paths
 
 # ==============================================================
 # IR drop of both levels added
