@@ -44,6 +44,8 @@ r20    mrt_top    GDS               0.0        0           +10.7, FF    n/a     
 r21    both       sign-off, cut     0.0        0           +6.8, FF     n/a       0      not kept
                   off
 r22    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,085.2
+r23    mrt_top    GDS               0.0        0           +10.3, FF    n/a       0      81,334.6
+r24    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,164.8
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -51,7 +53,7 @@ included at the top. The DRC counts of r04, r10, r11, r13 and r14 are the
 router's, and those of r06 and r12 the sign-off deck's count of markers in
 rules beyond a stock block's. The top's WNS and hold of r12 are the sign-off
 command's at SS, read through the partition's timing view; those of r13 and
-r14 are the flow's own, as are those of r18 to r22.
+r14 are the flow's own, as are those of r18 to r24.
 
 The records are the following.
 
@@ -79,3 +81,4 @@ The records are the following.
 * ``r21_release_attempt.rst``: whole sign-off from a clean clone, cut off
 * ``r22_top_exit_lockups.rst``: exit lockups, flat hold at the controller and
   link ports
+* ``r23_r24_flat_ports.rst``: flat timing of the controller and link ports
