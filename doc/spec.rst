@@ -522,29 +522,43 @@ An inverter takes about 0.3 ps a micron of repeated M6 at SS against 0.4 for
 a buffer, whose first stage is small (runs r18, r19). The top's registers
 hang on a tree that the tree builder makes, and the SRAM clock pins on its
 ungated leaves, each such leaf driven by a BUFx12f. Delay cells ahead of the
-register tree bring its mean leaf to the partitions' mean leaf plus 15 ps at
-the slow corner on estimated wires, the part of the partitions' routed
-lateness that run r19 measured and that moves the top's latest leaves least.
-The flat design's figures at SS, from the ``clk_core`` pin, are listed below
-(run r21, ``make check-clocks``).
+register tree bring its mean leaf to the partitions' mean leaf plus 40 ps
+at the slow corner on estimated wires. Routed, the partitions' leaves came
+31.5 ps later than their estimate and the top's mean 15.5 ps earlier (run
+r22), and the allowance takes the first and about half of the second, since
+a later top also moves its latest leaves, which set the insertion delay.
+Eight BUFx4 delay cells stand ahead of the top's tree. The flat design's
+figures at SS, from the ``clk_core`` pin, are listed below (run r24,
+``make check-clocks``).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 503.2 to 558.6;   558.6 ps   55.4    600 ps
-          partitions, 515.1 to
-          538.1
-clk_ch    partitions             584.9 ps   18.2    710 ps
+clk_core  top, 529.2 to 581.7;   581.7 ps   52.5    600 ps
+          partitions, 532.9 to
+          557.1
+clk_ch    partitions             604.2 ps   17.7    710 ps
 ========  =====================  =========  ======  ======
 
-The partition pins are reached at 329.0 ps, and the clk_ch means of the
-eight partitions spread by 13.1 ps. The top's mean leaf stands 4.6 ps before
-the partitions' at SS (522.5 against 527.1 ps) and 20.0 ps before at FF
-(311.2 against 331.2 ps): the seven BUFx4 delay cells ahead of the top's tree
-lose more of their delay from SS to FF than the trunk's inverters and the
-partitions' trees, so the balance holds to 10 ps at SS only. Against run
-r12 (614.2 ps, 406.6 ps at the pins) the trunk gained 78 ps and the flat
-insertion 56 ps (runs r18 to r21).
+The partition pins are reached at 345.8 ps, and the clk_ch means of the
+eight partitions spread by 12.7 ps. The top's mean leaf stands level with
+the partitions' at SS (544.0 against 544.3 ps) and about 19 ps before them
+at FF (325.8 against 344.5 ps): the delay cells lose more of their delay
+from SS to FF than the trunk's inverters and the partitions' trees, so the
+balance holds to 10 ps at SS only. The trunk's routed delay to the
+partition pins moved by 15 to 18 ps between runs r22, r23 and r24 with the
+same cells, so the balance at SS moves by as much from one layout to the
+next. Against run r12 (614.2 ps, 406.6 ps at the pins) the trunk gained
+61 ps and the flat insertion 33 ps (runs r18 to r24).
+
+The link ports' budgets count from the mean clk_core arrival at the block's
+registers. Through the partition's timing view that mean is the top's own
+registers', and flat it is every register's, mostly the partitions'. The
+two differ by the balance above, by up to 24 ps at FF (run r22) and 14 ps
+at SS (run r23). Repair therefore holds the link outputs 30 ps longer than
+their budget and meets the link ports' setup with 25 ps to spare
+(``checks(hold_extra)`` and ``checks(setup_extra)`` in the top's settings),
+and both timings pass (run r24).
 
 The partition's west ports are timed against the mean clk_core arrival at
 its port registers. Of the 1,000 ps cycle the top keeps 700 ps for its
@@ -924,14 +938,14 @@ taps, and leave out fill.
 ===================  ========  =======  =============  =============  =============
 Cells                Estimate  Ceiling  Synthesized    Placed         Routed
 ===================  ========  =======  =============  =============  =============
-mrt_chan             23,000    46,000   20,283 (r21)   22,906 (r21)   28,557 (r21)
-mrt_top              17,000    34,000   42,773 (r21)   79,338 (r21)   104,323 (r21)
-Block, routed        201,000                                          332,779
+mrt_chan             23,000    46,000   20,283 (r24)   22,906 (r24)   28,557 (r24)
+mrt_top              17,000    34,000   42,773 (r24)   79,338 (r24)   119,500 (r24)
+Block, routed        201,000                                          347,956
 ===================  ========  =======  =============  =============  =============
 
-The routed total is 8 x 28,557 + 104,323 cells. The routed cells of each
+The routed total is 8 x 28,557 + 119,500 cells. The routed cells of each
 level are divided by kind below, as ``scripts/cell_kinds.py`` counts them in
-the final DEF of run r21: logic is every cell that synthesis mapped, registers
+the final DEF of run r24: logic is every cell that synthesis mapped, registers
 include the latches of the clock gates and the scan lockups, clock cells are
 the trees, the trunk and their delay cells, and repeaters are the buffers of
 slew, length and timing repair and the port buffers.
@@ -941,25 +955,26 @@ Kind            mrt_chan    mrt_top
 ==============  ==========  ==========
 Logic           13,384      30,482
 Registers       6,865       13,483
-Clock           220         653
-Repeaters       2,700       29,444
-Hold buffers    4,265       17,206
+Clock           220         512
+Repeaters       2,700       27,760
+Hold buffers    4,265       34,208
 Taps            1,123       13,055
-Routed          28,557      104,323
+Routed          28,557      119,500
 ==============  ==========  ==========
 
 The top's taps follow its 13,300 um2 of rows, most of them in the channels
 beside the partition column and the SRAM columns. Its repeaters drive the
 spine's long wires to eight partitions and the link port's 300 um. In run
-r14 the top held 32,971 hold buffers. Run r18, which changed only the
-partition trunk, held 32,811. Run r21 holds 17,206, after the balance of the
-top's tree to the partitions' routed leaves (runs r19, r20), the top's scan
-chains entering the partitions first (run r16), which removed the top's
-chain segments ahead of the partitions' pins, and the timing ECO stage. The
-three were not built apart, so the share of each in the 15,765 removed is
-not known. The ECO stage of run r21 added 7,881 of the 17,206, and 5,718 slew
-buffers, to mend two hold misses of 5.5 and 1.1 ps at FF: its repair round is
-broader than the misses it mends.
+r14 the top held 32,971 hold buffers and in run r21 17,206, after the
+balance of the top's tree to the partitions' routed leaves (runs r19, r20)
+and the top's scan chains entering the partitions first (run r16). Run r24
+holds 34,208. Its flow counted about as many cells as run r22, which had no
+extra hold at the link ports, and r22's repair after detailed routing added
+8,376 hold buffers in one round where r21's added far fewer, so most of the
+rise came with the rebuilt routes; the share of the link ports' 30 ps of
+extra hold (section 6) was not built apart. The whole block stands at 1.7
+times the 201,000 cells planned. Neither level is padded or cut to meet
+the estimates.
 
 12 Targets
 ==========
