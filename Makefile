@@ -42,18 +42,22 @@ RTL_CHECKS   := lock,design,bench,coverage
 bench-mrt_chan:
 	$(SIGNOFF) run signoff/mrt_chan.toml --only $(RTL_CHECKS),mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mrt_chan.bench
 
-# The mutant check converts the whole flattened design twice and runs as
-# many conversions at once as it has cores. At the top each conversion
-# peaks at 24.4 GB, so two at once overran a 48 GB machine and one was
-# stopped in every run. The top's mutants therefore run apart on one
-# core, which takes the conversions one after the other.
+# The mutant check converts the whole flattened design for its proof, and
+# twice more at the end for its survivors, as many at once as it has
+# cores. At the top each conversion peaks at 24.4 GB, so the two at the
+# end overran a 48 GB machine and one was stopped in every run. On one
+# core the top's check took 76 minutes (r24), of which 38 went to the
+# mutants' bench runs, one after the other. It runs on three cores, and
+# CI adds a swap file where the machine allows it, so that the two
+# conversions at the end can stand side by side.
+MUTANTS_JOBS_TOP ?= 3
 bench-mrt_top: rtl-mrt_top mutants-mrt_top
 
 rtl-mrt_top:
 	$(SIGNOFF) run signoff/mrt_top.toml --only $(RTL_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mrt_top.bench
 
 mutants-mrt_top:
-	$(SIGNOFF) run signoff/mrt_top.toml --only mutants -j 1 --out $(SIGNOFF_OUT)/mrt_top.mutants
+	$(SIGNOFF) run signoff/mrt_top.toml --only mutants -j $(MUTANTS_JOBS_TOP) --out $(SIGNOFF_OUT)/mrt_top.mutants
 
 bench: bench-mrt_top bench-mrt_chan
 
@@ -80,9 +84,9 @@ early: early-mrt_chan early-mrt_top
 CI_STAGE   := 5_1_stitch
 
 # Two lanes. The top's mutant check, the longest job, starts first and
-# holds one core throughout; the other jobs follow one another in the
+# holds three cores throughout; the other jobs follow one another in the
 # second lane on the rest of THREADS, the top's bench and coverage first.
-CI_THREADS := $(shell expr $(THREADS) - 1)
+CI_THREADS := $(shell expr $(THREADS) - $(MUTANTS_JOBS_TOP))
 
 CI_FIRST   := mutants-mrt_top
 CI_SECOND  := rtl-mrt_top model-ref latency-trace xstate equiv-mrt_chan scan-shift-mrt_chan \
