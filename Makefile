@@ -155,4 +155,14 @@ doc/images/mrt_top_routed.png: $(BUILD)/mrt_top/mrt_top_routed.png
 
 doc-pictures: doc/images/mrt_chan_routed.png doc/images/mrt_top_routed.png
 
-.PHONY: doc-pictures
+# Floorplan with cell density, and the global route's overflow, of the
+# routed top, for the run records
+DIE_MAPS := $(BUILD)/mrt_top/mrt_top_floorplan.png $(BUILD)/mrt_top/mrt_top_congestion.png
+$(DIE_MAPS) &: $(BUILD)/mrt_top/6_final.def $(BUILD)/mrt_top/reports/5_3_groute_congestion.rpt scripts/die_map.py
+	$(PYTHON) scripts/die_map.py --def $(BUILD)/mrt_top/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS_mrt_top) \
+	  --congestion $(BUILD)/mrt_top/reports/5_3_groute_congestion.rpt \
+	  --out-floorplan $(BUILD)/mrt_top/mrt_top_floorplan.png --out-congestion $(BUILD)/mrt_top/mrt_top_congestion.png
+
+die-maps: $(DIE_MAPS)
+
+.PHONY: doc-pictures die-maps
