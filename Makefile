@@ -42,14 +42,14 @@ RTL_CHECKS   := lock,design,bench,coverage
 bench-mrt_chan:
 	$(SIGNOFF) run signoff/mrt_chan.toml --only $(RTL_CHECKS),mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mrt_chan.bench
 
-# The mutant check converts the whole flattened design for its proof, and
-# twice more at the end for its survivors, as many at once as it has
-# cores. At the top each conversion peaks at 24.4 GB, so the two at the
-# end overran a 48 GB machine and one was stopped in every run. On one
-# core the top's check took 76 minutes (r24), of which 38 went to the
-# mutants' bench runs, one after the other. It runs on three cores, and
-# CI adds a swap file where the machine allows it, so that the two
-# conversions at the end can stand side by side.
+# The mutant check converts the whole flattened design twice, for its
+# proof and for its spread of mutants, as many at once as it has cores.
+# At the top each conversion peaks at 24.4 GB, so two at once overran a
+# 48 GB machine and one was stopped in every run. On one core the top's
+# check took 76 minutes (r24), 38 of them in the mutants' bench runs, one
+# after the other. It runs on three cores, and CI adds a swap file where
+# the machine allows it, so that the two conversions can stand side by
+# side.
 MUTANTS_JOBS_TOP ?= 3
 bench-mrt_top: rtl-mrt_top mutants-mrt_top
 
