@@ -93,17 +93,22 @@ check-flat-timing-%:
 check-flat-timing: check-flat-timing-mrt_top
 
 # Named paths through partition pins, flat, for the comparison with the
-# top's view-based timing (a report, not a check):
+# top's view-based timing (a report, not a check), or with FLAT_PATHS_VIEW=1
+# the same paths on the partition's timing view of that corner:
 # make flat-paths FLAT_MODE=func FLAT_CORNER=slow FLAT_PATHS='max FROM PIN ...'
-FLAT_MODE   ?= func
-FLAT_CORNER ?= slow
+FLAT_MODE       ?= func
+FLAT_CORNER     ?= slow
+FLAT_PATHS_VIEW ?=
+flat_paths_name  = $(if $(FLAT_PATHS_VIEW),view,flat)_paths_$(FLAT_MODE)_$(FLAT_CORNER)
+flat_paths_view  = $(if $(FLAT_PATHS_VIEW),FLAT_BLOCK= \
+  FLAT_MACRO_LIBS="$(SRAM_LIBS) $(VIEWS_DIR)/$(PARTITION)_$(FLAT_CORNER).lib")
 flat-paths:
 	@mkdir -p $(CHECKS_OUT)
-	@$(call flat_env,mrt_top,$(FLAT_MODE),$(FLAT_CORNER)) FLAT_PATHS='$(FLAT_PATHS)' \
-	FLAT_REPORT=$(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).txt \
-	$(PNR_RUN) scripts/flat_paths.tcl > $(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1 \
-	|| { tail -20 $(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).log; exit 1; }
-	@tail -1 $(CHECKS_OUT)/flat_paths_$(FLAT_MODE)_$(FLAT_CORNER).log
+	@$(call flat_env,mrt_top,$(FLAT_MODE),$(FLAT_CORNER)) $(flat_paths_view) FLAT_PATHS='$(FLAT_PATHS)' \
+	FLAT_REPORT=$(CHECKS_OUT)/$(flat_paths_name).txt \
+	$(PNR_RUN) scripts/flat_paths.tcl > $(CHECKS_OUT)/$(flat_paths_name).log 2>&1 \
+	|| { tail -20 $(CHECKS_OUT)/$(flat_paths_name).log; exit 1; }
+	@tail -1 $(CHECKS_OUT)/$(flat_paths_name).log
 
 # ==============================================================
 # Insertion delay and skew
