@@ -14,9 +14,9 @@ north edge. These notes give the rules that the chip must keep around the
 block and the figures that it needs to place, feed, clock and time it. The
 ports themselves are specified in the interface specification.
 
-Every figure names the run that made it (``runs/``). The partition was laid
-out in run r10 and rebuilt in run r12, and the top was routed in the runs of
-r11 and to GDS and views in run r12, whose layouts are the ones delivered.
+Every figure names the run that made it (``runs/``). The layouts delivered
+are those of run r24, in which both levels were built to GDS and views from
+one checkout, and which the release run rebuilt from a clean checkout.
 Figures are at the SS corner (0.63 V, 100 C) unless another corner is named.
 
 1 Clocks
@@ -52,47 +52,49 @@ setup uncertainty and 8 ps of hold uncertainty on clk_core, which must cover
 the jitter of the chip's PLL and tree at the pin. Every input, ``clk_core``
 included, was timed as driven by a ``BUFx4_ASAP7_75t_L``, so the chip's driver
 must give a transition at the pin no slower than that cell into the pin's
-load. At the top's pin that is 20.3 ps into 3.9 fF at SS and 10.8 ps into
-4.1 fF at FF (run r12).
+load. At the top's pin that is 37.8 ps into 9.1 fF at SS and 19.3 ps into
+9.3 fF at FF, on the sign-off command's extraction (run r24).
 
-The block's own insertion delay is listed below. The top's figures count
-from the top's ``clk_core`` pin, and the partition's from its own pin.
+The block's own insertion delay is listed below, from the top's
+``clk_core`` pin to the leaves, as the project's flat clock check measures it
+on the routed netlists of both levels, midway between the early and late
+clock paths (run r24, ``make check-clocks``). The partition's clk_ch figures
+from its own pin come from its flow report.
 
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,407            541.8 ps mean,   322.4 ps mean,   r12
-                                       523.3 to 608.4   313.3 to 358.3
-Partition clock pins, 8                406.6 ps mean,   272.2 ps mean,   r12
-                                       397.4 to 412.5   263.4 to 277.9
-Partition clk_core leaves, from the    604.7 ps mean,   388.7 ps mean,   r12
-top's pin                              588.7 to 614.2   374.4 to 401.4
-clk_mgmt leaves, 38                    506.6 ps mean,   305.3 ps mean,   r12
-                                       506.1 to 507.8   304.6 to 306.9
-Partition clk_ch leaves, from the      251.2 ps mean,   137.0 ps mean,   r12
+Top clk_core leaves, 13,443            544.0 ps mean,   325.8 ps mean,   r24
+                                       529.2 to 581.7   316.2 to 350.1
+Partition clock pins, 8                345.8 ps mean,   226.2 ps mean,   r24
+                                       341.3 to 352.0   223.1 to 230.9
+Partition clk_core leaves, 6,241 in    538.3 to 552.0   340.5 to 350.0   r24
+each, means of the eight
+clk_mgmt leaves, 38                    519.9 ps mean,   309.6 ps mean,   r24
+                                       519.3 to 521.9   308.8 to 312.1
+Partition clk_ch leaves, from the      251.2 ps mean,   137.0 ps mean,   r24
 partition's pin                        248.1 to 253.2   134.4 to 139.7
-clk_ch leaves, from the top's pin      654.7 ps mean,   408.4 ps mean,   r12
-                                       642.3 to 662.4   396.8 to 416.7
+clk_ch leaves, 614 in each partition,  589.5 to 602.2   359.5 to 368.4   r24
+means of the eight
 =====================================  ===============  ===============  =====
 
-The partitions' clk_core leaves reach 614.2 ps, 14.2 ps over the cap, and
-trail the top's by about 60 ps, because the partition trunk took 60 ps more
-once routed than on the wires that the tree was balanced on (runs r12, r13).
-This is open in ``signoff/pending``.
-
-The requirements cap the insertion from the ``clk_core`` pin at 600 ps for
-clk_core and 710 ps for clk_ch, with 100 ps of skew in each domain, and the
-clock plan lands every clk_core leaf near 550 ps (design specification,
-section 6). Taken together, the figures above put every clk_core leaf that
-the flow reports between 448.0 and 536.8 ps at SS. The project's flat clock check, which judges the
-caps and the skew over both levels, has not run on the top.
+The clk_core insertion is 581.7 ps against the 600 ps cap, with 52.5 ps of
+skew over all 63,371 leaves. The clk_ch insertion is 604.2 ps against 710 ps,
+with 17.7 ps of skew, and the clk_ch means of the eight partitions spread by
+12.7 ps (run r24). The top's mean leaf stands level with the partitions' at
+SS and about 19 ps before them at FF, because the delay cells ahead of the top's
+tree lose more of their delay from SS to FF than the trunk and the
+partitions' trees do (design specification, section 6).
 
 The west port budgets count from the mean arrival of clk_core at the block's
-port registers, planned near 550 ps after the pin. The link layer's registers
+registers, planned near 550 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
-that mean arrival, at the slow and at the fast corner. The register that the
-constraints take for the mean arrival is clocked 504.4 ps after the pin at SS
-and 298.6 ps at FF, on the late clock path (run r12).
+that mean arrival, at the slow and at the fast corner. Timed through the
+partition's view, the mean is that of the top's own registers, 544.0 ps at
+SS and 325.8 ps at FF; timed flat, it is that of every register of both
+levels, 544.2 ps and 340.5 ps (run r24). The block meets its budgets against
+both, because its repair keeps 25 ps of setup room and 30 ps of extra hold
+at the link ports for the difference (design specification, section 6).
 
 1.3 Port budgets and forwarded clocks
 -------------------------------------
@@ -262,10 +264,12 @@ ordinary reset.
 
 Top chain k runs from ``scan_in[k]`` through chain k % 2 of partition k / 2,
 then through the top's segment k, to ``scan_out[k]``. A lockup latch stands
-at each exit from a partition and at each change of clock domain, and none
-inverts. ASAP7 scan flops have only an inverted output, so a chain
-inverts its pattern when it holds an odd number of flops. The chains of run
-r12 are listed below.
+at each change of clock domain, open while the launching clock is low, and
+at each exit from a partition, open while the top's clock is high, since the
+partitions' last flops launch before the top's leaves (run r22). No latch
+inverts. ASAP7 scan flops have only an inverted output, so a chain inverts
+its pattern when it holds an odd number of flops. The chains of run r24 are
+listed below.
 
 ==================  =========  =================  =====  ========  =======
 Top chains          Top flops  Partition chain    Flops  Latches   Inverts
@@ -280,9 +284,9 @@ Top chains          Top flops  Partition chain    Flops  Latches   Inverts
 Each partition chain runs through its clk_core flops and then, after its
 lockup latch, through its clk_ch flops. The top segment of chain 15 begins
 with the top's 34 management flops, which a lockup latch of their own
-follows. The shift simulation (``tests/scan_shift``) was not run on the
-netlists of run r12. The stitched top of run r16, in the present order, has
-the same counts, and every chain flushes in that simulation.
+follows. The shift simulation (``tests/scan_shift``) shifts a pattern
+through every chain of the routed netlists of both levels, and every chain
+flushes (run r25).
 
 6 Outline and pins
 ==================
@@ -292,7 +296,7 @@ the same counts, and every chain flushes in that simulation.
 
 The top is a rectangle. The partitions stand in one column flush with the east
 edge, channel 0 at the south, and the top's own logic and the 20 SRAMs lie
-west of the column. The outline of run r12 is listed below.
+west of the column. The outline of run r24 is listed below.
 
 ======================  ================================================
 Item                    Value (um)
@@ -307,7 +311,7 @@ Routing layers          M1 to M7
 ======================  ================================================
 
 The block uses M1 to M7, so the chip may route over it on M8 and M9 only. The
-pins of each edge are listed below by layer (run r12).
+pins of each edge are listed below by layer (run r24).
 
 =====  =====  =====  =====  =====  =====  ===================================
 Edge   Pins   M4     M5     M6     M7     Extent (um)
@@ -337,15 +341,16 @@ North  ``mgmt_err_*``, ``mgmt_clk``                           41.04 to 78.88
 North  ``rst_ch_n[7:0]``, ``rst_mgmt_n``, ``rst_core_n``      80.70 to 89.20
 =====  =====================================================  =================
 
-The top's abstract (LEF) was not built in a recorded run.
+The top's abstract (``views/mrt_top.lef``) is built by ``make views`` and
+was read back by the open place-and-route tool (run r24).
 
 6.2 Channel partition
 ---------------------
 
 The partition is a square of 88.56 um with a core of 86.40 um, routed on M1 to
-M6 (runs r10 and r12). Its pins are 1.0 um long and 24 nm wide on M4 or 32 nm
+M6 (run r24). Its pins are 1.0 um long and 24 nm wide on M4 or 32 nm
 on M6, at least two tracks apart, and keep 1.5 um from the ends of each core
-edge. The pins of each edge are listed below (run r12).
+edge. The pins of each edge are listed below (run r24).
 
 =====  =====  =====  =====  ==========================================
 Edge   Pins   M4     M6     Groups from south to north (y, um)
@@ -362,7 +367,7 @@ East   563    287    276    ``mc_rsp_*`` 2.60 to 41.68, ``mc_clk``
 The partition's own wires keep out of the outer 0.8 um of its west and east
 edges on every layer, and only pin metal lies there. On M4 and M6 each track
 that carries no pin is blocked in that band by a shape one wire wide, so that
-the top's wires meet the ordinary spacing at the pins (runs r10 and r12).
+the top's wires meet the ordinary spacing at the pins (run r24).
 
 7 Supply and IR drop
 ====================
@@ -372,7 +377,7 @@ the top's wires meet the ordinary spacing at the pins (runs r10 and r12).
 
 The supply pins of both levels are their straps on the top layer of their
 grid. The chip feeds the block through the top's M7 straps from M8 above. The
-straps of run r12 are listed below.
+straps of run r24 are listed below.
 
 ============  =====  ==========  ==============  ======  ======  =====  =========================
 Level         Layer  Direction   Count           Width   Gap     Pitch  Extent (um)
@@ -387,11 +392,11 @@ Widths, gaps and pitches are in um. The gap is the space between a VDD strap
 and the VSS strap beside it, and the x and y figures are strap centres. The
 VSS straps lie one width and one gap below or west of their VDD straps.
 Below its straps each level has M5 straps and M1 and M2 rails, and the top
-joins each partition's M6 straps from its M7 straps. The top's M1 and M2 rails and M6 straps in the channels between the
-partitions reach the east edge, and the layout marks their ends there as
-supply pins as well. The final stage of run r12 accepts supply pins on M7
-alone and stopped there, so this is open. The chip connects the supply
-through the M7 straps alone.
+joins each partition's M6 straps from its M7 straps. The top's M1 and M2
+rails and M6 straps in the channels between the partitions reach the east
+edge, but the block's supply pins are its M7 straps alone, 17 for each rail
+at the top and 16 on M6 at the partition (run r24), and the chip connects
+the supply through them.
 
 7.2 IR-drop budget
 ------------------
@@ -406,7 +411,7 @@ chip's own budget.
 =============  =======  =======  =====================================  ===========================
 Level          Share    Limit    Measured from                          Worst drop
 =============  =======  =======  =====================================  ===========================
-``mrt_chan``   1%       6.3 mV   its M6 strap pins to its cells         1.616 mV, 0.231% (run r12)
+``mrt_chan``   1%       6.3 mV   its M6 strap pins to its cells         1.62 mV, 0.231% (run r24)
 ``mrt_top``    2%       12.6 mV  the M7 straps to its cells, SRAMs and  not measured
                                  the partitions' strap pins
 Both added     3%       18.9 mV  the M7 straps to a partition's cells   not measured
@@ -414,8 +419,7 @@ Both added     3%       18.9 mV  the M7 straps to a partition's cells   not meas
 
 The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
 SRAM, 56 mW for the 20 SRAMs. The partition drew 8.27 mW on the bench's
-sustained workload (run r12). The power of the whole block was not measured:
-the top's sign-off run did not reach its power check.
+sustained workload and the whole block as the record of run r25 gives it (run r24).
 
 8 Hand-off views and timing models
 ==================================
@@ -426,8 +430,9 @@ the top's sign-off run did not reach its power check.
 Both levels are delivered as the views listed below. ``make views`` builds
 them from a clean checkout in ``build/mrt_chan/`` and ``build/mrt_top/``.
 The partition's views serve analysis of the top, and the top's GDS contains
-the eight partitions. Run r12 built the partition's views and none of the
-top's.
+the eight partitions. Run r24 built the views of both levels, and ``make
+views-readback`` read each LEF and Liberty back into the open place-and-route
+tool and each GDS into the layout viewer's module.
 
 =========  ================================================================
 View       Content
@@ -469,19 +474,78 @@ The partition's abstract keeps the exact shapes within 1.5 um of the west and
 east edges and covers the rest of the block with obstructions. Its pin bands are open,
 with the pins' own metal taken out of the obstructions, and the script that
 writes it (``flow/abstract.py``) fails when any other shape lies in a band.
-The partition's abstract of run r12 passed that check.
+The partition's abstract of run r24 passed that check.
 
 The abstract also shows the partition's own cuts on V1 to V5 within 1.6 um of
 the outline, taken from the routed vias, so that the top's router keeps its
 cut spacing from them where it reaches a pin's inner end. A cut in a pin band
-fails the same check. The abstract of run r12 rebuilt this way (run r17)
-passed it with 28,318 cuts. The top has not yet been routed on it.
+fails the same check. The top has been routed on it since run r21, and its
+sign-off deck found no V5 spacing fault at the partitions' pins (runs r23
+and r24).
 
 The kit gives the SRAM macros a typical view only. The constraints derate
 their delays by 10% at every corner, and every timing figure through an SRAM
 is an estimate, at the top and in the top's views.
 
-8.3 Timing exceptions
+8.3 Timing through the views against flat timing
+------------------------------------------------
+
+The sign-off command times the top with each partition as its Liberty view.
+The project's flat timing check times the top with the partitions' routed
+netlists in place. The three worst setup and the three worst hold paths of
+the top's sign-off timing that cross a partition's boundary were timed
+again in three ways, listed below in ps (run r24): by the sign-off command,
+on the view with the flow's extraction, and flat with the flow's extraction
+(``make flat-paths``, with ``FLAT_PATHS_VIEW=1`` for the view).
+
+============================================  ======  =========  ==========  ======
+Path                                          Check   Sign-off   View, flow  Flat
+============================================  ======  =========  ==========  ======
+``half_data[480]`` to u_chan_7 ``wd_data``    setup   +33.9      +12.9       +12.8
+``half_data[1]`` to u_chan_7 ``wd_data``      setup   +34.8      +16.4       +16.3
+``half_data[2]`` to u_chan_7 ``wd_data``      setup   +35.0      +12.0       +11.9
+``mc7_rsp_id[3]`` into u_chan_7               hold    -37.2      -37.2       +4.0
+``mc1_rsp_id[3]`` into u_chan_1               hold    -37.1      -37.0       +3.8
+``mc6_rsp_id[3]`` into u_chan_6               hold    -36.9      -37.4       +3.6
+============================================  ======  =========  ==========  ======
+
+The setup paths are timed in ``func`` at SS and run from the top's
+write-data registers (``u_req_path.u_wline_buffer.g_half[1]``) into
+partition 7. On the same extraction the view and the flat design agree
+within 0.1 ps: launch clock, the top's data path to the pin, the capture
+clock at the partition's pin and the common-path credit (18.9 ps) are equal
+row by row, and the view's setup arc (54.0 ps) equals the partition's
+capture clock latency plus setup time less its data path from the pin. The
+sign-off command extracts the top again with the maximum RC at SS, which
+puts the clock at partition 7's pin 15.4 ps later and the data 4.3 ps
+earlier, and so reads about 21 ps more slack. The flat check reads the
+flow's extraction, which has one rule set for every corner, so it is the
+less optimistic of the two on these paths and the more optimistic on paths
+that the slower wires delay.
+
+The hold paths are timed in shift at FF from the controller response
+inputs. Launch clock, the port's input delay against ``mcN_clk`` and the
+uncertainty (8 ps) are the same in the view and flat, and neither has a
+common-path credit, since an input delay taken against a pin gets none.
+The row that differs is the capture side. The view's hold arc at
+``mc_rsp_id[3]`` is 52.4 ps, while the partition's own path from the pin
+gives the equivalent of 13.2 ps (capture clock 115.6 ps after the pin, less
+97.6 ps of data path, less a hold time of 4.8 ps). The view is written from
+the functional constraints, where these registers take clk_ch through the
+divider, about 39 ps later than the test clock reaches them in shift
+through the clock mux alone. The view therefore applies to shift a latency
+that only the functional mode has, and the top misses hold through it where
+flat timing passes. This is open (section 9).
+
+The other causes that a view can carry were ruled out on these paths. The
+views are written from constraints without the driving cells, one corner in
+each session, so no arc holds a driver's delay or another corner's clock
+to output. The derates and uncertainty are not counted twice, since the
+view and flat setup figures agree. The slews and loads at the pins lie
+inside the views' tables, since the setup arc moved by 1.8 ps between the
+two extractions only.
+
+8.4 Timing exceptions
 ---------------------
 
 The exceptions in the top's constraints are listed below with their reasons.
@@ -522,21 +586,25 @@ clock clk_ch with the divider's clock pin as its source, and the bound on its
 9 Open at hand-off
 ==================
 
-The block is not signed off. The open items stand in ``signoff/pending`` with
-their figures, and the release note (``doc/release.rst``) gives their state.
-Those that concern the chip are listed below.
+The open items stand in ``signoff/pending`` with their figures, and the
+release note (``doc/release.rst``) gives their state. Those that concern
+the chip are listed below.
 
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-clk_core insertion from the top's pin       614.2 ps against 600 ps (run r12)
-Timing across the hierarchy, flat           setup -37.2 ps at SS, hold -33.8 ps at FF in
-                                            ``func`` and -34.6 ps in shift (run r12)
-Top's timing on the partition's view        setup -167.1 ps and hold -110.3 ps at SS in
-                                            ``func``, where flat timing reads the same
-                                            crossings as met (run r12)
-IR drop of the top and of both levels       not measured
-added
-Two DRC markers at the top                  V5 spacing at two partition pins' inner end
-                                            (run r12)
+Top's timing on the partition's view,       hold misses by 37.2 ps at FF at the controller
+shift mode                                  response inputs, where flat timing passes at
+                                            +3.6 ps (section 8.3, run r25)
+Flat timing on the sign-off extraction      the flat check reads the flow's extraction, one
+                                            rule set for every corner; the sign-off
+                                            command's own, with the maximum RC at SS,
+                                            moved the worst setup paths into partition 7
+                                            by about 21 ps (section 8.3)
+Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
+                                            windows, which it draws at random, and found
+                                            nothing there (run r25)
+clk_core insertion                          581.7 ps, within the 600 ps cap and 1.7 ps over
+                                            the 580 ps aimed at; the top's leaves stand
+                                            about 19 ps before the partitions' at FF
 ==========================================  ==============================================

@@ -8,10 +8,11 @@ Altona-MRT release 1.0
 
 Release 1.0 of Altona-MRT is the CXL.mem request translator at full size, one
 top level ``mrt_top`` with 20 SRAM macros and eight copies of the channel
-partition ``mrt_chan``, in ASAP7 at 1.0 GHz. It holds the design, its bench
-and checks, its constraints and layout flow, and the documents that chip
-integration needs. The release is **not signed off**. Its sign-off runs are
-those of run r12, to which the verdicts of section 3 refer.
+partition ``mrt_chan``, in ASAP7 at 1.0 GHz. It holds the design, its
+testbench and checks, its constraints and layout flow, and the documents
+that chip integration needs. The release is **not signed off**: the top's timing through the partition's timing view misses hold in shift mode, as section 4 says. The figures of this note
+come from the release run r25, one ``make signoff`` from a clean checkout of
+the tagged commit ``v1.0``, unless another run is named.
 
 1 Contents
 ==========
@@ -22,12 +23,12 @@ below.
 ==================  ============================================================
 Folder              Content
 ==================  ============================================================
-``rtl/``            SystemVerilog of both levels, 40 files with one module
-                    each, the SRAM wrappers, and in ``rtl/macros/`` the
-                    project's simulation models of the three kit macros
-``tb/``             self-checking top-level bench with twelve runs, among them
-                    the sustained workload, the latency run and one run for
-                    each reset and for shift
+``rtl/``            SystemVerilog of both levels, one module a file, the SRAM
+                    wrappers, and in ``rtl/macros/`` the project's simulation
+                    models of the three kit macros
+``tb/``             self-checking top-level testbench with twelve runs, among
+                    them the sustained workload, the latency run and one run
+                    for each reset and for shift
 ``model/``          Python reference model and the two Murphi models of the
                     controller port and the partition's issue pipeline
 ``tests/``          reference-model tests, test cases, the four-state reset and
@@ -37,72 +38,76 @@ Folder              Content
                     floorplan, pins, macros and the partition's abstract
 ``tools/``          make include, synthesis script and hooks of the tools
 ``scripts/``        the project's floorplan, threshold-voltage, flat timing,
-                    clock and summed IR-drop checks
+                    clock and summed IR-drop checks, and report aids
 ``signoff/``        sign-off configurations, locked limits and open items
 ``designs/``        design files of both levels for the sign-off command
 ``doc/``            design specification, interface specification, integration
                     notes, design review and this note
 ``runs/``           table of the runs and a record of each run that decided
-                    something
+                    something, with ``signoff.csv``
 ==================  ============================================================
 
 No built file is committed. ``make views`` builds the hand-off views of both
-levels from a clean checkout, as listed below with the run that built each.
+levels from a clean checkout, and ``make views-readback`` reads them back:
+each LEF and Liberty file in the open place-and-route tool and each GDS in
+the layout viewer's module. The views are listed below.
 
-=========  =====================================  ===========================  =================
-View       Files in ``build/LEVEL/``              ``mrt_chan``                 ``mrt_top``
-=========  =====================================  ===========================  =================
-GDS        ``6_final.gds``                        run r12                      run r12, with the
-                                                                               partitions' GDS
-LEF        ``views/LEVEL.lef``                    run r12                      run r12
-Liberty    ``views/LEVEL_slow.lib``,              run r12, one corner a        run r12, one
-           ``_typical.lib``, ``_fast.lib``        session                      corner a session
-Netlist    ``6_final.v``                          run r12                      run r12
-SPEF       ``6_final_slow.spef``,                 run r12                      run r12
+=========  =====================================  ==========================================
+View       Files in ``build/LEVEL/``              Note
+=========  =====================================  ==========================================
+GDS        ``6_final.gds``                        the top's holds the partitions' layouts and
+                                                  the SRAMs as empty cells
+LEF        ``views/LEVEL.lef``                    abstract of each level
+Liberty    ``views/LEVEL_slow.lib``,              written one corner a session, without the
+           ``_typical.lib``, ``_fast.lib``        clock port's driving cell
+Netlist    ``6_final.v``                          routed netlist without fill and taps
+SPEF       ``6_final_slow.spef``,                 one extraction, the kit's single rule set
            ``_typical.spef``, ``_fast.spef``
-SDC        ``constraints/LEVEL.func.sdc``,        committed                    committed
+SDC        ``constraints/LEVEL.func.sdc``,        committed
            ``LEVEL.shift.sdc``
-=========  =====================================  ===========================  =================
+=========  =====================================  ==========================================
 
-The SRAMs have no layout in the kit and stand in the top's GDS as empty
-cells. The integration notes (``doc/integration.rst``) say which of their
-figures rest on which run.
+The kit gives the SRAMs a typical timing view only, and no layout. Every
+timing figure through an SRAM, at the top and in the top's views, is an
+estimate, taken with a 10% derate at every corner.
 
-2 Verification and layout results
-==================================
+2 Results
+=========
 
-The main results are listed below with their runs.
+The main results of the release run are listed below.
 
-=========================================  ==========================================  =====
-Result                                     Figure                                      Run
-=========================================  ==========================================  =====
-Bench, twelve runs on the RTL, both        all pass, coverage 99.8% and 100% of        r12
-levels                                     lines
-Throughput, reads in and out, writes in    1,000 in 1,000 core cycles each, limit      r12
-                                           one a cycle
-Request latency, read and write            14 core cycles, limit 18                    r09
-Read latency, oldest read                  11 core cycles, limit 14                    r09
-Retry loop                                 1 clk_ch cycle, limit 1                     r09
-Mutants caught, partition                  30 of 30, control 18 of 20                  r12
-Mutants caught, top                        28 of 30, control 17 of 20                  r12
-Partition, sign-off timing                 setup 0.0 ps, hold +1.4 ps worst, both      r12
-                                           modes, SS and FF
-Top, sign-off timing on the partition's    setup -167.1 ps, hold -110.3 ps at SS in    r12
-view                                       ``func``; shift not reached
-Flat timing, both levels                   setup -37.2 ps (func SS), hold -33.8 ps     r12
-                                           (func FF) and -34.6 ps (shift FF)
-clk_core insertion and skew, flat          614.2 ps and 90.8 ps at SS, caps 600 and    r12
-                                           100 ps
-clk_ch insertion, skew and spread, flat    662.4, 20.0 and 15.0 ps at SS               r12
-Scan shift, 2 and 16 chains                every chain flushes                         r12
-Four-state reset and clk_ch phase check    passes                                      r12
-=========================================  ==========================================  =====
+=========================================  ==========================================
+Result                                     Figure
+=========================================  ==========================================
+Bench, twelve runs on the RTL, both        all pass; coverage 99.8% of lines at the top, 100% at the partition
+levels
+Throughput, reads in and out, writes in    1,000 in 1,000 core cycles each, limit one
+                                           a cycle
+Request latency, read and write            14 core cycles, limit 18
+Read latency, oldest read                  11 core cycles, limit 14
+Retry loop                                 1 clk_ch cycle, limit 1
+Mutants caught, partition                  30 of 30, control 18 of 20
+Mutants caught, top                        29 of 30, control 18 of 20
+Gate-level runs, both levels               24 of 24 at each level
+Partition, sign-off timing                 setup 0.0 ps, hold +1.4 ps worst, both modes, SS, TT and FF
+Top, sign-off timing on the partition's    setup 0.0 ps; hold -37.2 ps at FF in shift at the controller response inputs, +26.1 ps worst in ``func``
+view
+Flat timing, both levels, both modes, SS   setup 0.0 ps, hold +3.6 ps worst (FF)
+and FF
+clk_core insertion and skew, flat          581.7 ps and 52.5 ps at SS, caps 600 and 100 ps
+clk_ch insertion, skew and spread, flat    604.2, 17.7 and 12.7 ps at SS, caps 710, 100 and 100 ps
+IR drop, partition / top / added           0.231% / in the record of run r25 / as listed there
+Power, partition / top                     8.27 mW / in the record of run r25
+Cells, partition / top routed              28,557 / 119,500, taps included
+Scan shift, 2 and 16 chains                every chain flushes
+Four-state reset and clk_ch phase check    passes
+=========================================  ==========================================
 
-The layout reports of both levels show a hold figure near -4.9 ns in shift.
-It is a clock-gating check that the layout tool's timer infers at each
-clock mux where a stopped divider meets the test clock; the sign-off
-command's timer does not infer it, and the flat timing check lists it
-apart.
+The layout tool's own reports of both levels show a hold figure near
+-4.8 ns in shift. It is a clock-gating check that the layout tool's timer
+infers at the clock muxes where a stopped divider meets the test clock; the
+sign-off command's timer does not infer it, and the flat timing check lists
+it apart.
 
 3 Sign-off verdicts
 ===================
@@ -114,53 +119,61 @@ project's own checks passing, signs the design off. The verdicts of release
 ==================================================  ==========================================
 Level or check                                      Verdict
 ==================================================  ==========================================
-``mrt_chan``, sign-off command, full run            FAIL on gatesim alone (run r12)
-``mrt_top``, sign-off command                       not completed: the run was stopped after
-                                                    its timing of ``func`` at SS and FF
-                                                    (run r12)
-Flat timing across the hierarchy                    FAIL (run r12)
-Insertion, skew and clk_ch spread, flat             FAIL on clk_core insertion (run r12)
-IR drop of both levels added                        not measured
-Scan shift and four-state checks                    PASS (run r12)
+``mrt_chan``, sign-off command, whole run           SIGNOFF PASS
+``mrt_top``, sign-off command, whole run            in the record of run r25
+Project's own checks on the routed databases        PASS: flat timing, flat clocks, summed IR drop, scan shift of both levels, four-state check, floorplan and threshold-voltage checks of both levels
+``signoff run --release``                           not run, since the top does not pass
 ==================================================  ==========================================
 
-``signoff run --release`` was not run, since neither level passes.
+4 Open items and known weaknesses
+=================================
 
-4 Open items
-============
-
-What is not met stands in ``signoff/pending``, one row for each item with its
-figure and cause, and the runs that show it are recorded in ``runs/``. The
-main open items at this release are listed below.
+What is not met stands in ``signoff/pending``, one row for each item with
+its figure and cause. The items below are open at this release, or are
+weaknesses that a check does not show.
 
 ==========================================  ================================================
-Item                                        Reason
+Item                                        State and reason
 ==========================================  ================================================
-Flat clk_core insertion, 614.2 ps           The partition trunk runs 60 ps slower once
-                                            routed than the estimate the tree was
-                                            balanced to (runs r12, r13).
-Flat setup and hold at FF                   Same cause: the partitions' leaves trail the
-                                            top's by about 60 ps.
-Top's timing on the partition's view        The view carries the partition's clock
-                                            insertion and derates into its arcs and
-                                            loses the clock pessimism along the trunk.
-Partition's gate-level runs                 A check of the bench reads the controller
-                                            port after the ``mcN_clk`` edge in netlists.
-Top's netlist checks of r12                 The r12 netlist named trunk buffers and their
-                                            nets alike; fixed, and run again (run r14).
-Two DRC markers at the top                  V5 spacing at two partition pins' inner end.
-Top's checks after its timing               Not reached before the session ended.
-Top's size                                  43,041 cells at synthesis against an estimate
-                                            of 17,000, inside the ceiling that the size
-                                            check allows (design specification, 11).
-CI time                                     28 minutes in two lanes on a clean clone,
-                                            against the 20 that CI aims at, with one
-                                            analysis of the top's mutant check lost for
-                                            want of memory; about 45 to 50 minutes
-                                            estimated with that check on one core
-                                            (README).
+Top's hold through the partition's view,    -37.2 ps at FF, -24.0 ps at SS, 2,120 ends; flat
+shift mode                                  timing passes the same inputs at +3.6 ps. The
+                                            view is written from the functional
+                                            constraints, whose clk_ch latency through the
+                                            divider it applies in shift too (integration
+                                            notes, section 8.3).
+Top's record of figures                     made with ``--record`` on the release run's
+                                            database after the run, because the run that
+                                            was to record them had not ended when the
+                                            release run started (runs/r25).
+Flat timing on the flow's extraction        The flat check reads the flow's extraction, one
+                                            rule set for every corner, and not the sign-off
+                                            command's, with the maximum RC at SS and the
+                                            minimum at FF; on the worst setup paths into
+                                            partition 7 the two differ by about 21 ps.
+Top's DRC sampled                           The sign-off deck runs on 270 of the top's
+                                            1,350 windows, drawn at random, and found
+                                            nothing in them.
+Mutant survivors                            Top: the round robin of the return grants
+                                            (mutant 24) and ``grant_write_q`` of partitions
+                                            5 and 6 loaded inverted in alternate cycles
+                                            (90, 103); partition: ``err_valid`` and
+                                            ``cpl_valid`` not held at 0 in shift (92, 95).
+                                            No bench check reaches them, for the reasons in
+                                            run r09.
+Random start of the management reset        From a random start with its reset low from
+synchronizers                               time 0, one draw (seed 4) of the partition's
+                                            gate-level bench failed on the management
+                                            reset synchronizers; the sign-off command's
+                                            draws do not make that start.
+Hold buffers                                34,208 at the top, twice the 17,206 of run r21;
+                                            the share of the link ports' 30 ps of extra
+                                            hold was not built apart.
+Cells                                       The block holds 347,956 cells, 1.7 times the
+                                            201,000 planned; the top 42,773 at synthesis
+                                            against an estimate of 17,000 (design
+                                            specification, section 11).
+clk_core balance at FF                      The top's leaves stand about 19 ps before the
+                                            partitions' at FF where they stand level at SS,
+                                            and the trunk's routed delay moves by 15 to
+                                            18 ps between layouts (runs r22 to r24).
 ==========================================  ================================================
-
-The kit gives the SRAM macros a typical timing view only. Every timing figure
-through an SRAM, at the top and in its views, is therefore an estimate, taken
-with a 10% derate at every corner.
