@@ -412,9 +412,10 @@ chip's own budget.
 Level          Share    Limit    Measured from                          Worst drop
 =============  =======  =======  =====================================  ===========================
 ``mrt_chan``   1%       6.3 mV   its M6 strap pins to its cells         1.62 mV, 0.231% (run r24)
-``mrt_top``    2%       12.6 mV  the M7 straps to its cells, SRAMs and  not measured
-                                 the partitions' strap pins
-Both added     3%       18.9 mV  the M7 straps to a partition's cells   not measured
+``mrt_top``    2%       12.6 mV  the M7 straps to its cells, SRAMs and  22.0 mV, 3.14% on VSS, and
+                                 the partitions' strap pins             2.96% on VDD, at eight SRAMs
+                                                                        (run r24)
+Both added     3%       18.9 mV  the M7 straps to a partition's cells   in the record of run r25
 =============  =======  =======  =====================================  ===========================
 
 The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
@@ -604,6 +605,9 @@ Flat timing on the sign-off extraction      the flat check reads the flow's extr
 Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
                                             windows, which it draws at random, and found
                                             nothing there (run r25)
+Top's static drop                           2.96% on VDD and 3.14% on VSS against 2%, at
+                                            the eight SRAMs of the write-line buffer
+                                            (run r24); no standard cell drops 2%
 clk_core insertion                          581.7 ps, within the 600 ps cap and 1.7 ps over
                                             the 580 ps aimed at; the top's leaves stand
                                             about 19 ps before the partitions' at FF

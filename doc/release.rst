@@ -10,7 +10,7 @@ Release 1.0 of Altona-MRT is the CXL.mem request translator at full size, one
 top level ``mrt_top`` with 20 SRAM macros and eight copies of the channel
 partition ``mrt_chan``, in ASAP7 at 1.0 GHz. It holds the design, its
 testbench and checks, its constraints and layout flow, and the documents
-that chip integration needs. The release is **not signed off**: the top's timing through the partition's timing view misses hold in shift mode, as section 4 says. The figures of this note
+that chip integration needs. The release is **not signed off**: the top's timing through the partition's timing view misses hold in shift mode, and its static drop exceeds its share at eight SRAMs, as section 4 says. The figures of this note
 come from the release run r25, one ``make signoff`` from a clean checkout of
 the tagged commit ``v1.0``, unless another run is named.
 
@@ -96,7 +96,9 @@ Flat timing, both levels, both modes, SS   setup 0.0 ps, hold +3.6 ps worst (FF)
 and FF
 clk_core insertion and skew, flat          581.7 ps and 52.5 ps at SS, caps 600 and 100 ps
 clk_ch insertion, skew and spread, flat    604.2, 17.7 and 12.7 ps at SS, caps 710, 100 and 100 ps
-IR drop, partition / top / added           0.231% / in the record of run r25 / as listed there
+IR drop, partition / top / added           0.231% / 2.96% on VDD and 3.14% on VSS, at
+                                           the write-line buffer's SRAMs / in the
+                                           record of run r25
 Power, partition / top                     8.27 mW / in the record of run r25
 Cells, partition / top routed              28,557 / 119,500, taps included
 Scan shift, 2 and 16 chains                every chain flushes
@@ -121,7 +123,7 @@ Level or check                                      Verdict
 ==================================================  ==========================================
 ``mrt_chan``, sign-off command, whole run           SIGNOFF PASS
 ``mrt_top``, sign-off command, whole run            in the record of run r25
-Project's own checks on the routed databases        PASS: flat timing, flat clocks, summed IR drop, scan shift of both levels, four-state check, floorplan and threshold-voltage checks of both levels
+Project's own checks on the routed databases        in the record of run r25
 ``signoff run --release``                           not run, since the top does not pass
 ==================================================  ==========================================
 
@@ -141,6 +143,12 @@ shift mode                                  timing passes the same inputs at +3.
                                             constraints, whose clk_ch latency through the
                                             divider it applies in shift too (integration
                                             notes, section 8.3).
+Top's static drop                           2.96% on VDD and 3.14% on VSS against 2%, at
+                                            the eight fakeregfile_64x64 SRAMs of the
+                                            write-line buffer, each taken at 3 mW; no
+                                            standard cell drops 2%. The SRAMs' joins to
+                                            the top's grid were not analysed before the
+                                            release.
 Top's record of figures                     made with ``--record`` on the release run's
                                             database after the run, because the run that
                                             was to record them had not ended when the
