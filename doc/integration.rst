@@ -608,6 +608,11 @@ Top's DRC                                   the sign-off deck ran on 270 of the 
 Top's static drop                           2.96% on VDD and 3.14% on VSS against 2%, at
                                             the eight SRAMs of the write-line buffer
                                             (run r24); no standard cell drops 2%
+East ports on the partition pins            the top has no wire and no buffer of its own
+                                            on the 4,504 east ports, which the sign-off
+                                            command's parasitics and electrical checks
+                                            count as misses; the partition buffers each
+                                            of its pins (run r24)
 clk_core insertion                          581.7 ps, within the 600 ps cap and 1.7 ps over
                                             the 580 ps aimed at; the top's leaves stand
                                             about 19 ps before the partitions' at FF

@@ -90,7 +90,7 @@ Mutants caught, partition                  30 of 30, control 18 of 20
 Mutants caught, top                        29 of 30, control 18 of 20
 Gate-level runs, both levels               24 of 24 at each level
 Partition, sign-off timing                 setup 0.0 ps, hold +1.4 ps worst, both modes, SS, TT and FF
-Top, sign-off timing on the partition's    setup 0.0 ps; hold -37.2 ps at FF in shift at the controller response inputs, +26.1 ps worst in ``func``
+Top, sign-off timing on the partition's    setup 0.0 ps; hold -37.2 ps at FF in shift at the controller response inputs, +10.1 ps worst in ``func`` (FF, at a clock gate)
 view
 Flat timing, both levels, both modes, SS   setup 0.0 ps, hold +3.6 ps worst (FF)
 and FF
@@ -149,6 +149,13 @@ Top's static drop                           2.96% on VDD and 3.14% on VSS agains
                                             standard cell drops 2%. The SRAMs' joins to
                                             the top's grid were not analysed before the
                                             release.
+Top's ports wired to partition pins         The 4,504 east ports lie on their partitions'
+                                            pins, so the top has no wire on those nets
+                                            and the extraction gives them no parasitics,
+                                            and the sign-off command finds no buffer of
+                                            the top's at 4,506 ports, the partition's own
+                                            buffers standing behind its pins; clk_core
+                                            drives the root clock mux directly (run r13).
 Top's record of figures                     made with ``--record`` on the release run's
                                             database after the run, because the run that
                                             was to record them had not ended when the
