@@ -415,12 +415,13 @@ Level          Share    Limit    Measured from                          Worst dr
 ``mrt_top``    2%       12.6 mV  the M7 straps to its cells, SRAMs and  22.0 mV, 3.14% on VSS, and
                                  the partitions' strap pins             2.96% on VDD, at eight SRAMs
                                                                         (run r24)
-Both added     3%       18.9 mV  the M7 straps to a partition's cells   in the record of run r25
+Both added     3%       18.9 mV  the M7 straps to a partition's cells   not run
 =============  =======  =======  =====================================  ===========================
 
 The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
 SRAM, 56 mW for the 20 SRAMs. The partition drew 8.27 mW on the bench's
-sustained workload and the whole block as the record of run r25 gives it (run r24).
+sustained workload (run r25). The whole block's power was not read out: the top's sign-off runs of r24 and
+r25 did not end.
 
 8 Hand-off views and timing models
 ==================================
@@ -562,7 +563,7 @@ func      Multicycle of 2 (setup) and 1         The partition's timing view refe
           ``clk_chN`` through each partition's  its registers there launch and capture only on
           controller-port pins                  clk_ch edges. The flow checks on each partition
                                                 that every register at that port is on clk_ch
-                                                (297 start points and 565 end points, run r12).
+                                                (297 start points and 565 end points, run r25).
 func      clk_mgmt defined on the output of     The tree builder stops on a generated clock at
           the management clock mux              a register output.
 func      ``rst_core_n`` and ``rst_mgmt_n``     Asynchronous inputs into reset synchronizers.
@@ -596,7 +597,7 @@ Item                                        State
 ==========================================  ==============================================
 Top's timing on the partition's view,       hold misses by 37.2 ps at FF at the controller
 shift mode                                  response inputs, where flat timing passes at
-                                            +3.6 ps (section 8.3, run r25)
+                                            +3.6 ps (section 8.3, run r24)
 Flat timing on the sign-off extraction      the flat check reads the flow's extraction, one
                                             rule set for every corner; the sign-off
                                             command's own, with the maximum RC at SS,
@@ -604,7 +605,7 @@ Flat timing on the sign-off extraction      the flat check reads the flow's extr
                                             by about 21 ps (section 8.3)
 Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
                                             windows, which it draws at random, and found
-                                            nothing there (run r25)
+                                            nothing there (run r24)
 Top's static drop                           2.96% on VDD and 3.14% on VSS against 2%, at
                                             the eight SRAMs of the write-line buffer
                                             (run r24); no standard cell drops 2%

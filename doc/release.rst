@@ -10,9 +10,14 @@ Release 1.0 of Altona-MRT is the CXL.mem request translator at full size, one
 top level ``mrt_top`` with 20 SRAM macros and eight copies of the channel
 partition ``mrt_chan``, in ASAP7 at 1.0 GHz. It holds the design, its
 testbench and checks, its constraints and layout flow, and the documents
-that chip integration needs. The release is **not signed off**: the top's timing through the partition's timing view misses hold in shift mode, and its static drop exceeds its share at eight SRAMs, as section 4 says. The figures of this note
-come from the release run r25, one ``make signoff`` from a clean checkout of
-the tagged commit ``v1.0``, unless another run is named.
+that chip integration needs. The release is **not signed off**: the top's
+timing through the partition's timing view misses hold in shift mode, its
+static drop exceeds its share at eight SRAMs, and its ports wired straight
+to the partitions' pins have neither wire nor buffer of the top's, as
+section 4 says. The figures of this note come from the release run r25, one
+``make signoff`` from a clean checkout of the tagged commit ``v1.0``, whose
+top sign-off run was cut off, and for the top's checks that it did not
+reach from run r24 on the same layout (``runs/r25_release.rst``).
 
 1 Contents
 ==========
@@ -96,10 +101,9 @@ Flat timing, both levels, both modes, SS   setup 0.0 ps, hold +3.6 ps worst (FF)
 and FF
 clk_core insertion and skew, flat          581.7 ps and 52.5 ps at SS, caps 600 and 100 ps
 clk_ch insertion, skew and spread, flat    604.2, 17.7 and 12.7 ps at SS, caps 710, 100 and 100 ps
-IR drop, partition / top / added           0.231% / 2.96% on VDD and 3.14% on VSS, at
-                                           the write-line buffer's SRAMs / in the
-                                           record of run r25
-Power, partition / top                     8.27 mW / in the record of run r25
+IR drop, partition / top                   0.231% / 2.96% on VDD and 3.14% on VSS, at
+                                           the write-line buffer's SRAMs (run r24)
+Power, partition                           8.27 mW on the sustained workload at TT
 Cells, partition / top routed              28,557 / 119,500, taps included
 Scan shift, 2 and 16 chains                every chain flushes
 Four-state reset and clk_ch phase check    passes
@@ -122,8 +126,12 @@ project's own checks passing, signs the design off. The verdicts of release
 Level or check                                      Verdict
 ==================================================  ==========================================
 ``mrt_chan``, sign-off command, whole run           SIGNOFF PASS
-``mrt_top``, sign-off command, whole run            in the record of run r25
-Project's own checks on the routed databases        in the record of run r25
+``mrt_top``, sign-off command, whole run            no verdict: cut off after 70 minutes, every
+                                                    check ended passing; the run of r24 on the
+                                                    same layout misses slack, ir, parasitics and
+                                                    electrical, and did not end either
+Project's own checks on the routed databases        PASS, but the summed IR drop, not run without
+                                                    the top's sign-off report
 ``signoff run --release``                           not run, since the top does not pass
 ==================================================  ==========================================
 
@@ -156,10 +164,10 @@ Top's ports wired to partition pins         The 4,504 east ports lie on their pa
                                             the top's at 4,506 ports, the partition's own
                                             buffers standing behind its pins; clk_core
                                             drives the root clock mux directly (run r13).
-Top's record of figures                     made with ``--record`` on the release run's
-                                            database after the run, because the run that
-                                            was to record them had not ended when the
-                                            release run started (runs/r25).
+Top's record of figures                     not made: no sign-off run of the top ended
+                                            on this layout within the session, its deck
+                                            check taking about 55 minutes and its audit of
+                                            the constraints more than 70 on one core.
 Flat timing on the flow's extraction        The flat check reads the flow's extraction, one
                                             rule set for every corner, and not the sign-off
                                             command's, with the maximum RC at SS and the
