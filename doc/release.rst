@@ -126,10 +126,11 @@ project's own checks passing, signs the design off. The verdicts of release
 Level or check                                      Verdict
 ==================================================  ==========================================
 ``mrt_chan``, sign-off command, whole run           SIGNOFF PASS
-``mrt_top``, sign-off command, whole run            no verdict: cut off after 70 minutes, every
-                                                    check ended passing; the run of r24 on the
-                                                    same layout misses slack, ir, parasitics and
-                                                    electrical, and did not end either
+``mrt_top``, sign-off command, whole run            no verdict: cut off after more than 70
+                                                    minutes, every check ended passing; the run
+                                                    of r24 on the same layout misses slack, ir,
+                                                    parasitics and electrical, and did not end
+                                                    either
 Project's own checks on the routed databases        PASS, but the summed IR drop, not run without
                                                     the top's sign-off report
 ``signoff run --release``                           not run, since the top does not pass

@@ -38,7 +38,7 @@ Top flow, synthesis to GDS                            17 min 8 s
 Top views, three corners one session each             8 min 3 s (the restart)
 Views read back (LEF, Liberty, GDS of both levels)    20 s
 ``mrt_chan`` sign-off run                             13 min 58 s
-``mrt_top`` sign-off run                              cut off after 70 min
+``mrt_top`` sign-off run                              over 70 min, cut off
 Project's own checks                                  3 min 31 s, beside the top's run
 ===================================================  ==========================
 
