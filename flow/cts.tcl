@@ -229,10 +229,85 @@ foreach input $test_inputs {
 odb::dbNet_destroy $waiting_net
 close $report
 
+# ==============================================================
+# Test clock delay ahead of the clock mux
+# ==============================================================
+# The timing view is written from the functional constraints, where the
+# clk_ch registers and mc_clk take the clock through the divider; in
+# shift the test clock passes the mux alone and came 39 ps sooner at SS
+# (run r24), which the view cannot show. Delay cells on the mux's test
+# leg stand in for the divider's clock to output, so that both modes see
+# one latency from the pin. They drive the mux's consensus term too,
+# through which the timing model takes its clk_core to mc_clk arc, so
+# that arc is true in both modes. The timer then infers a clock gating
+# check between the two inputs of that term in the functional mode,
+# which misses hold; the term never sets the output while the select
+# is steady, and sign-off's timing infers no such check there.
+proc ch_leaf_means {} {
+  set_mode func
+  set func [clock_leaves $::clock(divided)]
+  set ch_pins [dict create]
+  dict for {scene latencies} [::clock_arrival::sinks $::clock(divided)] {
+    dict for {pin latency} $latencies { dict set ch_pins [get_full_name $pin] 1 }
+  }
+  set_mode shift
+  set means {}
+  dict for {scene latencies} [::clock_arrival::sinks $::clock(test_source)] {
+    set values {}
+    dict for {pin latency} $latencies {
+      if {[dict exists $ch_pins [get_full_name $pin]]} { lappend values $latency }
+    }
+    if {![llength $values]} {
+      error "cts: no clk_ch register found under $::clock(test_source) at $scene"
+    }
+    set corner [regsub {^[^_]+_} $scene ""]
+    set func_mean [lindex [dict get $func func_$corner] 2]
+    set shift_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $corner [list $func_mean $shift_mean]
+  }
+  set_mode func
+  return $means
+}
+
+set mux_location [$mux getLocation]
+set test_delay_cells {}
+set report [open $level_dir/reports/5_2_cts_test_delay.txt w]
+estimate_parasitics -placement
+set means [ch_leaf_means]
+set first_corner [lindex [dict keys $means] 0]
+set step 0.0
+while 1 {
+  foreach corner [dict keys $means] {
+    lassign [dict get $means $corner] func_mean shift_mean
+    puts $report [format "%d delay cells, %-5s clk_ch leaves: func %.1f ps, shift %.1f ps, apart %.1f ps" \
+      [llength $test_delay_cells] $corner $func_mean $shift_mean [expr {$func_mean - $shift_mean}]]
+  }
+  lassign [dict get $means $first_corner] func_mean shift_mean
+  set apart [expr {$func_mean - $shift_mean}]
+  if {$apart <= $step / 2} { break }
+  if {[llength $test_delay_cells] >= $clock(test_delay_limit)} {
+    error "cts: $clock(test_delay_limit) test clock delay cells leave shift [format %.1f $apart] ps early"
+  }
+  set index [llength $test_delay_cells]
+  set loads [lmap input $test_inputs {format "%s/%s" [[$input getInst] getName] [[$input getMTerm] getName]}]
+  set cell [insert_buffer -buffer_cell $clock(test_delay_cell) -load_pins [get_pins $loads] \
+              -buffer_name clock_test_delay_$index -net_name clock_test_$index \
+              -location [list [expr {[lindex $mux_location 0] / double($dbu)}] [expr {[lindex $mux_location 1] / double($dbu)}]]]
+  lappend test_delay_cells $cell
+  estimate_parasitics -placement
+  set means [ch_leaf_means]
+  lassign [dict get $means $first_corner] func_mean shift_mean
+  set step [expr {$apart - ($func_mean - $shift_mean)}]
+}
+close $report
+
 # Repair leaves the hand-built clock path as it is
 set_dont_touch [get_cells [lmap inst [concat $path_cells $forward_driver] {$inst getName}]]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
+}
+if {[llength $test_delay_cells]} {
+  set_dont_touch $test_delay_cells
 }
 
 # ==============================================================

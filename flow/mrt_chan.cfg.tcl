@@ -165,6 +165,14 @@ set clock(delay_cell)       BUFx4_ASAP7_75t_L
 set clock(ch_after_core)    50
 set clock(delay_limit)      10
 
+# In shift the test clock reaches the clk_ch registers through the mux
+# alone. Buffers on that leg, beside the mux, take the place of the
+# divider's clock to output, so that the clk_ch leaves and mc_clk stand
+# at one latency in both modes (ps at the slow corner).
+set clock(test_source)      clk_scan
+set clock(test_delay_cell)  BUFx2_ASAP7_75t_L
+set clock(test_delay_limit) 6
+
 # Repair after the tree (ps). The port inputs that a register takes
 # directly and the scan paths need hold padding, so the hold buffers (HB)
 # and the SLVT logic cells are free from here on, and hold repair may add
