@@ -368,26 +368,48 @@ module mrt_rob
     read_poison <= slot_poison[issue_pointer[SLOT_W-1:0]];
   end
 
-  // The DRS output register loads through a clock gate, so s2m_drs_ready
-  // reaches one gate enable rather than the load select of every bit
-  logic output_clk;
+  // The DRS output register loads through clock gates, so s2m_drs_ready
+  // reaches a few gate enables rather than the load select of every bit.
+  // Each gate clocks one slice of 16 bits: a gate's latch takes its clock
+  // ahead of the slice's own tree, and with the whole register behind one
+  // gate it stood 95 ps before the port registers' mean at SS, against
+  // 50 ps for a register on a port path.
+  localparam int OUTPUT_SLICE_W = 16;
+  localparam int OUTPUT_SLICES  = LINE_W / OUTPUT_SLICE_W;
+
+  logic                       output_load;
+  logic [LINE_W-1:0]          output_data;
+  logic                       output_poison;
+  logic [OUTPUT_SLICES-1:0]   output_slice_clk;
+  logic                       output_side_clk;
+
+  assign output_load   = load_read | load_line;
+  assign output_data   = read_valid ? (read_miss ? '0 : read_data) : {root_high_data, low_data};
+  assign output_poison = read_valid ? read_poison : (low_poison | root_high_poison);
+
+  for (genvar slice = 0; slice < OUTPUT_SLICES; slice++) begin : g_output_slice
+    mrt_clk_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_en),
+      .gclk        (output_slice_clk[slice])
+    );
+
+    always_ff @(posedge output_slice_clk[slice]) begin
+      s2m_drs_data[slice*OUTPUT_SLICE_W +: OUTPUT_SLICE_W] <= output_data[slice*OUTPUT_SLICE_W +: OUTPUT_SLICE_W];
+    end
+  end
 
   mrt_clk_gate u_output_gate (
     .clk         (clk),
-    .enable      (load_read | load_line),
+    .enable      (output_load),
     .test_enable (scan_en),
-    .gclk        (output_clk)
+    .gclk        (output_side_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    s2m_drs_tag <= host_tag[head_pointer[AHEAD_W-1:0]];
-    if (read_valid) begin
-      s2m_drs_data   <= read_miss ? '0 : read_data;
-      s2m_drs_poison <= read_poison;
-    end else begin
-      s2m_drs_data   <= {root_high_data, low_data};
-      s2m_drs_poison <= low_poison | root_high_poison;
-    end
+  always_ff @(posedge output_side_clk) begin
+    s2m_drs_tag    <= host_tag[head_pointer[AHEAD_W-1:0]];
+    s2m_drs_poison <= output_poison;
   end
 
   assign s2m_drs_valid = drs_valid & ~scan_mode;
