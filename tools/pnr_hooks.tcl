@@ -126,10 +126,17 @@ proc pnr_extract_for_timing {} {
   extract_parasitics -for_timing
 }
 
+# Hold repair pads only the ends short of the margin. By default it also
+# pads ends that meet hold narrowly, for coupling and variation, which
+# no limit asks for: 23,600 of the top's 34,208 hold buffers in r31.
+proc pnr_hold_repair_options {} {
+  return {-hold_missed_only}
+}
+
 # Rounds of repair on extracted wires, each routed and extracted again
 proc pnr_repair_on_routes {setup_margin hold_margin hold_buffers route_options} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -hold_args [list -max_buffer_percent $hold_buffers] -route_args $route_options
+    -hold_args [list -max_buffer_percent $hold_buffers {*}[pnr_hold_repair_options]] -route_args $route_options
 }
 
 # Extraction drops the router's patches, so the markers are mended again
