@@ -294,6 +294,14 @@ proc extract_for_timing {} {
   read_spef $::level_dir/extracted.spef
 }
 
+# Hold repair pads the ends short of their margin and no others
+proc hold_repair_options {} {
+  if {[info commands ::pnr_hold_repair_options] ne ""} {
+    return [::pnr_hold_repair_options]
+  }
+  return {}
+}
+
 # Timing repair on extracted wires, then the changed nets routed again
 proc repair_on_routes {setup_margin hold_margin hold_buffers route_options} {
   if {[info commands ::pnr_repair_on_routes] ne ""} {
@@ -302,7 +310,8 @@ proc repair_on_routes {setup_margin hold_margin hold_buffers route_options} {
   }
   global_route
   global_route -start_incremental
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffers
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffers \
+    {*}[hold_repair_options]
   detailed_placement
   global_route -end_incremental
   detailed_route {*}$route_options
@@ -480,6 +489,20 @@ proc report_scenes {stage} {
   close $summary
 }
 
+# The divided clock's mux stands in a clock gating check that the timer
+# infers between its inputs and that no repair can meet (in shift, where
+# the flow leaves scan_mode free, and at the partition's mux in func as
+# well); its select is steady in every mode. Left in, it kept the routed
+# repair padding ends that met hold, 23,600 buffers in r31, so repair
+# leaves it out.
+proc divided_mux {} {
+  if {![info exists ::clock(divided)]} { return {} }
+  set_mode [lindex $::clock(modes) 0]
+  set clocks [get_clocks -quiet $::clock(divided)]
+  if {![llength $clocks]} { return {} }
+  return [get_cells -of_objects [get_property $clocks sources]]
+}
+
 # Ends whose hold the level cannot mend, named with their reason in the
 # level's settings, are left out of hold repair and timed again for the
 # reports. Ports that the level must hold for longer than their budget
@@ -491,12 +514,19 @@ proc report_scenes {stage} {
 # as their maximum delay. Taking either back also takes the hold side of
 # the constraints' own multicycles, so the constraints are read again
 # after it.
+
 proc hold_repair_exclusions {action} {
-  if {![info exists ::checks(hold_left)] && ![info exists ::checks(hold_extra)] &&
-      ![info exists ::checks(setup_extra)]} { return }
+  set mux [divided_mux]
   set modes [lsort -unique [lmap scene [scene_names] {regsub {_[^_]+$} $scene ""}]]
   foreach mode $modes {
     set_mode $mode
+    if {[llength $mux]} {
+      if {$action eq "leave"} {
+        set_disable_inferred_clock_gating $mux
+      } else {
+        unset_disable_inferred_clock_gating $mux
+      }
+    }
     if {$action eq "leave"} {
       if {[info exists ::checks(hold_left)]} {
         set_false_path -hold -to [get_pins -filter "direction == input" $::checks(hold_left)]

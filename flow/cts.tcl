@@ -329,7 +329,7 @@ set_dont_use $clock(barred)
 estimate_parasitics -placement
 hold_repair_exclusions leave
 repair_timing -setup_margin $clock(setup_margin) -hold_margin $clock(hold_margin) \
-  -max_buffer_percent $clock(hold_buffers)
+  -max_buffer_percent $clock(hold_buffers) {*}[hold_repair_options]
 hold_repair_exclusions restore
 detailed_placement
 check_placement -verbose

@@ -46,6 +46,9 @@ if {![info exists route(design_repair)] || $route(design_repair)} {
   repair_design
 }
 set repair_options [expr {[info exists route(repair_options)] ? $route(repair_options) : {}}]
+if {"-setup" ni $repair_options} {
+  lappend repair_options {*}[hold_repair_options]
+}
 hold_repair_exclusions leave
 repair_timing -setup_margin $route(setup_margin) -hold_margin $route(hold_margin) \
   -max_buffer_percent $clock(hold_buffers) {*}$repair_options
