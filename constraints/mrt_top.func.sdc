@@ -217,8 +217,7 @@ foreach ch_clock $ch_clocks {
 # The flow's port clock check proves on each placed partition that every
 # register at that port is on clk_ch alone.
 foreach ch_clock $ch_clocks {
-  set forward [get_ports mc[string range $ch_clock 6 end]_clk]
-  set partition [get_cells -of_objects [get_pins -of_objects [get_nets [get_name $forward]] -filter "direction == output"]]
+  set partition [get_cells u_chan_[string range $ch_clock 6 end]]
   set port_inputs  [get_pins -of_objects $partition -filter "direction == input && name =~ mc_*"]
   set port_outputs [get_pins -of_objects $partition -filter "direction == output && (name =~ mc_req_* || name =~ mc_rsp_*)"]
   set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $ch_clock]

@@ -19,7 +19,7 @@ def partition_outline(facts, args):
 
 
 def top_outline(facts, args):
-    """Partition column on the east edge, the top region west of it."""
+    """Partition column beside the east strip, the top region west of it."""
     column = macro_lib.partition_column(facts)
     height = facts_lib.snap_up(column["height"], facts["row_height"])
     area = facts["cell_area"] + facts["scan_growth"]
@@ -27,7 +27,8 @@ def top_outline(facts, args):
                     if m["master"] != macro_lib.PARTITION)
     by_area = (area / args.utilization + sram_area) / height
     region = max(by_area, macro_lib.top_region_width(facts))
-    width = facts_lib.snap_up(region + column["width"] + macro_lib.CHANNEL, args.side_step)
+    width = facts_lib.snap_up(region + column["width"] + macro_lib.CHANNEL + args.east_strip,
+                              args.side_step)
     return width, height
 
 
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--site", required=True)
     parser.add_argument("--layout-growth", type=float, default=1.0)
+    parser.add_argument("--east-strip", type=float, default=0.0)
     args = parser.parse_args()
 
     facts = facts_lib.read_json(args.facts)
@@ -49,8 +51,8 @@ def main():
     else:
         core_width, core_height = top_outline(facts, args)
 
-    # The top's partitions stand in the core flush with the die's east
-    # edge, where their controller pins meet the die's own
+    # The top's core reaches the die's east edge, where the rows of the
+    # controller port strip end
     margin = args.core_margin
     east_margin = margin if args.level == macro_lib.PARTITION else 0.0
     die = (0.0, 0.0, core_width + margin + east_margin, core_height + 2 * margin)

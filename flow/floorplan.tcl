@@ -102,7 +102,8 @@ close $facts
 exec $::env(PYTHON) flow/floorplan.py $level_dir/floorplan_facts.json $level_dir/floorplan.tcl \
   --level $level --utilization $floorplan(utilization) --side-step $floorplan(side_step) \
   --core-margin $floorplan(core_margin) --site $floorplan(site) \
-  --layout-growth [expr {[info exists floorplan(layout_growth)] ? $floorplan(layout_growth) : 1.0}] 2>@ stderr
+  --layout-growth [expr {[info exists floorplan(layout_growth)] ? $floorplan(layout_growth) : 1.0}] \
+  --east-strip [expr {[info exists floorplan(east_strip)] ? $floorplan(east_strip) : 0.0}] 2>@ stderr
 source $level_dir/floorplan.tcl
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -112,7 +113,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ==============================================================
 if {[llength $macros]} {
   exec $::env(PYTHON) flow/macros.py $level_dir/floorplan_facts.json $level_dir/floorplan_size.json \
-    $level_dir/macros.tcl --level $level 2>@ stderr
+    $level_dir/macros.tcl --level $level \
+    --east-strip [expr {[info exists floorplan(east_strip)] ? $floorplan(east_strip) : 0.0}] 2>@ stderr
   source $level_dir/macros.tcl
 }
 
@@ -138,29 +140,6 @@ if {[info exists pins(length)]} {
 exec $::env(PYTHON) flow/pins.py $level_dir/floorplan_facts.json $level_dir/floorplan_size.json \
   $level_dir/pins.tcl {*}$pin_options 2>@ stderr
 source $level_dir/pins.tcl
-
-# Ports that lie on a hardened block's pin at the die's edge, where no
-# cell can stand, are wired straight to it, and no repair may buffer them
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || ![llength [$net getITerms]]} { continue }
-  set port_box [$bterm getBBox]
-  set on_pin 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set on_pin 0
-      break
-    }
-    set pin_box [$iterm getBBox]
-    if {[$pin_box xMin] <= [$port_box xMax] && [$port_box xMin] <= [$pin_box xMax] &&
-        [$pin_box yMin] <= [$port_box yMax] && [$port_box yMin] <= [$pin_box yMax]} {
-      set on_pin 1
-    }
-  }
-  if {$on_pin} {
-    $net setDoNotTouch 1
-  }
-}
 
 check_macros floorplan
 

@@ -28,7 +28,8 @@ COLUMNS = [TAG_MASTER, WLINE_MASTER, ROB_MASTER]
 # between the last column and the partitions. The link port's 1,600 nets
 # pass the tag column through the port strip, and each column's pins
 # turn into its channel; at 14 and 6 um both overflowed global routing.
-PORT_STRIP = 20.0
+# The link port strip gave up 3.24 um to the controller port strip.
+PORT_STRIP = 16.76
 PIN_CHANNEL = 9.0
 # The spine keeps every row of the partition column under three quarters
 # of the tracks it can reach (the specification's wire count asks 12.3 um)
@@ -79,19 +80,19 @@ def snap(value, origin, step):
     return origin + round((value - origin) / step) * step
 
 
-def place_top(facts, size):
+def place_top(facts, size, east_strip):
     die_x0, die_y0, die_x1, die_y1 = size["die"]
     core_x0, core_y0, core_x1, core_y1 = size["core"]
     placed = []
 
-    # Partition column, flush with the east edge, channel 0 at the south
+    # Partition column beside the east strip, channel 0 at the south
     parts = by_master(facts, PARTITION)
     pitch = partition_pitch(parts[0])
     first = facts_lib.snap_up(core_y0, PIN_GRID)
     if first + (len(parts) - 1) * pitch + parts[0]["height"] > core_y1:
         raise SystemExit("macros: the partition column does not fit the core")
     for index, part in enumerate(sorted(parts, key=lambda m: natural_key(m["name"]))):
-        x = die_x1 - part["width"]
+        x = die_x1 - east_strip - part["width"]
         y = first + index * pitch
         placed.append({"name": part["name"], "master": part["master"], "x": x, "y": y,
                        "width": part["width"], "height": part["height"], "orient": "R0"})
@@ -147,11 +148,12 @@ def main():
     parser.add_argument("size")
     parser.add_argument("script")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--east-strip", type=float, default=0.0)
     args = parser.parse_args()
 
     facts = facts_lib.read_json(args.facts)
     size = facts_lib.read_json(args.size)
-    placed = place_top(facts, size) if args.level != PARTITION else []
+    placed = place_top(facts, size, args.east_strip) if args.level != PARTITION else []
     facts_lib.write_json(args.script.replace(".tcl", "_placed.json"), placed)
 
     with open(args.script, "w") as out:

@@ -13,6 +13,11 @@ set floorplan(side_step)    1.08
 set floorplan(core_margin)  1.08
 set floorplan(site)         asap7sc7p5t
 set floorplan(corners)      {slow}
+# Rows of the top along the die's east edge, east of the partitions, for
+# a buffer at each controller port: 4,504 ports, about six a micrometre
+# of edge, whose BUFx2 cells fill about a fifth of the strip's rows. The
+# link port strip of the top region gives up that width (um).
+set floorplan(east_strip)   3.24
 
 # ==============================================================
 # Pins
@@ -50,10 +55,15 @@ set pdn(connects)           {{-layers {M1 M2}}
 # channels' M6 straps keep their vias to M7 away from the partitions'
 # own: block, reach west (um), margin (um), column layers, block layers
 set pdn(strap_keepout)      {mrt_chan 3.0 1.0 {M5} {M6}}
-# The rows end 3 um short of the column too. The channels' M6 straps stop
-# 0.5 um short of the east edge, or they end there as supply pins (r12):
-# width (um), layers
-set pdn(east_keepout)       {0.5 {M6}}
+# The rows end 3 um short of the column too. The channels' M6 straps, and
+# the port strip's rows and rails, stop 0.54 um short of the east edge, or
+# they end there as supply pins (r12): width (um), layers
+set pdn(east_keepout)       {0.54 {M1 M2 M6}}
+# Rows of the controller port strip start this far east of the column
+# (um), and one strap pair of their own joins their rails to the
+# channels' M6 straps: layer, width, spacing (um)
+set pdn(east_strip_gap)     0.54
+set pdn(east_strip_straps)  {M5 0.312 0.192}
 set pdn(macro_grids)        {
   partition_grid {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
                  {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
@@ -135,12 +145,6 @@ set scan(port_buffer_pattern) BUF*
 # stitched, as the partitions tie theirs low.
 set checks(bounded_ends)    {{*_sync.stage\[0\]*} */rst_ch_n {scan_out\[*}}
 
-# The partitions' controller response inputs run straight from the die's
-# east edge, where no cell can stand, and their hold in the partition's
-# timing view is the partition's to mend. Hold repair leaves them; the
-# reports still time them.
-set checks(hold_left)       {u_chan_*/mc_rsp_* u_chan_*/mc_req_refuse}
-
 # The link outputs' hold counts from the mean clk_core arrival at the
 # block's registers, which flat is the partitions' (50,000 of 63,000
 # leaves) and through the timing view the top's alone. The top's leaves
@@ -213,12 +217,14 @@ set clock(buffers)          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 set clock(max_skew)         50
 set clock(options)          {-apply_ndr half}
 
-# The SRAM clock pins wait outside the build and then hang on the leaf
-# net of the register tree nearest each pin, so the tree builder puts
-# them on no tree of their own ahead of the registers.
+# The SRAM clock pins wait outside the build and then each takes a copy
+# of the register tree's nearest leaf buffer, placed this far west of the
+# pin (um), so the tree builder puts them on no tree of their own ahead
+# of the registers.
 set clock(sram_masters)     {fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64}
 set clock(sram_clock_pins)  {clk wclk rclk}
 set clock(sram_leaf_buffer) BUFx12f_ASAP7_75t_L
+set clock(sram_leaf_reach)  3.0
 
 # Partition trunk: a binary tree of LVT inverters from the root mux along
 # the west edge of the partition column, balanced by its shape, one level
@@ -231,6 +237,7 @@ set clock(block_clocks)     {clk_ch*}
 set clock(trunk_buffers)    {INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L}
 set clock(trunk_entry_buffer) BUFx16f_ASAP7_75t_L
 set clock(root_buffer)      BUFx16f_ASAP7_75t_L
+set clock(port_buffer)      BUFx4_ASAP7_75t_L
 set clock(trunk_leaf_pins)  2
 set clock(trunk_offset)     4.0
 # Inverters keep each driven branch of the trunk under 60 um: about

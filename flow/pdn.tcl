@@ -11,30 +11,40 @@ read_db $level_dir/1_floorplan.odb
 # ==============================================================
 # The rows end 3 um short of the column of hardened blocks: the channels
 # between the blocks are for routing, and cells there would want rails
-# up to the die's east edge
+# up to the die's east edge.
+set strip_x {}
 if {[info exists pdn(strap_keepout)]} {
   lassign $pdn(strap_keepout) master width
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set column_x {}
+  set column_east {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
       lappend column_x [[$inst getBBox] xMin]
+      lappend column_east [[$inst getBBox] xMax]
     }
   }
   if {[llength $column_x]} {
-    set cut_x [expr {[tcl::mathfunc::min {*}$column_x] - round($width * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set cut_x [expr {[tcl::mathfunc::min {*}$column_x] - round($width * $dbu)}]
+    set strip_x [expr {[tcl::mathfunc::max {*}$column_east] + round($pdn(east_strip_gap) * $dbu)}]
+    set strip_end [expr {[[$block getDieArea] xMax] - round([lindex $pdn(east_keepout) 0] * $dbu)}]
+    set strip_rows {}
     foreach row [$block getRows] {
       if {[[$row getBBox] xMax] <= $cut_x} { continue }
       lassign [$row getOrigin] x y
-      set sites [expr {($cut_x - $x) / [$row getSpacing]}]
+      set spacing [$row getSpacing]
+      set sites [expr {($cut_x - $x) / $spacing}]
       set name [$row getName]
       set site [$row getSite]
       set orient [$row getOrient]
-      set spacing [$row getSpacing]
       odb::dbRow_destroy $row
       if {$sites > 0} {
         odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
       }
+      set strip_start [expr {$x + (($strip_x - $x + $spacing - 1) / $spacing) * $spacing}]
+      lappend strip_rows [list ${name}_strip $site $strip_start $y $orient \
+                            [expr {($strip_end - $strip_start) / $spacing}] $spacing]
     }
   }
 }
@@ -45,6 +55,24 @@ if {[info exists pdn(strap_keepout)]} {
 tapcell -distance $taps(distance) \
   -tapcell_master $taps(cell) -endcap_master $taps(cell) \
   -halo_width_x $taps(halo) -halo_width_y $taps(halo)
+
+# East of the column, rows begin again for the controller port strip,
+# after the taps, whose halo would cut them to their last micrometre, and
+# end short of the die's edge, where the supply pins are the top
+# layer's alone. Each takes a tap at its east end.
+if {$strip_x ne ""} {
+  set tap_master [[ord::get_db] findMaster $taps(cell)]
+  foreach strip_row $strip_rows {
+    lassign $strip_row name site x y orient sites spacing
+    if {$sites <= 0} { continue }
+    set row [odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing]
+    set row_box [$row getBBox]
+    set tap [odb::dbInst_create $block $tap_master ${name}_tap]
+    $tap setOrient $orient
+    $tap setLocation [expr {[$row_box xMax] - [$tap_master getWidth]}] [$row_box yMin]
+    $tap setPlacementStatus LOCKED
+  }
+}
 
 # ==============================================================
 # Supply nets
@@ -64,6 +92,18 @@ foreach strap $pdn(straps) {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset {*}$pdn(strap_options)
+}
+
+# The port strip's rails join a pair of straps of its own in the middle
+# of the strip, which the channels' M6 straps cross
+if {$strip_x ne ""} {
+  lassign $pdn(east_strip_straps) layer width spacing
+  set core [[ord::get_db_block] getCoreArea]
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {($strip_x + [$die xMax]) / 2.0}]
+  set offset [expr {($middle - [$core xMin]) / $dbu - $width - $spacing / 2.0}]
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing \
+    -pitch [expr {2 * ($width + $spacing)}] -offset $offset -number_of_straps 1
 }
 foreach connect $pdn(connects) {
   add_pdn_connect -grid core_grid {*}$connect
@@ -99,9 +139,10 @@ if {[info exists pdn(strap_keepout)]} {
     set reach [expr {round($width * $dbu)}]
     set apart [expr {round($margin * $dbu)}]
     set x0 [expr {[tcl::mathfunc::min {*}[lmap box $blocks {$box xMin}]] - $reach}]
+    set x1 [tcl::mathfunc::max {*}[lmap box $blocks {$box xMax}]]
     foreach layer $column_layers {
       lappend keepouts [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
-        $x0 [$die yMin] [$die xMax] [$die yMax]]
+        $x0 [$die yMin] $x1 [$die yMax]]
     }
     foreach box $blocks {
       foreach layer $block_layers {

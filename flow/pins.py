@@ -88,14 +88,6 @@ def partition_pins(facts, size, args, straps):
     return placed, taken
 
 
-# Ports that lie exactly on a hardened block's pin, on the outer half of
-# its shape: centre x and y, width and height (um). The router sees the
-# block's pin there, so a port moved to the nearest free track would leave
-# the edge, and a port as long as the pin would touch the block's own
-# wires at the pin's inner end.
-EXACT = {}
-
-
 def top_pins(facts, size, args, straps, macros):
     ports = facts["ports"]
     taken = set()
@@ -119,7 +111,8 @@ def top_pins(facts, size, args, straps, macros):
     placed += [("north",) + p for p in north_edge.place(management, core[0] + args.edge_margin,
                                                         region_end - args.edge_margin)]
 
-    # East: each partition's controller pins continue straight to the die edge
+    # East: each controller port at the height and on the layer of its
+    # partition's pin, across the port strip
     shapes = facts["macro_pins"].get(macro_lib.PARTITION, [])
     for macro in macros:
         if macro["master"] != macro_lib.PARTITION:
@@ -134,9 +127,6 @@ def top_pins(facts, size, args, straps, macros):
             taken.add(name)
             y = macro["y"] + (shape["y0"] + shape["y1"]) / 2
             placed.append(("east", name, shape["layer"], round(y, 4)))
-            length = (shape["x1"] - shape["x0"]) / 2
-            EXACT[name] = (macro["x"] + shape["x1"] - length / 2, y,
-                           length, shape["y1"] - shape["y0"])
     return placed, taken
 
 
@@ -213,11 +203,6 @@ def main():
                 x, y = fixed[side], position
             else:
                 x, y = position, fixed[side]
-            if name in EXACT:
-                x, y, width, height = EXACT[name]
-                out.write(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                          f"-location {{{x:.4f} {y:.4f}}} -pin_size {{{width:.3f} {height:.3f}}}\n")
-                continue
             size = ""
             if args.pin_length and side in ("west", "east"):
                 size = f"-pin_size {{{args.pin_length:.3f} {facts_lib.WIDTH[layer]:.3f}}} "

@@ -61,6 +61,13 @@ if {$root_mux eq ""} {
 }
 set root_net [output_net $root_mux]
 
+# The clk_core port meets a buffer beside the root mux, as every other
+# switching port meets one; its delay is part of the root path
+set port_buffer [insert_buffer -buffer_cell $clock(port_buffer) -net [get_nets [$port_net getName]] \
+                   -buffer_name clock_port_buffer -net_name clock_port \
+                   -location [lmap value [$root_mux getLocation] {expr {$value / double($dbu)}}]]
+set port_buffer [$block findInst [get_full_name $port_buffer]]
+
 # A strong buffer beside the mux drives the trees, so that the mux drives
 # one pin
 set root_buffer [insert_buffer -buffer_cell $clock(root_buffer) -net [get_nets [$root_net getName]] \
@@ -504,9 +511,12 @@ while {$core - $mgmt > $step / 2} {
 # ==============================================================
 # SRAM clock pins on the register tree
 # ==============================================================
-# Each takes the leaf net nearest it whose path from the root mux holds
-# no clock gate and that no other SRAM clock pin has taken, so that no
-# leaf net carries the load of two
+# Each takes a copy of the leaf buffer nearest it whose path from the
+# root mux holds no clock gate, on that leaf's input and beside the pin,
+# so that it stands at the leaves' level. Hung on the leaf nets
+# themselves, the SRAM pins lengthened and loaded them, and the
+# registers there saw 89 ps of clock slew at SS (69.7 ps at TT, against
+# 60 at typical) in r24.
 proc ungated {inst} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set inputs [signal_inputs $inst]
@@ -529,14 +539,14 @@ foreach pin [all_registers -rise_clock [get_clocks $clock(source)] -edge_trigger
     dict set leaves $leaf [ungated $leaf]
   }
 }
-set sram_leaves 0
-set taken {}
+set sram_leaves {}
+set sram_master [$db findMaster $clock(sram_leaf_buffer)]
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set best {}
   set best_distance Inf
   dict for {leaf open} $leaves {
-    if {!$open || [dict exists $taken $leaf]} { continue }
+    if {!$open} { continue }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$distance < $best_distance} {
@@ -547,23 +557,27 @@ foreach iterm $sram_pins {
   if {$best eq ""} {
     error "cts: the register tree has no ungated leaf for [[$iterm getInst] getName]"
   }
-  move_pins [list $iterm] [output_net $best]
-  dict set taken $best 1
-  incr sram_leaves
-}
-
-# An SRAM clock pin loads its leaf as much as a dozen registers, so the
-# leaf's driver is made stronger, or its registers and the SRAM come up
-# to 60 ps after the others (r19)
-dict for {leaf open} $taken {
-  $leaf swapMaster [$db findMaster $clock(sram_leaf_buffer)]
+  set index [llength $sram_leaves]
+  set copy [odb::dbInst_create $block $sram_master clock_sram_leaf_$index]
+  set leaf_input [lindex [signal_inputs $best] 0]
+  [$copy findITerm [[$leaf_input getMTerm] getName]] connect [$leaf_input getNet]
+  set copy_net [odb::dbNet_create $block clock_sram_$index]
+  $copy_net setSigType CLOCK
+  foreach copy_iterm [$copy getITerms] {
+    if {[$copy_iterm isOutputSignal]} { $copy_iterm connect $copy_net }
+  }
+  move_pins [list $iterm] $copy_net
+  $copy setLocation [expr {[$box xMin] - round($clock(sram_leaf_reach) * $dbu)}] [$box yMin]
+  $copy setPlacementStatus PLACED
+  lappend sram_leaves [$copy getName]
 }
 odb::dbNet_destroy $sram_waiting
-puts $report "SRAM clock pins on register leaf nets: $sram_leaves"
+puts $report "SRAM clock pins on leaf copies: [llength $sram_leaves]"
 close $report
 
 # Repair leaves the hand-built clock path as it is
-set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $root_buffer $forward_driver] {$inst getName}] $trunk_cells]]
+set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $port_buffer $root_buffer $forward_driver] {$inst getName}] \
+                             $trunk_cells $sram_leaves]]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
 }
@@ -588,7 +602,7 @@ estimate_parasitics -placement
 report_scenes 5_2_cts_tree
 hold_repair_exclusions leave
 repair_timing -setup_margin $clock(setup_margin) -hold_margin $clock(hold_margin) \
-  -max_buffer_percent $clock(hold_buffers)
+  -max_buffer_percent $clock(hold_buffers) {*}[hold_repair_options]
 hold_repair_exclusions restore
 detailed_placement
 check_placement -verbose

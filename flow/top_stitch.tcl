@@ -341,41 +341,12 @@ close $order_file
 # ==============================================================
 # A buffer stands between every switching port and the logic. Ports held
 # by case analysis are left out by the repair, so they get theirs here.
-# The controller ports run straight from the partitions' own buffered
-# pins on the die's east edge, where no cell can stand, so they stay
-# out of it.
-set feedthroughs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || ![llength [$net getITerms]]} { continue }
-
-  # The scan inputs cross the die to their partitions, so repair may
-  # buffer them
-  if {[$bterm getName] in $scan(inputs)} { continue }
-  set direct 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { set direct 0 }
-  }
-  if {$direct} {
-    lappend feedthroughs $bterm $net
-    $net setDoNotTouch 0
-    $bterm disconnect
-  }
-}
+# The controller ports' buffers stand in the east strip, between the die
+# edge and the partitions' pins, whose rows placement left empty.
 buffer_ports -inputs -outputs
-foreach {bterm net} $feedthroughs {
-  $bterm connect $net
-}
-
-# No later repair may put a cell on them either
-foreach {bterm net} $feedthroughs {
-  $net setDoNotTouch 1
-}
-puts $report "ports wired straight to partition pins: [expr {[llength $feedthroughs] / 2}]"
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $scan(clock_ports)} { continue }
-  if {[dict exists $feedthroughs $bterm]} { continue }
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]

@@ -45,6 +45,7 @@ CLOCK_PORTS = ("clk_core", "clk_scan")
 CLOCK_OFFSET_LIMIT = 3.0
 NORTH_PREFIXES = ("mgmt_", "rst_", "scan_")
 EAST_PORT = re.compile(r"^mc(\d+)_")
+PORT_BUFFER = re.compile(r"^(BUF|HB)")
 SRAM_MASTER = re.compile(r"^(fakeregfile|fakeram7)")
 
 # Kit views, read in place
@@ -1282,6 +1283,40 @@ def check_partition(report, design, library, settings, config):
     check_scan(report, PARTITION, design, library, settings, config)
 
 
+def check_port_strip(report, design, library, east, column_east):
+    """Each controller port's net meets one buffer of the top, placed in
+    the strip between the partition column and the die's east edge."""
+    if "NETS" not in design.sections:
+        report.add(False, "east port buffers in the strip", "the DEF has no NETS section")
+        return
+    port_nets = {}
+    for net_name, net in design.nets.items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN" and pin in east:
+                port_nets[pin] = net_name
+    unbuffered = []
+    outside = []
+    for name in east:
+        net_name = port_nets.get(name)
+        connections = design.nets[net_name]["connections"] if net_name in design.nets else []
+        cells = [instance for instance, _ in connections if instance != "PIN"]
+        buffers = [c for c in cells if c in design.components
+                   and PORT_BUFFER.match(design.components[c].master)]
+        if net_name is None or len(cells) != 1 or len(buffers) != 1:
+            unbuffered.append(name)
+            continue
+        box = component_box(library, design, design.components[buffers[0]])
+        if box[0] < column_east:
+            outside.append(name)
+    figure = (f"{len(east) - len(unbuffered) - len(outside)} of {len(east)} mcN_ ports meet one buffer "
+              f"east of the column at {design.um(column_east):.3f} um")
+    if unbuffered:
+        figure += f"; without one buffer alone: {examples(unbuffered)}"
+    if outside:
+        figure += f"; buffer west of the strip: {examples(outside)}"
+    report.add(bool(east) and not unbuffered and not outside, "east port buffers in the strip", figure)
+
+
 def check_top(report, design, library, settings, config):
     die = design.die
     _, row_height = design.site_size(design.rows[0]["site"]) if design.rows else (0, 0)
@@ -1312,15 +1347,21 @@ def check_top(report, design, library, settings, config):
         return
     lefts = {box[0] for _, box in parts}
     rights = {box[2] for _, box in parts}
+    strip_text = settings.get("floorplan(east_strip)")
+    if strip_text is None:
+        report.add(False, "partition column", "floorplan(east_strip) is not set")
+        return
+    column_east = die[2] - round(float(strip_text) * design.dbu)
     ordered = [c.name for c, _ in sorted(parts, key=lambda p: p[1][1])]
     figure = (f"{PARTITION_COUNT} partitions, west sides at "
               f"{', '.join(f'{design.um(x):.3f}' for x in sorted(lefts))} um, east sides at "
-              f"{', '.join(f'{design.um(x):.3f}' for x in sorted(rights))} um (die east {design.um(die[2]):.3f}), "
+              f"{', '.join(f'{design.um(x):.3f}' for x in sorted(rights))} um (die east {design.um(die[2]):.3f}"
+              f" less the port strip, {design.um(column_east):.3f}), "
               f"south to north {', '.join(name.rsplit('_', 1)[1] for name in ordered)}, "
               f"orientations {', '.join(sorted({c.orient for c, _ in parts}))}")
     in_order = ordered == [PARTITION_NAME.format(i) for i in range(PARTITION_COUNT)]
     upright = all(c.orient in PARTITION_ORIENTS for c, _ in parts)
-    report.add(len(lefts) == 1 and rights == {die[2]} and in_order and upright, "partition column", figure)
+    report.add(len(lefts) == 1 and rights == {column_east} and in_order and upright, "partition column", figure)
 
     squares = [abs((box[2] - box[0]) - (box[3] - box[1])) for _, box in parts]
     width = parts[0][1][2] - parts[0][1][0]
@@ -1385,6 +1426,7 @@ def check_top(report, design, library, settings, config):
     report.add(bool(east) and not astray, "east ports by their partition",
                f"{len(east) - len(astray)} of {len(east)} mcN_ pins within u_chan_N's height"
                + (f"; elsewhere: {examples(astray)}" if astray else ""))
+    check_port_strip(report, design, library, east, column_east)
     check_unplanned(report, pins, planned)
     check_pin_spacing(report, design, pins)
 
