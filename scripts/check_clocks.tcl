@@ -135,6 +135,7 @@ proc judge {value limit} {
 # ==============================================================
 puts ""
 puts "clock arrivals of $flat_top, mode $flat_mode, corner $flat_corner, from the clock port, midway between early and late"
+puts [join $flat_parasitics_lines "\n"]
 puts [format "  leaves: %d register and %d SRAM clock pins; left out %d divider and %d latch clock pins" \
   $register_leaves $macro_leaves [llength $dividers] $latches]
 foreach pin $dividers {

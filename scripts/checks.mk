@@ -58,13 +58,37 @@ DIVIDERS           := *divider_state*
 # bound, which ends at the partition's pin.
 FLAT_BOUNDED_ENDS  := *_sync.stage\[0\]*
 
+# Parasitics of both levels: the flow's extraction (flow), for quick
+# runs, or the files that the sign-off runs of both levels extracted
+# afresh (signoff), which make signoff reads. The sign-off run's report
+# must be of the same final DEF.
+FLAT_PARASITICS      ?= flow
+SIGNOFF_DIR_mrt_top  ?= $(BUILD)/signoff/mrt_top
+SIGNOFF_DIR_mrt_chan ?= $(BUILD)/signoff/mrt_chan
+SIGNOFF_CORNER_slow  := SS
+SIGNOFF_CORNER_fast  := FF
+
+ifeq ($(filter flow signoff,$(FLAT_PARASITICS)),)
+$(error FLAT_PARASITICS is flow or signoff, not '$(FLAT_PARASITICS)')
+endif
+
+# $(call flat_spef,LEVEL,CORNER) and the run report that goes with it
+flat_spef_flow      = $(FINAL_DIR_$(1))/6_final_$(2).spef
+flat_spef_signoff   = $(SIGNOFF_DIR_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+flat_spef           = $(or $(SPEF_$(1)_$(2)),$(call flat_spef_$(FLAT_PARASITICS),$(1),$(2)))
+flat_spef_report    = $(if $(filter signoff,$(FLAT_PARASITICS)),$(SIGNOFF_DIR_$(1))/report.json)
+
 # $(call flat_env,LEVEL,MODE,CORNER)
 flat_env = FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
-  FLAT_TOP_NETLIST=$(FINAL_DIR_$(1))/6_final.v FLAT_TOP_SPEF=$(FINAL_DIR_$(1))/6_final_$(3).spef \
+  FLAT_TOP_NETLIST=$(FINAL_DIR_$(1))/6_final.v FLAT_PARASITICS=$(FLAT_PARASITICS) \
+  FLAT_TOP_SPEF=$(call flat_spef,$(1),$(3)) FLAT_TOP_REPORT=$(call flat_spef_report,$(1)) \
+  FLAT_TOP_DEF=$(FINAL_DIR_$(1))/6_final.def FLAT_TOP_FILL_SPEF=$(call flat_spef_flow,$(1),$(3)) \
+  FLAT_LACKING=$(CHECKS_OUT)/lacking_parasitics_$(1)_$(3).txt \
   FLAT_SDC=$(SDC_$(1)_$(2)) FLAT_MACRO_LIBS="$(SRAM_LIBS)" \
   FLAT_BLOCK=$(FLAT_BLOCK_$(1)) FLAT_BLOCK_COUNT=8 \
   FLAT_BLOCK_NETLIST=$(FINAL_DIR_$(PARTITION))/6_final.v \
-  FLAT_BLOCK_SPEF=$(FINAL_DIR_$(PARTITION))/6_final_$(3).spef \
+  FLAT_BLOCK_SPEF=$(call flat_spef,$(PARTITION),$(3)) FLAT_BLOCK_REPORT=$(call flat_spef_report,$(PARTITION)) \
+  FLAT_BLOCK_DEF=$(FINAL_DIR_$(PARTITION))/6_final.def \
   FLAT_BLOCK_DIVIDED=$(DIVIDED_$(2)) FLAT_BLOCK_DIVIDER='$(DIVIDERS)' FLAT_BLOCK_MASTER=clk_core \
   FLAT_BOUNDED_ENDS='$(FLAT_BOUNDED_ENDS)'
 

@@ -60,22 +60,176 @@ if {$flat_block ne ""} {
 # ==============================================================
 # Parasitics
 # ==============================================================
-# The top's file, then the partition's file once for each instance
-read_spef [flat_input $::env(FLAT_TOP_SPEF)]
+# The flow's own extraction of each level, or the files that the sign-off
+# command extracted afresh with its own settings. Both levels are read
+# from one source; a missing file fails, with no fall-back to the other.
+set flat_parasitics $::env(FLAT_PARASITICS)
+if {$flat_parasitics ni {flow signoff}} {
+  puts "FAIL input: parasitics source $flat_parasitics is neither flow nor signoff"
+  exit 1
+}
+set top_spef [flat_input $::env(FLAT_TOP_SPEF)]
+set block_spef [expr {$flat_block eq "" ? "" : [flat_input $::env(FLAT_BLOCK_SPEF)]}]
+
+# A sign-off extraction must be of the routed database that the flat
+# design reads: its run's report names the level's final DEF by hash
+proc flat_extracted_from {report def} {
+  set channel [open [flat_input $report] r]
+  set text [read $channel]
+  close $channel
+  set hash [lindex [exec sha256sum [flat_input $def]] 0]
+  if {![regexp {"inputs"\s*:\s*\{([^\}]*)\}} $text -> inputs] || ![string match "*\"$hash\"*" $inputs]} {
+    puts "FAIL input: $report is of another layout than $def"
+    exit 1
+  }
+  if {![regexp {"parasitics"\s*:\s*\{\s*"status"\s*:\s*"(pass|fail|open)"} $text]} {
+    puts "FAIL input: $report holds no ended parasitics check"
+    exit 1
+  }
+}
+if {$flat_parasitics eq "signoff"} {
+  flat_extracted_from $::env(FLAT_TOP_REPORT) $::env(FLAT_TOP_DEF)
+  if {$flat_block ne ""} {
+    flat_extracted_from $::env(FLAT_BLOCK_REPORT) $::env(FLAT_BLOCK_DEF)
+  }
+}
+
+# Names of the nets that a SPEF file holds, with the escapes taken out.
+# A file of another design, or one that ends inside a net, fails.
+proc spef_net_names {path design} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*DESIGN "([^"]*)"} [string range $text 0 4095] -> found] || $found ne $design} {
+    puts "FAIL input: $path is not a SPEF file of $design"
+    exit 1
+  }
+
+  # The name map, once its escapes are out, is a list of index and name
+  set map {}
+  set start [string first "\n*NAME_MAP\n" $text]
+  if {$start >= 0} {
+    set start [expr {$start + 11}]
+    set end [string first "\n\n" $text $start]
+    set map [string map {\\ {} \n { }} [string range $text $start $end]]
+  }
+
+  set nets [regexp -all -inline {\n\*D_NET (\S+) } $text]
+  set ends [regexp -all {\n\*END\s*\n} $text]
+  if {![llength $nets] || $ends != [llength $nets] / 2} {
+    puts "FAIL input: $path ends inside a net ([expr {[llength $nets] / 2}] nets, $ends ends)"
+    exit 1
+  }
+  set held {}
+  foreach {- name} $nets {
+    if {[dict exists $map $name]} {
+      dict set held [dict get $map $name] 1
+    } else {
+      dict set held [string map {\\ {}} $name] 1
+    }
+  }
+  return $held
+}
+
+# The top's loaded nets that its file lacks. A net that joins ports
+# straight to partition pins has no wire of the top where the port lies
+# on the pin. Both kinds are listed, counted and faults. The timer would
+# stop at such a net, or take it as a wire of no length, so each takes
+# the top's part of the flow's extraction, and the report says so.
+set top_spef_nets [spef_net_names $top_spef $flat_top]
+if {$flat_block ne ""} {
+  spef_net_names $block_spef $flat_block
+}
+set top_nets 0
+set unwired {}
+set unextracted {}
+set lacking_names {}
+foreach net [get_nets *] {
+  set pins [get_pins -quiet -of_objects $net]
+  set ports [get_ports -quiet -of_objects $net]
+  set loaded [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+                    [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  if {!$loaded || [llength $pins] + [llength $ports] < 2} { continue }
+  incr top_nets
+  set name [get_full_name $net]
+  if {[dict exists $top_spef_nets [string map {\\ {}} $name]]} { continue }
+  set masters [lsort -unique [lmap cell [get_cells -quiet -of_objects $pins] {get_property $cell ref_name}]]
+  if {[llength $ports] && $flat_block ne "" && $masters eq [list $flat_block]} {
+    lappend unwired $name
+  } else {
+    lappend unextracted $name
+  }
+  dict set lacking_names $name 1
+  foreach pin $pins {
+    dict set lacking_names [get_full_name $pin] 1
+  }
+}
+set lacking [expr {[llength $unwired] + [llength $unextracted]}]
+
+set lacking_file [open $::env(FLAT_LACKING) w]
+puts $lacking_file "# loaded nets of $flat_top that $top_spef lacks ($flat_parasitics extraction)"
+foreach name $unwired { puts $lacking_file "$name port to partition pin" }
+foreach name $unextracted { puts $lacking_file "$name other" }
+close $lacking_file
+
+if {[llength $unwired]} {
+  lappend flat_faults "[llength $unwired] nets from ports straight to partition pins lack the top's parasitics, such as [lrange $unwired 0 2]"
+}
+if {[llength $unextracted]} {
+  lappend flat_faults "[llength $unextracted] other loaded nets lack the top's parasitics, such as [lrange $unextracted 0 2]"
+}
+
+# The top's file, then the partition's file once for each instance. A
+# later file replaces the nets that it holds, and a partition's file adds
+# the part of each net inside the instance.
+set fill_spef ""
+if {$lacking && $flat_parasitics eq "signoff"} {
+  set fill_spef [flat_input $::env(FLAT_TOP_FILL_SPEF)]
+  read_spef $fill_spef
+}
+read_spef $top_spef
 foreach instance $flat_instances {
-  read_spef -path $instance [flat_input $::env(FLAT_BLOCK_SPEF)]
+  read_spef -path $instance $block_spef
+}
+
+# The source, the files and the nets that the top's file lacks, for the
+# head of each report
+set flat_parasitics_lines [list \
+  [format "  %-22s %s extraction" parasitics $flat_parasitics] \
+  [format "  %-22s %s, %d loaded nets" "top's file" $top_spef $top_nets] \
+  [format "  %-22s %d (%d from ports straight to partition pins), listed in %s" \
+    "nets it lacks" $lacking [llength $unwired] $::env(FLAT_LACKING)]]
+if {$fill_spef ne ""} {
+  lappend flat_parasitics_lines [format "  %-22s %s" "taken for those from" $fill_spef]
+}
+if {$flat_block ne ""} {
+  lappend flat_parasitics_lines \
+    [format "  %-22s %s, read for each of %d instances" "partition's file" $block_spef [llength $flat_instances]]
 }
 
 # Every driver with a load is annotated. Drivers of unloaded nets (tie
-# cells, unused macro outputs) are counted apart.
+# cells, unused macro outputs) are counted apart. A partition's net takes
+# the name of the pin by which it leaves, and where the top's file lacks
+# the net outside, it is counted once, above.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unloaded_drivers 0
 set unannotated {}
 foreach line [split $annotation "\n"] {
   if {![regexp {^\s*(\S+/\S+)\s*$} $line -> name]} { continue }
   set net [get_nets -quiet -of_objects [get_pins $name]]
-  if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
-                         [llength [get_ports -quiet -of_objects $net]])} {
+  if {![llength $net]} {
+    incr unloaded_drivers
+    continue
+  }
+  set net_name [get_full_name $net]
+  if {[dict exists $lacking_names $net_name]} { continue }
+  set loaded [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  if {!$loaded && [string first / $net_name] < 0} {
+    set loaded [llength [get_ports -quiet -of_objects $net]]
+  } elseif {!$loaded} {
+    set loaded [llength [get_pins -quiet -filter "is_hierarchical == 1" $net_name]]
+  }
+  if {$loaded} {
     lappend unannotated $name
   } else {
     incr unloaded_drivers

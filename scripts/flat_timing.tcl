@@ -98,7 +98,12 @@ if {abs($setup_wns) > 1e20 || abs($hold_wns) > 1e20} {
   lappend flat_faults "no timed path"
 }
 
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $report_file
+set report [open $report_file w]
+puts $report "flat timing of $flat_top, mode $flat_mode, corner $flat_corner"
+puts $report [join $flat_parasitics_lines "\n"]
+puts $report ""
+close $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report_file
 
 # ==============================================================
@@ -150,7 +155,8 @@ set block_text [expr {$flat_block eq "" ? "none" : "[llength $flat_instances] in
 puts ""
 puts "flat timing of $flat_top, mode $flat_mode, corner $flat_corner"
 puts [format "  %-22s %s" partitions $block_text]
-puts [format "  %-22s %d loaded drivers unannotated, %d unloaded drivers left out" parasitics [llength $unannotated] $unloaded_drivers]
+puts [join $flat_parasitics_lines "\n"]
+puts [format "  %-22s %d loaded drivers unannotated, %d unloaded drivers left out" annotation [llength $unannotated] $unloaded_drivers]
 puts [format "  %-22s %d clock pins, %d without a clock" registers [llength $clock_pins] [llength $unclocked]]
 puts [format "  %-22s %d unconstrained, %d clock outputs and %d bounded ends left out" endpoints \
   [expr {[llength $open_ends] + $clock_outputs + $bounded}] $clock_outputs $bounded]
