@@ -232,6 +232,15 @@ check-clocks-bad:
 	@$(call expect_fail,$@,$(MAKE) --no-print-directory check-clocks-mrt_chan FLAT_CORNERS=slow \
 	  SDC_mrt_chan_func=tests/cases/clock_late_source.sdc,insertion .* FAIL$$)
 
+# The partition's sign-off extraction cut off inside a net, halfway
+FLAT_CUT_SPEF := $(CHECKS_OUT)/flat_parasitics_cut.spef
+check-flat-parasitics-bad:
+	@mkdir -p $(CHECKS_OUT)
+	@spef=$(call flat_spef_signoff,mrt_chan,slow); \
+	awk -v half=$$(( $$(wc -l < $$spef) / 2 )) '{ print } NR > half && /^\*CONN/ { exit }' $$spef > $(FLAT_CUT_SPEF)
+	@$(call expect_fail,$@,$(MAKE) --no-print-directory check-flat-timing-mrt_chan FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_PARASITICS=signoff SPEF_mrt_chan_slow=$(FLAT_CUT_SPEF),^FAIL input: .* ends inside a net)
+
 # A top whose drop at one partition's pins uses up the whole limit
 check-ir-bad:
 	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
@@ -255,8 +264,8 @@ check-floorplan-cell-bad:
 	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
 	  --def tests/cases/floorplan_cell_on_sram.def,^FAIL  cells clear of macros .*stray_inverter on .*stray_buffer in the keep-out)
 
-check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad \
-                  check-floorplan-sram-bad check-floorplan-cell-bad
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-flat-parasitics-bad check-ir-bad \
+                  check-abstract-bad check-floorplan-sram-bad check-floorplan-cell-bad
 
-.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad check-floorplan-sram-bad \
-        check-floorplan-cell-bad check-bad-inputs
+.PHONY: check-flat-timing-bad check-clocks-bad check-flat-parasitics-bad check-ir-bad check-abstract-bad \
+        check-floorplan-sram-bad check-floorplan-cell-bad check-bad-inputs
