@@ -129,7 +129,8 @@ views-readback:
 	$(PYTHON) flow/views_readback.py $(BUILD)/mrt_top/6_final.gds --top mrt_top --def $(BUILD)/mrt_top/6_final.def
 
 # The project's own checks read both levels' routed files and sign-off
-# reports. Every check runs, and the target fails if any of them failed.
+# reports, and the flat checks the parasitics that the sign-off runs
+# extracted. Every check runs, and the target fails if any of them failed.
 ROUTED_CHECKS := check-flat-timing check-clocks check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
                  check-floorplan-mrt_chan check-floorplan-mrt_top check-vt-mrt_chan check-vt-mrt_top
 
@@ -138,7 +139,8 @@ signoff: views
 	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan || status=1; \
 	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top || status=1; \
 	$(MAKE) -k $(ROUTED_CHECKS) CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/6_final.def \
-	  CHECK_DEF_mrt_top=$(BUILD)/mrt_top/6_final.def || status=1; \
+	  CHECK_DEF_mrt_top=$(BUILD)/mrt_top/6_final.def FLAT_PARASITICS=signoff \
+	  SIGNOFF_DIR_mrt_chan=$(SIGNOFF_OUT)/mrt_chan SIGNOFF_DIR_mrt_top=$(SIGNOFF_OUT)/mrt_top || status=1; \
 	exit $$status
 
 # ==============================================================
