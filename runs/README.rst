@@ -48,6 +48,9 @@ r23    mrt_top    GDS               0.0        0           +10.3, FF    n/a     
 r24    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,164.8
 r25    both       release run,      0.0        0           -37.2, FF    64 cells  0      81,164.8
                   sign-off                                              one over
+r30    both       flat checks on    0.0        0           +0.5, FF     n/a       n/a    n/a
+                  sign-off
+                  parasitics
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -59,7 +62,9 @@ r14 are the flow's own, as are those of r18 to r24. r25 gives the sign-off
 command's worst hold at the top, read through the partition's view in shift
 by the run of r24 on the same layout, since r25's top run was cut off (the
 partition's own is +1.4 ps), the global route's cells over capacity and the
-top's area.
+top's area. r30 gives the worst flat hold on the sign-off command's
+extraction of both levels, on a rebuild of the release layout (commit
+0ce8306).
 
 The records are the following.
 
@@ -89,3 +94,5 @@ The records are the following.
   link ports
 * ``r23_r24_flat_ports.rst``: flat timing of the controller and link ports
 * ``r25_release.rst``: the release run of release 1.0
+* ``r30_flat_signoff_parasitics.rst``: flat checks on the sign-off
+  command's extraction
