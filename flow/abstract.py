@@ -16,21 +16,46 @@ TOLERANCE = 0.002
 
 
 def on_pin(box, pins):
-    """The box without the part that lies on a pin of its layer: None when
-    it lies wholly on one, else the box itself or the part beyond the pin
-    along the pin's own track."""
+    """The box against the pins of its layer: (None, None) when it lies
+    wholly on a pin, (None, (pin, part)) when it runs on from a pin along
+    the pin's own track, with the part beyond the pin, else (box, None)."""
     for pin in pins:
         same_track = abs(box[1] - pin[1]) <= TOLERANCE and abs(box[3] - pin[3]) <= TOLERANCE
         inside = (box[0] >= pin[0] - TOLERANCE and box[1] >= pin[1] - TOLERANCE
                   and box[2] <= pin[2] + TOLERANCE and box[3] <= pin[3] + TOLERANCE)
         if inside:
-            return None
+            return None, None
         if same_track and box[0] < pin[2] and box[2] > pin[0]:
             if box[0] >= pin[0] - TOLERANCE:
-                return (pin[2], box[1], box[2], box[3])
+                return None, (pin, (pin[2], box[1], box[2], box[3]))
             if box[2] <= pin[2] + TOLERANCE:
-                return (box[0], box[1], pin[0], box[3])
-    return box
+                return None, (pin, (box[0], box[1], pin[0], box[3]))
+    return box, None
+
+
+def continue_pins(lines, parts):
+    """The lines with each pin's continuation added as a second shape
+    after the pin's own, which stays first for the top's pin placement."""
+    out = []
+    in_pin = False
+    layer = None
+    for line in lines:
+        if re.match(r"^\s*PIN\s", line):
+            in_pin = True
+        elif re.match(r"^\s*OBS\s*$", line):
+            in_pin = False
+        out.append(line)
+        if not in_pin:
+            continue
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+        rect = RECT.match(line)
+        if rect:
+            indent = line[:len(line) - len(line.lstrip())]
+            for part in parts.pop((layer, tuple(float(v) for v in rect.groups())), []):
+                out.append(f"{indent}RECT  {part[0]:g} {part[1]:g} {part[2]:g} {part[3]:g} ;")
+    return out
 
 
 def read_pins(lines):
@@ -92,11 +117,14 @@ def main():
     if width is None:
         sys.exit(f"abstract: no SIZE in {args.lef_in}")
 
-    # Obstructions that are the pins' own metal go, and wires along a pin's
-    # track start where the pin ends; any other shape in a band is a fault
-    # of the block's layout
+    # Obstructions that are the pins' own metal go, and any other shape in
+    # a band is a fault of the block's layout. A wire that runs on from a
+    # pin along its track is the pin's own net, so it joins the pin: as an
+    # obstruction it would stand against the pin's inner end, inside the
+    # end-of-line keep-out that the kit sets around the end of a narrow wire.
     kept = []
     dropped = 0
+    parts = {}
     faults = []
     in_obs = False
     layer = None
@@ -125,7 +153,10 @@ def main():
                 layer = found.group(1)
             rect = RECT.match(line)
             if rect:
-                box = on_pin(tuple(float(v) for v in rect.groups()), pins.get(layer, []))
+                box, part = on_pin(tuple(float(v) for v in rect.groups()), pins.get(layer, []))
+                if part:
+                    parts.setdefault((layer, part[0]), []).append(part[1])
+                    continue
                 if box is None:
                     dropped += 1
                     continue
@@ -143,10 +174,16 @@ def main():
             print(f"abstract: shape in the pin band: {fault}", file=sys.stderr)
         sys.exit(f"abstract: {len(faults)} shapes in the {args.setback} um pin bands")
 
+    continued = sum(len(found) for found in parts.values())
+    kept = continue_pins(kept, parts)
+    if parts:
+        sys.exit(f"abstract: {len(parts)} pin shapes not found for their continuations")
+
     with open(args.lef_out, "w") as out:
         out.write("\n".join(kept) + "\n")
-    print(f"abstract: {dropped} pin shapes taken out of the obstructions, pin bands of "
-          f"{args.setback} um open on {' '.join(args.layers)}")
+    print(f"abstract: {dropped} pin shapes taken out of the obstructions, {continued} wires "
+          f"along a pin's track joined to the pin, pin bands of {args.setback} um open on "
+          f"{' '.join(args.layers)}")
     if cuts:
         counts = ", ".join(f"{len(boxes)} on {name}" for name, boxes in sorted(cuts.items()))
         print(f"abstract: the block's own cuts added, {counts}")
