@@ -48,14 +48,17 @@ r23    mrt_top    GDS               0.0        0           +10.3, FF    n/a     
 r24    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,164.8
 r25    both       release run,      0.0        0           -37.2, FF    64 cells  0      81,164.8
                   sign-off                                              one over
+r28    mrt_top    GDS, sign-off     0.0        0           +10.2, FF    n/a       0      80,649.7
+                  routing
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
-included at the top. The DRC counts of r04, r10, r11, r13 and r14 are the
-router's, and those of r06 and r12 the sign-off deck's count of markers in
-rules beyond a stock block's. The top's WNS and hold of r12 are the sign-off
-command's at SS, read through the partition's timing view; those of r13 and
-r14 are the flow's own, as are those of r18 to r24. r25 gives the sign-off
+included at the top. The DRC counts of r04, r10, r11, r13, r14 and r28 are
+the router's, and those of r06 and r12 the sign-off deck's count of markers
+in rules beyond a stock block's; the sign-off routing check of r28 passed.
+The top's WNS and hold of r12 are the sign-off command's at SS, read
+through the partition's timing view; those of r13 and r14 are the flow's
+own, as are those of r18 to r24 and r28. r25 gives the sign-off
 command's worst hold at the top, read through the partition's view in shift
 by the run of r24 on the same layout, since r25's top run was cut off (the
 partition's own is +1.4 ps), the global route's cells over capacity and the
@@ -89,3 +92,5 @@ The records are the following.
   link ports
 * ``r23_r24_flat_ports.rst``: flat timing of the controller and link ports
 * ``r25_release.rst``: the release run of release 1.0
+* ``r28_west_pin_eol.rst``: partition wires along a pin's track joined
+  to the pin in the abstract
