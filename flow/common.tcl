@@ -532,7 +532,7 @@ proc hold_repair_exclusions {action} {
         set_false_path -hold -to [get_pins -filter "direction == input" $::checks(hold_left)]
       }
       if {[info exists ::checks(hold_extra)] && [dict exists $::checks(hold_extra) $mode]} {
-        lassign [dict get $::checks(hold_extra) $mode] clock reference ports extra
+        lassign [dict get $::checks(hold_extra) $mode] clock reference ports input_extra output_extra
         if {$reference eq "mean"} {
           set at [at_mean_arrival $clock]
         } else {
@@ -541,10 +541,10 @@ proc hold_repair_exclusions {action} {
         set inputs  [get_ports -quiet -filter "direction == input" $ports]
         set outputs [get_ports -quiet -filter "direction == output" $ports]
         if {[llength $inputs]} {
-          set_input_delay -min [expr {-$extra}] {*}$at $inputs
+          set_input_delay -min [expr {-$input_extra}] {*}$at $inputs
         }
         if {[llength $outputs]} {
-          set_output_delay -min [expr {-$extra}] {*}$at $outputs
+          set_output_delay -min [expr {-$output_extra}] {*}$at $outputs
         }
       }
       if {[info exists ::checks(setup_extra)] && [dict exists $::checks(setup_extra) $mode]} {

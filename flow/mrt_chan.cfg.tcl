@@ -105,18 +105,6 @@ set scan(port_buffer_pattern) BUF*
 # synchronizers behind asynchronous inputs
 set checks(bounded_ends)    {{*_sync.stage\[0\]*}}
 
-# The controller's response and refusal inputs run straight to the top's
-# east edge, where the top can place no cell. Read through this
-# partition's timing view, the top sees their hold 44 ps short (r11),
-# because the view cannot take back the pessimism of the clock path that
-# the forwarded clock and the clk_ch tree share inside the partition.
-# Hold repair holds them 50 ps longer than the budget asks: mode, clock,
-# reference pin, ports and the extra hold (ps).
-set checks(hold_extra)      {
-  func  {clk_ch   mc_clk {mc_rsp_* mc_req_refuse} 50}
-  shift {clk_scan mc_clk {mc_rsp_* mc_req_refuse} 50}
-}
-
 # ==============================================================
 # Placement
 # ==============================================================

@@ -149,12 +149,14 @@ set checks(bounded_ends)    {{*_sync.stage\[0\]*} */rst_ch_n {scan_out\[*}}
 # block's registers, which flat is the partitions' (50,000 of 63,000
 # leaves) and through the timing view the top's alone. The top's leaves
 # stood 24.3 ps before that flat mean at FF, and the outputs missed hold
-# by 12.9 ps in func and 13.9 ps in shift flat (r22). Hold repair holds
-# them 30 ps longer than the budget asks: mode, clock, reference (the
-# register nearest the mean), ports and the extra hold (ps).
+# by 12.9 ps in func and 13.9 ps in shift flat (r22); flat stood 45 to
+# 56 ps worse than the view there at FF (r31). Hold repair holds the
+# inputs 30 ps and the outputs 55 ps (func) or 50 ps (shift) longer than
+# the budget asks: mode, clock, reference (the register nearest the
+# mean), ports, and the extra hold of inputs and of outputs (ps).
 set checks(hold_extra)      {
-  func  {clk_core mean {m2s_* s2m_*} 30}
-  shift {clk_scan mean {m2s_* s2m_*} 30}
+  func  {clk_core mean {m2s_* s2m_*} 30 55}
+  shift {clk_scan mean {m2s_* s2m_*} 30 50}
 }
 
 # The same offset works the other way for setup: in r23 the top's leaves
@@ -261,7 +263,11 @@ set clock(trunk_repeater)   INVx11_ASAP7_75t_L
 # 22 ps before the partitions at SS and 30 ps at FF. The allowance now
 # takes the partitions' whole routed shift and about half of the top's,
 # which adds an eighth delay cell; the latest top leaf stays under 600 ps.
-set clock(trunk_allowance)  40.0
+# With the port strip and the clk_core port buffer (r32) the partitions'
+# leaves came 35.6 ps later than estimated and the top's 23.3 ps earlier,
+# so that the top stood 21.9 ps before the partitions at SS: the allowance
+# takes the whole of both.
+set clock(trunk_allowance)  60.0
 set clock(delay_cell)       BUFx4_ASAP7_75t_L
 set clock(delay_driver)     BUFx16f_ASAP7_75t_L
 set clock(delay_limit)      16
