@@ -15,7 +15,7 @@ timing through the partition's timing view misses hold in shift mode, its
 static drop exceeds its share at eight SRAMs, and its ports wired straight
 to the partitions' pins have neither wire nor buffer of the top's, as
 section 4 says. The figures of this note come from the release run r25, one
-``make signoff`` from a clean checkout of the tagged commit ``v1.0``, whose
+``make signoff`` from a clean checkout of the release commit afff0cc, whose
 top sign-off run was cut off, and for the top's checks that it did not
 reach from run r24 on the same layout (``runs/r25_release.rst``).
 

@@ -15,8 +15,9 @@ layout in another folder, reached the top's ir check and failed it, and
 moved forward to commit afff0cc, which adds that row and changes nothing
 else but documents, and ``make signoff`` was started again in the same
 build folder. Its stamps found every stage of the flow up to date, and it
-wrote the top's views again and went on to the sign-off runs. The tag
-``v1.0`` names commit afff0cc.
+wrote the top's views again and went on to the sign-off runs. The release
+commit is afff0cc. A tag ``v1.0`` was made on it in the working checkout
+only, and a fresh clone of the repository lists no tag.
 
 The final DEF files and the top's netlist are byte for byte those of r24
 (``md5sum``), so the figures that the sign-off runs of r24 read hold for
