@@ -188,6 +188,43 @@ view-arcs:
 .PHONY: view-arcs
 
 # ==============================================================
+# Hold buffers by the ends they serve
+# ==============================================================
+# A report, not a check: the top's hold buffers by group of ends and by
+# the stage that added them, and with hold-groups-slack also by the mode
+# and corner whose hold goes short without them, through the partition's
+# timing view and flat
+HOLD_DEF          ?= $(FINAL_DIR_mrt_top)/6_final.def
+HOLD_LEFS         := $(CELL_LEFS) $(SRAM_LEFS) $(VIEWS_LEF)
+HOLD_STAGES       ?= cts=$(FINAL_DIR_mrt_top)/5_2_cts.def groute=$(FINAL_DIR_mrt_top)/5_3_groute.def \
+                     droute=$(FINAL_DIR_mrt_top)/5_4_droute.def
+HOLD_VIEWS        ?= view flat
+HOLD_PATHS_PER_END ?= 4
+hold_paths_file    = $(CHECKS_OUT)/hold_paths_$(1)_$(2)_$(3).tsv
+hold_paths_env     = $(call flat_env,mrt_top,$(2),$(3)) \
+  $(if $(filter view,$(1)),FLAT_BLOCK= FLAT_MACRO_LIBS="$(SRAM_LIBS) $(VIEWS_DIR)/$(PARTITION)_$(3).lib") \
+  HOLD_PATHS_PER_END=$(HOLD_PATHS_PER_END) HOLD_PATHS_REPORT=$(call hold_paths_file,$(1),$(2),$(3))
+HOLD_SLACK_FILES   = $(foreach view,$(HOLD_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+                       $(call hold_paths_file,$(view),$(mode),$(corner)))))
+
+hold-groups:
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/hold_groups.py $(HOLD_DEF) --lef $(HOLD_LEFS) --stages $(HOLD_STAGES) \
+	  --ends $(CHECKS_OUT)/hold_groups_ends.tsv
+
+hold-groups-slack:
+	@mkdir -p $(CHECKS_OUT)
+	@$(foreach view,$(HOLD_VIEWS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  $(call hold_paths_env,$(view),$(mode),$(corner)) $(PNR_RUN) scripts/hold_paths.tcl \
+	    > $(CHECKS_OUT)/hold_paths_$(view)_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/hold_paths_$(view)_$(mode)_$(corner).log; exit 1; }; \
+	  grep '^hold paths of' $(CHECKS_OUT)/hold_paths_$(view)_$(mode)_$(corner).log;)))
+	$(PYTHON) scripts/hold_groups.py $(HOLD_DEF) --lef $(HOLD_LEFS) --stages $(HOLD_STAGES) \
+	  --ends $(CHECKS_OUT)/hold_groups_ends.tsv --slack $(HOLD_SLACK_FILES)
+
+.PHONY: hold-groups hold-groups-slack
+
+# ==============================================================
 # Bad inputs
 # ==============================================================
 # Each check is run on an input that it must fail, on the routed
