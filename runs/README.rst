@@ -48,6 +48,8 @@ r23    mrt_top    GDS               0.0        0           +10.3, FF    n/a     
 r24    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,164.8
 r25    both       release run,      0.0        0           -37.2, FF    64 cells  0      81,164.8
                   sign-off                                              one over
+r31    mrt_top    hold buffer       n/a        n/a         n/a          n/a       n/a    81,164.8
+                  analysis
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -89,3 +91,5 @@ The records are the following.
   link ports
 * ``r23_r24_flat_ports.rst``: flat timing of the controller and link ports
 * ``r25_release.rst``: the release run of release 1.0
+* ``r31_hold_groups.rst``: the top's hold buffers by group, need and
+  repair pass
