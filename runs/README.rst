@@ -53,6 +53,8 @@ r28    mrt_top    GDS, sign-off     0.0        0           +10.2, FF    n/a     
 r30    both       flat checks on    0.0        0           +0.5, FF     n/a       n/a    n/a
                   sign-off
                   parasitics
+r31    mrt_top    hold buffer       n/a        n/a         n/a          n/a       n/a    81,164.8
+                  analysis
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -101,3 +103,5 @@ The records are the following.
   to the pin in the abstract
 * ``r30_flat_signoff_parasitics.rst``: flat checks on the sign-off
   command's extraction
+* ``r31_hold_groups.rst``: the top's hold buffers by group, need and
+  repair pass
