@@ -216,15 +216,22 @@ foreach ch_clock $ch_clocks {
 # through those pins get the whole clk_ch cycle, as inside the partition.
 # The flow's port clock check proves on each placed partition that every
 # register at that port is on clk_ch alone.
+# Every path through these pins starts or ends at the view's clk_core
+# pin, so the exceptions name the pins and no clock. The timer seeds each
+# arrival of a clock with the exceptions that start from it, and with
+# -from clk_core every timing job of this mode took about five times as
+# long (run r27). Flat, the port registers are on clk_chN and take its
+# cycle with no exception.
 foreach ch_clock $ch_clocks {
+  if {[dict exists $ch_flat $ch_clock]} { continue }
   set forward [get_ports mc[string range $ch_clock 6 end]_clk]
   set partition [get_cells -of_objects [get_pins -of_objects [get_nets [get_name $forward]] -filter "direction == output"]]
   set port_inputs  [get_pins -of_objects $partition -filter "direction == input && name =~ mc_*"]
   set port_outputs [get_pins -of_objects $partition -filter "direction == output && (name =~ mc_req_* || name =~ mc_rsp_*)"]
-  set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $ch_clock]
-  set_multicycle_path -hold  1 -start -from [get_clocks clk_core] -through $port_outputs -to [get_clocks $ch_clock]
-  set_multicycle_path -setup 2 -end   -from [get_clocks $ch_clock] -to $port_inputs
-  set_multicycle_path -hold  1 -end   -from [get_clocks $ch_clock] -to $port_inputs
+  set_multicycle_path -setup 2 -start -through $port_outputs -to [get_clocks $ch_clock]
+  set_multicycle_path -hold  1 -start -through $port_outputs -to [get_clocks $ch_clock]
+  set_multicycle_path -setup 2 -end   -to $port_inputs
+  set_multicycle_path -hold  1 -end   -to $port_inputs
 }
 
 # ==============================================================

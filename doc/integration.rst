@@ -559,10 +559,10 @@ func      ``scan_mode``, ``scan_en`` and        The root mux passes clk_core, no
           ``clk_scan`` held at 0                exists, and the test controller holds clk_scan
                                                 low.
 func      Multicycle of 2 (setup) and 1         The partition's timing view refers its
-          (hold) between clk_core and           controller port to its ``clk_core`` pin, while
-          ``clk_chN`` through each partition's  its registers there launch and capture only on
-          controller-port pins                  clk_ch edges. The flow checks on each partition
-                                                that every register at that port is on clk_ch
+          (hold) through each partition's       controller port to its ``clk_core`` pin, while
+          controller-port pins, named by the    its registers there launch and capture only on
+          pins alone and set only where the     clk_ch edges. The flow checks on each partition
+          partition is read through its view    that every register at that port is on clk_ch
                                                 (297 start points and 565 end points, run r25).
 func      clk_mgmt defined on the output of     The tree builder stops on a generated clock at
           the management clock mux              a register output.
