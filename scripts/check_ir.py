@@ -28,22 +28,35 @@ def sha256(path):
 
 
 def read_report(folder, layout):
-    """Report of a sign-off run that judged IR drop on this layout."""
+    """Status and worst drop (%, mV) of the ir check of a sign-off run on this layout."""
     path = folder / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise CheckError(f"cannot read {path}: {error}")
     ir = report.get("checks", {}).get("ir")
-    if not ir or ir.get("status") not in ("pass", "fail"):
-        raise CheckError(f"{path} holds no finished ir check")
+    if not ir:
+        raise CheckError(f"{path} holds no ir check")
+
+    # A check that ended has its figures, whether it passed, failed or
+    # stands open on the pending list: the sum is judged here, and the
+    # status against the level's own share is the sign-off's
+    figures = ir.get("figures") or {}
+    worst = []
+    for name in ("ir_drop_pct", "ir_drop_mv"):
+        figure = figures.get(name)
+        value = figure.get("value") if isinstance(figure, dict) else None
+        if not isinstance(value, (int, float)) or isinstance(value, bool):
+            raise CheckError(f"{path}: the ir check did not end (status {ir.get('status', 'none')}, "
+                             f"no figure {name})")
+        worst.append(float(value))
     if layout is not None:
         if not layout.is_file():
             raise CheckError(f"cannot read {layout}")
         run_layouts = {value for key, value in report.get("inputs", {}).items() if key.endswith(".def")}
         if sha256(layout) not in run_layouts:
             raise CheckError(f"{path} was made from another layout than {layout}")
-    return report
+    return ir.get("status", "none"), worst[0], worst[1]
 
 
 def supply_volts(folder, rail):
@@ -123,10 +136,11 @@ def main():
     faults = []
     rows = []
     limit_mv = 10.0 * args.supply * (args.limit_pct if args.top else args.share_pct)
+    ended = []
     try:
-        read_report(args.partition, args.partition_def)
+        ended.append(("partition", *read_report(args.partition, args.partition_def)))
         if args.top:
-            read_report(args.top, args.top_def)
+            ended.append(("top", *read_report(args.top, args.top_def)))
         for rail in args.rails:
             supply = supply_volts(args.partition, rail)
             own = drops(args.partition, rail, supply)
@@ -171,6 +185,8 @@ def main():
     print(f"IR drop {scope}, limit {limit_mv:.1f} mV on each rail "
           f"({args.limit_pct if args.top else args.share_pct:g}% of {args.supply:g} V)")
     print(f"  analysis supply {analysed:g} V; the columns give mV, the last the sum as a share of {analysed:g} V")
+    for level, status, percent, millivolts in ended:
+        print(f"  the {level}'s ir check ended {status}, worst {percent:.3f}% ({millivolts:g} mV)")
     print(f"  {'rail':<5} {'where':<16} {'top':>9} {'partition':>9} {'sum':>9} {'share':>9}  verdict")
     verdicts = []
     for rail, where, top, own, total, supply, worst in rows:

@@ -213,6 +213,11 @@ check-ir-bad:
 	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
 	  --partition-def $(FINAL_DIR_mrt_chan)/6_final.def --top tests/cases/ir_top_bad --sram-mw $(IR_SRAM_MW),u_chan_5 .* FAIL$$)
 
+# A top whose ir check did not end and left no figures
+check-ir-unended-bad:
+	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
+	  --partition-def $(FINAL_DIR_mrt_chan)/6_final.def --top tests/cases/ir_top_unended --sram-mw $(IR_SRAM_MW),ir check did not end)
+
 # A partition cut in the west pin band, added to the routed partition's
 # abstract with the pin settings of the flow
 check-abstract-bad:
@@ -231,8 +236,8 @@ check-floorplan-cell-bad:
 	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
 	  --def tests/cases/floorplan_cell_on_sram.def,^FAIL  cells clear of macros .*stray_inverter on .*stray_buffer in the keep-out)
 
-check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad \
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-ir-bad check-ir-unended-bad check-abstract-bad \
                   check-floorplan-sram-bad check-floorplan-cell-bad
 
-.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-abstract-bad check-floorplan-sram-bad \
-        check-floorplan-cell-bad check-bad-inputs
+.PHONY: check-flat-timing-bad check-clocks-bad check-ir-bad check-ir-unended-bad check-abstract-bad \
+        check-floorplan-sram-bad check-floorplan-cell-bad check-bad-inputs
