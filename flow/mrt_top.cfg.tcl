@@ -54,12 +54,30 @@ set pdn(strap_keepout)      {mrt_chan 3.0 1.0 {M5} {M6}}
 # 0.5 um short of the east edge, or they end there as supply pins (r12):
 # width (um), layers
 set pdn(east_keepout)       {0.5 {M6}}
+# The write-line grid trims the core straps 1.8 um east and west of each
+# SRAM, the rows' 2 um less an M5 strap and its spacing, so that a core
+# strap over the ends of the rails beside the column stays
 set pdn(macro_grids)        {
-  partition_grid {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
-                 {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
-  sram_grid      {-cells {fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}}
-                 {{-layers {M4 M5}}}
+  partition_grid  {-cells mrt_chan -halo {0.0 0.0 0.0 0.0}}
+                  {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
+  write_line_grid {-cells fakeregfile_64x64 -halo {1.8 2.0 1.8 2.0}}
+                  {{-layers {M4 M5}} {-layers {M5 M6}}}
+  sram_grid       {-cells {fakeram7_128x64 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}}
+                  {{-layers {M4 M5}}}
 }
+# The write-line SRAMs draw about 12 mA each in the top's analysis. Fed
+# by one core M5 strap with two small cuts at each M4 pin, and by M6
+# runs of 3 um to the nearest M7 strap, they dropped 21 to 22 mV (r29).
+# They get M5 straps of their own, a VSS or VDD strap every 1.08 um from
+# 1.08 um inside the pin edge; at 0.216 um the straps take the kit's
+# wide via, two bar cuts at each pin: grid, layer, width, spacing,
+# pitch, offset from the macro (um)
+set pdn(macro_straps)       {
+  write_line_grid {{M5 0.216 0.864 2.16 1.08}}
+}
+# An M7 pair over the middle of the write-line column, as long as the
+# column: master, layer, width, spacing (um)
+set pdn(column_straps)      {fakeregfile_64x64 M7 0.544 0.544}
 
 # ==============================================================
 # Taps
