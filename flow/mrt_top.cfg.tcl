@@ -85,9 +85,9 @@ set pdn(macro_grids)        {
 set pdn(macro_straps)       {
   write_line_grid {{M5 0.216 0.864 2.16 1.08}}
 }
-# An M7 pair over the middle of the write-line column, as long as the
-# column: master, layer, width, spacing (um)
-set pdn(column_straps)      {fakeregfile_64x64 M7 0.544 0.544}
+# With the columns 3.24 um further west for the port strip, the
+# write-line column stands under a pair of the regular M7 pattern
+# (VDD at 46.28 um), which an M7 pair of its own would meet.
 
 # ==============================================================
 # Taps
