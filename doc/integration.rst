@@ -294,17 +294,20 @@ flushes (run r25).
 6.1 Top level
 -------------
 
-The top is a rectangle. The partitions stand in one column flush with the east
-edge, channel 0 at the south, and the top's own logic and the 20 SRAMs lie
-west of the column. The outline of run r24 is listed below.
+The top is a rectangle. The partitions stand in one column 3.24 um west of
+the east edge, channel 0 at the south, with a strip of the top's rows
+between the column and the edge that holds a buffer for each controller
+port. The top's own logic and the 20 SRAMs lie west of the column. The
+outline of run r34 is listed below.
 
 ======================  ================================================
 Item                    Value (um)
 ======================  ================================================
 Die                     179.28 x 746.82
 Core                    1.08 to 179.28 in x, 1.08 to 745.74 in y
-Partition column        x = 90.72 to 179.28
-Partition ``u_chan_i``  origin (90.72, 1.152 + 93.696 i), orientation R0
+Partition column        x = 87.48 to 176.04
+Controller port strip   rows x = 176.58 to 178.74, ports at x = 179.28
+Partition ``u_chan_i``  origin (87.48, 1.152 + 93.696 i), orientation R0
 Channels                5.136 between partitions
 Horizontal centre line  y = 373.41
 Routing layers          M1 to M7
@@ -323,8 +326,9 @@ South  none
 =====  =====  =====  =====  =====  =====  ===================================
 
 West and north pins are 84 nm long on M4 and M5 and 70 nm on M6 and M7, at
-least two tracks apart. Each east pin lies on its partition's own pin, on the
-same layer and at the same height, and takes the outer 0.5 um of it. The pin
+least two tracks apart. Each east pin stands at the height and on the layer
+of its partition's own pin, and meets one buffer of the top in the strip,
+which drives the partition's pin or is driven by it. The pin
 groups of the west and north edges are placed as listed below, from south to
 north and from west to east.
 
@@ -476,6 +480,11 @@ The partition's abstract keeps the exact shapes within 1.5 um of the west and
 east edges and covers the rest of the block with obstructions. Its pin bands are open,
 with the pins' own metal taken out of the obstructions, and the script that
 writes it (``flow/abstract.py``) fails when any other shape lies in a band.
+Where the partition's own wire runs on from a pin along the pin's track,
+that wire is drawn as a second shape of the pin rather than as an
+obstruction, since an obstruction that begins at the pin's end breaks the
+end-of-line keep-out rules of M4 and M6 once the top's wire lies on the pin
+(run r28).
 The partition's abstract of run r24 passed that check.
 
 The abstract also shows the partition's own cuts on V1 to V5 within 1.6 um of

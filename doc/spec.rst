@@ -631,9 +631,10 @@ seen at the ports, are specified in the interface specification, section 12.
 8 Floorplan
 ===========
 
-The outline is a rectangle. The partitions stand in one column against the
-east edge, each one square, with channel 0 at the south. The top region lies
-west of the column. The link ports are on the west edge, the controller ports
+The outline is a rectangle. The partitions stand in one column beside the
+east edge, each one square, with channel 0 at the south. A strip of the
+top's rows between the column and the east edge holds a buffer for each
+controller port. The top region lies west of the column. The link ports are on the west edge, the controller ports
 on the east edge, and management, resets and test on the north edge.
 Partitions route M1 to M6, and the top routes to M7.
 
@@ -661,11 +662,13 @@ Partition die       core and a 1.08 um margin on each side             88.56 x 8
                                                                        7,842.9 um2
 Partition column    8 x 88.56 um and 7 channels of 5.136 um, the        88.56 x 744.43 um
                     pitch rounded to the 0.192 um pin grid
-Top region          port strip 20, SRAM columns 16.72, 8.36 and 8.36,  89.64 um wide
-                    two pin channels of 9, spine 13, rounded up to
-                    1.08 um steps with the core margin
-Die                 column and top region, 1.08 um margins; the        179.28 x 746.82 um,
-                    column stands flush with the east edge             133,890 um2
+Top region          link port strip 16.76, SRAM columns 16.72, 8.36    86.40 um wide
+                    and 8.36, two pin channels of 9, spine 13,
+                    rounded up to 1.08 um steps with the core margin
+Controller port     4,504 BUFx2 of 0.073 um2 at about six a            3.24 um wide
+strip               micrometre of edge, about a fifth of the rows
+Die                 top region, column and port strip, 1.08 um         179.28 x 746.82 um,
+                    margins west, south and north                      133,890 um2
 ==================  =================================================  ===================
 
 The channels between partitions are 5.136 um wide, against the 10 um that
@@ -674,6 +677,19 @@ r12), within a point of the 58% planned. Its hold buffers sit mostly behind
 scan flops (shift paths from one flop's output to the next flop's scan
 input) and on the ``wd_data`` inputs, each of which feeds three write-data
 buffers (run r10).
+
+The controller port strip takes 3.24 um of the width that the link port
+strip had at RTL freeze (20 um), so the die keeps its outline. Its rows
+start 0.54 um east of the column, after the tap stage, whose halo round the
+partitions would cut them to their last 0.65 um, and end 0.54 um short of
+the die's edge, where the supply pins are M7 alone. Each row has a tap at
+its east end, and one M5 strap pair in the middle of the strip joins the
+rows' rails to the M6 straps that cross the channels between partitions.
+Global placement leaves the strip empty. Each controller port, ``mcN_clk``
+included, then gets a buffer there, on a short wire to the die's edge and
+to the partition's pin at the same height and on the same layer (M4 or
+M6), so that a forwarded clock and its data pass the same kind of cell.
+Hold repair may add cells on these nets in the strip.
 
 The top region is arranged by data flow. The west port pins sit in the middle
 300 um of the west edge beside the ingress and egress registers. The write-line

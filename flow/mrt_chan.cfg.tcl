@@ -105,6 +105,19 @@ set scan(port_buffer_pattern) BUF*
 # synchronizers behind asynchronous inputs
 set checks(bounded_ends)    {{*_sync.stage\[0\]*}}
 
+# The controller's response inputs reach their registers through no more
+# than the top's port buffer, and their hold arc in this partition's view
+# was 98 ps at FF with repair to the budget alone: the top then read shift
+# hold 14.5 ps short at FF through the view and flat (r34), which the top's
+# own repair, in its session of both corners, did not see. Hold repair
+# holds them 35 ps longer than the budget asks; the refusal input, whose
+# hold met, keeps its setup for the retry loop: mode, clock, reference
+# pin, ports and the extra hold of inputs and of outputs (ps).
+set checks(hold_extra)      {
+  func  {clk_ch   mc_clk {mc_rsp_*} 35 0}
+  shift {clk_scan mc_clk {mc_rsp_*} 35 0}
+}
+
 # ==============================================================
 # Placement
 # ==============================================================
