@@ -39,7 +39,10 @@ Pin            Dir  Rate      Connection
 =============  ===  ========  ==================================================
 
 The test controller holds ``clk_scan`` low in the functional mode, because the
-functional constraints time the block with ``clk_scan`` at 0.
+functional constraints time the block with ``clk_scan`` at 0. ``clk_core``
+meets a BUFx4 of the block beside the root clock mux, and each ``mcN_clk``
+leaves through a buffer of the top in the controller port strip, as its data
+do (run r33).
 
 1.2 What the chip delivers at clk_core
 --------------------------------------
@@ -56,35 +59,34 @@ load. At the top's pin that is 37.8 ps into 9.1 fF at SS and 19.3 ps into
 9.3 fF at FF, on the sign-off command's extraction (run r24).
 
 The block's own insertion delay is listed below, from the top's
-``clk_core`` pin to the leaves, as the project's flat clock check measures it
-on the routed netlists of both levels, midway between the early and late
-clock paths (run r24, ``make check-clocks``). The partition's clk_ch figures
-from its own pin come from its flow report.
+``clk_core`` pin to the leaves at the tree's estimate on the routed wires,
+midway between the early and late clock paths. The partition's clk_ch
+figures from its own pin are timed one mode and corner a session on its
+routed database.
 
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,443            544.0 ps mean,   325.8 ps mean,   r24
-                                       529.2 to 581.7   316.2 to 350.1
-Partition clock pins, 8                345.8 ps mean,   226.2 ps mean,   r24
-                                       341.3 to 352.0   223.1 to 230.9
-Partition clk_core leaves, 6,241 in    538.3 to 552.0   340.5 to 350.0   r24
-each, means of the eight
-clk_mgmt leaves, 38                    519.9 ps mean,   309.6 ps mean,   r24
-                                       519.3 to 521.9   308.8 to 312.1
-Partition clk_ch leaves, from the      251.2 ps mean,   137.0 ps mean,   r24
-partition's pin                        248.1 to 253.2   134.4 to 139.7
-clk_ch leaves, 614 in each partition,  589.5 to 602.2   359.5 to 368.4   r24
-means of the eight
+Top clk_core leaves, 13,407            561.6 ps mean,   330.6 ps mean,   r34
+                                       540.5 to 602.2   317.9 to 354.1
+Partition clock pins, 8                346.4 ps mean,   220.6 ps mean,   r34
+                                       342.0 to 349.6   217.5 to 222.8
+Partition clk_core leaves, 6,241 in    543.3 ps mean    336.3 ps mean    r34
+each, all eight
+clk_mgmt leaves, 38                    537.8 ps mean    320.0 ps mean    r34
+Partition clk_ch leaves, from the      248.3 ps func,   135.4 ps func,   r32
+partition's pin                        245.8 ps shift   135.8 ps shift
 =====================================  ===============  ===============  =====
 
-The clk_core insertion is 581.7 ps against the 600 ps cap, with 52.5 ps of
-skew over all 63,371 leaves. The clk_ch insertion is 604.2 ps against 710 ps,
-with 17.7 ps of skew, and the clk_ch means of the eight partitions spread by
-12.7 ps (run r24). The top's mean leaf stands level with the partitions' at
-SS and about 19 ps before them at FF, because the delay cells ahead of the top's
-tree lose more of their delay from SS to FF than the trunk and the
-partitions' trees do (design specification, section 6).
+The top's figures are the flow's final report; the flat clock check gives
+a clk_core insertion of 602.2 ps against the 600 ps cap, with 68.8 ps of
+skew over all leaves, a clk_ch insertion of 598.2 ps against 710 ps with
+13.4 ps of skew, and 8.7 ps between the clk_ch means of the eight
+partitions (run r34, ``make check-clocks``). The insertion is open (section
+9). The top's mean leaf stands 18.3 ps after the partitions' at SS and 5.7
+ps before them at FF. In shift the partition's clock mux takes the test
+clock through delay cells that match the divider, so its clk_ch registers
+and ``mc_clk`` stand at one latency from the pin in both modes (run r32).
 
 The west port budgets count from the mean arrival of clk_core at the block's
 registers, planned near 550 ps after the pin. The link layer's registers
@@ -520,6 +522,26 @@ Path                                          Check   Sign-off   View, flow  Fla
 ``mc6_rsp_id[3]`` into u_chan_6               hold    -36.9      -37.4       +3.6
 ============================================  ======  =========  ==========  ======
 
+Since run r32 the partition's test clock passes delay cells that match the
+divider, so the view holds in shift too. The same input and one output of
+partition 7 read through the view and flat on the layout of run r34, at FF,
+are listed below in ps (``make flat-paths``, the flow's extraction).
+
+=============================================  ======  =========  =========  ==========  ==========
+Path, FF                                       Check   func view  func flat  shift view  shift flat
+=============================================  ======  =========  =========  ==========  ==========
+``mc7_rsp_id[3]`` into u_chan_7                hold    +77.1      +27.4      +27.0       +26.0
+u_chan_7 ``mc_req_addr[0]`` to its port        hold    +64.2      +90.4      +64.2       +90.4
+u_chan_7 ``mc_req_addr[0]`` to its port        setup   +896.1     +920.1     +5,746.1    +5,770.1
+=============================================  ======  =========  =========  ==========  ==========
+
+In shift view and flat agree within 1.0 ps at the input. At the output
+both modes show the same 26.2 ps, the common clock path inside the
+partition that flat credits and a model cannot. At the input in func the
+view credits the top's trunk (46.7 ps) through the clk_ch7 that the
+constraints define on the port, while flat timing, whose input delay
+counts from ``mc7_clk`` as a reference pin, credits none.
+
 The setup paths are timed in ``func`` at SS and run from the top's
 write-data registers (``u_req_path.u_wline_buffer.g_half[1]``) into
 partition 7. On the same extraction the view and the flat design agree
@@ -546,7 +568,7 @@ the functional constraints, where these registers take clk_ch through the
 divider, about 39 ps later than the test clock reaches them in shift
 through the clock mux alone. The view therefore applies to shift a latency
 that only the functional mode has, and the top misses hold through it where
-flat timing passes. This is open (section 9).
+flat timing passes, up to run r32, which delays the test clock as the divider does.
 
 The other causes that a view can carry were ruled out on these paths. The
 views are written from constraints without the driving cells, one corner in
@@ -604,26 +626,23 @@ the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's timing on the partition's view,       hold misses by 37.2 ps at FF at the controller
-shift mode                                  response inputs, where flat timing passes at
-                                            +3.6 ps (section 8.3, run r24)
-Flat timing on the sign-off extraction      the flat check reads the flow's extraction, one
-                                            rule set for every corner; the sign-off
-                                            command's own, with the maximum RC at SS,
-                                            moved the worst setup paths into partition 7
-                                            by about 21 ps (section 8.3)
+Top's timing on the partition's view,       the view holds in both modes since run r32;
+shift mode                                  hold missed by 12.2 ps at FF at the controller
+                                            response inputs in r34a, which r34 answers in
+                                            the partition (flat +1.6 ps); the sign-off
+                                            timing of r34 was not run
+clk_core insertion                          602.2 ps flat at SS against the 600 ps cap
+                                            (run r34), at the top's latest register leaf;
+                                            579.4 ps in r34a
+Sign-off checks on the port strip layout    parasitics, electrical, clocks, routing and
+                                            ir had not ended on r34a or r34
+Flat timing on the sign-off extraction      ``make signoff`` reads the sign-off
+                                            command's extraction of both levels (run
+                                            r30); quick runs read the flow's
 Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
                                             windows, which it draws at random, and found
-                                            nothing there (run r24)
-Top's static drop                           2.96% on VDD and 3.14% on VSS against 2%, at
-                                            the eight SRAMs of the write-line buffer
-                                            (run r24); no standard cell drops 2%
-East ports on the partition pins            the top has no wire and no buffer of its own
-                                            on the 4,504 east ports, which the sign-off
-                                            command's parasitics and electrical checks
-                                            count as misses; the partition buffers each
-                                            of its pins (run r24)
-clk_core insertion                          581.7 ps, within the 600 ps cap and 1.7 ps over
-                                            the 580 ps aimed at; the top's leaves stand
-                                            about 19 ps before the partitions' at FF
+                                            nothing there (run r24); not run since
+Top's static drop                           1.28% on VDD and 1.26% on VSS on the layout of
+                                            r24 with the write-line SRAMs' own straps
+                                            (run r29); not analysed on r34
 ==========================================  ==============================================

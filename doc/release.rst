@@ -127,10 +127,17 @@ Level or check                                      Verdict
 ==================================================  ==========================================
 ``mrt_chan``, sign-off command, whole run           SIGNOFF PASS
 ``mrt_top``, sign-off command, whole run            no verdict: cut off after more than 70
-                                                    minutes, every check ended passing; the run
-                                                    of r24 on the same layout misses slack, ir,
-                                                    parasitics and electrical, and did not end
-                                                    either
+                                                    minutes, before its routing and clock
+                                                    checks ended; the run of r24 on the same
+                                                    layout misses slack, ir, parasitics and
+                                                    electrical, and did not end either. On the
+                                                    same layout rebuilt, the routing check
+                                                    fails with 9,161 end-of-line keep-out
+                                                    markers at the partitions' west pins (run
+                                                    r28), and the clock slew at TT reaches
+                                                    69.7 ps at 31 clock pins against 60 ps on
+                                                    the flow's extraction (run r33); the clock
+                                                    check itself was not run on it
 Project's own checks on the routed databases        PASS, but the summed IR drop, not run without
                                                     the top's sign-off report
 ``signoff run --release``                           not run, since the top does not pass

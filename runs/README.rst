@@ -48,13 +48,22 @@ r23    mrt_top    GDS               0.0        0           +10.3, FF    n/a     
 r24    mrt_top    GDS               0.0        0           +10.2, FF    n/a       0      81,164.8
 r25    both       release run,      0.0        0           -37.2, FF    64 cells  0      81,164.8
                   sign-off                                              one over
+r27    mrt_top    sign-off timing   n/a        n/a         n/a          n/a       n/a    81,164.8
+                  jobs
 r28    mrt_top    GDS, sign-off     0.0        0           +10.2, FF    n/a       0      80,649.7
                   routing
+r29    mrt_top    GDS, sign-off ir  0.0        0           n/a          n/a       0      81,164.8
 r30    both       flat checks on    0.0        0           +0.5, FF     n/a       n/a    n/a
                   sign-off
                   parasitics
 r31    mrt_top    hold buffer       n/a        n/a         n/a          n/a       n/a    81,164.8
                   analysis
+r32    mrt_chan   GDS and views     0.0        0           +6.0 worst   n/a       0      4,397.9
+r33    mrt_top    GDS               0.0        0           +8.8, FF     n/a       0      79,522.0
+r34a   mrt_top    GDS, sign-off     0.0        0           +10.0, FF    n/a       0      79,625.1
+                  in part
+r34    both       GDS and views,    0.0        0           +10.0, FF;   43 edges  0      79,669.7
+                  flat checks                              flat +1.6    over
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -99,9 +108,17 @@ The records are the following.
   link ports
 * ``r23_r24_flat_ports.rst``: flat timing of the controller and link ports
 * ``r25_release.rst``: the release run of release 1.0
+* ``r27_signoff_speed.rst``: the top's sign-off timing jobs and the
+  controller-port multicycles
 * ``r28_west_pin_eol.rst``: partition wires along a pin's track joined
   to the pin in the abstract
+* ``r29_sram_column_grid.rst``: supply grid of the write-line SRAM column
 * ``r30_flat_signoff_parasitics.rst``: flat checks on the sign-off
   command's extraction
 * ``r31_hold_groups.rst``: the top's hold buffers by group, need and
   repair pass
+* ``r32_partition_test_clock_delay.rst``: the partition's test clock delayed
+  as the divider, one view for both modes
+* ``r33_top_port_strip.rst``: controller port strip, port buffers, SRAM leaf
+  copies and hold repair
+* ``r34_top_balance_hold.rst``: clock balance and hold margins with the strip

@@ -53,29 +53,31 @@ clk_ch registers, mean of 614          248.3 ps    245.8 ps    135.4 ps    135.8
 =====================================  ==========  ==========  ==========  ==========
 
 The paths through one controller input and one output pin of partition 7,
-read through the view and flat, on the top of run r33 at FF:
+read through the view and flat (``make flat-paths``), on the top of run r34
+at FF:
 
 =============================================  ==========  ==========  ==========  ==========
 Path, FF                                       func view   func flat   shift view  shift flat
 =============================================  ==========  ==========  ==========  ==========
-Hold, ``mc7_rsp_id[3]`` into the partition     +86.1 ps    +35.8 ps    +36.7 ps    +35.5 ps
-Hold, ``u_chan_7/mc_req_addr[0]`` to the port  +66.3 ps    +92.7 ps    +66.3 ps    +92.7 ps
-Setup, ``u_chan_7/mc_req_addr[0]``             +893.8 ps   +917.7 ps   +5,743.8    +5,767.7
+Hold, ``mc7_rsp_id[3]`` into the partition     +77.1 ps    +27.4 ps    +27.0 ps    +26.0 ps
+Hold, ``u_chan_7/mc_req_addr[0]`` to the port  +64.2 ps    +90.4 ps    +64.2 ps    +90.4 ps
+Setup, ``u_chan_7/mc_req_addr[0]``             +896.1 ps   +920.1 ps   +5,746.1    +5,770.1
 =============================================  ==========  ==========  ==========  ==========
 
-In shift the view and flat timing now agree within 1.2 ps at the input,
-where in r24 they stood 40.8 ps apart. At the output both modes show the
-same 26.4 ps between view and flat: flat takes back the pessimism of the
-clock path that the forwarded clock and the launching register share
-inside the partition (74.1 ps), which a timing model cannot hold, and the
-view only that of the top's trunk (46.6 ps). At the input in the
-functional mode the view credits the trunk's 46.6 ps, since the top's
-constraints define ``clk_ch7`` on the port there, while flat timing, whose
-input delay counts from ``mc7_clk`` as a reference pin, credits none; flat
-is then 50.3 ps more pessimistic than the view. Both are met.
+In shift the view and flat timing agree within 1.0 ps at the input, where
+in r24 they stood 40.8 ps apart. At the output both modes show the same
+26.2 ps between view and flat: flat takes back the pessimism of the clock
+path that the forwarded clock and the launching register share inside the
+partition, which a timing model cannot hold, and the view only that of the
+top's trunk. At the input in the functional mode the view credits the
+trunk's common path (46.7 ps), since the top's constraints define
+``clk_ch7`` on the port there, while flat timing, whose input delay counts
+from ``mc7_clk`` as a reference pin, credits none, and is 49.7 ps more
+pessimistic than the view. Both are met.
 
 The partition's sign-off slack check passes (42 of 42 items, hold +6.0 ps
-worst).
+worst, on the partition of this run before r33 and r34 changed its hold
+repair).
 
 Weakness
 --------
