@@ -49,5 +49,5 @@ audit in CI, which includes the census of the 5,782 ports, took 465 s
 (sdc check of ``make early-mrt_top``, CI trial of commit 7d969ac).
 
 Not measured: the whole run's time with the new exceptions, and the slack
-of each matched end before and after on one layout, which a helper run
+of each matched end before and after on one layout, which a run
 compared on the rebuilt layout of r24 but whose tables were not kept.
