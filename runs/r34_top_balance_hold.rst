@@ -122,6 +122,7 @@ The picture of the routed top and its floorplan and congestion maps are in
 ``runs/images/r34_mrt_top_routed.png``, ``r34_mrt_top_floorplan.png`` and
 ``r34_mrt_top_congestion.png``.
 
-Not run on r34: the sign-off command's checks of either level and the
-views' read-back. The partition's sign-off slack and electrical checks of
-r34 were started and had not ended when the session closed.
+On r34 the partition's sign-off slack and electrical checks pass (42 of
+42 and 13 of 13 items, hold +5.4 ps worst); its clock check passed on the
+partition of r34a (13 of 13). Not run on r34: the top's sign-off checks,
+the partition's other checks and the views' read-back.
