@@ -634,8 +634,9 @@ shift mode                                  hold missed by 12.2 ps at FF at the 
 clk_core insertion                          602.2 ps flat at SS against the 600 ps cap
                                             (run r34), at the top's latest register leaf;
                                             579.4 ps in r34a
-Sign-off checks on the port strip layout    parasitics, electrical, clocks, routing and
-                                            ir had not ended on r34a or r34
+Sign-off checks on the port strip layout    parasitics passes on r34a; electrical finds
+                                            ``clk_scan`` without a port buffer; clocks,
+                                            routing and ir had not ended on r34a or r34
 Flat timing on the sign-off extraction      ``make signoff`` reads the sign-off
                                             command's extraction of both levels (run
                                             r30); quick runs read the flow's

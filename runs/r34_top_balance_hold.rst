@@ -115,8 +115,22 @@ since r27 rewrote the top's controller-port exceptions). In func the top
 passes at every corner: setup +19.4 ps at SS and hold +4.7 ps at FF
 (``half_data[122]`` at a scan input). In shift it missed hold at FF at the
 controller response inputs by 12.2 ps, 1,581 ends (``mc3_rsp_data[86]``),
-which r34 answers. Its checks had not given their verdicts when the session
-closed.
+which r34 answers. Its verdicts, after 89 minutes:
+
+.. code-block:: text
+
+   FAIL  parasitics   3 of 4 items passed, 5333 s
+           fail pending/*: nothing fails under the pending row mrt_top:parasitics: remove the row
+   OPEN  electrical   12 of 13 items passed, 5334 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: clk_scan
+   OPEN  slack        53 of 54 items passed, 5343 s
+           fail hold/shift/FF: -0.012236 ns (at least 0), mc3_rsp_data[86] to u_chan_3/mc_rsp_data[86]
+
+The port strip gives every controller net its parasitics, and the row of
+r24 was taken out of ``signoff/pending``. Of the 4,506 ports without a
+buffer in r24 none is left but ``clk_scan``, which still joins the root
+clock mux directly. The clocks, routing, grid and ir checks had not ended
+when the session closed.
 
 The picture of the routed top and its floorplan and congestion maps are in
 ``runs/images/r34_mrt_top_routed.png``, ``r34_mrt_top_floorplan.png`` and
