@@ -13,9 +13,11 @@ measures it. It also lets the summed IR check read a top whose own check
 ended open.
 
 The reference is the top built from commit 0ce8306 with eight threads
-(105,219 cells, 81,164.8 um2, as in r24). Each grid was judged twice: drawn
-on the reference's routed database in place of the old grid, which keeps
-its placement and wires and shows the grid's effect alone, and in a layout
+(81,164.8 um2 of cells, as in r24). Each grid was judged twice: drawn on the
+reference's routed database in place of the old grid, by a session that
+removed the supply wires and ran the grid part of ``flow/pdn.tcl`` (not
+kept), which holds the placement and wires and shows the grid's effect
+alone; and in a layout
 run of the top from the floorplan on, ``make mrt_top-route THREADS=3`` with
 the partition and the top's netlist held from the reference build (make's
 ``-o``). Every figure below comes from ``signoff run signoff/mrt_top.toml
@@ -198,8 +200,9 @@ Top report                      Its ir check         Summed check
 ==============================  ===================  ==================================
 Reference                       open, 3.142%         FAIL, top cells 20.730 mV on VDD
                                                      and 21.997 mV on VSS
-Layout run                      fail, 1.283%         PASS, top cells 8.983 mV, each
+Layout run, first report        fail, 1.283%         PASS, top cells 8.983 mV, each
                                                      partition 1.616 mV
+Layout run, second report       pass, 1.283%         PASS, the same figures
 ``tests/cases/ir_top``          pass, 1.129%         PASS, VDD sum 8.916 mV at
                                                      ``u_chan_4``
 ``tests/cases/ir_top_open``     open, 2.143%         PASS, top cells 15.000 mV
@@ -209,8 +212,15 @@ Layout run                      fail, 1.283%         PASS, top cells 8.983 mV, e
                                                      (``check-ir-unended-bad``)
 ==============================  ===================  ==================================
 
-The layout run's own check ended failed only because ``signoff/pending``
-still held the row of r24, which the command asks to remove.
+The first report of the layout run ended failed only because
+``signoff/pending`` still held the row of r24, and the command asked for it
+to be removed. With the row removed, a second run of the ir check on the
+same database passed at the same figures:
+
+::
+
+    PASS  ir           2 of 2 items passed, 2951 s
+            note: static, with ideal supplies: VDD over its 18 pin shapes on M7; VSS over its 18 pin shapes on M7
 
 What was not run
 ----------------
@@ -224,7 +234,9 @@ would gain from the same macro straps, which were not tried. The drop at a
 partition's own strap pins is not seen by the top's analysis, which puts each
 partition's terminal on the M7 straps (``scripts/README.rst``, section 6).
 
-The layouts of runs r34a and r34 keep the write-line SRAMs' own M5 straps
-with the grid's halo at 1.8 um east and west, and have no M7 pair of their
-own over the column, which the port strip moved under a pair of the regular
-pattern (run r34). Their drop was not analysed.
+The layouts of runs r34a and r34 keep the write-line SRAMs' own M5 straps,
+but were built with the grid's halo at 1.8 um east and west, from an
+earlier state of this change, and with no M7 pair of their own over the
+column, which the port strip moved under a pair of the regular pattern
+(run r34). Their drop was not analysed, so the top's ir row stays in
+``signoff/pending``.
