@@ -15,7 +15,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # Shift paths through the scan flops do not exist in this mode
 set_case_analysis 0 [get_ports scan_en]
 
-# clk_scan reaches only the root mux, which scan_mode turns away from it,
+# clk_scan reaches, through its port buffer, only the test inputs of the
+# root mux and the management mux, which scan_mode turns away from it,
 # and the test controller holds it low in this mode
 set_case_analysis 0 [get_ports clk_scan]
 

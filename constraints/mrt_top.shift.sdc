@@ -12,14 +12,18 @@ source /opt/signoff/sdc.tcl
 # management mux and each partition's clock mux pass it on unchanged
 set_case_analysis 1 [get_ports scan_mode]
 
-# clk_core reaches only the root mux, which scan_mode turns away from it:
-# its value does not matter in this mode, and none is timed from it
+# clk_core reaches, through its port buffer, only the root mux, which
+# scan_mode turns away from it: its value does not matter in this mode,
+# and none is timed from it
 set_case_analysis 0 [get_ports clk_core]
 
 # ==============================================================
 # clk_scan
 # ==============================================================
 set scan_period 10000
+# Defined on the port; its port buffer beside the root mux drives the
+# test inputs of the root mux and the management mux, and is part of
+# every register's latency, which the budgets below are taken from
 create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
 set_clock_uncertainty -setup 100 [get_clocks clk_scan]
 set_clock_uncertainty -hold  8   [get_clocks clk_scan]

@@ -221,6 +221,7 @@ set clock(path_cells)       {DFFHQN DFFHQNx2_ASAP7_75t_L
                              BUF    BUFx4_ASAP7_75t_L
                              OA222  OA222x2_ASAP7_75t_L}
 set clock(source)           clk_core
+set clock(test_source)      clk_scan
 set clock(divider)          *u_mgmt_divider.divider_state*
 set clock(divided)          clk_mgmt
 set clock(forwarded)        mgmt_clk
@@ -285,7 +286,19 @@ set clock(trunk_repeater)   INVx11_ASAP7_75t_L
 # leaves came 35.6 ps later than estimated and the top's 23.3 ps earlier,
 # so that the top stood 21.9 ps before the partitions at SS: the allowance
 # takes the whole of both.
-set clock(trunk_allowance)  60.0
+# The allowance is the difference between the tree's estimate and the
+# routed layout, measured on the layout of the present flow (port strip,
+# hold repair of missed ends only; r35a, which repeats r34 at the tree):
+# the partitions' leaves stood at 506.1 ps at the tree and 540.6 ps
+# routed (+34.5 ps), the top's mean leaf at 562.8 and 561.2 ps (-1.6 ps),
+# so that the top is level with the partitions once routed where it is
+# aimed 36.1 ps after their estimate. r34's flat check read the
+# partitions at 543.3 ps (+37.2 ps, 38.8 ps in all). One delay cell is
+# about 24 ps at the tree, so the top lands within 12 ps of the aim:
+# 38 ps puts it at 538.7 ps with eight cells. 45 ps gave nine cells
+# (562.8 ps) and a latest routed leaf of 600.5 ps (r35a), and 60 ps
+# gives nine by the same estimates (r34, 602.2 ps flat).
+set clock(trunk_allowance)  38.0
 set clock(delay_cell)       BUFx4_ASAP7_75t_L
 set clock(delay_driver)     BUFx16f_ASAP7_75t_L
 set clock(delay_limit)      16

@@ -261,6 +261,20 @@ $forward_driver setPlacementStatus PLACED
 move_pins $test_inputs $test_net
 odb::dbNet_destroy $test_waiting
 
+# The test clock port meets a buffer beside the root mux, as clk_core
+# does, once the management mux's test inputs are back on its net: the
+# buffer drives the root mux's and the management mux's test inputs alike,
+# so both trees of shift mode start one buffer later. Until r34 the port
+# met the root mux directly.
+set test_port_net [[$block findBTerm $clock(test_source)] getNet]
+if {$test_port_net eq "NULL" || $test_port_net ne $test_net} {
+  error "cts: the port $clock(test_source) does not drive the management mux's test inputs"
+}
+set test_port_buffer [insert_buffer -buffer_cell $clock(port_buffer) -net [get_nets [$test_port_net getName]] \
+                        -buffer_name clock_test_port_buffer -net_name clock_test_port \
+                        -location [lmap value [$root_mux getLocation] {expr {$value / double($dbu)}}]]
+set test_port_buffer [$block findInst [get_full_name $test_port_buffer]]
+
 # ==============================================================
 # Partition trunk
 # ==============================================================
@@ -576,7 +590,7 @@ puts $report "SRAM clock pins on leaf copies: [llength $sram_leaves]"
 close $report
 
 # Repair leaves the hand-built clock path as it is
-set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $port_buffer $root_buffer $forward_driver] {$inst getName}] \
+set_dont_touch [get_cells [concat [lmap inst [concat $path_cells $port_buffer $test_port_buffer $root_buffer $forward_driver] {$inst getName}] \
                              $trunk_cells $sram_leaves]]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
