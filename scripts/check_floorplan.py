@@ -1317,6 +1317,38 @@ def check_port_strip(report, design, library, east, column_east):
     report.add(bool(east) and not unbuffered and not outside, "east port buffers in the strip", figure)
 
 
+def check_clock_port_buffers(report, design):
+    """Each clock port's net meets one cell, a buffer, which drives the
+    clock muxes behind it, as every other switching port meets one."""
+    name = "clock port buffers"
+    if "NETS" not in design.sections:
+        report.add(False, name, "the DEF has no NETS section")
+        return
+    port_nets = {}
+    for net_name, net in design.nets.items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN" and pin in CLOCK_PORTS:
+                port_nets[pin] = net_name
+    found = []
+    bare = []
+    for port in CLOCK_PORTS:
+        net_name = port_nets.get(port)
+        connections = design.nets[net_name]["connections"] if net_name in design.nets else []
+        cells = [instance for instance, _ in connections if instance != "PIN"]
+        buffers = [c for c in cells if c in design.components
+                   and PORT_BUFFER.match(design.components[c].master)]
+        if net_name is None or len(cells) != 1 or len(buffers) != 1:
+            loads = ", ".join(f"{c} ({design.components[c].master})" if c in design.components else c
+                              for c in cells[:3])
+            bare.append(f"{port} meets {len(cells)} cells" + (f": {loads}" if loads else ""))
+            continue
+        found.append(f"{port} {design.components[buffers[0]].master}")
+    figure = ", ".join(found) if found else "none buffered"
+    if bare:
+        figure += "; without one buffer alone: " + "; ".join(bare)
+    report.add(not bare, name, figure)
+
+
 def check_top(report, design, library, settings, config):
     die = design.die
     _, row_height = design.site_size(design.rows[0]["site"]) if design.rows else (0, 0)
@@ -1427,6 +1459,7 @@ def check_top(report, design, library, settings, config):
                f"{len(east) - len(astray)} of {len(east)} mcN_ pins within u_chan_N's height"
                + (f"; elsewhere: {examples(astray)}" if astray else ""))
     check_port_strip(report, design, library, east, column_east)
+    check_clock_port_buffers(report, design)
     check_unplanned(report, pins, planned)
     check_pin_spacing(report, design, pins)
 

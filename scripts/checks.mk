@@ -165,6 +165,16 @@ check-clocks: check-clocks-mrt_top
 
 .PHONY: check-flat-timing check-clocks flat-paths
 
+# Clock slew at the clock pins of one level at TT, on the flow's
+# extraction (a report, not a check): make clock-slew-mrt_top
+SLEW_CORNER ?= typical
+SLEW_LIMIT  ?= 60
+clock-slew-%:
+	@mkdir -p $(CHECKS_OUT)
+	@$($*_ENV) SLEW_CORNER=$(SLEW_CORNER) SLEW_LIMIT=$(SLEW_LIMIT) $(PNR_RUN) scripts/clock_slew.tcl \
+	  > $(CHECKS_OUT)/clock_slew_$*_$(SLEW_CORNER).log 2>&1 || { tail -20 $(CHECKS_OUT)/clock_slew_$*_$(SLEW_CORNER).log; exit 1; }
+	@grep '^clock slew of' $(CHECKS_OUT)/clock_slew_$*_$(SLEW_CORNER).log
+
 # ==============================================================
 # IR drop of both levels added
 # ==============================================================
@@ -306,8 +316,14 @@ check-floorplan-cell-bad:
 	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
 	  --def tests/cases/floorplan_cell_on_sram.def,^FAIL  cells clear of macros .*stray_inverter on .*stray_buffer in the keep-out)
 
+# clk_scan meeting the root and management clock muxes with no buffer
+check-floorplan-clock-bad:
+	@$(call expect_fail,$@,python3 scripts/check_floorplan.py --level mrt_top --build $(BUILD) \
+	  --def tests/cases/floorplan_clock_port_bare.def,^FAIL  clock port buffers .*clk_scan meets 2 cells)
+
 check-bad-inputs: check-flat-timing-bad check-clocks-bad check-flat-parasitics-bad check-ir-bad \
-                  check-ir-unended-bad check-abstract-bad check-floorplan-sram-bad check-floorplan-cell-bad
+                  check-ir-unended-bad check-abstract-bad check-floorplan-sram-bad check-floorplan-cell-bad \
+                  check-floorplan-clock-bad
 
 .PHONY: check-flat-timing-bad check-clocks-bad check-flat-parasitics-bad check-ir-bad check-ir-unended-bad check-abstract-bad \
-        check-floorplan-sram-bad check-floorplan-cell-bad check-bad-inputs
+        check-floorplan-sram-bad check-floorplan-cell-bad check-floorplan-clock-bad check-bad-inputs
