@@ -578,6 +578,73 @@ view and flat setup figures agree. The slews and loads at the pins lie
 inside the views' tables, since the setup arc moved by 1.8 ps between the
 two extractions only.
 
+Hold at the controller response inputs, from the top's clock port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition holds ``mc_rsp_*`` 35 ps longer than its own budget asks
+(run r34). That figure was not derived from the path it covers: it was
+set from the miss that r34a showed at FF in shift (14.5 ps through the
+view, 15.7 ps flat, 12.2 ps in the sign-off command's run) with about
+20 ps of room. The path is taken apart below on the layout of run r35,
+flat at FF in shift, at ``mc7_rsp_id[3]`` (``make flat-paths``, the flow's
+extraction; times in ps from the ``clk_scan`` edge at the top's port).
+
+==============================================  ==========  ==========
+Part of the path                                Early       Late
+==============================================  ==========  ==========
+``clk_scan`` port, its port buffer, root mux    51.2        66.5
+Trunk to partition 7's ``clk_core`` pin         191.6       241.7
+Test clock delay cells and the partition's      259.0       330.4
+clock mux
+Root of the ``mc_clk`` tree                     280.2       355.4
+``mc7_clk`` at the top's port, through the      326.8       --
+top's port buffer (11.1 ps)
+Data at the port, external minimum delay 0      327.1       --
+Top's input buffer, partition's input buffer,   441.6       --
+hold cells (80.4 ps) to ``rsp_id_q[3]``
+Capture clock at ``rsp_id_q[3]``                --          402.6
+Uncertainty 8.0 ps, hold time 5.2 ps            --          415.7
+==============================================  ==========  ==========
+
+The slack is +25.9 ps; in the functional mode the same path reads
++28.3 ps, where the capturing register takes clk_ch through the divider
+at 393.3 ps (late) and ``mc7_clk`` leaves at 320.0 ps (early), so the two
+modes differ by 2.4 ps. The input delay is taken against the
+``mc7_clk`` pin, so the launch and capture paths get no common-path
+credit, although they share the clock from the top's port to the root of
+the ``mc_clk`` tree: 75.2 ps of early-to-late difference, of which
+50.1 ps lies in the top (port buffer, root mux and trunk) and 25.1 ps in
+the partition. The partition's own budget (input delay 0 against its
+``mc_clk`` pin) sees only its own 25.1 ps. The top adds its 50.1 ps and
+gives back 25.2 ps through its two port buffers, which delay ``mc7_clk``
+and the data alike in the data's favour, so that the partition must hold
+these inputs about 25 ps longer than its budget asks, plus its repair
+margin. The 35 ps of r34 covers that with about 10 ps to spare in both
+modes. The refusal input ``mc_req_refuse`` bears the same 25 ps without
+any extra hold and meets it by 1.1 ps (shift, FF), its own data path being
+longer.
+
+The top's repair did not see these ends because of the views it reads.
+The sessions from the clock tree on (tree, global route, ECO and final
+report) load the functional and shift modes at SS and FF in one session,
+and take the partition's timing view from one list of macro views that
+holds the slow view only, so at FF the partition has its SS delays. The
+placement stages read each corner's view. Read with the slow view at FF,
+the path above shows ``mc7_clk`` at the port at 419.9 ps instead of
+329.8 ps and a slack of +94.1 ps instead of +26.9 ps through the fast
+view (``make flat-paths`` with the view, r35): the slow clock-to-output
+of ``mc_clk`` hides the miss, as it hid the 14.5 ps of r34a.
+
+The first change of the next layout run is therefore in the top's flow,
+not in the partition: the sessions that hold several corners read the
+partition's view of each corner, as the placement stages do. The top's
+repair then sees these ends at FF and can pad them on its own side, in
+the controller port strip, and the partition's 35 ps can go back to its
+budget. The link outputs' extra hold of 55 ps (func) and 50 ps (shift),
+set in r34 from the gap between view and flat timing at FF, was repaired
+against the same slow view in the fast scenes and is derived again then.
+This was found in run r35 and is not built in its layout.
+
 8.4 Timing exceptions
 ---------------------
 
