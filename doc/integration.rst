@@ -40,7 +40,8 @@ Pin            Dir  Rate      Connection
 
 The test controller holds ``clk_scan`` low in the functional mode, because the
 functional constraints time the block with ``clk_scan`` at 0. ``clk_core``
-meets a BUFx4 of the block beside the root clock mux, and each ``mcN_clk``
+and ``clk_scan`` each meet a BUFx4 of the block beside the root clock mux
+(``clk_scan`` from run r35), and each ``mcN_clk``
 leaves through a buffer of the top in the controller port strip, as its data
 do (run r33).
 
@@ -67,24 +68,29 @@ routed database.
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,407            561.6 ps mean,   330.6 ps mean,   r34
-                                       540.5 to 602.2   317.9 to 354.1
-Partition clock pins, 8                346.4 ps mean,   220.6 ps mean,   r34
-                                       342.0 to 349.6   217.5 to 222.8
-Partition clk_core leaves, 6,241 in    543.3 ps mean    336.3 ps mean    r34
-each, all eight
-clk_mgmt leaves, 38                    537.8 ps mean    320.0 ps mean    r34
+Top clk_core leaves, 13,407            538.2 ps mean,   317.1 ps mean,   r35
+                                       517.8 to 573.9   304.8 to 337.9
+Partition clock pins, 8                340.9 ps mean,   216.8 ps mean,   r35
+                                       338.9 to 342.8   215.5 to 218.1
+Partition clk_core leaves, 6,241 in    537.8 ps mean,   332.5 ps mean,   r35
+each, all eight                        530.6 to 544.7   325.4 to 340.1
+                                       (partitions'     (partitions'
+                                       means)           means)
+clk_mgmt leaves, 38                    509.8 ps mean    303.5 ps mean    r35
+Partition clock pins in shift, from    361.9 ps mean    225.5 ps mean    r35
+``clk_scan``
 Partition clk_ch leaves, from the      248.3 ps func,   135.4 ps func,   r32
 partition's pin                        245.8 ps shift   135.8 ps shift
 =====================================  ===============  ===============  =====
 
 The top's figures are the flow's final report; the flat clock check gives
-a clk_core insertion of 602.2 ps against the 600 ps cap, with 68.8 ps of
-skew over all leaves, a clk_ch insertion of 598.2 ps against 710 ps with
-13.4 ps of skew, and 8.7 ps between the clk_ch means of the eight
-partitions (run r34, ``make check-clocks``). The insertion is open (section
-9). The top's mean leaf stands 18.3 ps after the partitions' at SS and 5.7
-ps before them at FF. In shift the partition's clock mux takes the test
+a clk_core insertion of 573.9 ps against the 600 ps cap, with 56.1 ps of
+skew over all leaves, a clk_ch insertion of 591.2 ps against 710 ps with
+9.5 ps of skew, and 4.8 ps between the clk_ch means of the eight
+partitions (run r35, ``make check-clocks`` on the flow's extraction). The
+top's mean leaf stands 0.3 ps after the partitions' at SS and 16.7 ps
+before them at FF (flat check). Both clock ports meet one BUFx4 of the
+block beside the root clock mux (``clk_scan`` from run r35). In shift the partition's clock mux takes the test
 clock through delay cells that match the divider, so its clk_ch registers
 and ``mc_clk`` stand at one latency from the pin in both modes (run r32).
 
@@ -92,9 +98,10 @@ The west port budgets count from the mean arrival of clk_core at the block's
 registers, planned near 550 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
 that mean arrival, at the slow and at the fast corner. Timed through the
-partition's view, the mean is that of the top's own registers, 544.0 ps at
-SS and 325.8 ps at FF; timed flat, it is that of every register of both
-levels, 544.2 ps and 340.5 ps (run r24). The block meets its budgets against
+partition's view, the mean is that of the top's own registers, 538.2 ps at
+SS and 317.1 ps at FF; timed flat, it is that of every register of both
+levels, 537.9 ps and 329.2 ps (run r35: the leaf-weighted mean of the
+flow's final report, 13,407 top leaves and 49,928 partition leaves). The block meets its budgets against
 both, because its repair keeps 25 ps of setup room and 30 ps of extra hold
 at the link ports for the difference (design specification, section 6).
 

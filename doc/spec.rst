@@ -522,34 +522,42 @@ An inverter takes about 0.3 ps a micron of repeated M6 at SS against 0.4 for
 a buffer, whose first stage is small (runs r18, r19). The top's registers
 hang on a tree that the tree builder makes, and the SRAM clock pins on its
 ungated leaves, each such leaf driven by a BUFx12f. Delay cells ahead of the
-register tree bring its mean leaf to the partitions' mean leaf plus 40 ps
-at the slow corner on estimated wires. Routed, the partitions' leaves came
-31.5 ps later than their estimate and the top's mean 15.5 ps earlier (run
-r22), and the allowance takes the first and about half of the second, since
-a later top also moves its latest leaves, which set the insertion delay.
-Eight BUFx4 delay cells stand ahead of the top's tree. The flat design's
-figures at SS, from the ``clk_core`` pin, are listed below (run r24,
-``make check-clocks``).
+register tree bring its mean leaf to the partitions' mean leaf at the tree
+plus an allowance, ``clock(trunk_allowance)``, at the slow corner on
+estimated wires. The allowance is the difference between the tree's
+estimate and the routed layout, measured on the present flow (run r35a,
+which repeats r34 at the tree): the partitions' leaves came 34.5 ps later
+routed than estimated (506.1 to 540.6 ps) and the top's mean 1.6 ps
+earlier (562.8 to 561.2 ps), so the top is level once routed where it is
+aimed about 36 ps after the partitions' estimate. One delay cell is about
+24 ps at the tree; the allowance of 38 ps gives eight BUFx4 delay cells
+ahead of the top's tree (run r35). Both clock ports, ``clk_core`` and
+``clk_scan``, meet one BUFx4 of the top's port strip beside the root mux,
+which drives the mux and nothing else; in shift the management mux's test
+inputs take the same buffered net. The flat design's figures at SS, from
+the ``clk_core`` pin, are listed below (run r35, ``make check-clocks`` on
+the flow's extraction).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 529.2 to 581.7;   581.7 ps   52.5    600 ps
-          partitions, 532.9 to
-          557.1
-clk_ch    partitions             604.2 ps   17.7    710 ps
+clk_core  top, 517.8 to 573.9;   573.9 ps   56.1    600 ps
+          partitions, 530.6 to
+          544.7
+clk_ch    partitions             591.2 ps   9.5     710 ps
 ========  =====================  =========  ======  ======
 
-The partition pins are reached at 345.8 ps, and the clk_ch means of the
-eight partitions spread by 12.7 ps. The top's mean leaf stands level with
-the partitions' at SS (544.0 against 544.3 ps) and about 19 ps before them
-at FF (325.8 against 344.5 ps): the delay cells lose more of their delay
-from SS to FF than the trunk's inverters and the partitions' trees, so the
-balance holds to 10 ps at SS only. The trunk's routed delay to the
-partition pins moved by 15 to 18 ps between runs r22, r23 and r24 with the
-same cells, so the balance at SS moves by as much from one layout to the
-next. Against run r12 (614.2 ps, 406.6 ps at the pins) the trunk gained
-61 ps and the flat insertion 33 ps (runs r18 to r24).
+The partition pins are reached at 340.9 ps, and the clk_ch means of the
+eight partitions spread by 4.8 ps. The top's mean leaf stands level with
+the partitions' at SS (538.2 against 537.9 ps, +0.3 ps) and 16.7 ps before
+them at FF (317.2 against 333.9 ps): the delay cells lose more of their
+delay from SS to FF than the trunk's inverters and the partitions' trees,
+so the balance holds to 10 ps at SS only. One delay cell fewer than in r34
+is 24 ps at SS and about 14 ps at FF, and the FF balance moved from -5.7
+to -16.7 ps with it. clk_mgmt's 38 leaves stand at 509.8 ps at SS and
+303.5 ps at FF (flow's report of r35), behind four delay cells of their
+own. In shift, clk_scan reaches the partition pins at 361.9 ps at SS and
+225.5 ps at FF, and the top's registers at 558.9 ps mean at SS.
 
 The link ports' budgets count from the mean clk_core arrival at the block's
 registers. Through the partition's timing view that mean is the top's own
@@ -590,8 +598,11 @@ refusal inputs reach the die's east edge with no top cell between, and read
 through the partition's timing view the top saw their hold 44 ps short
 (run r11), because the view cannot take back the clock pessimism of the path
 that ``mc_clk`` and the clk_ch tree share inside the partition. The
-partition's hold repair therefore holds these inputs 50 ps longer than their
-budget asks.
+partition's hold repair therefore held these inputs 50 ps longer than their
+budget asks (run r10). From run r34 it holds the response inputs
+``mc_rsp_*`` 35 ps longer in both modes and the refusal input to its
+budget, whose hold met; the integration notes (section 8.3) take the
+shift-mode path at FF apart and show how much of the 35 ps it needs.
 
 7 Resets and modes
 ==================

@@ -64,6 +64,8 @@ r34a   mrt_top    GDS, sign-off     0.0        0           +10.0, FF    n/a     
                   in part
 r34    both       GDS and views,    0.0        0           +10.0, FF;   43 edges  0      79,669.7
                   flat checks                              flat +1.6    over
+r35    both       GDS, views,       0.0        0           +10.0, FF;   36 edges  0      79,372.4
+                  whole sign-off                           flat -0.7    over
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -122,3 +124,4 @@ The records are the following.
 * ``r33_top_port_strip.rst``: controller port strip, port buffers, SRAM leaf
   copies and hold repair
 * ``r34_top_balance_hold.rst``: clock balance and hold margins with the strip
+* ``r35_release_run.rst``: port buffer on clk_scan, trunk allowance 38 ps, whole sign-off run (top FAIL: electrical, ir)
