@@ -700,24 +700,19 @@ the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's timing on the partition's view,       the view holds in both modes since run r32;
-shift mode                                  hold missed by 12.2 ps at FF at the controller
-                                            response inputs in r34a, which r34 answers in
-                                            the partition (flat +1.6 ps); the sign-off
-                                            timing of r34 was not run
-clk_core insertion                          602.2 ps flat at SS against the 600 ps cap
-                                            (run r34), at the top's latest register leaf;
-                                            579.4 ps in r34a
-Sign-off checks on the port strip layout    parasitics passes on r34a; electrical finds
-                                            ``clk_scan`` without a port buffer; clocks,
-                                            routing and ir had not ended on r34a or r34
+Top's electrical check                      ``s2m_drs_ready`` without a port buffer: the
+                                            setup repair after the clock tree took the
+                                            placement's buffer out (run r35); ``clk_scan``
+                                            passes with its own buffer
+Flat shift hold at FF                       -0.7 ps at ``mc7_req_refuse`` on the sign-off
+                                            extraction (run r35); the sign-off command's
+                                            slack check of the top passes
 Flat timing on the sign-off extraction      ``make signoff`` reads the sign-off
                                             command's extraction of both levels (run
                                             r30); quick runs read the flow's
 Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
                                             windows, which it draws at random, and found
-                                            nothing there (run r24); not run since
-Top's static drop                           1.28% on VDD and 1.26% on VSS on the layout of
-                                            r24 with the write-line SRAMs' own straps
-                                            (run r29); not analysed on r34
+                                            nothing judged there (runs r24 and r35)
+Top's static drop                           2.0549% on VDD against 2% at the read-data
+                                            SRAM u_rob.g_sram[2].u_low (run r35)
 ==========================================  ==============================================
