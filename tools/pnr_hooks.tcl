@@ -74,6 +74,13 @@ proc pnr_hook_flat {} {
   check_run -allow {{STA-3440:no path can end at 'u_chan_}} {}
 }
 
+# The flow's drop estimate judges nothing. The SRAMs' supply pins hold
+# metal inside the macro that no wire of the grid reaches, which the
+# analysis names and joins to the pin's nearest metal.
+proc pnr_hook_ir_estimate {} {
+  check_run -allow {PSM-9101} {}
+}
+
 # The aid that sets the partition's timing view beside its own paths
 # judges nothing, and its input and output delays of zero leave hold
 # misses that are no fault of the partition
