@@ -642,15 +642,40 @@ the path above shows ``mc7_clk`` at the port at 419.9 ps instead of
 view (``make flat-paths`` with the view, r35): the slow clock-to-output
 of ``mc_clk`` hides the miss, as it hid the 14.5 ps of r34a.
 
-The first change of the next layout run is therefore in the top's flow,
-not in the partition: the sessions that hold several corners read the
-partition's view of each corner, as the placement stages do. The top's
-repair then sees these ends at FF and can pad them on its own side, in
-the controller port strip, and the partition's 35 ps can go back to its
-budget. The link outputs' extra hold of 55 ps (func) and 50 ps (shift),
-set in r34 from the gap between view and flat timing at FF, was repaired
-against the same slow view in the fast scenes and is derived again then.
-This was found in run r35 and is not built in its layout.
+Since run r36 the sessions that hold several corners read the partition's
+view of each corner, as the placement stages do, so the top's repair sees
+these ends at FF with the partition's fast delays.
+
+The partition keeps its own margin at both controller input groups, the
+response inputs ``mc_rsp_*`` and the refusal input ``mc_req_refuse``, since
+the shortfall above lies in the input delay's reference and not in the
+top's layout: any top that reaches the partition's ``mc_clk`` pin through
+a clock path of its own leaves launch and capture without common-path
+credit. The extra hold of each group is derived from the path above:
+
+=================================================  ==========
+Part of the derivation, shift mode, FF             ps
+=================================================  ==========
+Early-to-late difference of the top's clock path   50.1
+(port buffer, root mux, trunk), uncredited
+Given back by the data's two port buffers          -25.2
+(the top's and the partition's)
+Needed beyond the partition's budget               24.9
+Extraction difference at ``mc7_req_refuse``        1.8
+between the flow and the sign-off command (r35)
+Hold inside a block read flat against alone        4 to 6
+Extra hold that repair keeps, both groups          35
+=================================================  ==========
+
+The refusal input meets the same 24.9 ps, and with no extra hold it read
++1.1 ps on the flow's extraction and -0.7 ps on the sign-off command's
+(r35), its own data path being longer; it now gets the same 35 ps as the
+response inputs (``flow/mrt_chan.cfg.tcl``, ``checks(hold_extra)``), so
+that the 10 ps above the 24.9 ps cover the extraction difference and the
+flat-against-alone difference. The link outputs' extra hold of 55 ps
+(func) and 50 ps (shift), set in r34 from the gap between view and flat
+timing at FF while the top's repair read the slow view in the fast scenes,
+is not derived again in r36 and stays as it was.
 
 8.4 Timing exceptions
 ---------------------

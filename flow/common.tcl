@@ -20,17 +20,20 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
 # ==============================================================
 # Kit views
 # ==============================================================
+# Liberty files of one corner: the kit's cells of that corner, and the
+# macros' views, of which a partition's is written for each corner and
+# listed by its slow file
+proc corner_library_files {corner} {
+  set kit [dict get {slow LIBS_SLOW_LIST typical LIBS_TYPICAL_LIST fast LIBS_FAST_LIST} $corner]
+  return [concat $::env($kit) [lmap file $::env(MACRO_LIBS_LIST) {
+    regsub {_slow\.lib$} $file "_$corner.lib"
+  }]]
+}
+
 # Corners in this session: slow alone, or slow and fast
 proc read_libraries {corners} {
-  set files(slow)    [concat $::env(LIBS_SLOW_LIST) $::env(MACRO_LIBS_LIST)]
-  set files(typical) [concat $::env(LIBS_TYPICAL_LIST) $::env(MACRO_LIBS_LIST)]
-  set files(fast)    [concat $::env(LIBS_FAST_LIST) $::env(MACRO_LIBS_LIST)]
-
-  # A partition's timing view is written for each corner
-  foreach corner {typical fast} {
-    set files($corner) [lmap file $files($corner) {
-      regsub {_slow\.lib$} $file "_$corner.lib"
-    }]
+  foreach corner {slow typical fast} {
+    set files($corner) [corner_library_files $corner]
   }
 
   if {[llength $corners] == 1} {
@@ -50,10 +53,14 @@ proc read_libraries {corners} {
 # Every mode and corner in one session, one scene each (func_slow and so
 # on), for the stages from the clock tree on. The scenes stand before the
 # constraints are read, so that port budgets see every corner.
+# Each corner's scenes read that corner's partition view: with the slow
+# view in the fast scenes the partition kept its slow delays there, and
+# the top's repair from the tree on missed hold at the controller inputs
+# (run r35, integration notes, section 8.3)
 proc read_scenes {modes corners} {
-  set files(slow)    [concat $::env(LIBS_SLOW_LIST) $::env(MACRO_LIBS_LIST)]
-  set files(typical) [concat $::env(LIBS_TYPICAL_LIST) $::env(MACRO_LIBS_LIST)]
-  set files(fast)    [concat $::env(LIBS_FAST_LIST) $::env(MACRO_LIBS_LIST)]
+  foreach corner $corners {
+    set files($corner) [corner_library_files $corner]
+  }
   set first [lindex $modes 0]
   define_corners {*}[lmap corner $corners {string cat ${first}_ $corner}]
   foreach corner $corners {
@@ -201,6 +208,119 @@ proc write_scan_chains {def_file order_file} {
 proc save_stitched_stage {stage} {
   save_stage $stage
   write_scan_chains $::level_dir/$stage.def $::level_dir/scan_chains.tsv
+}
+
+# ==============================================================
+# Port buffers
+# ==============================================================
+# A buffer stands between every switching port and the logic: each load
+# of an input port, and the driver of an output port, is a buffer or a
+# hold buffer. The clock ports meet the tree's own cells. Returns the
+# ports that break the rule, as {port direction}.
+proc bare_ports {} {
+  set buffers [concat $::scan(port_buffer_pattern) $::scan(hold_buffer_pattern)]
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $::scan(clock_ports)} { continue }
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$net getSigType] in {POWER GROUND}} { continue }
+    foreach iterm [$net getITerms] {
+      if {$direction eq "INPUT" && [$iterm isOutputSignal]} { continue }
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} { continue }
+      set master [[[$iterm getInst] getMaster] getName]
+      set buffer 0
+      foreach pattern $buffers {
+        if {[string match $pattern $master]} { set buffer 1 }
+      }
+      if {!$buffer} {
+        lappend bare [list [$bterm getName] $direction]
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+# The cells that stand on a port's net, the port buffers of the rule
+# above, are kept by every later repair, except those that the repair's
+# own port buffering put there (skip), which its later steps resize but
+# never remove: the setup repair after the top's clock tree took out the
+# buffer that s2m_drs_ready met, a placement repair buffer that the port
+# buffering had taken for the port's own (run r35). Kept at their first
+# size, the port strip's BUFx3 cells, which repair had made hold buffers
+# in r35, raised the flow's drop estimate at the strip's south end from
+# 6.1 to 14.5 mV (r36a). Returns the count.
+proc keep_port_buffers {{skip {}}} {
+  set skipped [dict create]
+  foreach name $skip { dict set skipped $name 1 }
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $::scan(clock_ports)} { continue }
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$net getSigType] in {POWER GROUND}} { continue }
+    foreach iterm [$net getITerms] {
+      if {$direction eq "INPUT" && [$iterm isOutputSignal]} { continue }
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} { continue }
+      set name [[$iterm getInst] getName]
+      if {![dict exists $skipped $name]} { lappend kept $name }
+    }
+  }
+  set kept [lsort -unique $kept]
+  if {[llength $kept]} {
+    set_dont_touch [get_cells $kept]
+  }
+  return [llength $kept]
+}
+
+# On a routed database: a buffer on each bare port, placed at its pin,
+# the port's net rerouted. Writes each one that it adds to the report
+# and returns their count.
+proc mend_bare_ports {report route_options} {
+  set bare [bare_ports]
+  puts $report "bare ports: [llength $bare]"
+  if {![llength $bare]} { return 0 }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  global_route
+  global_route -start_incremental
+  set added {}
+  set nets {}
+  foreach port $bare {
+    lassign $port name direction
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {$direction eq "INPUT"} {
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+      }]
+      set buffer [insert_buffer -buffer_cell $::scan(port_buffer) -load_pins [get_pins $loads] \
+                    -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered -location $location]
+    } else {
+      set buffer [insert_buffer -buffer_cell $::scan(port_buffer) -net [get_nets [$net getName]] \
+                    -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered -location $location]
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend added [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
+    }
+    puts $report [format "  %-6s %-32s %s %s" [string tolower $direction] $name [$inst getName] \
+                    [[$inst getMaster] getName]]
+  }
+  detailed_placement
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  set_dont_touch [get_cells $added]
+  return [llength $added]
 }
 
 # Markers that the router's own check leaves, counted in its report

@@ -58,11 +58,19 @@ proc report_misses {report label ends} {
 # routed stage left short, and a database without one passes through
 # unchanged
 set report [open $level_dir/reports/5_5_eco.txt w]
+set route_options [detailed_route_options $route(top_layer) $route(seed)]
+
+# A port that meets logic without a buffer gets one here, whichever step
+# took its buffer out; none is expected, since the port buffers are kept
+# from the scan stitch on
+if {[mend_bare_ports $report $route_options]} {
+  extract_for_timing
+}
+
 hold_repair_exclusions leave
 set before [misses]
 report_misses $report before $before
 if {[dict size $before]} {
-  set route_options [detailed_route_options $route(top_layer) $route(seed)]
   repair_on_routes 0 0 $clock(hold_buffers) $route_options
   mend_route_markers
   extract_for_timing

@@ -93,6 +93,9 @@ CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 
 MACRO_LIBS_mrt_chan :=
 MACRO_LIBS_mrt_top  := $(SRAM_LIBS) $(VIEWS_LIB_SLOW)
+# Every corner's views, which the timed stages read
+MACRO_VIEWS_mrt_chan :=
+MACRO_VIEWS_mrt_top  := $(SRAM_LIBS) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_TYPICAL) $(VIEWS_LIB_FAST)
 MACRO_LEFS_mrt_chan :=
 MACRO_LEFS_mrt_top  := $(SRAM_LEFS) $(VIEWS_LEF)
 
@@ -163,9 +166,9 @@ $$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/1_floorplan.odb $$($(1)_CFG) $(FLOW_COMMON
 	$$(stamp)
 $$($(1)_DIR)/stamps/scan: $$($(1)_DIR)/2_pdn.odb $$($(1)_CFG) $(FLOW_COMMON) flow/scan_swap.tcl FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/gplace: $$($(1)_DIR)/3_scan.odb $$(SDC_$(1)) $$($(1)_CFG) $(FLOW_COMMON) flow/gplace.tcl FORCE
+$$($(1)_DIR)/stamps/gplace: $$($(1)_DIR)/3_scan.odb $$(SDC_$(1)) $$(MACRO_VIEWS_$(1)) $$($(1)_CFG) $(FLOW_COMMON) flow/gplace.tcl FORCE
 	$$(stamp)
-$$($(1)_DIR)/stamps/dplace: $$($(1)_DIR)/4_gplace.odb $$(SDC_$(1)) $$($(1)_CFG) $(FLOW_COMMON) flow/dplace.tcl FORCE
+$$($(1)_DIR)/stamps/dplace: $$($(1)_DIR)/4_gplace.odb $$(SDC_$(1)) $$(MACRO_VIEWS_$(1)) $$($(1)_CFG) $(FLOW_COMMON) flow/dplace.tcl FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
@@ -250,7 +253,7 @@ define routed_rules
 
 $(1)_ROUTED_ENV = $$($(1)_ENV) LEVEL_SHIFT_SDC=$$(SHIFT_SDC_$(1)) $$(BLOCK_ENV_$(1))
 $(1)_SDCS := $$(SDC_$(1)) $$(SHIFT_SDC_$(1))
-$(1)_ROUTED_INPUTS := $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) $$(BLOCK_INPUTS_$(1))
+$(1)_ROUTED_INPUTS := $$($(1)_SDCS) $$($(1)_CFG) $(FLOW_COMMON) $$(BLOCK_INPUTS_$(1)) $$(MACRO_VIEWS_$(1))
 
 $$($(1)_DIR)/stamps/stitch: $$($(1)_DIR)/5_dplace.odb $$($(1)_ROUTED_INPUTS) $$(STITCH_SCRIPT_$(1)) FORCE
 	$$(stamp)

@@ -97,6 +97,8 @@ set scan(repeaters)         {BUF* INV* HB*}
 set scan(clock_ports)       {clk_core mc_clk}
 set scan(port_buffer)       BUFx2_ASAP7_75t_R
 set scan(port_buffer_pattern) BUF*
+# A hold buffer that repair puts on a port net counts as its buffer too
+set scan(hold_buffer_pattern) HB*
 
 # ==============================================================
 # Checks
@@ -105,17 +107,21 @@ set scan(port_buffer_pattern) BUF*
 # synchronizers behind asynchronous inputs
 set checks(bounded_ends)    {{*_sync.stage\[0\]*}}
 
-# The controller's response inputs reach their registers through no more
-# than the top's port buffer, and their hold arc in this partition's view
-# was 98 ps at FF with repair to the budget alone: the top then read shift
-# hold 14.5 ps short at FF through the view and flat (r34), which the top's
-# own repair, in its session of both corners, did not see. Hold repair
-# holds them 35 ps longer than the budget asks; the refusal input, whose
-# hold met, keeps its setup for the retry loop: mode, clock, reference
-# pin, ports and the extra hold of inputs and of outputs (ps).
+# The controller inputs (response and refusal) reach their registers
+# through no more than the top's port buffer. Their input delay counts
+# from the mc_clk pin, so the top's share of the clock path that launch
+# and capture have in common, from the clk_scan port to the partition's
+# clock pin, gets no common-path credit: at FF in shift that share has
+# 50.1 ps between early and late, of which the data's two port buffers
+# give back 25.2 ps (integration notes, section 8.3, run r35). Each group
+# is held 25 ps beyond the budget for that, plus 10 ps for the difference
+# between the flow's and the sign-off command's extraction (1.8 ps at
+# mc7_req_refuse in r35) and the 4 to 6 ps by which hold inside a block
+# reads worse flat than alone: mode, clock, reference pin, ports and the
+# extra hold of inputs and of outputs (ps).
 set checks(hold_extra)      {
-  func  {clk_ch   mc_clk {mc_rsp_*} 35 0}
-  shift {clk_scan mc_clk {mc_rsp_*} 35 0}
+  func  {clk_ch   mc_clk {mc_rsp_* mc_req_refuse} 35 0}
+  shift {clk_scan mc_clk {mc_rsp_* mc_req_refuse} 35 0}
 }
 
 # ==============================================================

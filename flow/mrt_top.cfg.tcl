@@ -72,8 +72,10 @@ set pdn(macro_grids)        {
                   {{-layers {M6 M7} -cut_pitch {0.34 0.08}}}
   write_line_grid {-cells fakeregfile_64x64 -halo {1.8 2.0 1.8 2.0}}
                   {{-layers {M4 M5}} {-layers {M5 M6}}}
-  sram_grid       {-cells {fakeram7_128x64 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}}
+  sram_grid       {-cells {fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}}
                   {{-layers {M4 M5}}}
+  read_data_grid  {-instances {^u_rob\.g_sram.*} -halo {2.0 2.0 2.0 2.0}}
+                  {{-layers {M4 M5}} {-layers {M5 M6}}}
 }
 # The write-line SRAMs draw about 12 mA each in the top's analysis. Fed
 # by one core M5 strap with two small cuts at each M4 pin, and by M6
@@ -84,10 +86,28 @@ set pdn(macro_grids)        {
 # pitch, offset from the macro (um)
 set pdn(macro_straps)       {
   write_line_grid {{M5 0.216 0.864 2.16 1.08}}
+  read_data_grid  {{M5 0.216 0.864 2.16 1.08}}
 }
+# The reorder buffer's read-data SRAMs, found by their instance names,
+# get the same straps: fed by the core M5 straps alone, the one at
+# u_rob.g_sram[2].u_low dropped 14.4 mV on VDD, 2.0549% of the 0.7 V that
+# the sign-off command takes (r35)
+# The flow's estimate of the static drop (flow/ir_estimate.tcl) gives
+# each SRAM the power that the sign-off analysis took for it in r29: the
+# 5.53 mW that the workload gave a write-line SRAM plus the power that
+# the sign-off configuration adds for its kind (W); and it reads the drop
+# against the supply that the sign-off command's percentages are taken
+# against (V): 14.4 mV read as 2.0549% in r35
+set pdn(macro_power)        {fakeram7_128x64 0.00753 fakeregfile_64x64 0.00853 fakeregfile_128x64 0.00853}
+set pdn(ir_supply)          0.70
 # With the columns 3.24 um further west for the port strip, the
 # write-line column stands under a pair of the regular M7 pattern
-# (VDD at 46.28 um), which an M7 pair of its own would meet.
+# (VDD at 46.28 um), which an M7 pair of its own would meet. The read-data
+# column (60.91 to 69.27 um) moved out from under the pair at 67.88 um
+# that it stood under in r29, when its SRAMs dropped 8.6 to 9.0 mV, and
+# gets an M7 pair of its own over its middle, as long as the column:
+# instance name pattern, layer, width, spacing (um)
+set pdn(column_straps)      {u_rob.g_sram* M7 0.544 0.544}
 
 # ==============================================================
 # Taps
@@ -153,6 +173,8 @@ set scan(block_domain)      clk_core
 set scan(clock_ports)       {clk_core clk_scan}
 set scan(port_buffer)       BUFx2_ASAP7_75t_R
 set scan(port_buffer_pattern) BUF*
+# A hold buffer that repair puts on a port net counts as its buffer too
+set scan(hold_buffer_pattern) HB*
 
 # ==============================================================
 # Checks

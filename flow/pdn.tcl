@@ -172,6 +172,60 @@ if {[info exists pdn(east_keepout)]} {
   }
 }
 
+# ==============================================================
+# Column straps
+# ==============================================================
+# One supply pair of the top layer runs over the middle of an SRAM
+# column, as long as the column, so that the M6 straps over it reach a
+# supply pin within half the column's width. The pair is a core stripe
+# of its own, cut to the column's height by keep-outs north and south.
+# The column is found by its instances' names.
+if {[info exists pdn(column_straps)]} {
+  lassign $pdn(column_straps) pattern layer width spacing
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set core [[ord::get_db_block] getCoreArea]
+  set column [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} { continue }
+    $inst getBBox
+  }]
+  if {![llength $column]} {
+    error "pdn: no instance matches $pattern for the column straps"
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $column {$box xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $column {$box yMin}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]
+  set pair [expr {round((2 * $width + $spacing) * $dbu)}]
+  set west [expr {($x0 + $x1 - $pair) / 2}]
+  set offset [expr {($west - [$core xMin]) / double($dbu) + $width / 2.0}]
+  add_pdn_stripe -grid core_grid -layer $layer -width $width -spacing $spacing \
+    -pitch [expr {2 * ($width + $spacing)}] -offset $offset -number_of_straps 1
+  set reach [expr {round($width * $dbu)}]
+
+  # The keep-outs would cut a strap of the regular pattern that fell
+  # inside them
+  foreach strap $pdn(straps) {
+    lassign $strap strap_layer strap_width strap_spacing strap_pitch strap_offset
+    if {$strap_layer ne $layer} { continue }
+    set step [expr {round($strap_pitch * $dbu)}]
+    set first [expr {[$core xMin] + round($strap_offset * $dbu)}]
+    for {set centre $first} {$centre < [$die xMax]} {incr centre $step} {
+      foreach net_centre [list $centre [expr {$centre + round(($strap_width + $strap_spacing) * $dbu)}]] {
+        if {$net_centre > $west - 2 * $reach && $net_centre < $west + $pair + 2 * $reach} {
+          error "pdn: the column straps over $pattern meet the $layer strap at [expr {$net_centre / double($dbu)}] um"
+        }
+      }
+    }
+  }
+
+  set supply_layer [[ord::get_db_tech] findLayer $layer]
+  lappend keepouts [odb::dbObstruction_create [ord::get_db_block] $supply_layer \
+    [expr {$west - $reach}] [$die yMin] [expr {$west + $pair + $reach}] $y0]
+  lappend keepouts [odb::dbObstruction_create [ord::get_db_block] $supply_layer \
+    [expr {$west - $reach}] $y1 [expr {$west + $pair + $reach}] [$die yMax]]
+}
+
 pdngen
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout

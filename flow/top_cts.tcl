@@ -61,6 +61,19 @@ if {$root_mux eq ""} {
 }
 set root_net [output_net $root_mux]
 
+# The root mux stands beside the clk_core port, at the west edge of the
+# core and the port's height, which is the middle of the die: placement
+# put it anywhere its few signal nets pulled it, and where it stood 45 um
+# north of the port the top's tree came 37 ps later before its delay
+# cells and the partitions' pins 19 ps later (r36a, against r35). The
+# cells that the root path gains below are placed at it, and the stage's
+# legalization gives them sites.
+set source_box [[lindex [[$block findBTerm $clock(source)] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+$root_mux setLocation [$core_box xMin] \
+  [expr {([$source_box yMin] + [$source_box yMax]) / 2 - [[$root_mux getMaster] getHeight] / 2}]
+$root_mux setPlacementStatus PLACED
+
 # The clk_core port meets a buffer beside the root mux, as every other
 # switching port meets one; its delay is part of the root path
 set port_buffer [insert_buffer -buffer_cell $clock(port_buffer) -net [get_nets [$port_net getName]] \
@@ -140,6 +153,7 @@ move_pins $test_inputs $test_waiting
 set forward_port [$block findBTerm $clock(forwarded)]
 set forward_driver [net_driver [$forward_port getNet]]
 if {$forward_driver ne "" && $forward_driver ne $mgmt_mux} {
+  unset_dont_touch [get_cells [$forward_driver getName]]
   remove_buffers [get_cells [$forward_driver getName]]
 }
 

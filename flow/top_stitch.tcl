@@ -343,7 +343,13 @@ close $order_file
 # by case analysis are left out by the repair, so they get theirs here.
 # The controller ports' buffers stand in the east strip, between the die
 # edge and the partitions' pins, whose rows placement left empty.
+set before_ports [dict create]
+foreach inst [$block getInsts] { dict set before_ports [$inst getName] 1 }
 buffer_ports -inputs -outputs
+set port_buffering {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_ports [$inst getName]]} { lappend port_buffering [$inst getName] }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $scan(clock_ports)} { continue }
@@ -357,6 +363,11 @@ foreach bterm [$block getBTerms] {
       -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
   }
 }
+# Later repairs keep them, and a bare port left by this step stops it
+if {[llength [bare_ports]]} {
+  error "scan: ports without a buffer: [bare_ports]"
+}
+puts $report "port buffers kept: [keep_port_buffers $port_buffering]"
 
 # ==============================================================
 # Scan enable tree

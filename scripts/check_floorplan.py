@@ -886,9 +886,14 @@ def macro_halos(settings, config):
     halos = {}
     for position in range(0, len(words), 3):
         options = tcl_words(words[position + 1])
-        if "-cells" not in options:
-            raise ReadError(f"{config}: grid {words[position]} names no -cells")
-        cells = tcl_words(options[options.index("-cells") + 1])
+        # A grid takes its macros by cell name, or by instance names as
+        # regular expressions, which are keyed here as "instances REGEX"
+        if "-cells" in options:
+            cells = tcl_words(options[options.index("-cells") + 1])
+        elif "-instances" in options:
+            cells = [f"instances {pattern}" for pattern in tcl_words(options[options.index("-instances") + 1])]
+        else:
+            raise ReadError(f"{config}: grid {words[position]} names no -cells or -instances")
         halo = (0.0, 0.0, 0.0, 0.0)
         if "-halo" in options:
             values = [float(v) for v in tcl_words(options[options.index("-halo") + 1])]
@@ -1020,6 +1025,14 @@ def check_sram_orientation(report, design, library, srams):
     report.add(bool(srams) and not wrong and not problems, "SRAM pin edges", figure)
 
 
+def macro_halo(halos, component):
+    # A grid that names the instance comes before one that names its cell
+    for key, halo in halos.items():
+        if key.startswith("instances ") and re.match(key[len("instances "):], component.name):
+            return halo
+    return halos.get(component.master, (0, 0, 0, 0))
+
+
 def check_macros_and_halos(report, design, library, halos):
     die = design.die
     blocks = [c for c in design.components.values()
@@ -1031,7 +1044,7 @@ def check_macros_and_halos(report, design, library, halos):
         box = component_box(library, design, component)
         if not inside(box, die):
             outside.append(component.name)
-        left, bottom, right, top = (round(v * design.dbu) for v in halos.get(component.master, (0, 0, 0, 0)))
+        left, bottom, right, top = (round(v * design.dbu) for v in macro_halo(halos, component))
         if component.halo:
             left, bottom, right, top = (max(a, b) for a, b in
                                         zip((left, bottom, right, top), component.halo))

@@ -195,6 +195,13 @@ check-ir-mrt_chan:
 
 .PHONY: check-ir check-ir-mrt_chan
 
+# The flow's own estimate of a routed level's static drop, to judge a
+# grid change before a sign-off run; it judges nothing
+ir-estimate-%:
+	@$($*_ENV) $(PNR_RUN) flow/ir_estimate.tcl > $($*_DIR)/logs/ir_estimate.log 2>&1 \
+	  || { tail -20 $($*_DIR)/logs/ir_estimate.log; exit 1; }
+	@cat $($*_DIR)/reports/ir_estimate.txt
+
 # ==============================================================
 # Timing view arcs
 # ==============================================================
