@@ -347,7 +347,12 @@ set route(top_layer)        M7
 # the SRAM columns and the link port, the upper ones the long buses
 set route(adjustment)       {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.10}
 set route(setup_margin)     10
-set route(hold_margin)      10
+# Repair on the routed wires keeps 20 ps of hold: with each corner's
+# partition view in the fast scenes, paths into the partitions that the
+# flow's extraction held at its 10 ps read 3.5 ps short at FF in the sign-off
+# command's timing through the view (u_chan_5/dsp_tag[5], r36b), whose
+# extraction of the fast corner is its own
+set route(hold_margin)      20
 set route(seed)             1
 
 # On global routes the tree is priced on the layers it will take, and its

@@ -74,6 +74,13 @@ $root_mux setLocation [$core_box xMin] \
   [expr {([$source_box yMin] + [$source_box yMax]) / 2 - [[$root_mux getMaster] getHeight] / 2}]
 $root_mux setPlacementStatus PLACED
 
+# Its select inputs come from the test mode logic, whose nets are held by
+# case analysis and which repair leaves alone unless told: moved, the mux
+# put 336 ps of slew on its shared select net at SS (r36b), against
+# 320 ps allowed
+estimate_parasitics -placement
+repair_design_case_ports
+
 # The clk_core port meets a buffer beside the root mux, as every other
 # switching port meets one; its delay is part of the root path
 set port_buffer [insert_buffer -buffer_cell $clock(port_buffer) -net [get_nets [$port_net getName]] \
