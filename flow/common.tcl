@@ -276,7 +276,9 @@ proc keep_port_buffers {{skip {}}} {
 
 # On a routed database: a buffer on each bare port, placed at its pin,
 # the port's net rerouted. Writes each one that it adds to the report
-# and returns their count.
+# and returns their count. The new cells and nets take plain names: named
+# after a bus port, with its brackets, the buffer's pins found no
+# parasitics in the sign-off command's extraction (mc_req_id[1], r36).
 proc mend_bare_ports {report route_options} {
   set bare [bare_ports]
   puts $report "bare ports: [llength $bare]"
@@ -300,10 +302,10 @@ proc mend_bare_ports {report route_options} {
         string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
       }]
       set buffer [insert_buffer -buffer_cell $::scan(port_buffer) -load_pins [get_pins $loads] \
-                    -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered -location $location]
+                    -buffer_name port_eco_buffer -net_name port_eco_net -location $location]
     } else {
       set buffer [insert_buffer -buffer_cell $::scan(port_buffer) -net [get_nets [$net getName]] \
-                    -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered -location $location]
+                    -buffer_name port_eco_buffer -net_name port_eco_net -location $location]
     }
     set inst [$block findInst [get_full_name $buffer]]
     lappend added [$inst getName]
