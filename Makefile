@@ -134,10 +134,14 @@ views-readback:
 ROUTED_CHECKS := check-flat-timing check-clocks check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
                  check-floorplan-mrt_chan check-floorplan-mrt_top check-vt-mrt_chan check-vt-mrt_top
 
+# SIGNOFF_ARGS passes options to both levels' runs, such as --record and
+# --release for a release run
+SIGNOFF_ARGS ?=
+
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/mrt_chan.toml --out $(SIGNOFF_OUT)/mrt_chan || status=1; \
-	$(SIGNOFF) run signoff/mrt_top.toml --out $(SIGNOFF_OUT)/mrt_top || status=1; \
+	$(SIGNOFF) run signoff/mrt_chan.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/mrt_chan || status=1; \
+	$(SIGNOFF) run signoff/mrt_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/mrt_top || status=1; \
 	$(MAKE) -k $(ROUTED_CHECKS) CHECK_DEF_mrt_chan=$(BUILD)/mrt_chan/6_final.def \
 	  CHECK_DEF_mrt_top=$(BUILD)/mrt_top/6_final.def FLAT_PARASITICS=signoff \
 	  SIGNOFF_DIR_mrt_chan=$(SIGNOFF_OUT)/mrt_chan SIGNOFF_DIR_mrt_top=$(SIGNOFF_OUT)/mrt_top || status=1; \
