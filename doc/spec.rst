@@ -872,6 +872,16 @@ across the whole die, over the partitions' M6 straps. The SRAMs connect their
 M4 supply pins to the M5 straps. The supply is fed from above through the M7
 straps.
 
+The SRAM columns of the top have straps of their own. The write-line SRAMs
+and, since run r36, the reorder buffer's read-data SRAMs carry M5 straps of
+0.216 um, one of each net every 2.16 um, with the kit's wide two-cut via at
+each M4 pin and vias up to the M6 straps (runs r29 and r36). The
+write-line column stands under a pair of the regular M7 pattern; the
+read-data column, which the port strip of run r33 moved 3.24 um west and
+out from under its pair, has an M7 pair of its own over its middle, as
+long as the column (run r36). The single-port tag SRAMs meet the core's M5
+straps.
+
 The IR-drop limit is 3% of 0.63 V on each rail, 18.9 mV. The drops of the two
 levels add at a partition's cells, so the limit is shared. The split is given
 below, with the SRAM powers that the analysis takes.
@@ -965,43 +975,43 @@ taps, and leave out fill.
 ===================  ========  =======  =============  =============  =============
 Cells                Estimate  Ceiling  Synthesized    Placed         Routed
 ===================  ========  =======  =============  =============  =============
-mrt_chan             23,000    46,000   20,283 (r24)   22,906 (r24)   28,557 (r24)
-mrt_top              17,000    34,000   42,773 (r24)   79,338 (r24)   119,500 (r24)
-Block, routed        201,000                                          347,956
+mrt_chan             23,000    46,000   20,283 (r36)   22,906 (r36)   27,675 (r36)
+mrt_top              17,000    34,000   43,326 (r36)   84,332 (r36)   104,387 (r36)
+Block, routed        201,000                                          325,787
 ===================  ========  =======  =============  =============  =============
 
-The routed total is 8 x 28,557 + 119,500 cells. The routed cells of each
+The routed total is 8 x 27,675 + 104,387 cells. The routed cells of each
 level are divided by kind below, as ``scripts/cell_kinds.py`` counts them in
-the final DEF of run r24: logic is every cell that synthesis mapped, registers
-include the latches of the clock gates and the scan lockups, clock cells are
-the trees, the trunk and their delay cells, and repeaters are the buffers of
-slew, length and timing repair and the port buffers.
+the final DEF of run r36 (r24 in brackets): logic is every cell that
+synthesis mapped, registers include the latches of the clock gates and the
+scan lockups, clock cells are the trees, the trunk and their delay cells,
+and repeaters are the buffers of slew, length and timing repair and the
+port buffers.
 
-==============  ==========  ==========
-Kind            mrt_chan    mrt_top
-==============  ==========  ==========
-Logic           13,384      30,482
-Registers       6,865       13,483
-Clock           220         512
-Repeaters       2,700       27,760
-Hold buffers    4,265       34,208
-Taps            1,123       13,055
-Routed          28,557      119,500
-==============  ==========  ==========
+==============  ===================  ===================
+Kind            mrt_chan             mrt_top
+==============  ===================  ===================
+Logic           13,381 (13,384)      30,997 (30,482)
+Registers       6,865 (6,865)        13,515 (13,483)
+Clock           224 (220)            782 (512)
+Repeaters       2,683 (2,700)        28,664 (27,760)
+Hold buffers    3,399 (4,265)        14,616 (34,208)
+Taps            1,123 (1,123)        15,813 (13,055)
+Routed          27,675 (28,557)      104,387 (119,500)
+==============  ===================  ===================
 
-The top's taps follow its 13,300 um2 of rows, most of them in the channels
-beside the partition column and the SRAM columns. Its repeaters drive the
-spine's long wires to eight partitions and the link port's 300 um. In run
-r14 the top held 32,971 hold buffers and in run r21 17,206, after the
-balance of the top's tree to the partitions' routed leaves (runs r19, r20)
-and the top's scan chains entering the partitions first (run r16). Run r24
-holds 34,208. Its flow counted about as many cells as run r22, which had no
-extra hold at the link ports, and r22's repair after detailed routing added
-8,376 hold buffers in one round where r21's added far fewer, so most of the
-rise came with the rebuilt routes; the share of the link ports' 30 ps of
-extra hold (section 6) was not built apart. The whole block stands at 1.7
-times the 201,000 cells planned. Neither level is padded or cut to meet
-the estimates.
+The top's taps follow its rows, most of them in the channels beside the
+partition column, the SRAM columns and, since run r33, the controller port
+strip along the east edge. Its repeaters drive the spine's long wires to
+eight partitions and the link port's 300 um, and include a buffer on each
+port. Its hold buffers have varied most from run to run: 32,971 in run
+r14, 17,206 in r21, 34,208 in r24, when the top's repair timed the
+partition through its slow view at the fast corner too, and 14,616 in
+r36, where each corner reads its own view and repair on the routed wires
+keeps 20 ps of hold (section 6). The clock cells grew with the delay cells
+ahead of the top's tree and the leaf copies of the SRAM clock pins (runs
+r19 to r35). The whole block stands at 1.6 times the 201,000 cells
+planned. Neither level is padded or cut to meet the estimates.
 
 12 Targets
 ==========
