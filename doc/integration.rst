@@ -68,27 +68,27 @@ routed database.
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,407            538.2 ps mean,   317.1 ps mean,   r35
-                                       517.8 to 573.9   304.8 to 337.9
-Partition clock pins, 8                340.9 ps mean,   216.8 ps mean,   r35
-                                       338.9 to 342.8   215.5 to 218.1
-Partition clk_core leaves, 6,241 in    537.8 ps mean,   332.5 ps mean,   r35
-each, all eight                        530.6 to 544.7   325.4 to 340.1
+Top clk_core leaves, 13,407            546.8 ps mean,   321.0 ps mean,   r36
+                                       532.1 to 581.4   311.3 to 340.1
+Partition clock pins, 8                341.8 ps mean,   218.8 ps mean,   r36
+                                       337.6 to 348.4   215.4 to 224.4
+Partition clk_core leaves, 6,241 in    538.4 ps mean,   334.3 ps mean,   r36
+each, all eight                        529.3 to 550.2   325.5 to 345.6
                                        (partitions'     (partitions'
                                        means)           means)
-clk_mgmt leaves, 38                    509.8 ps mean    303.5 ps mean    r35
-Partition clock pins in shift, from    361.9 ps mean    225.5 ps mean    r35
+clk_mgmt leaves, 38                    530.7 ps mean    306.8 ps mean    r36
+Partition clock pins in shift, from    369.1 ps mean    229.7 ps mean    r36
 ``clk_scan``
 Partition clk_ch leaves, from the      248.3 ps func,   135.4 ps func,   r32
 partition's pin                        245.8 ps shift   135.8 ps shift
 =====================================  ===============  ===============  =====
 
 The top's figures are the flow's final report; the flat clock check gives
-a clk_core insertion of 573.9 ps against the 600 ps cap, with 56.1 ps of
-skew over all leaves, a clk_ch insertion of 591.2 ps against 710 ps with
-9.5 ps of skew, and 4.8 ps between the clk_ch means of the eight
-partitions (run r35, ``make check-clocks`` on the flow's extraction). The
-top's mean leaf stands 0.3 ps after the partitions' at SS and 16.7 ps
+a clk_core insertion of 581.4 ps against the 600 ps cap, with 52.8 ps of
+skew over all leaves, a clk_ch insertion of 598.8 ps against 710 ps with
+17.9 ps of skew, and 12.4 ps between the clk_ch means of the eight
+partitions (run r36, ``make check-clocks`` on the flow's extraction). The
+top's mean leaf stands 7.9 ps after the partitions' at SS and 14.5 ps
 before them at FF (flat check). Both clock ports meet one BUFx4 of the
 block beside the root clock mux (``clk_scan`` from run r35). In shift the partition's clock mux takes the test
 clock through delay cells that match the divider, so its clk_ch registers
@@ -98,9 +98,9 @@ The west port budgets count from the mean arrival of clk_core at the block's
 registers, planned near 550 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
 that mean arrival, at the slow and at the fast corner. Timed through the
-partition's view, the mean is that of the top's own registers, 538.2 ps at
-SS and 317.1 ps at FF; timed flat, it is that of every register of both
-levels, 537.9 ps and 329.2 ps (run r35: the leaf-weighted mean of the
+partition's view, the mean is that of the top's own registers, 546.8 ps at
+SS and 321.0 ps at FF; timed flat, it is that of every register of both
+levels, 540.2 ps and 331.5 ps (run r36: the leaf-weighted mean of the
 flow's final report, 13,407 top leaves and 49,928 partition leaves). The block meets its budgets against
 both, because its repair keeps 25 ps of setup room and 30 ps of extra hold
 at the link ports for the difference (design specification, section 6).

@@ -531,33 +531,35 @@ routed than estimated (506.1 to 540.6 ps) and the top's mean 1.6 ps
 earlier (562.8 to 561.2 ps), so the top is level once routed where it is
 aimed about 36 ps after the partitions' estimate. One delay cell is about
 24 ps at the tree; the allowance of 38 ps gives eight BUFx4 delay cells
-ahead of the top's tree (run r35). Both clock ports, ``clk_core`` and
-``clk_scan``, meet one BUFx4 of the top's port strip beside the root mux,
-which drives the mux and nothing else; in shift the management mux's test
-inputs take the same buffered net. The flat design's figures at SS, from
-the ``clk_core`` pin, are listed below (run r35, ``make check-clocks`` on
-the flow's extraction).
+ahead of the top's tree (runs r35 and r36). The root mux stands beside the
+``clk_core`` port, at the west edge of the core and the middle of the die,
+where the tree stage places it (run r36): left where placement put it, it
+stood 45 um north of the port in a first build of r36, and the top's tree
+came 37 ps later. Both clock ports, ``clk_core`` and ``clk_scan``, meet one
+BUFx4 of the top beside the root mux, which drives the mux and nothing
+else; in shift the management mux's test inputs take the same buffered
+net. The flat design's figures at SS, from the ``clk_core`` pin, are listed
+below (run r36, ``make check-clocks`` on the flow's extraction).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 517.8 to 573.9;   573.9 ps   56.1    600 ps
-          partitions, 530.6 to
-          544.7
-clk_ch    partitions             591.2 ps   9.5     710 ps
+clk_core  top, 532.1 to 581.4;   581.4 ps   52.8    600 ps
+          partitions, 528.6 to
+          551.9
+clk_ch    partitions             598.8 ps   17.9    710 ps
 ========  =====================  =========  ======  ======
 
-The partition pins are reached at 340.9 ps, and the clk_ch means of the
-eight partitions spread by 4.8 ps. The top's mean leaf stands level with
-the partitions' at SS (538.2 against 537.9 ps, +0.3 ps) and 16.7 ps before
-them at FF (317.2 against 333.9 ps): the delay cells lose more of their
+The partition pins are reached at 341.8 ps, and the clk_ch means of the
+eight partitions spread by 12.4 ps. The top's mean leaf stands 7.9 ps
+after the partitions' at SS (546.8 against 538.9 ps) and 14.5 ps before
+them at FF (321.0 against 335.5 ps): the delay cells lose more of their
 delay from SS to FF than the trunk's inverters and the partitions' trees,
-so the balance holds to 10 ps at SS only. One delay cell fewer than in r34
-is 24 ps at SS and about 14 ps at FF, and the FF balance moved from -5.7
-to -16.7 ps with it. clk_mgmt's 38 leaves stand at 509.8 ps at SS and
-303.5 ps at FF (flow's report of r35), behind four delay cells of their
-own. In shift, clk_scan reaches the partition pins at 361.9 ps at SS and
-225.5 ps at FF, and the top's registers at 558.9 ps mean at SS.
+so the balance holds to 10 ps at SS only. clk_mgmt's 38 leaves stand at
+530.7 ps at SS and 306.8 ps at FF (flow's report of r36), behind four delay
+cells of their own. In shift, clk_scan reaches the partition pins at
+369.1 ps at SS and 229.7 ps at FF, and the top's registers at 573.7 ps
+mean at SS.
 
 The link ports' budgets count from the mean clk_core arrival at the block's
 registers. Through the partition's timing view that mean is the top's own
@@ -566,7 +568,11 @@ two differ by the balance above, by up to 24 ps at FF (run r22) and 14 ps
 at SS (run r23). Repair therefore holds the link outputs 30 ps longer than
 their budget and meets the link ports' setup with 25 ps to spare
 (``checks(hold_extra)`` and ``checks(setup_extra)`` in the top's settings),
-and both timings pass (run r24).
+and both timings pass (run r24). Repair on the top's routed wires keeps
+20 ps of hold (run r36): with each corner's partition view in the fast
+scenes, paths into the partitions that the flow's extraction held at 10 ps
+read 3.5 ps short at FF in the sign-off command's timing through the view,
+whose extraction of the fast corner is its own (run r36b).
 
 The partition's west ports are timed against the mean clk_core arrival at
 its port registers. Of the 1,000 ps cycle the top keeps 700 ps for its
@@ -600,9 +606,11 @@ through the partition's timing view the top saw their hold 44 ps short
 that ``mc_clk`` and the clk_ch tree share inside the partition. The
 partition's hold repair therefore held these inputs 50 ps longer than their
 budget asks (run r10). From run r34 it holds the response inputs
-``mc_rsp_*`` 35 ps longer in both modes and the refusal input to its
-budget, whose hold met; the integration notes (section 8.3) take the
-shift-mode path at FF apart and show how much of the 35 ps it needs.
+``mc_rsp_*`` 35 ps longer in both modes, and from run r36 the refusal input
+``mc_req_refuse`` as well; the integration notes (section 8.3) take the
+shift-mode path at FF apart and derive the 35 ps: 24.9 ps that the input
+delay's reference leaves uncredited, and 10 ps for the differences between
+extractions and between flat and view timing.
 
 7 Resets and modes
 ==================
@@ -898,11 +906,23 @@ The analysis takes 3 mW for each two-port SRAM and 2 mW for each single-port
 SRAM, 16 x 3 + 4 x 2 = 56 mW in all, about 89 mA at 0.63 V. All SRAMs are at
 the top, so this current loads the top's share only.
 
-The routed partition drops 1.20 mV on VDD and 1.21 mV on VSS in its own
-sign-off, 0.17% of the 0.70 V at which that analysis runs (run r06). The top is
-not routed, so its drop and the sum of the two levels are not measured yet.
-The sum is taken by ``scripts/check_ir.py`` from the sign-off reports of both
-levels, at each partition's supply terminal in the top's analysis.
+The sign-off command runs its analysis at the typical corner and states
+each drop as a share of that corner's supply, 0.70 V: the partition's
+1.662 mV reads as 0.2374%, and the top's 14.4 mV of run r35 as 2.0549%.
+Its limits of 1% and 2% are therefore 7.0 mV and 14.0 mV, looser than the
+shares of 0.63 V above (6.3 mV and 12.6 mV). The summed check
+(``scripts/check_ir.py``) takes the limit of the requirements, 3% of
+0.63 V, 18.9 mV, for the drops of both levels added at each partition's
+supply terminal in the top's analysis, and 1% of 0.63 V for the
+partition alone.
+
+The routed partition drops 1.662 mV in its own sign-off, 0.2374% of 0.70 V
+and 0.26% of 0.63 V (run r36; 1.20 mV on VDD and 1.21 mV on VSS in run
+r06). The top's drop on the layout of run r36 is that of its sign-off
+run's ir check (``runs/r36_release_run.rst``); the flow's own estimate
+(``make ir-estimate-mrt_top``, which judges nothing) reads the read-data
+SRAMs at 11.6 mV against 17.4 mV on the layout of r35, where the sign-off
+command read 14.4 mV, and write-line slice 4 at 16.8 mV on both.
 
 10 Scan
 =======
@@ -1004,14 +1024,13 @@ The top's taps follow its rows, most of them in the channels beside the
 partition column, the SRAM columns and, since run r33, the controller port
 strip along the east edge. Its repeaters drive the spine's long wires to
 eight partitions and the link port's 300 um, and include a buffer on each
-port. Its hold buffers have varied most from run to run: 32,971 in run
-r14, 17,206 in r21, 34,208 in r24, when the top's repair timed the
-partition through its slow view at the fast corner too, and 14,616 in
-r36, where each corner reads its own view and repair on the routed wires
-keeps 20 ps of hold (section 6). The clock cells grew with the delay cells
-ahead of the top's tree and the leaf copies of the SRAM clock pins (runs
-r19 to r35). The whole block stands at 1.6 times the 201,000 cells
-planned. Neither level is padded or cut to meet the estimates.
+port. Its hold buffers have varied most from run to run: 32,971 in run r14,
+17,206 in r21, 34,208 in r24, 6,261 in r35, and 14,616 in r36, where repair
+on the routed wires keeps 20 ps of hold instead of 10 ps (section 6). The
+clock cells grew with the delay cells ahead of the top's tree and the leaf
+copies of the SRAM clock pins (runs r19 to r35). The whole block stands at
+1.6 times the 201,000 cells planned. Neither level is padded or cut to meet
+the estimates.
 
 12 Targets
 ==========

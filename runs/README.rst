@@ -66,6 +66,9 @@ r34    both       GDS and views,    0.0        0           +10.0, FF;   43 edges
                   flat checks                              flat +1.6    over
 r35    both       GDS, views,       0.0        0           +10.0, FF;   36 edges  0      79,372.4
                   whole sign-off                           flat -0.7    over
+r36    both       GDS, views,       0.0        0           +20.1, FF;   61 edges  0      79,734.4
+                  whole sign-off                           flat +6.1    over
+                  with the record
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -125,3 +128,6 @@ The records are the following.
   copies and hold repair
 * ``r34_top_balance_hold.rst``: clock balance and hold margins with the strip
 * ``r35_release_run.rst``: port buffer on clk_scan, trunk allowance 38 ps, whole sign-off run (top FAIL: electrical, ir)
+* ``r36_release_run.rst``: port buffers kept, per-corner views in the top's
+  repair, read-data SRAM grid, root mux at its port; whole sign-off run
+  with the record

@@ -15,16 +15,16 @@ mrt_chan,bench_starved_write_issue_cycles,409
 mrt_chan,bench_tags_in_use_max,472
 mrt_chan,bench_write_in_per_kcycle,1000
 mrt_chan,bench_write_lines_held,64
-mrt_chan,cell_area_um2,4369.51
+mrt_chan,cell_area_um2,4311.07
 mrt_chan,core_area_um2,7464.96
 mrt_chan,die_area_um2,7842.87
 mrt_chan,excepted_endpoints,4
 mrt_chan,exceptions,8
-mrt_chan,hold_slack_ns,0.001359
+mrt_chan,hold_slack_ns,0.005282
 mrt_chan,max_delays_ns,11
 mrt_chan,period_ns,1
-mrt_chan,power_mw,8.26734
+mrt_chan,power_mw,8.26154
 mrt_chan,setup_slack_ns,0
 mrt_chan,synth_cells,20283
 mrt_chan,timed_endpoints,35464
-mrt_chan,wire_length_um,170966
+mrt_chan,wire_length_um,169625
