@@ -918,11 +918,15 @@ partition alone.
 
 The routed partition drops 1.662 mV in its own sign-off, 0.2374% of 0.70 V
 and 0.26% of 0.63 V (run r36; 1.20 mV on VDD and 1.21 mV on VSS in run
-r06). The top's drop on the layout of run r36 is that of its sign-off
-run's ir check (``runs/r36_release_run.rst``); the flow's own estimate
-(``make ir-estimate-mrt_top``, which judges nothing) reads the read-data
-SRAMs at 11.6 mV against 17.4 mV on the layout of r35, where the sign-off
-command read 14.4 mV, and write-line slice 4 at 16.8 mV on both.
+r06). The top drops 12.475 mV on VDD, 1.7821% of 0.70 V, at a hold buffer
+at the port strip's south end, and 8.86 mV on VSS (1.2661%) at write-line
+slice 4, in its sign-off run of r36; in r35 it dropped 14.4 mV (2.0549%) at
+the read-data SRAM ``u_rob.g_sram[2].u_low``, which its own straps and M7
+pair took out of the lead. The drops of both levels added reach 12.475 mV
+at the top's cells and 3.8 mV at a partition's, against 18.9 mV (r36,
+``make check-ir``). The flow's own estimate (``make ir-estimate-mrt_top``,
+which judges nothing) reads the read-data SRAMs at 11.6 mV against 17.4 mV
+on the layout of r35, and write-line slice 4 at 16.8 mV on both.
 
 10 Scan
 =======

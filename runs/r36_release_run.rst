@@ -146,13 +146,17 @@ Job times of the top, seconds from its start: design 2, size 58,
 structure 67, bench 118, equiv 180, rtl 189, coverage 207, placement 232,
 crossings 234, gatesim 351, grid 642, mutants 1491, drc 1582, parasitics
 1935, electrical 1941, slack 1948, corners 1954, lvs 2064, power 2272,
-and the jobs after the shift audit of the constraints, still running
-at 01:24 UTC, as listed below when the run ended.
+clocks 9628, exceptions 9628, constrained 9628, sdc 9636, ir 9902,
+macros 10234, routing 10689. The audits of the constraints in both modes
+took most of the time from 2272 to 9628 s, on one core each, the shift
+one about 55 minutes. The top's run ended at about 01:47:50 UTC (2 h 58
+min), and the whole ``make signoff`` with the project's checks at
+01:50:33 UTC (3 h 11 min, exit 2 for the top's verdict).
 
 Verdicts::
 
     SIGNOFF PASS mrt_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    mrt_top: the run had not ended when this record was first written
+    SIGNOFF FAIL mrt_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The partition's run wrote its figures to ``runs/signoff.csv`` (setup 0,
 hold +5.3 ps, 8.26 mW, drop 1.662 mV or 0.2374%). Its mutants keep
@@ -178,9 +182,35 @@ of its timing repair, and the net, held by case analysis in both modes,
 has no path that a timing repair would keep. ``port_buffers`` passes, and
 the slack check passes in both modes at every corner, hold included.
 
-The top's ir, routing, macros, clocks, sdc, constrained and exceptions
-checks and the project's own checks on the sign-off extraction had not
-ended at 01:24 UTC.
+The top's other checks pass, among them::
+
+    PASS  ir           2 of 2 items passed, 9902 s
+            drop/VDD: 1.7821 % (at most 2), 12.5 mV at hold86163 (176.742, 4.05)
+            drop/VSS: 1.2661 % (at most 2), 8.86 mV at u_req_path.u_wline_buffer.g_slice[4].u_sram.u_macro (47.764, 387.888)
+    PASS  mutants      all 29 of 30 caught, control 18 of 20 caught
+    PASS  clocks       13 of 13 items passed, 9628 s
+    PASS  routing      5 of 5 items passed, 10689 s
+    N/A   record       30 figures were written to runs/signoff.csv, not compared
+
+The drop moved from a read-data SRAM (14.4 mV in r35) to a hold buffer at
+the port strip's south end, the place where the flow's estimate of r36a,
+with the strip's buffers kept at their first size, had read 14.5 mV. The record's top
+figures come from this run, whose verdict is FAIL on electrical alone;
+they are committed so that the next run's record check compares against
+this layout, and are renewed by the next run with ``--record``.
+
+The project's checks on the sign-off command's extraction all pass: flat
+timing setup 0.0 ps and hold +9.7 / +4.8 ps in func and +19.5 / +5.2 ps in
+shift at SS / FF (r35: -0.7 ps in shift at FF); flat clocks, clk_core
+insertion 579.5 ps and skew 46.2 ps, clk_ch 610.0 ps, skew 20.0 ps and
+spread 15.1 ps; the summed drop, worst 12.475 mV at the top's cells
+(1.782% of 0.7 V, limit 18.9 mV); the scan shift of both levels; the
+four-state reset and phase check (1,125 samples); the floorplan checks
+(15 and 30 items); SLVT 1.4% and 5.1% alone and 2.5% over the block.
+
+Not done: ``--release`` (the top does not pass), and the bench checks for
+the mutant survivors, which stand on a branch of their own that the
+release run did not include.
 
 Pictures: ``runs/images/r36_mrt_top_routed.png``,
 ``r36_mrt_top_floorplan.png`` and ``r36_mrt_top_congestion.png``.

@@ -28,3 +28,33 @@ mrt_chan,setup_slack_ns,0
 mrt_chan,synth_cells,20283
 mrt_chan,timed_endpoints,35464
 mrt_chan,wire_length_um,169625
+mrt_top,bench_chan0_waiting,40
+mrt_top,bench_cycles,5409
+mrt_top,bench_head_read_latency_cycles,11
+mrt_top,bench_ids_in_flight_min,32
+mrt_top,bench_read_in_per_kcycle,1000
+mrt_top,bench_read_latency_cycles,11
+mrt_top,bench_read_out_per_kcycle,1000
+mrt_top,bench_records_lost,14
+mrt_top,bench_req_latency_read_cycles,14
+mrt_top,bench_req_latency_write_cycles,14
+mrt_top,bench_retry_loop_ch_cycles,1
+mrt_top,bench_rob_reads_held,129
+mrt_top,bench_starved_write_issue_cycles,409
+mrt_top,bench_tags_in_use_max,472
+mrt_top,bench_write_in_per_kcycle,1000
+mrt_top,bench_write_lines_held,64
+mrt_top,cell_area_um2,10965.9
+mrt_top,core_area_um2,132296
+mrt_top,die_area_um2,133890
+mrt_top,excepted_endpoints,9100
+mrt_top,exceptions,21
+mrt_top,hold_slack_ns,0.006975
+mrt_top,max_delays_ns,13
+mrt_top,multicycles,3
+mrt_top,period_ns,1
+mrt_top,power_mw,256.808
+mrt_top,setup_slack_ns,0
+mrt_top,synth_cells,43298
+mrt_top,timed_endpoints,89465
+mrt_top,wire_length_um,1.43014e+06
