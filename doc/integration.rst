@@ -725,19 +725,16 @@ the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's electrical check                      ``s2m_drs_ready`` without a port buffer: the
-                                            setup repair after the clock tree took the
-                                            placement's buffer out (run r35); ``clk_scan``
-                                            passes with its own buffer
-Flat shift hold at FF                       -0.7 ps at ``mc7_req_refuse`` on the sign-off
-                                            extraction (run r35); the sign-off command's
-                                            slack check of the top passes
-Flat timing on the sign-off extraction      ``make signoff`` reads the sign-off
-                                            command's extraction of both levels (run
-                                            r30); quick runs read the flow's
+Top's electrical check                      346 ps of slew at SS (320 ps allowed) at the
+                                            root clock mux's select pin, whose driver the
+                                            clock tree stage made a hold buffer (run r36);
+                                            no port is without its buffer
+Flat timing on the sign-off extraction      passes in both modes at SS and FF, hold
+                                            +4.8 ps worst (run r36); quick runs read
+                                            the flow's extraction
 Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
                                             windows, which it draws at random, and found
-                                            nothing judged there (runs r24 and r35)
-Top's static drop                           2.0549% on VDD against 2% at the read-data
-                                            SRAM u_rob.g_sram[2].u_low (run r35)
+                                            nothing judged there (runs r24 to r36)
+Top's static drop                           1.7821% on VDD against 2%, at the port
+                                            strip's south end (run r36); passes
 ==========================================  ==============================================

@@ -19,6 +19,19 @@ section 4 says. The figures of this note come from the release run r25, one
 top sign-off run was cut off, and for the top's checks that it did not
 reach from run r24 on the same layout (``runs/r25_release.rst``).
 
+State after release 1.0
+=======================
+
+No later release has been made. The whole sign-off run r36 (commit
+1797cfa, ``runs/r36_release_run.rst``) gives SIGNOFF PASS for the
+partition, with its figures recorded, and SIGNOFF FAIL for the top on one
+check, electrical: 346 ps of slew at SS against 320 ps at the root clock
+mux's select pin. The top's hold through the partition's view, its port
+buffers and its static drop (1.7821% against 2%), which this note lists as
+open below, pass in that run, as do the project's flat timing and clock
+checks on the sign-off extraction. The figures below stay those of
+release 1.0.
+
 1 Contents
 ==========
 
