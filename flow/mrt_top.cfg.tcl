@@ -281,6 +281,9 @@ set clock(trunk_buffers)    {INVx13_ASAP7_75t_L INVx13_ASAP7_75t_L INVx13_ASAP7_
 set clock(trunk_entry_buffer) BUFx16f_ASAP7_75t_L
 set clock(root_buffer)      BUFx16f_ASAP7_75t_L
 set clock(port_buffer)      BUFx4_ASAP7_75t_L
+# Drives each select net of the root mux from beside its driver, kept
+# from repair (those nets are held by case analysis)
+set clock(select_buffer)    BUFx4_ASAP7_75t_R
 set clock(trunk_leaf_pins)  2
 set clock(trunk_offset)     4.0
 # Inverters keep each driven branch of the trunk under 60 um: about

@@ -81,6 +81,40 @@ $root_mux setPlacementStatus PLACED
 estimate_parasitics -placement
 repair_design_case_ports
 
+# No later repair sees these nets' slew either, and the tree stage's
+# timing repair made the driver of the shared select net a hold buffer:
+# 346 ps at the mux's select pin at SS (r36), against 320 ps. Each select
+# net is driven from beside its driver by a buffer of fixed size, and that
+# buffer, the buffers that repair put ahead of it and its net are kept
+# from later repair.
+set select_cells {}
+set select_nets {}
+foreach input [signal_inputs $root_mux] {
+  set net [$input getNet]
+  if {[llength [$net getBTerms]]} { continue }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "cts: the root mux's input [$input getMTerm] has no driver"
+  }
+  set upstream $driver
+  while {$upstream ne "" && [llength [signal_inputs $upstream]] == 1
+         && [string match {BUF*} [[$upstream getMaster] getName]]} {
+    lappend select_cells [$upstream getName]
+    set upstream [net_driver [[lindex [signal_inputs $upstream] 0] getNet]]
+  }
+  set buffer [insert_buffer -buffer_cell $clock(select_buffer) -net [get_nets [$net getName]] \
+                -buffer_name clock_select_buffer -net_name clock_select \
+                -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend select_cells [$buffer getName]
+  lappend select_nets [[output_net $buffer] getName]
+}
+if {![llength $select_nets]} {
+  error "cts: the root mux has no select net"
+}
+set_dont_touch [get_cells $select_cells]
+set_dont_touch [get_nets $select_nets]
+
 # The clk_core port meets a buffer beside the root mux, as every other
 # switching port meets one; its delay is part of the root path
 set port_buffer [insert_buffer -buffer_cell $clock(port_buffer) -net [get_nets [$port_net getName]] \
