@@ -152,7 +152,10 @@ Port                   Dir  Width  Clock     Description
 =====================  ===  =====  ========  ==================================
 ``clk_core``           in   1                partition clock, carries clk_scan
                                              in shift
-``div_run``            in   1      clk_core  the divider runs while 1
+``div_run``            in   1      clk_core  the divider runs while 1,
+                                             changes at the same clk_core
+                                             edge as ``rst_core_sync_n``,
+                                             0 while ``scan_mode`` is 1
 ``rst_core_sync_n``    in   1      clk_core  synchronized core reset from the
                                              top
 ``rst_ch_n``           in   1      none      channel reset, synchronized
@@ -244,7 +247,9 @@ RwD         2, 3    reserved   section 10
 
 NDR and DRS are valid/ready ports without credits, and each carries at most
 one response a cycle. NDR answers each write, each CfgWr and each request
-with a reserved opcode. DRS answers each read with its line and poison bit.
+with a reserved opcode. The NDR of a write that matches a decoder follows the
+controller's answer to the write, or its flush by a channel reset. DRS answers
+each read with its line and poison bit.
 The DRS line is the line of the read, bits 255 to 0 from the controller's
 first read beat and bits 511 to 256 from its second.
 
