@@ -402,8 +402,9 @@ A refusable beat is a read, or the first beat of a write.
   and poison. A request that is not refused in cycle n+1 is accepted.
 * A write is two beats in consecutive cycles. The first carries the header and
   line bits 255 to 0, and the second has ``mc_req_second`` 1 and carries bits
-  511 to 256. The second beat always follows the first, even when the first is
-  refused, and the whole write is then replayed.
+  511 to 256 with the id and address of the first. The second beat always
+  follows the first, even when the first is refused, and the whole write is
+  then replayed.
 * A write's first beat is sent only after a cycle that carried nothing
   refusable, which is an idle cycle or a write's second beat. A replay
   therefore never meets a second beat.
@@ -445,18 +446,22 @@ read.
 -------------
 
 The response port is valid/ready. The controller answers each accepted request
-once, by id, in any order, and never answers a refused one. A read is answered
-by two read data beats, bits 255 to 0 and then bits 511 to 256, as consecutive
-transfers with no other response between them. A write is answered by one beat
-with ``mc_rsp_write`` 1, whose data and poison are ignored.
+once, by id, in any order, and never answers a refused one. An accepted read
+may be answered from the cycle after its beat, the cycle in which the
+controller does not refuse it. A read is answered by two read data beats,
+bits 255 to 0 and then bits 511 to 256, as consecutive transfers with no other
+response between them. A write is answered by one beat with ``mc_rsp_write``
+1, whose data and poison are ignored.
 
 ``mc_rsp_ready`` is registered. It is 1 while one of the partition's two line
 buffers is free or while a read has its low half in a line buffer, because
 the high half then has room, and 0 otherwise. It is also held at 0 while the
 partition's error queue is not empty, since each beat can raise one error
 event, and while reads flushed by a channel reset still wait for a line
-buffer. Ready is back-pressure only. The controller holds its response until
-ready is 1, and no response is lost. Ready follows these conditions one cycle
+buffer. The low half of a pair that is dropped (id not in use, or wrong kind,
+section 6.3) holds a line buffer until its high half, like any low half.
+Ready is back-pressure only. The controller holds its response until ready is
+1, and no response is lost. Ready follows these conditions one clk_ch cycle
 late, and while a low half waits for its high half with no other buffer free
 it can be 0 in every second cycle.
 
