@@ -524,8 +524,9 @@ Error        partition            2                ``err_valid``    ``err_credit
 
 ``dsp_valid`` is 1 for one cycle for each request, with its fields. A queue
 entry is freed when the first beat of its request is issued, and
-``dsp_credit`` pulses then. A refused request replays from the retry loop and
-does not come back into the queue.
+``dsp_credit`` rises at the clk_core edge after the clk_ch edge that presents
+that beat. A refused request replays from the retry loop and does not come
+back into the queue.
 
 ``wd_valid`` of one partition is 1 for one cycle for each line sent to it, with
 the line on the shared ``wd_data`` and ``wd_poison``. The top sends at most one
@@ -538,16 +539,17 @@ The three write-data buffers form a ring with an issue pointer and a release
 pointer. A write issues only once its line is in the buffer at the issue
 pointer, and the buffer is kept for replays until the write is accepted,
 which is when its first beat is not refused. The release pointer then moves
-on, and ``wd_credit`` pulses. A channel reset releases the buffer of every
+on, and ``wd_credit`` rises two clk_core edges after the clk_ch edge that ends
+the first beat's refusal cycle. A channel reset releases the buffer of every
 write that has issued and is not yet accepted, and ``wd_credit`` pulses once
-for each. Buffers freed in one cycle are returned over the following cycles,
-one pulse a cycle.
+for each. When several buffers are owed, ``wd_credit`` pulses once a cycle.
 
 8.3 Line return
 ---------------
 
 Each line in a line buffer gives one ``rd_req`` pulse. A ``rd_gnt`` pulse in
-cycle g takes one line, which leaves as two beats in the cycles below. The top
+cycle g takes one line, which leaves as two beats in the cycles below. Which
+held line a grant takes is free, and ``rd_slot`` names it. The top
 grants a partition no more lines than it has requested, and never in two
 consecutive cycles.
 
