@@ -595,10 +595,15 @@ One line, one channel       Requests take effect at the controller in accept
 Other lines, one channel    A request may pass older requests to other lines.
                             Reads may pass writes.
 Writes of one partition     Writes are accepted by the controller in dispatch
-                            order, because their lines arrive in that order.
+                            order, which is their accept order (section 3.2),
+                            because their lines arrive in that order.
 Oldest ready entry a write  No younger request issues until the write's first
                             beat has been sent. Replays already waiting still
-                            go out.
+                            go out. A write that waits for an older request to
+                            its line becomes ready in the cycle after that
+                            request's refusal window ends, and a younger
+                            request selected in that cycle still issues
+                            first, once.
 Different channels          Order is free.
 CfgWr and requests          The CfgWr applies to every request accepted after
                             it and to none before it.

@@ -1165,6 +1165,9 @@ its port cycle to a replay, a second beat or the write-start rule waits in
 the issue register while nothing else is selected. The design meets the same
 need through the rule that no younger request issues while the oldest ready
 entry is a write that has not started (interface specification, section 9).
+A write that waits for an older request to its line becomes ready in the
+cycle after that request's refusal window ends, and a younger request
+selected in that cycle still issues first, once.
 
 Each model was also run once with one rule removed and was seen to fail. With
 the write-start rule removed, both models find the replay that meets a second
