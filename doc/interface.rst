@@ -709,7 +709,8 @@ Code  Event                                   Source   Kind          Info
 
 The top derives the code of a partition record from the kind by priority.
 Bit 7 of ``err_code`` gives code 10, otherwise bit 6 gives code 9, and
-otherwise the code is 5.
+otherwise the code is 5. A dropped response reports kind 3'b001 or 3'b010
+alone, whatever its poison.
 
 An id in the info field fills bits 4 to 0, and the higher bits are 0. A record
 that finds the FIFO full is lost and counted, and lost records take no sequence
@@ -747,7 +748,8 @@ Reset            Effect
                  an error. A read returns a DRS with data 0 and poison 1 in
                  its read order, with no record. A read whose low half is in
                  a line buffer is completed in the same way, and its
-                 half-filled line is discarded. A write returns an NDR and a
+                 half-filled line is discarded with no record, even when its
+                 low half came poisoned. A write returns an NDR and a
                  code 6 record. It may or may not have reached memory, so a
                  later read of its line returns either that write's line or
                  the line before it, with a code 10 record only when the
@@ -759,8 +761,10 @@ Reset            Effect
                  issued, are kept and issue after the reset.
 ``rst_mgmt_n``   Resets the management read-out. Records wait in the FIFO,
                  and a record that was presented but not taken stays in it.
-                 A record whose transfer coincides with the assertion of
-                 ``rst_mgmt_n`` may be presented again after the reset.
+                 A record taken at a rising edge of ``mgmt_clk`` that the
+                 fall of ``rst_mgmt_n`` precedes by less than the pin's
+                 delay to ``mgmt_err_valid`` may be presented again after
+                 the reset.
                  Records that find the FIFO full are counted as lost.
                  ``mgmt_clk`` keeps running.
 ===============  ===========================================================
@@ -783,7 +787,10 @@ Controller N        the last rising      ``mcN_clk`` rises for the last time at
                     edge of ``mcN_clk``  edge 1 at the latest and is low from
                                          edge 2 until the reset ends.
 Management          before the pin       ``mgmt_err_valid`` is 0 at once,
-                    falls                without a clock edge.
+                    falls                without a clock edge. ``mgmt_clk``
+                                         rises for the last time at edge 1 at
+                                         the latest and is low from edge 2
+                                         until the reset ends.
 ==================  ===================  =========================================
 
 The S2M transfers at edges 1 and 2 carry responses to requests accepted
