@@ -352,9 +352,10 @@ Cycles    Step
 Each refusal adds two clk_ch cycles, which is four core cycles, and a write
 after a read can wait one more clk_ch cycle for the write-start rule. Three
 buffers carry a loop of 24 cycles at one write every eight core cycles, which
-covers the 15 cycles and two refusals of each write, 23 cycles. Two buffers
-would carry 16 cycles, which a single refusal exceeds, so the partition has
-three.
+covers the 15 cycles and two refusals of a write, 23 cycles. When every write
+is refused twice, the controller port carries one write every 12 core cycles
+for each channel (three attempts of two clk_ch cycles). Two buffers would
+carry 16 cycles, which a single refusal exceeds, so the partition has three.
 
 The table sizes leave the margins below.
 
