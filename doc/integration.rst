@@ -181,9 +181,10 @@ only when it holds a credit for that port, and it never relies on ready alone.
 A Req and an RwD may be sent in the same cycle.
 
 To keep one transfer a cycle, eight credits must cover the whole credit loop.
-With an empty FIFO the block returns a credit about three cycles after the
-transfer, so the link layer has about five cycles to turn a returned credit
-into a new transfer.
+With an empty header FIFO and a free write line, a Req credit pulse is taken
+at the second clk_core edge after its transfer and an RwD credit pulse at the
+fourth, so the link layer must use a returned credit within six cycles (Req)
+or four (RwD).
 
 4 Reset sequencing
 ==================
