@@ -204,11 +204,6 @@ Mutant survivors                            Top: the round robin of the return g
                                             ``cpl_valid`` not held at 0 in shift (92, 95).
                                             No bench check reaches them, for the reasons in
                                             run r09.
-Random start of the management reset        From a random start with its reset low from
-synchronizers                               time 0, one draw (seed 4) of the partition's
-                                            gate-level bench failed on the management
-                                            reset synchronizers; the sign-off command's
-                                            draws do not make that start.
 Hold buffers                                34,208 at the top, twice the 17,206 of run r21;
                                             the share of the link ports' 30 ps of extra
                                             hold was not built apart.
