@@ -152,7 +152,10 @@ Port                   Dir  Width  Clock     Description
 =====================  ===  =====  ========  ==================================
 ``clk_core``           in   1                partition clock, carries clk_scan
                                              in shift
-``div_run``            in   1      clk_core  the divider runs while 1
+``div_run``            in   1      clk_core  the divider runs while 1,
+                                             changes at the same clk_core
+                                             edge as ``rst_core_sync_n``,
+                                             0 while ``scan_mode`` is 1
 ``rst_core_sync_n``    in   1      clk_core  synchronized core reset from the
                                              top
 ``rst_ch_n``           in   1      none      channel reset, synchronized
@@ -244,7 +247,9 @@ RwD         2, 3    reserved   section 10
 
 NDR and DRS are valid/ready ports without credits, and each carries at most
 one response a cycle. NDR answers each write, each CfgWr and each request
-with a reserved opcode. DRS answers each read with its line and poison bit.
+with a reserved opcode. The NDR of a write that matches a decoder follows the
+controller's answer to the write, or its flush by a channel reset. DRS answers
+each read with its line and poison bit.
 The DRS line is the line of the read, bits 255 to 0 from the controller's
 first read beat and bits 511 to 256 from its second.
 
@@ -397,8 +402,9 @@ A refusable beat is a read, or the first beat of a write.
   and poison. A request that is not refused in cycle n+1 is accepted.
 * A write is two beats in consecutive cycles. The first carries the header and
   line bits 255 to 0, and the second has ``mc_req_second`` 1 and carries bits
-  511 to 256. The second beat always follows the first, even when the first is
-  refused, and the whole write is then replayed.
+  511 to 256 with the id and address of the first. The second beat always
+  follows the first, even when the first is refused, and the whole write is
+  then replayed.
 * A write's first beat is sent only after a cycle that carried nothing
   refusable, which is an idle cycle or a write's second beat. A replay
   therefore never meets a second beat.
@@ -440,18 +446,22 @@ read.
 -------------
 
 The response port is valid/ready. The controller answers each accepted request
-once, by id, in any order, and never answers a refused one. A read is answered
-by two read data beats, bits 255 to 0 and then bits 511 to 256, as consecutive
-transfers with no other response between them. A write is answered by one beat
-with ``mc_rsp_write`` 1, whose data and poison are ignored.
+once, by id, in any order, and never answers a refused one. An accepted read
+may be answered from the cycle after its beat, the cycle in which the
+controller does not refuse it. A read is answered by two read data beats,
+bits 255 to 0 and then bits 511 to 256, as consecutive transfers with no other
+response between them. A write is answered by one beat with ``mc_rsp_write``
+1, whose data and poison are ignored.
 
 ``mc_rsp_ready`` is registered. It is 1 while one of the partition's two line
 buffers is free or while a read has its low half in a line buffer, because
 the high half then has room, and 0 otherwise. It is also held at 0 while the
 partition's error queue is not empty, since each beat can raise one error
 event, and while reads flushed by a channel reset still wait for a line
-buffer. Ready is back-pressure only. The controller holds its response until
-ready is 1, and no response is lost. Ready follows these conditions one cycle
+buffer. The low half of a pair that is dropped (id not in use, or wrong kind,
+section 6.3) holds a line buffer until its high half, like any low half.
+Ready is back-pressure only. The controller holds its response until ready is
+1, and no response is lost. Ready follows these conditions one clk_ch cycle
 late, and while a low half waits for its high half with no other buffer free
 it can be 0 in every second cycle.
 
@@ -514,8 +524,9 @@ Error        partition            2                ``err_valid``    ``err_credit
 
 ``dsp_valid`` is 1 for one cycle for each request, with its fields. A queue
 entry is freed when the first beat of its request is issued, and
-``dsp_credit`` pulses then. A refused request replays from the retry loop and
-does not come back into the queue.
+``dsp_credit`` rises at the clk_core edge after the clk_ch edge that presents
+that beat. A refused request replays from the retry loop and does not come
+back into the queue.
 
 ``wd_valid`` of one partition is 1 for one cycle for each line sent to it, with
 the line on the shared ``wd_data`` and ``wd_poison``. The top sends at most one
@@ -528,16 +539,17 @@ The three write-data buffers form a ring with an issue pointer and a release
 pointer. A write issues only once its line is in the buffer at the issue
 pointer, and the buffer is kept for replays until the write is accepted,
 which is when its first beat is not refused. The release pointer then moves
-on, and ``wd_credit`` pulses. A channel reset releases the buffer of every
+on, and ``wd_credit`` rises two clk_core edges after the clk_ch edge that ends
+the first beat's refusal cycle. A channel reset releases the buffer of every
 write that has issued and is not yet accepted, and ``wd_credit`` pulses once
-for each. Buffers freed in one cycle are returned over the following cycles,
-one pulse a cycle.
+for each. When several buffers are owed, ``wd_credit`` pulses once a cycle.
 
 8.3 Line return
 ---------------
 
 Each line in a line buffer gives one ``rd_req`` pulse. A ``rd_gnt`` pulse in
-cycle g takes one line, which leaves as two beats in the cycles below. The top
+cycle g takes one line, which leaves as two beats in the cycles below. Which
+held line a grant takes is free, and ``rd_slot`` names it. The top
 grants a partition no more lines than it has requested, and never in two
 consecutive cycles.
 
@@ -583,10 +595,15 @@ One line, one channel       Requests take effect at the controller in accept
 Other lines, one channel    A request may pass older requests to other lines.
                             Reads may pass writes.
 Writes of one partition     Writes are accepted by the controller in dispatch
-                            order, because their lines arrive in that order.
+                            order, which is their accept order (section 3.2),
+                            because their lines arrive in that order.
 Oldest ready entry a write  No younger request issues until the write's first
                             beat has been sent. Replays already waiting still
-                            go out.
+                            go out. A write that waits for an older request to
+                            its line becomes ready in the cycle after that
+                            request's refusal window ends, and a younger
+                            request selected in that cycle still issues
+                            first, once.
 Different channels          Order is free.
 CfgWr and requests          The CfgWr applies to every request accepted after
                             it and to none before it.
@@ -692,7 +709,8 @@ Code  Event                                   Source   Kind          Info
 
 The top derives the code of a partition record from the kind by priority.
 Bit 7 of ``err_code`` gives code 10, otherwise bit 6 gives code 9, and
-otherwise the code is 5.
+otherwise the code is 5. A dropped response reports kind 3'b001 or 3'b010
+alone, whatever its poison.
 
 An id in the info field fills bits 4 to 0, and the higher bits are 0. A record
 that finds the FIFO full is lost and counted, and lost records take no sequence
@@ -730,7 +748,8 @@ Reset            Effect
                  an error. A read returns a DRS with data 0 and poison 1 in
                  its read order, with no record. A read whose low half is in
                  a line buffer is completed in the same way, and its
-                 half-filled line is discarded. A write returns an NDR and a
+                 half-filled line is discarded with no record, even when its
+                 low half came poisoned. A write returns an NDR and a
                  code 6 record. It may or may not have reached memory, so a
                  later read of its line returns either that write's line or
                  the line before it, with a code 10 record only when the
@@ -742,8 +761,10 @@ Reset            Effect
                  issued, are kept and issue after the reset.
 ``rst_mgmt_n``   Resets the management read-out. Records wait in the FIFO,
                  and a record that was presented but not taken stays in it.
-                 A record whose transfer coincides with the assertion of
-                 ``rst_mgmt_n`` may be presented again after the reset.
+                 A record taken at a rising edge of ``mgmt_clk`` that the
+                 fall of ``rst_mgmt_n`` precedes by less than the pin's
+                 delay to ``mgmt_err_valid`` may be presented again after
+                 the reset.
                  Records that find the FIFO full are counted as lost.
                  ``mgmt_clk`` keeps running.
 ===============  ===========================================================
@@ -766,7 +787,10 @@ Controller N        the last rising      ``mcN_clk`` rises for the last time at
                     edge of ``mcN_clk``  edge 1 at the latest and is low from
                                          edge 2 until the reset ends.
 Management          before the pin       ``mgmt_err_valid`` is 0 at once,
-                    falls                without a clock edge.
+                    falls                without a clock edge. ``mgmt_clk``
+                                         rises for the last time at edge 1 at
+                                         the latest and is low from edge 2
+                                         until the reset ends.
 ==================  ===================  =========================================
 
 The S2M transfers at edges 1 and 2 carry responses to requests accepted

@@ -352,9 +352,10 @@ Cycles    Step
 Each refusal adds two clk_ch cycles, which is four core cycles, and a write
 after a read can wait one more clk_ch cycle for the write-start rule. Three
 buffers carry a loop of 24 cycles at one write every eight core cycles, which
-covers the 15 cycles and two refusals of each write, 23 cycles. Two buffers
-would carry 16 cycles, which a single refusal exceeds, so the partition has
-three.
+covers the 15 cycles and two refusals of a write, 23 cycles. When every write
+is refused twice, the controller port carries one write every 12 core cycles
+for each channel (three attempts of two clk_ch cycles). Two buffers would
+carry 16 cycles, which a single refusal exceeds, so the partition has three.
 
 The table sizes leave the margins below.
 
@@ -1165,6 +1166,9 @@ its port cycle to a replay, a second beat or the write-start rule waits in
 the issue register while nothing else is selected. The design meets the same
 need through the rule that no younger request issues while the oldest ready
 entry is a write that has not started (interface specification, section 9).
+A write that waits for an older request to its line becomes ready in the
+cycle after that request's refusal window ends, and a younger request
+selected in that cycle still issues first, once.
 
 Each model was also run once with one rule removed and was seen to fail. With
 the write-start rule removed, both models find the replay that meets a second
