@@ -398,8 +398,12 @@ A refusable beat is a read, or the first beat of a write.
 * A beat presented in cycle n is refused when ``mc_req_refuse`` is 1 in cycle
   n+1. A refusal in the cycle after a beat that is not refusable, or after an
   idle cycle, is ignored.
-* A refused request is replayed in cycle n+2 with the same id, address, data
-  and poison. A request that is not refused in cycle n+1 is accepted.
+* A refused request is replayed with the same id, address, data and poison,
+  first in cycle n+2. Its later attempts come three and two cycles apart in
+  turn, so a request first presented in cycle n is presented in cycles n,
+  n+2, n+5, n+7, n+10 and so on until it is accepted. Its attempts thus fall
+  in both clk_ch phases and in each phase of three. A request that is not
+  refused in the cycle after an attempt is accepted.
 * A write is two beats in consecutive cycles. The first carries the header and
   line bits 255 to 0, and the second has ``mc_req_second`` 1 and carries bits
   511 to 256 with the id and address of the first. The second beat always
@@ -408,7 +412,9 @@ A refusable beat is a read, or the first beat of a write.
 * A write's first beat is sent only after a cycle that carried nothing
   refusable, which is an idle cycle or a write's second beat. A replay
   therefore never meets a second beat.
-* Replays go out before new requests.
+* Replays go out before new requests. No new request is presented in the
+  cycle after a request's second, fourth or later even attempt, nor in the
+  cycle before an attempt that comes three cycles after the previous one.
 * Nothing is issued while all 32 ids of the channel are in use, or while the
   channel is in reset, with one exception. A write whose first beat left in
   the last cycle before a channel reset sends its second beat in the first
@@ -441,6 +447,21 @@ Cycle  Request beat                    Refuse  Outcome
 
 In cycle 9 a write's first beat may not be sent, because cycle 8 carried a
 read.
+
+The example below shows a read to a controller that cannot accept in even
+cycles and therefore refuses in every odd cycle.
+
+=====  ==============================  ======  ===================================
+Cycle  Request beat                    Refuse  Outcome
+=====  ==============================  ======  ===================================
+0      read, id 4                      0
+1      read, id 5                      1       read id 4 refused
+2      read, id 4 (replay)             0       read id 5 accepted
+3      idle, after a second attempt    1       read id 4 refused again
+4      idle, before a third attempt    0
+5      read, id 4 (replay)             1       ignored, cycle 4 was idle
+6      next request, or idle           0       read id 4 accepted
+=====  ==============================  ======  ===================================
 
 6.2 Responses
 -------------

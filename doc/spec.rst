@@ -349,13 +349,17 @@ Cycles    Step
 14 or 15  loop, no refusal
 ========  ================================================================
 
-Each refusal adds two clk_ch cycles, which is four core cycles, and a write
-after a read can wait one more clk_ch cycle for the write-start rule. Three
-buffers carry a loop of 24 cycles at one write every eight core cycles, which
-covers the 15 cycles and two refusals of a write, 23 cycles. When every write
-is refused twice, the controller port carries one write every 12 core cycles
-for each channel (three attempts of two clk_ch cycles). Two buffers would
-carry 16 cycles, which a single refusal exceeds, so the partition has three.
+A request's first refusal adds two clk_ch cycles, which is four core cycles,
+and its second three, which is six (interface specification, section 6.1).
+A write after a read can wait one more clk_ch cycle for the write-start rule.
+Three buffers carry a loop of 24 cycles at one write every eight core
+cycles, which covers the 15 cycles and one refusal of a write, 19 cycles.
+When every write is refused twice, a write takes 25 cycles, and the
+controller port carries one write every 14 core cycles for each channel
+(attempts in clk_ch cycles n, n+2 and n+5, the second beat after the last,
+and the next write's first beat after it), a rate at which two buffers
+would serve. Two buffers would carry 16 cycles at the full rate, which a
+single refusal exceeds, so the partition has three.
 
 The table sizes leave the margins below.
 
