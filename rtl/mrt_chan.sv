@@ -105,6 +105,9 @@ module mrt_chan
   logic                              window_refusable;
   logic [CHAN_ADDR_W-1:0]            window_addr;
   logic [ID_W-1:0]                   window_id;
+  logic                              park_valid;
+  logic [CHAN_ADDR_W-1:0]            park_addr;
+  logic [ID_W-1:0]                   park_id;
   logic                              accept_valid;
   logic                              accept_write;
   logic [ID_W-1:0]                   accept_id;
@@ -192,6 +195,9 @@ module mrt_chan
     .window_refusable (window_refusable),
     .window_addr      (window_addr),
     .window_id        (window_id),
+    .park_valid       (park_valid),
+    .park_addr        (park_addr),
+    .park_id          (park_id),
     .accept_event     (accept_event),
     .accept_id        (accept_id),
     .grant_valid      (grant_valid),
@@ -261,6 +267,9 @@ module mrt_chan
     .window_refusable (window_refusable),
     .window_addr      (window_addr),
     .window_id        (window_id),
+    .park_valid       (park_valid),
+    .park_addr        (park_addr),
+    .park_id          (park_id),
     .accept_valid     (accept_valid),
     .accept_write     (accept_write),
     .accept_id        (accept_id),

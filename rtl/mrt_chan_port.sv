@@ -52,6 +52,9 @@ module mrt_chan_port
   output logic                                window_refusable,
   output logic [CHAN_ADDR_W-1:0]              window_addr,
   output logic [ID_W-1:0]                     window_id,
+  output logic                                park_valid,
+  output logic [CHAN_ADDR_W-1:0]              park_addr,
+  output logic [ID_W-1:0]                     park_id,
   output logic                                accept_valid,
   output logic                                accept_write,
   output logic [ID_W-1:0]                     accept_id,
@@ -76,6 +79,7 @@ module mrt_chan_port
   logic [BEAT_W-1:0]      req_data_q;
   logic                   req_poison_q;
   logic [BUFFER_W-1:0]    req_buffer_q;
+  logic                   req_late_q;
 
   // Beat of the previous cycle, in its refusal window
   logic                   window_refusable_q;
@@ -83,6 +87,14 @@ module mrt_chan_port
   logic [ID_W-1:0]        window_id_q;
   logic [CHAN_ADDR_W-1:0] window_addr_q;
   logic [BUFFER_W-1:0]    window_buffer_q;
+  logic                   window_late_q;
+
+  // Refused beat that waits one cycle before its replay
+  logic                   park_valid_q;
+  logic                   park_write_q;
+  logic [ID_W-1:0]        park_id_q;
+  logic [CHAN_ADDR_W-1:0] park_addr_q;
+  logic [BUFFER_W-1:0]    park_buffer_q;
 
   logic                   reset_held_q;
   logic                   issue_valid_q;
@@ -103,9 +115,13 @@ module mrt_chan_port
   logic                   refusable;
   logic                   second_due;
   logic                   send_second;
+  logic                   refused;
   logic                   replay;
+  logic                   park;
+  logic                   unpark;
   logic                   take;
   logic [WD_BUFFERS-1:0]  low_replay;
+  logic [WD_BUFFERS-1:0]  low_unpark;
   logic [WD_BUFFERS-1:0]  low_take;
   logic [WD_BUFFERS-1:0]  select_low;
   logic [WD_BUFFERS-1:0]  select_high;
@@ -124,16 +140,27 @@ module mrt_chan_port
   assign send_second = second_due & (~ch_reset | ~reset_held_q);
 
   // mc_req_refuse reaches the output register through this mux in one clk_ch
-  // cycle, so that a refused beat replays two cycles after it left
-  assign replay = ~ch_reset & mc_req_refuse & window_refusable_q;
+  // cycle, so that a refused beat replays two cycles after it left. The
+  // attempts of one request alternate two and three cycles apart (n, n+2,
+  // n+5, n+7, ...), so that they reach both clk_ch phases and every phase of
+  // three: a refused even attempt (late) waits a cycle in the park register.
+  assign refused = ~ch_reset & mc_req_refuse & window_refusable_q;
+  assign replay  = refused & ~window_late_q;
+  assign park    = refused & window_late_q;
+  assign unpark  = ~ch_reset & park_valid_q;
 
   // A write's first beat needs a cycle before it that carried nothing
-  // refusable, so that a replay never meets its second beat
+  // refusable, so that a replay never meets its second beat. No request is
+  // taken in the cycle after a late attempt or in the parked cycle, so that
+  // the parked beat's slot is free and a replay never meets a new request.
   assign take = ~ch_reset
               & grant_valid
               & id_valid
               & ~second_due
-              & ~(grant_write & refusable);
+              & ~(grant_write & refusable)
+              & ~(refusable & req_late_q)
+              & ~park
+              & ~park_valid_q;
 
   // ==============================================================
   // Data selection
@@ -142,9 +169,10 @@ module mrt_chan_port
   always_comb begin
     for (int k = 0; k < WD_BUFFERS; k++) begin
       low_replay[k]  = window_write_q & (window_buffer_q == BUFFER_W'(k));
+      low_unpark[k]  = park_write_q & (park_buffer_q == BUFFER_W'(k));
       low_take[k]    = take & grant_write & (wd_issue_buffer == BUFFER_W'(k));
-      select_low[k]  = replay ? low_replay[k] : low_take[k];
-      select_high[k] = ~replay & send_second & (req_buffer_q == BUFFER_W'(k));
+      select_low[k]  = replay ? low_replay[k] : unpark ? low_unpark[k] : low_take[k];
+      select_high[k] = ~replay & ~unpark & send_second & (req_buffer_q == BUFFER_W'(k));
     end
   end
 
@@ -173,10 +201,20 @@ module mrt_chan_port
       req_id_q     <= window_id_q;
       req_addr_q   <= window_addr_q;
       req_buffer_q <= window_buffer_q;
+      req_late_q   <= 1'b1;
+    end else if (unpark) begin
+      req_valid_q  <= 1'b1;
+      req_write_q  <= park_write_q;
+      req_second_q <= 1'b0;
+      req_id_q     <= park_id_q;
+      req_addr_q   <= park_addr_q;
+      req_buffer_q <= park_buffer_q;
+      req_late_q   <= 1'b0;
     end else if (send_second) begin
       req_valid_q  <= 1'b1;
       req_write_q  <= 1'b1;
       req_second_q <= 1'b1;
+      req_late_q   <= 1'b0;
     end else if (take) begin
       req_valid_q  <= 1'b1;
       req_write_q  <= grant_write;
@@ -184,6 +222,7 @@ module mrt_chan_port
       req_id_q     <= id_next;
       req_addr_q   <= grant_addr;
       req_buffer_q <= wd_issue_buffer;
+      req_late_q   <= 1'b0;
     end else begin
       req_valid_q  <= 1'b0;
       req_write_q  <= 1'b0;
@@ -191,6 +230,19 @@ module mrt_chan_port
       req_id_q     <= '0;
       req_addr_q   <= '0;
       req_buffer_q <= '0;
+      req_late_q   <= 1'b0;
+    end
+  end
+
+  // A refused late attempt waits here for one cycle; the cycle after a late
+  // attempt takes no new request, so the register is free when it loads
+  always_ff @(posedge clk_ch) begin
+    park_valid_q <= park;
+    if (park) begin
+      park_write_q  <= window_write_q;
+      park_id_q     <= window_id_q;
+      park_addr_q   <= window_addr_q;
+      park_buffer_q <= window_buffer_q;
     end
   end
 
@@ -204,6 +256,7 @@ module mrt_chan_port
     window_id_q        <= req_id_q;
     window_addr_q      <= req_addr_q;
     window_buffer_q    <= req_buffer_q;
+    window_late_q      <= req_late_q;
   end
 
   // A beat not refused in the cycle after it is accepted
@@ -263,6 +316,9 @@ module mrt_chan_port
   assign window_refusable = window_refusable_q;
   assign window_addr      = window_addr_q;
   assign window_id        = window_id_q;
+  assign park_valid       = park_valid_q;
+  assign park_addr        = park_addr_q;
+  assign park_id          = park_id_q;
   assign accept_valid     = accept_valid_q;
   assign accept_write     = accept_write_q;
   assign accept_id        = accept_id_q;

@@ -32,6 +32,9 @@ module mrt_chan_queue
   input  logic                   window_refusable,
   input  logic [CHAN_ADDR_W-1:0] window_addr,
   input  logic [ID_W-1:0]        window_id,
+  input  logic                   park_valid,
+  input  logic [CHAN_ADDR_W-1:0] park_addr,
+  input  logic [ID_W-1:0]        park_id,
   input  logic                   accept_event,
   input  logic [ID_W-1:0]        accept_id,
 
@@ -78,6 +81,7 @@ module mrt_chan_queue
   logic [DEPTH-1:0]       depend_new;
   logic                   port_hit;
   logic                   window_hit;
+  logic                   park_hit;
   logic                   wait_new;
   logic [ID_W-1:0]        wait_id_new;
   logic                   ready_new;
@@ -140,8 +144,9 @@ module mrt_chan_queue
   // Same-line match of the new request
   // ==============================================================
 
-  // Against every queue entry, and against the beats on the port and in the
-  // refusal window, whose queue entries have already been freed
+  // Against every queue entry, and against the beats on the port, in the
+  // refusal window and in the park register, whose queue entries have
+  // already been freed
   always_comb begin
     for (int j = 0; j < DEPTH; j++)
       same_line[j] = valid_q[j] & (addr_q[j] == in_addr_q);
@@ -150,8 +155,9 @@ module mrt_chan_queue
   assign depend_new  = same_line & ~taken;
   assign port_hit    = ~ch_reset & port_refusable & (port_addr == in_addr_q);
   assign window_hit  = ~ch_reset & window_refusable & (window_addr == in_addr_q);
-  assign wait_new    = port_hit | window_hit;
-  assign wait_id_new = port_hit ? port_id : window_id;
+  assign park_hit    = ~ch_reset & park_valid & (park_addr == in_addr_q);
+  assign wait_new    = port_hit | window_hit | park_hit;
+  assign wait_id_new = port_hit ? port_id : window_hit ? window_id : park_id;
 
   // ==============================================================
   // Entry state
