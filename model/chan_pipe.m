@@ -34,19 +34,21 @@ type
   IdState   : enum { ID_FREE, ID_HELD, ID_FLIGHT };
 
   -- value is the expected data of a read and the data of a write. The
-  -- fields ahead and before_parked serve only the checks.
+  -- fields ahead and before_waiting serve only the checks.
   Request : record
-    write         : boolean;
-    line          : Line;
-    value         : Value;
-    id            : Id;
-    ahead         : 0..MAX_AHEAD;
-    before_parked : boolean;
+    write          : boolean;
+    line           : Line;
+    value          : Value;
+    id             : Id;
+    ahead          : 0..MAX_AHEAD;
+    before_waiting : boolean;
   end;
 
+  -- late marks an even attempt, whose refusal parks it for a cycle
   Slot : record
     beat : Beat;
     req  : Request;
+    late : boolean;
   end;
 
 -- ==============================================================
@@ -63,12 +65,16 @@ var
   wd_fill      : BufFill;
 
   -- issue register, holding a selected request that the port cannot take yet
-  parked_valid : boolean;
-  parked       : Request;
+  waiting_valid : boolean;
+  waiting       : Request;
 
   -- beat on the port in this cycle, and the beat in its refusal window
   port         : Slot;
   window       : Slot;
+
+  -- park register, holding a refused even attempt for one cycle
+  park_valid   : boolean;
+  park         : Request;
 
   -- in-flight table
   id_state     : array [Id] of IdState;
@@ -96,7 +102,10 @@ var
   count : BufFill;
 begin
   count := 0;
-  if parked_valid & parked.write then
+  if waiting_valid & waiting.write then
+    count := count + 1;
+  end;
+  if park_valid & park.write then
     count := count + 1;
   end;
   if window.beat = BEAT_FIRST then
@@ -125,7 +134,8 @@ end;
 -- same-line requests that have left the queue and are not yet accepted
 function line_busy(line : Line) : boolean;
 begin
-  return (parked_valid & parked.line = line)
+  return (waiting_valid & waiting.line = line)
+         | (park_valid & park.line = line)
          | (refusable(window.beat) & window.req.line = line)
          | (port.beat != BEAT_NONE & port.req.line = line);
 end;
@@ -175,7 +185,10 @@ begin
       count := count + 1;
     end;
   end;
-  if parked_valid & parked.line = line then
+  if waiting_valid & waiting.line = line then
+    count := count + 1;
+  end;
+  if park_valid & park.line = line then
     count := count + 1;
   end;
   if refusable(window.beat) & window.req.line = line then
@@ -191,6 +204,7 @@ procedure clear_slot(var s : Slot);
 begin
   s.beat := BEAT_NONE;
   undefine s.req;
+  undefine s.late;
 end;
 
 procedure remove_entry(e : QueueSlot);
@@ -223,8 +237,11 @@ begin
       queue[e].ahead := queue[e].ahead - 1;
     end;
   end;
-  if parked_valid & parked.line = line then
-    parked.ahead := parked.ahead - 1;
+  if waiting_valid & waiting.line = line then
+    waiting.ahead := waiting.ahead - 1;
+  end;
+  if park_valid & park.line = line then
+    park.ahead := park.ahead - 1;
   end;
   if refusable(port.beat) & port.req.line = line then
     port.req.ahead := port.req.ahead - 1;
@@ -243,6 +260,9 @@ begin
   held[r.id] := true;
   id_state[r.id] := ID_FLIGHT;
   if r.write then
+    if wd_data[0] != r.value then
+      error "write accepted ahead of an older write frees its data buffer";
+    end;
     memory[r.line] := r.value;
     pop_buffer();
   elsif memory[r.line] != r.value then
@@ -264,6 +284,8 @@ ruleset refuse : boolean do
     sel_index : QueueSlot;
     chosen    : Request;
     replay    : boolean;
+    park_now  : boolean;
+    may_take  : boolean;
     again     : Request;
     next      : Slot;
     placed    : boolean;
@@ -271,7 +293,7 @@ ruleset refuse : boolean do
     -- The selection is made before this cycle's refusal is known, so a
     -- request in its refusal window still holds back its line.
     selected := false;
-    if !parked_valid & id_free() then
+    if !waiting_valid & id_free() then
       for e : QueueSlot do
         if !selected & ready(e) then
           selected := true;
@@ -297,16 +319,23 @@ ruleset refuse : boolean do
       end;
     end;
 
-    -- refusal or acceptance of the beat in its window
+    -- refusal or acceptance of the beat in its window. A refused odd attempt
+    -- replays in the next cycle, a refused even attempt is parked for one.
     replay := false;
+    park_now := false;
     if refusable(window.beat) then
       if refuse then
-        replay := true;
+        replay := !window.late;
+        park_now := window.late;
         again := window.req;
       else
         accept(window.req);
       end;
     end;
+
+    -- No request is taken in the cycle after an even attempt or while a beat
+    -- is parked, so that the parked beat's replay finds its cycle free.
+    may_take := !(refusable(port.beat) & port.late) & !park_now;
 
     if selected then
       chosen := queue[sel_index];
@@ -319,45 +348,66 @@ ruleset refuse : boolean do
       remove_entry(sel_index);
     end;
 
-    -- beat of the next cycle: replay, second beat, issue register, new request
+    -- beat of the next cycle: replay, parked beat, second beat, issue
+    -- register, new request
     clear_slot(next);
     placed := false;
     if replay then
       if port.beat = BEAT_FIRST then
         error "a replay meets a write's second beat";
       end;
+      if park_valid then
+        error "a replay meets the parked beat";
+      end;
       next.beat := again.write ? BEAT_FIRST : BEAT_READ;
       next.req := again;
+      next.late := true;
+    elsif park_valid then
+      if port.beat = BEAT_FIRST then
+        error "the parked beat meets a write's second beat";
+      end;
+      next.beat := park.write ? BEAT_FIRST : BEAT_READ;
+      next.req := park;
+      next.late := false;
+      park_valid := false;
+      undefine park;
     elsif port.beat = BEAT_FIRST then
       next.beat := BEAT_SECOND;
       next.req := port.req;
-    elsif parked_valid & may_leave(parked) then
+    elsif waiting_valid & may_take & may_leave(waiting) then
       if exists e : QueueSlot do
-           e < queue_fill & queue[e].before_parked & ready(e)
+           e < queue_fill & queue[e].before_waiting & ready(e)
          end then
         overtakes := overtakes + 1;
       end;
-      next.beat := parked.write ? BEAT_FIRST : BEAT_READ;
-      next.req := parked;
-      parked_valid := false;
-      undefine parked;
+      next.beat := waiting.write ? BEAT_FIRST : BEAT_READ;
+      next.req := waiting;
+      next.late := false;
+      waiting_valid := false;
+      undefine waiting;
       for e : QueueSlot do
         if e < queue_fill then
-          queue[e].before_parked := false;
+          queue[e].before_waiting := false;
         end;
       end;
-    elsif selected & may_leave(chosen) then
+    elsif selected & may_take & may_leave(chosen) then
       next.beat := chosen.write ? BEAT_FIRST : BEAT_READ;
       next.req := chosen;
+      next.late := false;
       placed := true;
     end;
 
+    if park_now then
+      park_valid := true;
+      park := again;
+    end;
+
     if selected & !placed then
-      parked_valid := true;
-      parked := chosen;
+      waiting_valid := true;
+      waiting := chosen;
       for e : QueueSlot do
         if e < queue_fill then
-          queue[e].before_parked := e < sel_index;
+          queue[e].before_waiting := e < sel_index;
         end;
       end;
     end;
@@ -384,7 +434,7 @@ ruleset line : Line do
     queue[queue_fill].line := line;
     queue[queue_fill].value := reference[line];
     queue[queue_fill].ahead := unaccepted_on_line(line);
-    queue[queue_fill].before_parked := false;
+    queue[queue_fill].before_waiting := false;
     queue_fill := queue_fill + 1;
   end;
 
@@ -397,7 +447,7 @@ ruleset line : Line do
       queue[queue_fill].line := line;
       queue[queue_fill].value := value;
       queue[queue_fill].ahead := unaccepted_on_line(line);
-      queue[queue_fill].before_parked := false;
+      queue[queue_fill].before_waiting := false;
       queue_fill := queue_fill + 1;
       reference[line] := value;
     end;
@@ -455,10 +505,12 @@ begin
     undefine wd_data[b];
   end;
   wd_fill := 0;
-  parked_valid := false;
-  undefine parked;
+  waiting_valid := false;
+  undefine waiting;
   clear_slot(port);
   clear_slot(window);
+  park_valid := false;
+  undefine park;
   for i : Id do
     id_state[i] := ID_FREE;
     held[i] := false;
@@ -479,7 +531,10 @@ var
   count : 0..4;
 begin
   count := 0;
-  if parked_valid & parked.id = i then
+  if waiting_valid & waiting.id = i then
+    count := count + 1;
+  end;
+  if park_valid & park.id = i then
     count := count + 1;
   end;
   if refusable(window.beat) & window.req.id = i then
@@ -516,7 +571,8 @@ invariant "the oldest ready entry is overtaken at most once"
 
 liveness "the partition can drain"
   queue_fill = 0
-  & !parked_valid
+  & !waiting_valid
+  & !park_valid
   & port.beat = BEAT_NONE
   & window.beat = BEAT_NONE
   & forall i : Id do id_state[i] = ID_FREE end;

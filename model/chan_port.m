@@ -26,7 +26,9 @@ type
   -- in-flight table entry of the partition, by id
   PartState : enum { P_FREE,     -- id not held
                      P_WINDOW,   -- refusable beat left in the previous cycle
-                     P_REPLAY,   -- refused, replays in this cycle
+                     P_REPLAY,   -- odd attempt refused, replays in this cycle
+                     P_PARK,     -- even attempt refused, in the park register
+                     P_UNPARK,   -- replays from the park register in this cycle
                      P_FLIGHT,   -- accepted, waits for its response
                      P_HALF,     -- read, low half in a line buffer
                      P_DONE,     -- write done, waits for a completion credit
@@ -36,9 +38,12 @@ type
   CtlState  : enum { C_IDLE, C_READ, C_READ_HALF, C_WRITE };
   CtlReset  : enum { CR_RUN, CR_RESET, CR_WAIT };
 
+  -- refusals counts the refusals in a row of beats that left while the
+  -- controller ran, and only for a controller that refuses only when busy
   Entry : record
-    state : PartState;
-    write : boolean;
+    state    : PartState;
+    write    : boolean;
+    refusals : 0..3;
   end;
 
 -- ==============================================================
@@ -50,13 +55,19 @@ var
   entry          : array [Id] of Entry;
   last_beat      : Beat;
   last_id        : Id;
+  last_late      : boolean;
   full_lines     : LineCount;
   part_reset     : boolean;
 
-  -- controller
+  -- controller, busy in every cycle whose phase is 0 (never when
+  -- busy_every is 0), refusing at will or only when it must
   held           : array [Id] of CtlState;
   ctl_reset      : CtlReset;
   ctl_took_beat  : boolean;
+  ctl_ran_beat   : boolean;
+  busy_every     : 0..3;
+  phase          : 0..2;
+  refuse_at_will : boolean;
   rsp_valid      : boolean;
   rsp_id         : Id;
   rsp_write      : boolean;
@@ -91,15 +102,28 @@ begin
   return !part_reset & (half_line() | free_lines() > 0);
 end;
 
+function refusable(beat : Beat) : boolean;
+begin
+  return beat = BEAT_READ | beat = BEAT_FIRST;
+end;
+
 function replay_due() : boolean;
 begin
-  return exists i : Id do entry[i].state = P_REPLAY end;
+  return exists i : Id do
+           entry[i].state = P_REPLAY | entry[i].state = P_UNPARK
+         end;
+end;
+
+function park_due() : boolean;
+begin
+  return exists i : Id do entry[i].state = P_PARK end;
 end;
 
 procedure free_entry(i : Id);
 begin
   entry[i].state := P_FREE;
   undefine entry[i].write;
+  undefine entry[i].refusals;
 end;
 
 -- A response the partition cannot match is dropped and reported (err_code
@@ -153,6 +177,21 @@ begin
   return held[id] = C_READ | held[id] = C_WRITE;
 end;
 
+function busy() : boolean;
+begin
+  return busy_every != 0 & phase = 0;
+end;
+
+-- mc_req_refuse is 1 after a cycle in which the controller could not take a
+-- beat, and otherwise 0 unless the controller refuses at will
+function may_refuse(refuse : boolean) : boolean;
+begin
+  if !ctl_took_beat then
+    return refuse;
+  end;
+  return refuse_at_will | !refuse;
+end;
+
 procedure controller_clear();
 begin
   for i : Id do
@@ -174,23 +213,29 @@ ruleset refuse : boolean;
         present : boolean;
         present_id : Id
 do
+  -- No request is issued in the cycle after an even attempt or while a beat
+  -- is parked, so that the parked beat's replay finds its cycle free.
   rule "clk_ch cycle"
-    (ctl_took_beat | refuse)
+    may_refuse(refuse)
     & (issue = ISSUE_NONE
        | (!part_reset
           & !replay_due()
+          & !park_due()
           & last_beat != BEAT_FIRST
+          & !(refusable(last_beat) & last_late)
           & entry[issue_id].state = P_FREE
-          & (issue = ISSUE_READ | last_beat = BEAT_NONE | last_beat = BEAT_SECOND)))
+          & (issue = ISSUE_READ | !refusable(last_beat))))
     & (!present | ctl_reset = CR_RUN)
   ==>
   var
-    drive    : Beat;
-    drive_id : Id;
-    ready    : boolean;
+    drive      : Beat;
+    drive_id   : Id;
+    drive_late : boolean;
+    ready      : boolean;
   begin
-    -- request beat of this cycle
+    -- request beat of this cycle, with the parity of its attempt
     drive := BEAT_NONE;
+    drive_late := false;
     if last_beat = BEAT_FIRST then
       if replay_due() then
         error "a replay meets a write's second beat";
@@ -199,25 +244,47 @@ do
       drive_id := last_id;
     elsif !part_reset & replay_due() then
       for i : Id do
-        if entry[i].state = P_REPLAY then
+        if entry[i].state = P_REPLAY | entry[i].state = P_UNPARK then
           drive_id := i;
           drive := entry[i].write ? BEAT_FIRST : BEAT_READ;
+          drive_late := entry[i].state = P_REPLAY;
         end;
       end;
     elsif issue != ISSUE_NONE then
       drive_id := issue_id;
       entry[issue_id].write := issue = ISSUE_WRITE;
+      entry[issue_id].refusals := 0;
       drive := issue = ISSUE_WRITE ? BEAT_FIRST : BEAT_READ;
     end;
 
-    if drive = BEAT_FIRST & (last_beat = BEAT_READ | last_beat = BEAT_FIRST) then
+    if drive = BEAT_FIRST & refusable(last_beat) then
       error "a write's first beat follows a refusable beat";
     end;
 
-    -- refusal of the previous cycle's refusable beat
-    if last_beat = BEAT_READ | last_beat = BEAT_FIRST then
+    -- the parked beat replays in the next cycle
+    for i : Id do
+      if entry[i].state = P_PARK then
+        entry[i].state := P_UNPARK;
+      end;
+    end;
+
+    -- refusal of the previous cycle's refusable beat: an odd attempt
+    -- replays in the next cycle, an even one in the cycle after
+    if refusable(last_beat) then
       if entry[last_id].state = P_WINDOW then
-        entry[last_id].state := refuse ? P_REPLAY : P_FLIGHT;
+        if refuse then
+          entry[last_id].state := last_late ? P_PARK : P_REPLAY;
+          if !refuse_at_will then
+            if !ctl_ran_beat then
+              entry[last_id].refusals := 0;
+            elsif entry[last_id].refusals < 3 then
+              entry[last_id].refusals := entry[last_id].refusals + 1;
+            end;
+          end;
+        else
+          entry[last_id].state := P_FLIGHT;
+          undefine entry[last_id].refusals;
+        end;
       end;
       if ctl_took_beat & !refuse then
         if held[last_id] != C_IDLE then
@@ -260,8 +327,13 @@ do
       rsp_second := held[present_id] = C_READ_HALF;
     end;
 
-    ctl_took_beat := ctl_reset = CR_RUN;
+    ctl_took_beat := ctl_reset = CR_RUN & !busy();
+    ctl_ran_beat := ctl_reset = CR_RUN;
+    if busy_every != 0 then
+      phase := (phase + 1) % busy_every;
+    end;
     last_beat := drive;
+    last_late := drive_late;
     if drive = BEAT_NONE then
       undefine last_id;
     else
@@ -337,6 +409,7 @@ begin
   ctl_saw_pin := true;
   ctl_reset := CR_RESET;
   ctl_took_beat := false;
+  ctl_ran_beat := false;
   controller_clear();
 end;
 
@@ -350,8 +423,9 @@ begin
   part_reset := true;
   for i : Id do
     switch entry[i].state
-    case P_WINDOW, P_REPLAY, P_FLIGHT, P_HALF:
+    case P_WINDOW, P_REPLAY, P_PARK, P_UNPARK, P_FLIGHT, P_HALF:
       entry[i].state := P_FLUSH;
+      undefine entry[i].refusals;
     else
     end;
   end;
@@ -392,24 +466,57 @@ end;
 -- Start with both sides in reset, leaving it in either order
 -- ==============================================================
 
-startstate "after rst_core_n"
+procedure start(every : 0..3; at_will : boolean);
 begin
   for i : Id do
-    entry[i].state := P_FREE;
-    undefine entry[i].write;
+    free_entry(i);
   end;
   last_beat := BEAT_NONE;
   undefine last_id;
+  last_late := false;
   full_lines := 0;
   part_reset := true;
   ctl_reset := CR_RESET;
   ctl_took_beat := false;
+  ctl_ran_beat := false;
+  busy_every := every;
+  if every = 0 then
+    undefine phase;
+  else
+    phase := 0;
+  end;
+  refuse_at_will := at_will;
   controller_clear();
   resets_left := RESETS;
   pin_low := false;
   undefine ctl_saw_pin;
   undefine part_saw_pin;
   stray_reported := false;
+end;
+
+startstate "controller never busy, refuses at will"
+begin
+  start(0, true);
+end;
+
+startstate "controller busy every second cycle, refuses at will"
+begin
+  start(2, true);
+end;
+
+startstate "controller busy every second cycle, refuses only then"
+begin
+  start(2, false);
+end;
+
+startstate "controller busy every third cycle, refuses at will"
+begin
+  start(3, true);
+end;
+
+startstate "controller busy every third cycle, refuses only then"
+begin
+  start(3, false);
 end;
 
 -- ==============================================================
@@ -426,8 +533,28 @@ invariant "one beat in its refusal window"
 invariant "one replay due"
   forall i : Id do
     forall j : Id do
-      (entry[i].state = P_REPLAY & entry[j].state = P_REPLAY) -> i = j
+      ((entry[i].state = P_REPLAY | entry[i].state = P_UNPARK)
+       & (entry[j].state = P_REPLAY | entry[j].state = P_UNPARK)) -> i = j
     end
+  end;
+
+invariant "one beat parked"
+  forall i : Id do
+    forall j : Id do
+      (entry[i].state = P_PARK & entry[j].state = P_PARK) -> i = j
+    end
+  end;
+
+-- Attempts alternate two and three cycles apart, so a controller that is
+-- busy one cycle in two or three refuses a request at most twice in a row.
+invariant "a controller that refuses only when busy refuses a request at most twice"
+  forall i : Id do
+    (!refuse_at_will
+     & (entry[i].state = P_WINDOW
+        | entry[i].state = P_REPLAY
+        | entry[i].state = P_PARK
+        | entry[i].state = P_UNPARK))
+      -> entry[i].refusals <= 2
   end;
 
 invariant "line buffers not overfilled"
@@ -447,3 +574,23 @@ invariant "controller in reset holds nothing"
 
 liveness "every id can return free"
   forall i : Id do entry[i].state = P_FREE end;
+
+-- A write reaches the park register, and the bound above is tight
+cover "a write is parked"
+  exists i : Id do entry[i].state = P_PARK & entry[i].write end;
+
+cover "a controller busy every second cycle refuses a request twice in a row"
+  busy_every = 2
+  & !refuse_at_will
+  & exists i : Id do
+      (entry[i].state = P_REPLAY | entry[i].state = P_PARK)
+      & entry[i].refusals = 2
+    end;
+
+cover "a controller busy every third cycle refuses a request twice in a row"
+  busy_every = 3
+  & !refuse_at_will
+  & exists i : Id do
+      (entry[i].state = P_REPLAY | entry[i].state = P_PARK)
+      & entry[i].refusals = 2
+    end;
