@@ -114,14 +114,15 @@ set west_inputs  [get_ports -filter "direction == input" {dsp_* wd_* rd_* cpl_* 
 set west_outputs [get_ports -filter "direction == output" {dsp_* wd_* rd_* cpl_* err_*}]
 set at_core [at_mean_arrival clk_core]
 
-# Hold budgets at FF. Every west input is launched by a top register on
-# clk_core, whose clock to output is at least 24.7 ps, and whose leaf
-# comes at most 10 ps before the partition's mean, so an input changes
-# no earlier than 15 ps after the mean. A top register that takes an
-# output holds for -4 ps with its leaf at most 10 ps after the mean, so
-# an output must not change before 6 ps after it.
-set west_hold_in  15
-set west_hold_out -6
+# Hold budgets at FF, from the offsets of the top's port registers'
+# clock leaves against the partition's mean leaf (specification,
+# section 6). An input may change from the mean on, which the top keeps
+# while its launching leaf comes at most 24.7 ps, its clock to output,
+# before the mean. An output must not change before 16 ps after the mean,
+# which covers a capturing leaf up to 20 ps after the mean with the top
+# register's hold time of -4 ps.
+set west_hold_in  0
+set west_hold_out -16
 set_input_delay  {*}$at_core -max $west_external $west_inputs
 set_input_delay  {*}$at_core -min $west_hold_in  $west_inputs
 set_output_delay {*}$at_core -max $west_external $west_outputs

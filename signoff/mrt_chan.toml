@@ -53,7 +53,7 @@ reason = "a lockup latch on the launching clock joins the clk_core and clk_ch se
 # FF, as the specification derives them
 [[timing.port]]
 name      = "*"
-input_ns  = [0.015, 0.7]
+input_ns  = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
@@ -61,37 +61,37 @@ load_ff   = 3
 [[timing.port]]
 name      = "dsp_*"
 modes     = ["func"]
-output_ns = [-0.006, 0.7]
+output_ns = [-0.016, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "wd_*"
 modes     = ["func"]
-output_ns = [-0.006, 0.7]
+output_ns = [-0.016, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "rd_*"
 modes     = ["func"]
-output_ns = [-0.006, 0.7]
+output_ns = [-0.016, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "cpl_*"
 modes     = ["func"]
-output_ns = [-0.006, 0.7]
+output_ns = [-0.016, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "err_*"
 modes     = ["func"]
-output_ns = [-0.006, 0.7]
+output_ns = [-0.016, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [-0.006, 0.7]
+output_ns = [-0.016, 0.7]
 optional  = true
 
 [[timing.port]]
