@@ -15,6 +15,9 @@ def partition_outline(facts, args):
     as the scan-ready cells grown by the layout's measured share."""
     area = (facts["cell_area"] + facts["scan_growth"]) * args.layout_growth
     side = facts_lib.snap_up(math.sqrt(area / args.utilization), args.side_step)
+    if args.core_side:
+        print(f"floorplan: core side {args.core_side:.3f} um held, the estimate gives {side:.3f} um")
+        return args.core_side, args.core_side
     return side, side
 
 
@@ -43,6 +46,7 @@ def main():
     parser.add_argument("--site", required=True)
     parser.add_argument("--layout-growth", type=float, default=1.0)
     parser.add_argument("--east-strip", type=float, default=0.0)
+    parser.add_argument("--core-side", type=float, default=0.0)
     args = parser.parse_args()
 
     facts = facts_lib.read_json(args.facts)

@@ -103,7 +103,8 @@ exec $::env(PYTHON) flow/floorplan.py $level_dir/floorplan_facts.json $level_dir
   --level $level --utilization $floorplan(utilization) --side-step $floorplan(side_step) \
   --core-margin $floorplan(core_margin) --site $floorplan(site) \
   --layout-growth [expr {[info exists floorplan(layout_growth)] ? $floorplan(layout_growth) : 1.0}] \
-  --east-strip [expr {[info exists floorplan(east_strip)] ? $floorplan(east_strip) : 0.0}] 2>@ stderr
+  --east-strip [expr {[info exists floorplan(east_strip)] ? $floorplan(east_strip) : 0.0}] \
+  --core-side [expr {[info exists floorplan(core_side)] ? $floorplan(core_side) : 0.0}] >@ stdout 2>@ stderr
 source $level_dir/floorplan.tcl
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -14,6 +14,12 @@ set floorplan(layout_growth) 1.124
 set floorplan(side_step)    1.08
 set floorplan(core_margin)  1.08
 set floorplan(site)         asap7sc7p5t
+
+# The outline is held at its size at RTL freeze (88.56 um die), which the
+# limits' die area keeps. The replay change's 42 registers took the
+# estimate one step over it (89.64 um die), while the routed cells fill
+# 58% of the held core.
+set floorplan(core_side)    86.40
 set floorplan(corners)      {slow}
 
 # ==============================================================
