@@ -27,7 +27,7 @@ model-ref:
 	$(PYTHON) -m pytest -q tests/test_mrt_ref.py
 	$(PYTHON) model/gen_cases.py --check
 
-# Runs outside CI: about two minutes
+# Runs outside CI: about four minutes
 model:
 	bash model/run_models.sh
 

@@ -1095,19 +1095,26 @@ listed below.
 ===============  =============================================  =========  =====
 Model            Checks                                         States     Time
 ===============  =============================================  =========  =====
-``chan_port.m``  No replay meets a second beat, every write     35,760     3.6 s
+``chan_port.m``  No replay meets a second beat, every write     580,246    59 s
                  has its second beat, no id is held twice by
                  the controller, read beats of two ids never
                  interleave, and no response arrives for an id
                  not in flight unless injected as a fault.
                  Each id has one owner. From every state the
-                 in-flight table can empty again.
-``chan_pipe.m``  Each id has one owner. A read returns the      3,402,418  100 s
+                 in-flight table can empty again. A controller
+                 that is busy in one clk_ch phase of two or of
+                 three, and refuses only the beats of its busy
+                 cycles, refuses a request at most twice in a
+                 row.
+``chan_pipe.m``  Each id has one owner. A read returns the      8,716,189  193 s
                  last write dispatched to its line. Requests
                  to one line are accepted in dispatch order,
-                 and each write takes its own data buffer. The
-                 oldest ready entry is overtaken at most once.
-                 From every state the partition can drain.
+                 each write takes its own data buffer, and
+                 writes are accepted in dispatch order. A
+                 replay, the parked beat and a second beat
+                 never meet. The oldest ready entry is
+                 overtaken at most once. From every state the
+                 partition can drain.
 ===============  =============================================  =========  =====
 
 Both models run at the smallest size at which their requests collide.
@@ -1133,7 +1140,7 @@ arrive at any time between clk_ch cycles, which covers every arrival pattern
 on clk_core. Neither model has the 32 ids, the ``QUEUE_DEPTH`` entries or the
 three write-data buffers of the design.
 
-The rules as first written gave the four counterexamples below. Each was
+The models gave the five counterexamples below. Each was
 closed by the rule named, and each is covered by a testbench run.
 
 =====  ===============================================  ==========================================
@@ -1157,6 +1164,9 @@ C4     A short pulse reaches the controller but not     As C3.
        the partition. The controller drops a read's
        high half, and the partition takes the next
        read's low half in its place.
+C5     With every replay two cycles after its attempt,  Attempts two and three cycles apart in
+       a controller busy in even cycles refuses one     turn (interface specification, section
+       read in cycles 0, 2, 4 and so on for ever.       6.1).
 =====  ===============================================  ==========================================
 
 Where the rules were silent, the models fixed the outcome, and the interface
