@@ -868,7 +868,7 @@ module mrt_tb;
     // Reads of a refused line hold the first entries of channel 0, so the
     // read that follows a write to its line waits in entry depth on the
     // write's id. Reads sent just before the write vary that id. No write
-    // starts while the first read replays in every other cycle, so the
+    // starts while the first read replays two and three cycles apart, so the
     // refusals end after 50, once each depth's requests are sent.
     note("same-line waits in every queue entry of channel 0");
     refuse_read_pct[0]  = 0;
@@ -1880,6 +1880,126 @@ module mrt_tb;
   endtask
 
   // ------------------------------------------------------------
+  // phase: controllers that accept in some clk_ch cycles only
+  // ------------------------------------------------------------
+  // Controllers in phase refuse in cycle t+1 whenever t mod refuse_period
+  // is refuse_slot. Replays that always return in one phase would never be
+  // accepted by them, and every DRS behind such a read would wait for ever.
+  localparam int PHASE_PART_LIMIT  = 1000;
+  localparam int PHASE_MIXED_LIMIT = 2500;
+
+  int phase_period;
+  int phase_slot;
+
+  // The run cannot drain past a request that is never accepted, so it ends here
+  task automatic phase_deadline(int nums [$], string part, string response, int limit);
+    longint start;
+    int     open;
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      open = 0;
+      foreach (nums[i])
+        if (is_open(nums[i]))
+          open++;
+    end while (open != 0 && core_cycle - start < limit);
+    if (open != 0) begin
+      fail($sformatf("phase %s: %0d of %0d %s missing %0d core cycles after they were sent, with refusals after clk_ch cycles t mod %0d = %0d",
+                     part, open, nums.size(), response, limit, phase_period, phase_slot));
+      check_closed();
+      finish_run(1'b0);
+    end
+    $display("FIGURE phase_%s_cycles %0d", part, core_cycle - start);
+  endtask
+
+  localparam int PHASE_OTHERS [7] = '{0, 1, 2, 4, 5, 6, 7};
+
+  // 64 reads, half of them to channel 3
+  task automatic phase_reads();
+    int nums [$];
+    note("64 reads, half of them to channel 3");
+    for (int i = 0; i < 64; i++) begin
+      int channel;
+      channel = (i % 2 == 0) ? 3 : PHASE_OTHERS[(i / 2) % 7];
+      nums.push_back(send_read(host_addr(0, 3'(channel), next_line(channel), i % 3)));
+    end
+    phase_deadline(nums, "reads", "DRS", PHASE_PART_LIMIT);
+    wait_quiet();
+  endtask
+
+  // 48 writes, half of them to channel 3
+  task automatic phase_writes(ref logic [45:0] written [$]);
+    int nums [$];
+    note("48 writes, half of them to channel 3");
+    for (int i = 0; i < 48; i++) begin
+      int channel;
+      channel = (i % 2 == 0) ? 3 : PHASE_OTHERS[(i / 2) % 7];
+      written.push_back(host_addr(0, 3'(channel), next_line(channel), i % 3));
+      nums.push_back(send_write(written[i], rand_line()));
+    end
+    phase_deadline(nums, "writes", "NDR", PHASE_PART_LIMIT);
+    wait_quiet();
+  endtask
+
+  task automatic test_phase();
+    int          nums [$];
+    logic [45:0] written [$];
+    if (!$value$plusargs("refuse_period=%d", phase_period) ||
+        !$value$plusargs("refuse_slot=%d", phase_slot) || phase_period < 2 || phase_slot < 0 ||
+        phase_slot >= phase_period) begin
+      fail("test phase needs +refuse_period=P and +refuse_slot=R with P at least 2 and R below P");
+      return;
+    end
+    bring_up();
+    program_decoder(0, 24'h010, 24'h030, make_ctrl(1'b1, IW_3, 3'd0, 3'd0, 12'h000));
+    wait_quiet();
+
+    // A stalled part ends the run, so odd slots send the writes first and
+    // each part comes first in some run
+    note($sformatf("controller 3 refuses after clk_ch cycles t mod %0d = %0d", phase_period,
+                   phase_slot));
+    refuse_period[3] = phase_period;
+    refuse_slot[3]   = phase_slot;
+    if (phase_slot % 2 == 0) begin
+      phase_reads();
+      phase_writes(written);
+    end else begin
+      phase_writes(written);
+      phase_reads();
+    end
+
+    // Every controller in phase, with random refusals on top so that
+    // requests reach their fourth and later attempts
+    note("mixed traffic, every controller in phase");
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      refuse_period[c]    = phase_period;
+      refuse_slot[c]      = phase_slot;
+      refuse_read_pct[c]  = 20;
+      refuse_write_pct[c] = 15;
+      latency_max[c]      = 2 + rand_below(10);
+      reorder[c]          = 1'b1;
+    end
+    foreach (written[i])
+      nums.push_back(send_read(written[i]));
+    for (int i = 0; i < 600; i++) begin
+      logic [45:0] addr;
+      addr = device_addr(0, rand_below(120), rand_below(3));
+      if (rand_below(100) < 70)
+        nums.push_back(send_read(addr));
+      else
+        nums.push_back(send_write(addr, rand_line(), rand_below(20) == 0));
+    end
+    phase_deadline(nums, "mixed", "DRS and NDR", PHASE_MIXED_LIMIT);
+
+    $display("FIGURE phase_refusals %0d", phase_refusals);
+    $display("FIGURE replay_attempts_max %0d", attempt_max);
+    if (phase_refusals == 0)
+      fail("phase: no request was presented in a refusing phase");
+    if (attempt_max < 4)
+      fail($sformatf("phase: no request reached its fourth attempt (longest %0d)", attempt_max));
+  endtask
+
+  // ------------------------------------------------------------
   // rst_mgmt: management reset while records are raised
   // ------------------------------------------------------------
   task automatic test_rst_mgmt();
@@ -2005,6 +2125,8 @@ module mrt_tb;
     bench_decoders  = '0;
     retry_loop_max  = 0;
     retry_loop_count = 0;
+    attempt_max      = 0;
+    phase_refusals   = 0;
     for (int c = 0; c < NUM_CHAN; c++) begin
       fresh_line[c]      = 0;
       inflight_max[c]    = 0;
@@ -2035,6 +2157,7 @@ module mrt_tb;
       "rst_ch":   test_rst_ch();
       "rst_mgmt": test_rst_mgmt();
       "shift":    test_shift();
+      "phase":    test_phase();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run(1'b1);

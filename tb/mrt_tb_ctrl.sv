@@ -50,9 +50,15 @@ module mrt_tb_ctrl (
     longint       ready_cycle;
   } held_t;
 
+  // Attempt k of a request presented in cycle shown, and when it is refused,
+  // the cycle due of attempt k+1. A request's first timing fault is reported
+  // and the later ones of the same request are not.
   typedef struct packed {
     beat_t  beat;
+    int     attempt;
+    longint shown;
     longint due;
+    logic   reported;
   } replay_t;
 
   typedef enum logic [1:0] {
@@ -63,8 +69,11 @@ module mrt_tb_ctrl (
 
   held_t       held [$];
   replay_t     replays [$];
+  replay_t     no_new [longint];
   longint      line_beat [logic [30:0]];
   beat_t       prev;
+  int          prev_attempt;
+  logic        prev_reported;
   longint      cycle;
   int          hold_count;
   int          reset_cycles;
@@ -100,8 +109,11 @@ module mrt_tb_ctrl (
   function automatic void clear_state();
     held.delete();
     replays.delete();
+    no_new.delete();
     line_beat.delete();
-    prev        = '0;
+    prev          = '0;
+    prev_attempt  = 0;
+    prev_reported = 1'b0;
     refuse_q    = 1'b0;
     rsp_valid_q = 1'b0;
     send_kind   = SEND_IDLE;
@@ -182,11 +194,15 @@ module mrt_tb_ctrl (
   // Request port
   // ------------------------------------------------------------
   always @(posedge mc_clk) begin
-    beat_t cur;
-    logic  refuse_seen;
-    logic  refuse_next_beat;
-    bit    is_replay;
-    int    replay_at;
+    beat_t   cur;
+    logic    refuse_seen;
+    logic    refuse_next_beat;
+    bit      is_replay;
+    int      replay_at;
+    int      cur_attempt;
+    logic    cur_reported;
+    replay_t replay;
+    longint  key;
 
     cycle <= cycle + 1;
     cur.valid   = req_valid === 1'b1;
@@ -199,7 +215,8 @@ module mrt_tb_ctrl (
     refuse_seen = req_refuse;
 
     if (!checks_on) begin
-      prev <= '0;
+      prev         <= '0;
+      prev_attempt <= 0;
     end else if (!rst_n) begin
       // In reset: after the synchronizer the partition offers and takes nothing
       reset_cycles <= reset_cycles + 1;
@@ -210,7 +227,8 @@ module mrt_tb_ctrl (
       end
       if (cur.valid && !cur.second)
         ctrl_port_seen(channel, cur.write, cur.addr, 1'b1, 1'b0);
-      prev <= '0;
+      prev         <= '0;
+      prev_attempt <= 0;
     end else begin
       if ($isunknown({req_valid, rsp_ready}))
         fail($sformatf("controller port %0d valid or ready unknown", channel));
@@ -218,10 +236,15 @@ module mrt_tb_ctrl (
       // refusal window of the previous beat
       if (refusable(prev)) begin
         if (refuse_seen) begin
-          replay_t replay;
-          replay.beat = prev;
-          replay.due  = cycle + 1;
+          replay.beat     = prev;
+          replay.attempt  = prev_attempt;
+          replay.shown    = cycle - 1;
+          replay.due      = cycle + (prev_attempt % 2 == 1 ? 1 : 2);
+          replay.reported = prev_reported;
           replays.push_back(replay);
+          // the idle cycle before a replay three cycles after its attempt
+          if (prev_attempt % 2 == 0 && !no_new.exists(cycle + 1))
+            no_new[cycle + 1] = replay;
         end else if (!prev.write)
           accept_read(prev);
         else if (cur.valid && cur.write && cur.second && cur.id == prev.id)
@@ -244,34 +267,76 @@ module mrt_tb_ctrl (
         fail($sformatf("controller port %0d: read id %0d with data or second-beat flag", channel,
                        cur.id));
 
-      // replay exactly one clk_ch cycle after the refusal
-      is_replay = 1'b0;
-      replay_at = -1;
-      if (cur.valid && !cur.second)
+      // Attempt k+1 of a request comes two clk_ch cycles after a refused
+      // attempt k when k is odd, and three cycles after it when k is even
+      is_replay    = 1'b0;
+      replay_at    = -1;
+      cur_attempt  = 0;
+      cur_reported = 1'b0;
+      if (refusable(cur))
         foreach (replays[i])
-          if (replay_at < 0 && cur === replays[i].beat)
+          if (replay_at < 0 && replays[i].beat.id == cur.id)
             replay_at = i;
-      if (replay_at >= 0) begin
-        is_replay = 1'b1;
-        retry_loop_count++;
-        if (cycle - replays[replay_at].due + 1 > retry_loop_max)
-          retry_loop_max = int'(cycle - replays[replay_at].due + 1);
-        replays.delete(replay_at);
+      if (replay_at >= 0 && cur !== replays[replay_at].beat) begin
+        if (!replays[replay_at].reported)
+          fail($sformatf("controller port %0d: id %0d in clk_ch cycle %0d is not the request refused on it in cycle %0d, which awaits its replay",
+                         channel, cur.id, cycle, replays[replay_at].shown));
+        replays[replay_at].reported = 1'b1;
+        replay_at = -1;
       end
-      if (replays.size() != 0 && replays[0].due == cycle)
-        fail($sformatf("controller port %0d: no replay of id %0d one clk_ch cycle after its refusal",
-                       channel, replays[0].beat.id));
-      while (replays.size() != 0 && replays[0].due + 8 < cycle)
+      if (replay_at >= 0) begin
+        replay       = replays[replay_at];
+        is_replay    = 1'b1;
+        cur_attempt  = replay.attempt + 1;
+        cur_reported = replay.reported;
+        replays.delete(replay_at);
+        if (cycle != replay.due && !replay.reported) begin
+          fail($sformatf("controller port %0d: attempt %0d of id %0d in clk_ch cycle %0d, attempt %0d in cycle %0d was refused, so it is due in cycle %0d",
+                         channel, cur_attempt, cur.id, cycle, replay.attempt, replay.shown,
+                         replay.due));
+          cur_reported = 1'b1;
+        end
+        // retry loop, from the refusal to the first replay
+        if (replay.attempt == 1) begin
+          retry_loop_count++;
+          if (cycle - replay.shown - 1 > retry_loop_max)
+            retry_loop_max = int'(cycle - replay.shown - 1);
+        end
+        if (cur_attempt > attempt_max)
+          attempt_max = cur_attempt;
+      end else if (refusable(cur)) begin
+        cur_attempt = 1;
+        if (no_new.exists(cycle) && !no_new[cycle].reported)
+          fail($sformatf("controller port %0d: new request id %0d in clk_ch cycle %0d, which attempt %0d of id %0d in cycle %0d keeps free of new requests",
+                         channel, cur.id, cycle, no_new[cycle].attempt, no_new[cycle].beat.id,
+                         no_new[cycle].shown));
+      end
+      foreach (replays[i])
+        if (replays[i].due == cycle && !replays[i].reported) begin
+          fail($sformatf("controller port %0d: no attempt %0d of id %0d in clk_ch cycle %0d, attempt %0d in cycle %0d was refused",
+                         channel, replays[i].attempt + 1, replays[i].beat.id, cycle,
+                         replays[i].attempt, replays[i].shown));
+          replays[i].reported = 1'b1;
+        end
+      while (replays.size() != 0 && replays[0].due + 16 < cycle)
         void'(replays.pop_front());
+
+      // no new request in the cycle after an even attempt
+      if (refusable(cur) && cur_attempt % 2 == 0 && !no_new.exists(cycle + 1)) begin
+        replay.beat     = cur;
+        replay.attempt  = cur_attempt;
+        replay.shown    = cycle;
+        replay.due      = 0;
+        replay.reported = cur_reported;
+        no_new[cycle + 1] = replay;
+      end
+      while (no_new.first(key) && key <= cycle)
+        no_new.delete(key);
 
       // ids of new requests are free
       if (cur.valid && !cur.second && !is_replay) begin
         if (held_position(cur.id) >= 0)
           fail($sformatf("controller port %0d: id %0d reused while in flight", channel, cur.id));
-        foreach (replays[i])
-          if (replays[i].beat.id == cur.id)
-            fail($sformatf("controller port %0d: id %0d reused while awaiting its replay", channel,
-                           cur.id));
       end
       if (cur.valid && !cur.second)
         ctrl_port_seen(channel, cur.write, cur.addr, 1'b0, 1'b1);
@@ -302,12 +367,22 @@ module mrt_tb_ctrl (
           refuse_next_beat = random_below(100) <
                              (cur.write ? refuse_write_pct[channel] : refuse_read_pct[channel]);
       end
+
+      // A controller that cannot accept in cycle t refuses in t+1, whatever t carried
+      if (refuse_period[channel] != 0 && cycle % refuse_period[channel] == refuse_slot[channel]) begin
+        if (refusable(cur))
+          phase_refusals++;
+        refuse_next_beat = 1'b1;
+      end
+
       refuse_q <= refuse_next_beat;
       if (hold_count != 0)
         hold_count <= hold_count - 1;
       reset_cycles   <= 0;
       reset_reported <= 1'b0;
-      prev <= cur;
+      prev          <= cur;
+      prev_attempt  <= cur_attempt;
+      prev_reported <= cur_reported;
 
       if (held.size() > inflight_max[channel])
         inflight_max[channel] = held.size();

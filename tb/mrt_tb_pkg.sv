@@ -266,6 +266,8 @@ package mrt_tb_pkg;
   int     refuse_line_count [NUM_CHAN];
   logic [30:0] refuse_other [NUM_CHAN];
   int     refuse_other_count [NUM_CHAN];
+  int     refuse_period     [NUM_CHAN];
+  int     refuse_slot       [NUM_CHAN];
   longint rsp_release_cycle;
 
   // controller observations
@@ -275,6 +277,8 @@ package mrt_tb_pkg;
   int     accepted_writes   [NUM_CHAN];
   int     retry_loop_max;
   int     retry_loop_count;
+  int     attempt_max;
+  int     phase_refusals;
 
   function automatic void default_settings();
     link_gap_pct   = 0;
@@ -303,6 +307,8 @@ package mrt_tb_pkg;
       refuse_line_count[c] = 0;
       refuse_other[c]     = '0;
       refuse_other_count[c] = 0;
+      refuse_period[c]    = 0;
+      refuse_slot[c]      = 0;
     end
     rsp_release_cycle = 0;
   endfunction
