@@ -284,6 +284,11 @@ The retry loop has one clk_ch cycle, as measured by the bench (run r09).
 at the input of the east output register directly, so a refusal presented in
 clk_ch cycle n+1 sends the replay in cycle n+2. The path has the 2.0 ns
 clk_ch period less the 900 ps input budget and the 50 ps uncertainty.
+A request's second, fourth and later even attempts, when refused, wait one
+more cycle in a park register and replay in cycle n+3, so a request's
+attempts fall in both clk_ch phases (interface specification, section 6.1).
+The queue matches a new request's line against the parked beat as against
+the port and the refusal window.
 
 4 Throughput
 ============
