@@ -69,7 +69,10 @@ module mrt_tb_ctrl (
 
   held_t       held [$];
   replay_t     replays [$];
-  replay_t     no_new [longint];
+  replay_t     no_new;
+  logic        no_new_valid;
+  replay_t     no_new_next;
+  logic        no_new_next_valid;
   longint      line_beat [logic [30:0]];
   beat_t       prev;
   int          prev_attempt;
@@ -109,7 +112,8 @@ module mrt_tb_ctrl (
   function automatic void clear_state();
     held.delete();
     replays.delete();
-    no_new.delete();
+    no_new_valid      = 1'b0;
+    no_new_next_valid = 1'b0;
     line_beat.delete();
     prev          = '0;
     prev_attempt  = 0;
@@ -202,9 +206,13 @@ module mrt_tb_ctrl (
     int      cur_attempt;
     logic    cur_reported;
     replay_t replay;
-    longint  key;
 
     cycle <= cycle + 1;
+
+    // a request's hold on the next cycle becomes this cycle's
+    no_new            = no_new_next;
+    no_new_valid      = no_new_next_valid;
+    no_new_next_valid = 1'b0;
     cur.valid   = req_valid === 1'b1;
     cur.write   = req_write;
     cur.second  = req_second;
@@ -243,8 +251,10 @@ module mrt_tb_ctrl (
           replay.reported = prev_reported;
           replays.push_back(replay);
           // the idle cycle before a replay three cycles after its attempt
-          if (prev_attempt % 2 == 0 && !no_new.exists(cycle + 1))
-            no_new[cycle + 1] = replay;
+          if (prev_attempt % 2 == 0 && !no_new_next_valid) begin
+            no_new_next       = replay;
+            no_new_next_valid = 1'b1;
+          end
         end else if (!prev.write)
           accept_read(prev);
         else if (cur.valid && cur.write && cur.second && cur.id == prev.id)
@@ -306,10 +316,10 @@ module mrt_tb_ctrl (
           attempt_max = cur_attempt;
       end else if (refusable(cur)) begin
         cur_attempt = 1;
-        if (no_new.exists(cycle) && !no_new[cycle].reported)
+        if (no_new_valid && !no_new.reported)
           fail($sformatf("controller port %0d: new request id %0d in clk_ch cycle %0d, which attempt %0d of id %0d in cycle %0d keeps free of new requests",
-                         channel, cur.id, cycle, no_new[cycle].attempt, no_new[cycle].beat.id,
-                         no_new[cycle].shown));
+                         channel, cur.id, cycle, no_new.attempt, no_new.beat.id,
+                         no_new.shown));
       end
       foreach (replays[i])
         if (replays[i].due == cycle && !replays[i].reported) begin
@@ -322,16 +332,15 @@ module mrt_tb_ctrl (
         void'(replays.pop_front());
 
       // no new request in the cycle after an even attempt
-      if (refusable(cur) && cur_attempt % 2 == 0 && !no_new.exists(cycle + 1)) begin
+      if (refusable(cur) && cur_attempt % 2 == 0 && !no_new_next_valid) begin
         replay.beat     = cur;
         replay.attempt  = cur_attempt;
         replay.shown    = cycle;
         replay.due      = 0;
-        replay.reported = cur_reported;
-        no_new[cycle + 1] = replay;
+        replay.reported   = cur_reported;
+        no_new_next       = replay;
+        no_new_next_valid = 1'b1;
       end
-      while (no_new.first(key) && key <= cycle)
-        no_new.delete(key);
 
       // ids of new requests are free
       if (cur.valid && !cur.second && !is_replay) begin
