@@ -100,10 +100,7 @@
       "+test=rst_core",
       "+test=rst_ch",
       "+test=rst_mgmt",
-      "+test=shift",
-      "+test=phase +refuse_period=2 +refuse_slot=0",
-      "+test=phase +refuse_period=2 +refuse_slot=1",
-      "+test=phase +refuse_period=3 +refuse_slot=2"
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1880,19 +1880,24 @@ module mrt_tb;
   endtask
 
   // ------------------------------------------------------------
-  // phase: controllers that accept in some clk_ch cycles only
+  // phase, after starve: controllers that accept in some clk_ch cycles only
   // ------------------------------------------------------------
-  // Controllers in phase refuse in cycle t+1 whenever t mod refuse_period
-  // is refuse_slot. Replays that always return in one phase would never be
-  // accepted by them, and every DRS behind such a read would wait for ever.
+  // A controller in phase refuses in cycle t+1 whenever t mod its period is
+  // its slot. Replays that always return in one phase would never be
+  // accepted by it, and every DRS behind such a read would wait for ever.
   localparam int PHASE_PART_LIMIT  = 1000;
   localparam int PHASE_MIXED_LIMIT = 2500;
 
-  int phase_period;
-  int phase_slot;
+  function automatic void set_phase(int channel, int period, int slot);
+    refuse_period[channel] = period;
+    refuse_slot[channel]   = slot;
+    note($sformatf("controller %0d refuses after clk_ch cycles t mod %0d = %0d", channel, period,
+                   slot));
+  endfunction
 
-  // The run cannot drain past a request that is never accepted, so it ends here
-  task automatic phase_deadline(int nums [$], string part, string response, int limit);
+  // A part whose requests are not all answered by its limit fails
+  task automatic phase_deadline(int nums [$], string part, string response, int limit,
+                                output bit stalled);
     longint start;
     int     open;
     start = core_cycle;
@@ -1903,77 +1908,74 @@ module mrt_tb;
         if (is_open(nums[i]))
           open++;
     end while (open != 0 && core_cycle - start < limit);
-    if (open != 0) begin
-      fail($sformatf("phase %s: %0d of %0d %s missing %0d core cycles after they were sent, with refusals after clk_ch cycles t mod %0d = %0d",
-                     part, open, nums.size(), response, limit, phase_period, phase_slot));
-      check_closed();
-      finish_run(1'b0);
-    end
+    stalled = open != 0;
+    if (stalled)
+      fail($sformatf("phase %s: %0d of %0d %s missing %0d core cycles after they were sent",
+                     part, open, nums.size(), response, limit));
     $display("FIGURE phase_%s_cycles %0d", part, core_cycle - start);
   endtask
 
-  localparam int PHASE_OTHERS [7] = '{0, 1, 2, 4, 5, 6, 7};
+  // Channel of request i of a part: half to the part's own controller in
+  // phase, a quarter to the one in a phase of three, the rest to controllers
+  // not in phase
+  localparam int PHASE_FREE [5] = '{0, 1, 2, 6, 7};
 
-  // 64 reads, half of them to channel 3
-  task automatic phase_reads();
-    int nums [$];
-    note("64 reads, half of them to channel 3");
-    for (int i = 0; i < 64; i++) begin
-      int channel;
-      channel = (i % 2 == 0) ? 3 : PHASE_OTHERS[(i / 2) % 7];
-      nums.push_back(send_read(host_addr(0, 3'(channel), next_line(channel), i % 3)));
-    end
-    phase_deadline(nums, "reads", "DRS", PHASE_PART_LIMIT);
-    wait_quiet();
-  endtask
-
-  // 48 writes, half of them to channel 3
-  task automatic phase_writes(ref logic [45:0] written [$]);
-    int nums [$];
-    note("48 writes, half of them to channel 3");
-    for (int i = 0; i < 48; i++) begin
-      int channel;
-      channel = (i % 2 == 0) ? 3 : PHASE_OTHERS[(i / 2) % 7];
-      written.push_back(host_addr(0, 3'(channel), next_line(channel), i % 3));
-      nums.push_back(send_write(written[i], rand_line()));
-    end
-    phase_deadline(nums, "writes", "NDR", PHASE_PART_LIMIT);
-    wait_quiet();
-  endtask
+  function automatic int phase_channel(int i, int own);
+    if (i % 2 == 0)
+      return own;
+    if (i % 4 == 1)
+      return 5;
+    return PHASE_FREE[(i / 4) % 5];
+  endfunction
 
   task automatic test_phase();
     int          nums [$];
     logic [45:0] written [$];
-    if (!$value$plusargs("refuse_period=%d", phase_period) ||
-        !$value$plusargs("refuse_slot=%d", phase_slot) || phase_period < 2 || phase_slot < 0 ||
-        phase_slot >= phase_period) begin
-      fail("test phase needs +refuse_period=P and +refuse_slot=R with P at least 2 and R below P");
-      return;
-    end
-    bring_up();
+    bit          writes_stalled;
+    bit          reads_stalled;
+    bit          mixed_stalled;
     program_decoder(0, 24'h010, 24'h030, make_ctrl(1'b1, IW_3, 3'd0, 3'd0, 12'h000));
     wait_quiet();
 
-    // A stalled part ends the run, so odd slots send the writes first and
-    // each part comes first in some run
-    note($sformatf("controller 3 refuses after clk_ch cycles t mod %0d = %0d", phase_period,
-                   phase_slot));
-    refuse_period[3] = phase_period;
-    refuse_slot[3]   = phase_slot;
-    if (phase_slot % 2 == 0) begin
-      phase_reads();
-      phase_writes(written);
-    end else begin
-      phase_writes(written);
-      phase_reads();
+    // Writes go to controllers 4 and 5, reads to 3 and 5, so that a write
+    // that never passes does not hold back the reads and both parts show
+    note("controllers 3 and 4 busy in one clk_ch phase of two each, 5 in one of three");
+    set_phase(3, 2, 0);
+    set_phase(4, 2, 1);
+    set_phase(5, 3, 2);
+
+    note("48 writes, half of them to controller 4");
+    for (int i = 0; i < 48; i++) begin
+      int channel;
+      channel = phase_channel(i, 4);
+      written.push_back(host_addr(0, 3'(channel), next_line(channel), i % 3));
+      nums.push_back(send_write(written[i], rand_line()));
     end
+    phase_deadline(nums, "writes", "NDR", PHASE_PART_LIMIT, writes_stalled);
+
+    nums.delete();
+    note("64 reads, half of them to controller 3");
+    for (int i = 0; i < 64; i++) begin
+      int channel;
+      channel = phase_channel(i, 3);
+      nums.push_back(send_read(host_addr(0, 3'(channel), next_line(channel), i % 3)));
+    end
+    phase_deadline(nums, "reads", "DRS", PHASE_PART_LIMIT, reads_stalled);
+    if (writes_stalled || reads_stalled) begin
+      check_closed();
+      finish_run(1'b0);
+    end
+    wait_quiet();
 
     // Every controller in phase, with random refusals on top so that
     // requests reach their fourth and later attempts
     note("mixed traffic, every controller in phase");
+    nums.delete();
     for (int c = 0; c < NUM_CHAN; c++) begin
-      refuse_period[c]    = phase_period;
-      refuse_slot[c]      = phase_slot;
+      if (c < 6)
+        set_phase(c, 2, c % 2);
+      else
+        set_phase(c, 3, c % 3);
       refuse_read_pct[c]  = 20;
       refuse_write_pct[c] = 15;
       latency_max[c]      = 2 + rand_below(10);
@@ -1989,7 +1991,11 @@ module mrt_tb;
       else
         nums.push_back(send_write(addr, rand_line(), rand_below(20) == 0));
     end
-    phase_deadline(nums, "mixed", "DRS and NDR", PHASE_MIXED_LIMIT);
+    phase_deadline(nums, "mixed", "DRS and NDR", PHASE_MIXED_LIMIT, mixed_stalled);
+    if (mixed_stalled) begin
+      check_closed();
+      finish_run(1'b0);
+    end
 
     $display("FIGURE phase_refusals %0d", phase_refusals);
     $display("FIGURE replay_attempts_max %0d", attempt_max);
@@ -2152,12 +2158,14 @@ module mrt_tb;
       "errors":   test_errors();
       "full":     test_full();
       "latency":  test_latency();
-      "starve":   test_starve();
+      "starve":   begin
+                    test_starve();
+                    test_phase();
+                  end
       "rst_core": test_rst_core();
       "rst_ch":   test_rst_ch();
       "rst_mgmt": test_rst_mgmt();
       "shift":    test_shift();
-      "phase":    test_phase();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run(1'b1);
