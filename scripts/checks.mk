@@ -97,7 +97,7 @@ flat_env = FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
 flat_log = $(CHECKS_OUT)/$(1)_$(2)_$(3)_$(4).log
 flat_run = { $(call flat_env,$(2),$(3),$(4)) $(5) $(PNR_RUN) scripts/$(1).tcl > $(call flat_log,$(1),$(2),$(3),$(4)) 2>&1; \
   code=$$?; grep -q '^\(PASS\|FAIL\) ' $(call flat_log,$(1),$(2),$(3),$(4)) \
-  && sed -n '/^\(flat timing\|clock arrivals\) of/,/^\(PASS\|FAIL\) /p; /^FAIL input/p' $(call flat_log,$(1),$(2),$(3),$(4)) \
+  && sed -n '/^\(flat timing\|clock arrivals\|west offsets\) of/,/^\(PASS\|FAIL\) /p; /^FAIL input/p' $(call flat_log,$(1),$(2),$(3),$(4)) \
   || { tail -5 $(call flat_log,$(1),$(2),$(3),$(4)); echo "FAIL $(1) $(2) $(3) $(4): the session ended with $$code"; }; \
   test $$code = 0; }
 
@@ -163,7 +163,30 @@ check-clocks-%:
 
 check-clocks: check-clocks-mrt_top
 
-.PHONY: check-flat-timing check-clocks flat-paths
+# ==============================================================
+# West hold budgets against the top's tree
+# ==============================================================
+# The partition's minimum west budgets, as its constraints set them,
+# against the top's launching and capturing registers at FF, flat. The
+# shift constraints budget the west ports apart (0 ps against clk_scan),
+# so the functional mode alone is judged by default.
+WEST_MODES     ?= func
+WEST_CORNER    := fast
+WEST_SDC_func  ?= $(SDC_mrt_chan_func)
+WEST_SDC_shift ?= $(SDC_mrt_chan_shift)
+
+check-west-offsets-%:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	$(foreach mode,$(WEST_MODES), \
+	  $(call flat_run,west_offsets,$*,$(mode),$(WEST_CORNER),WEST_SDC=$(WEST_SDC_$(mode)) \
+	    WEST_REPORT=$(CHECKS_OUT)/west_offsets_$*_$(mode)_$(WEST_CORNER).txt) || status=1;) \
+	if [ $$status = 0 ]; then echo "PASS west offsets of $*"; else echo "FAIL west offsets of $*"; fi; \
+	exit $$status
+
+check-west-offsets: check-west-offsets-mrt_top
+
+.PHONY: check-flat-timing check-clocks check-west-offsets flat-paths
 
 # Clock slew at the clock pins of one level at TT, on the flow's
 # extraction (a report, not a check): make clock-slew-mrt_top
@@ -295,6 +318,12 @@ check-flat-parasitics-bad:
 	@$(call expect_fail,$@,$(MAKE) --no-print-directory check-flat-timing-mrt_chan FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_PARASITICS=signoff SPEF_mrt_chan_slow=$(FLAT_CUT_SPEF),^FAIL input: .* ends inside a net)
 
+# An input budget of 30 ps, more than any top register's clock to
+# output; this case needs the routed top as well
+check-west-offsets-bad:
+	@$(call expect_fail,$@,$(MAKE) --no-print-directory check-west-offsets-mrt_top WEST_MODES=func \
+	  WEST_SDC_func=tests/cases/west_hold_tight.sdc,^  u_chan_[0-7] .* input .* 30 .* FAIL$$)
+
 # A top whose drop at one partition's pins uses up the whole limit
 check-ir-bad:
 	@$(call expect_fail,$@,$(PYTHON) scripts/check_ir.py --partition $(IR_DIR_mrt_chan) \
@@ -330,7 +359,7 @@ check-floorplan-clock-bad:
 
 check-bad-inputs: check-flat-timing-bad check-clocks-bad check-flat-parasitics-bad check-ir-bad \
                   check-ir-unended-bad check-abstract-bad check-floorplan-sram-bad check-floorplan-cell-bad \
-                  check-floorplan-clock-bad
+                  check-floorplan-clock-bad check-west-offsets-bad
 
 .PHONY: check-flat-timing-bad check-clocks-bad check-flat-parasitics-bad check-ir-bad check-ir-unended-bad check-abstract-bad \
-        check-floorplan-sram-bad check-floorplan-cell-bad check-floorplan-clock-bad check-bad-inputs
+        check-floorplan-sram-bad check-floorplan-cell-bad check-floorplan-clock-bad check-west-offsets-bad check-bad-inputs
