@@ -131,7 +131,7 @@ views-readback:
 # The project's own checks read both levels' routed files and sign-off
 # reports, and the flat checks the parasitics that the sign-off runs
 # extracted. Every check runs, and the target fails if any of them failed.
-ROUTED_CHECKS := check-flat-timing check-clocks check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
+ROUTED_CHECKS := check-flat-timing check-clocks check-west-offsets check-ir scan-shift-mrt_chan scan-shift-mrt_top xstate \
                  check-floorplan-mrt_chan check-floorplan-mrt_top check-vt-mrt_chan check-vt-mrt_top
 
 # SIGNOFF_ARGS passes options to both levels' runs, such as --record and
