@@ -167,10 +167,9 @@ check-clocks: check-clocks-mrt_top
 # West hold budgets against the top's tree
 # ==============================================================
 # The partition's minimum west budgets, as its constraints set them,
-# against the top's launching and capturing registers at FF, flat. The
-# shift constraints budget the west ports apart (0 ps against clk_scan),
-# so the functional mode alone is judged by default.
-WEST_MODES     ?= func
+# against the top's launching and capturing registers at FF, flat, in
+# both modes (shift budgets the west ports against clk_scan)
+WEST_MODES     ?= func shift
 WEST_CORNER    := fast
 WEST_SDC_func  ?= $(SDC_mrt_chan_func)
 WEST_SDC_shift ?= $(SDC_mrt_chan_shift)

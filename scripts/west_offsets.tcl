@@ -331,12 +331,13 @@ foreach entry $budgets {
           set middle_offset [expr {$side eq "input" ? $mean - $middle : $middle - $mean}]
           set middle_supported [expr {$side eq "input" ? $own - $middle_offset : -($middle_offset + $own)}]
         } else {
-          set middle_supported -
+          lappend flat_faults "$register has no arrival at its clock pin"
+          continue
         }
         dict incr counts [list $instance $side registers]
         lappend rows [list $instance $side $name $register $leaf $offset $own $supported $middle_supported]
         set key [list $instance $side]
-        if {![dict exists $worst $key] || $supported < [lindex [dict get $worst $key] 5]} {
+        if {![dict exists $worst $key] || $middle_supported < [lindex [dict get $worst $key] 6]} {
           dict set worst $key [list $name $register $leaf $offset $own $supported $middle_supported]
         }
       }
@@ -361,7 +362,7 @@ set report [open $report_file w]
 puts $report "west offsets of $flat_top, mode $flat_mode, corner $flat_corner, against $west_sdc"
 puts $report [join $flat_parasitics_lines "\n"]
 puts $report ""
-puts $report [format "%-9s %-6s %-18s %-66s %7s %7s %7s %9s %9s" instance side pin register leaf offset own supported midway]
+puts $report [format "%-9s %-6s %-18s %-66s %7s %7s %7s %9s %9s" instance side pin register leaf offset own derated midway]
 foreach row [lsort -index 7 -real $rows] {
   lassign $row instance side name register leaf offset own supported middle_supported
   puts $report [format "%-9s %-6s %-18s %-66s %7.1f %7.1f %7.1f %9.1f %9s" \
@@ -384,10 +385,12 @@ foreach side {input output} {
 }
 puts "  offset: how far an input's launching leaf (early) comes before the partition's mean,"
 puts "  or an output's capturing leaf (late) after it; own: clock to output or hold time;"
-puts "  midway: the supported budget with the register's leaf midway, as the mean is taken;"
+puts "  derated: the budget that this offset and own figure support, for information;"
+puts "  midway: the supported budget with the register's leaf midway, as the mean is taken,"
+puts "  which the budget is judged against (the specification's derivation, section 6);"
 puts "  flat hold: the worst hold slack through the pin"
 puts [format "  %-9s %6s %-6s %4s %4s  %-14s %-64s %6s %5s %9s %6s %6s %6s  %s" \
-  instance mean side pins regs pin register offset own supported midway budget "flat hold" verdict]
+  instance mean side pins regs pin register offset own derated midway budget "flat hold" verdict]
 
 set verdicts {}
 foreach instance $flat_instances {
@@ -402,7 +405,7 @@ foreach instance $flat_instances {
       continue
     }
     lassign [dict get $worst $key] name register leaf offset own supported middle_supported
-    set verdict [expr {$budget <= $supported + 1e-6 ? "PASS" : "FAIL"}]
+    set verdict [expr {$budget <= $middle_supported + 1e-6 ? "PASS" : "FAIL"}]
     lappend verdicts $verdict
     set path [lindex [find_timing_paths -path_delay min -through [get_pins $name] -group_path_count 1] 0]
     set flat_hold [expr {[llength $path] ? [format %.1f [get_property $path slack]] : "none"}]
