@@ -588,25 +588,42 @@ The partition's west ports are timed against the mean clk_core arrival at
 its port registers. Of the 1,000 ps cycle the top keeps 700 ps for its
 register's clock to output, the spine's wire and repeaters and the
 collection link, and the partition 300 ps for its input or output register
-and the buffers to the pin. The hold budgets follow from what the top
-guarantees at FF and are given below.
+and the buffers to the pin. The hold budgets follow from the offsets at FF
+between the leaves of the top's registers that launch or capture each west
+port and the partition's mean leaf, each leaf taken at its nominal arrival,
+midway between early and late, as the mean is. They are given below with
+the figures of run r37 (``make check-west-offsets``).
 
 ==================  =======  ===================================================
 Budget              Value    Derivation at FF
 ==================  =======  ===================================================
 Input, maximum      700 ps   top share of the cycle
-Input, minimum      15 ps    top register's clock to output, 24.7 ps after the
-                             5% early derate (DFFHQNx1, LVT), less 10 ps by
-                             which its leaf may come before the partition's
-                             mean, with no credit for the spine's wire
+Input, minimum      0 ps     launching register's clock to output, 26.2 to
+                             37.1 ps after the 5% early derate, less the
+                             offset of its leaf before the partition's mean;
+                             the least figure over every west input is
+                             0.9 ps (``u_chan_0``, ``wd_valid``, 30.9 ps
+                             less 30.0 ps)
 Output, maximum     700 ps   top share of the cycle
-Output, minimum     -6 ps    top register's hold time of -4 ps, with its leaf
-                             up to 10 ps after the partition's mean, so an
-                             output must not change before 6 ps after the mean
+Output, minimum     -16 ps   capturing register's hold time, 3.9 to 10.4 ps,
+                             plus the offset of its leaf after the partition's
+                             mean; the largest sum over every west output is
+                             15.2 ps (``u_chan_4``, ``cpl_tag[6]``, 5.4 ps
+                             and 9.8 ps)
 ==================  =======  ===================================================
 
-The 10 ps is the spread that the top's tree is balanced to at FF between
-the leaves of its port registers and the partition's mean leaf. The flat
+The top's tree is not balanced to the partitions at FF (its mean leaf is
+20 ps before theirs in run r37, 297.5 against 317.7 ps), so these offsets
+are larger than at SS.
+``make check-west-offsets`` times the top with its eight partitions flat at
+FF (``scripts/west_offsets.tcl``), finds the registers of each west port,
+and fails where the partition's constraints ask more than the tree gives.
+With the 5% derate on the top register's leaf alone and no credit for the
+clock path that it shares with the partition, the tree would give only
+-20.5 ps at the inputs and -45.3 ps at the outputs. In shift mode the west
+ports' budgets of 0 ps against clk_scan are not met: the tree gives -2.1 ps
+at the inputs and -12.2 ps at the outputs (run r37), and the check fails
+there. The flat
 timing check (``scripts/flat_timing.tcl``) times every boundary path with
 both levels' own wires and clocks, so its figure, not these budgets, shows
 whether hold holds across the boundary. The controller's response and
