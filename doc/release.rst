@@ -44,10 +44,10 @@ Folder              Content
 ``rtl/``            SystemVerilog of both levels, one module a file, the SRAM
                     wrappers, and in ``rtl/macros/`` the project's simulation
                     models of the three kit macros
-``tb/``             self-checking top-level testbench with fifteen runs, among
+``tb/``             self-checking top-level testbench with twelve runs, among
                     them the sustained workload, the latency run, one run for
-                    each reset and for shift, and three with controllers that
-                    refuse in one clk_ch phase
+                    each reset and for shift; the starve run ends with
+                    controllers that refuse in one clk_ch phase
 ``model/``          Python reference model and the two Murphi models of the
                     controller port and the partition's issue pipeline
 ``tests/``          reference-model tests, test cases, the four-state reset and
