@@ -68,40 +68,39 @@ routed database.
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,407            546.8 ps mean,   321.0 ps mean,   r36
-                                       532.1 to 581.4   311.3 to 340.1
-Partition clock pins, 8                341.8 ps mean,   218.8 ps mean,   r36
-                                       337.6 to 348.4   215.4 to 224.4
-Partition clk_core leaves, 6,241 in    538.4 ps mean,   334.3 ps mean,   r36
-each, all eight                        529.3 to 550.2   325.5 to 345.6
+Top clk_core leaves, 13,443            500.0 ps mean,   297.5 ps mean,   r37
+                                       479.6 to 537.5   286.0 to 324.4
+Partition clock pins, 8                321.4 ps mean,   211.3 ps mean,   r37
+                                       317.3 to 326.3   207.2 to 216.2
+Partition clk_core leaves, 6,241 in    503.0 ps mean,   317.7 ps mean,   r37
+each, all eight                        497.9 to 508.1   313.1 to 322.8
                                        (partitions'     (partitions'
                                        means)           means)
-clk_mgmt leaves, 38                    530.7 ps mean    306.8 ps mean    r36
-Partition clock pins in shift, from    369.1 ps mean    229.7 ps mean    r36
+clk_mgmt leaves, 38                    474.3 ps mean    279.2 ps mean    r37
+Partition clock pins in shift, from    348.8 ps mean    222.7 ps mean    r37
 ``clk_scan``
 Partition clk_ch leaves, from the      248.3 ps func,   135.4 ps func,   r32
 partition's pin                        245.8 ps shift   135.8 ps shift
 =====================================  ===============  ===============  =====
 
-The top's figures are the flow's final report; the flat clock check gives
-a clk_core insertion of 581.4 ps against the 600 ps cap, with 52.8 ps of
-skew over all leaves, a clk_ch insertion of 598.8 ps against 710 ps with
-17.9 ps of skew, and 12.4 ps between the clk_ch means of the eight
-partitions (run r36, ``make check-clocks`` on the flow's extraction). The
-top's mean leaf stands 7.9 ps after the partitions' at SS and 14.5 ps
-before them at FF (flat check). Both clock ports meet one BUFx4 of the
-block beside the root clock mux (``clk_scan`` from run r35). In shift the partition's clock mux takes the test
+The top's figures are the flat clock check on the flow's extraction (run
+r37, ``make check-clocks``): a clk_core insertion of 537.5 ps against the
+600 ps cap, with 57.9 ps of skew over all leaves, a clk_ch insertion of
+576.8 ps against 710 ps with 15.7 ps of skew, and 9.8 ps between the clk_ch
+means of the eight partitions. The top's mean leaf stands 3.0 ps before the
+partitions' at SS and 20.2 ps before them at FF. Both clock ports meet one
+BUFx4 of the block beside the root clock mux. In shift the partition's
 clock through delay cells that match the divider, so its clk_ch registers
 and ``mc_clk`` stand at one latency from the pin in both modes (run r32).
 
 The west port budgets count from the mean arrival of clk_core at the block's
-registers, planned near 550 ps after the pin. The link layer's registers
+registers, near 500 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
 that mean arrival, at the slow and at the fast corner. Timed through the
-partition's view, the mean is that of the top's own registers, 546.8 ps at
-SS and 321.0 ps at FF; timed flat, it is that of every register of both
-levels, 540.2 ps and 331.5 ps (run r36: the leaf-weighted mean of the
-flow's final report, 13,407 top leaves and 49,928 partition leaves). The block meets its budgets against
+partition's view, the mean is that of the top's own registers, 500.0 ps at
+SS and 297.5 ps at FF; timed flat, it is that of every register of both
+levels, 502.3 ps and 313.4 ps (run r37, ``make check-clocks``, 13,443 top
+leaves and 49,928 partition leaves). The block meets its budgets against
 both, because its repair keeps 25 ps of setup room and 30 ps of extra hold
 at the link ports for the difference (design specification, section 6).
 

@@ -549,27 +549,27 @@ came 37 ps later. Both clock ports, ``clk_core`` and ``clk_scan``, meet one
 BUFx4 of the top beside the root mux, which drives the mux and nothing
 else; in shift the management mux's test inputs take the same buffered
 net. The flat design's figures at SS, from the ``clk_core`` pin, are listed
-below (run r36, ``make check-clocks`` on the flow's extraction).
+below (run r37, ``make check-clocks`` on the flow's extraction).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 532.1 to 581.4;   581.4 ps   52.8    600 ps
-          partitions, 528.6 to
-          551.9
-clk_ch    partitions             598.8 ps   17.9    710 ps
+clk_core  top, 479.6 to 537.5;   537.5 ps   57.9    600 ps
+          partitions, 489.2 to
+          515.2
+clk_ch    partitions             576.8 ps   15.7    710 ps
 ========  =====================  =========  ======  ======
 
-The partition pins are reached at 341.8 ps, and the clk_ch means of the
-eight partitions spread by 12.4 ps. The top's mean leaf stands 7.9 ps
-after the partitions' at SS (546.8 against 538.9 ps) and 14.5 ps before
-them at FF (321.0 against 335.5 ps): the delay cells lose more of their
+The partition pins are reached at 321.4 ps, and the clk_ch means of the
+eight partitions spread by 9.8 ps. The top's mean leaf stands 3.0 ps
+before the partitions' at SS (500.0 against 503.0 ps) and 20.2 ps before
+them at FF (297.5 against 317.7 ps): the delay cells lose more of their
 delay from SS to FF than the trunk's inverters and the partitions' trees,
-so the balance holds to 10 ps at SS only. clk_mgmt's 38 leaves stand at
-530.7 ps at SS and 306.8 ps at FF (flow's report of r36), behind four delay
-cells of their own. In shift, clk_scan reaches the partition pins at
-369.1 ps at SS and 229.7 ps at FF, and the top's registers at 573.7 ps
-mean at SS.
+so the balance holds at SS only, and the partition's west hold budgets
+are taken from the offsets at FF (below). clk_mgmt's 38 leaves stand at
+474.3 ps at SS and 279.2 ps at FF (flow's report of r37). In shift,
+clk_scan reaches the partition pins at 348.8 ps at SS and 222.7 ps at FF,
+and the top's registers at 527.1 ps mean at SS.
 
 The link ports' budgets count from the mean clk_core arrival at the block's
 registers. Through the partition's timing view that mean is the top's own
