@@ -22,15 +22,14 @@ reach from run r24 on the same layout (``runs/r25_release.rst``).
 State after release 1.0
 =======================
 
-No later release has been made. The whole sign-off run r36 (commit
-1797cfa, ``runs/r36_release_run.rst``) gives SIGNOFF PASS for the
-partition, with its figures recorded, and SIGNOFF FAIL for the top on one
-check, electrical: 346 ps of slew at SS against 320 ps at the root clock
-mux's select pin. The top's hold through the partition's view, its port
-buffers and its static drop (1.7821% against 2%), which this note lists as
-open below, pass in that run, as do the project's flat timing and clock
-checks on the sign-off extraction. The figures below stay those of
-release 1.0.
+No later release has been made. Run r37 (``runs/r37_replay_phase.rst``)
+changed the controller port's replay timing so that a controller that can
+accept only in one clk_ch phase takes every request, set the partition's
+west hold budgets from the top's leaves at FF (0 ps in, -16 ps out), and
+kept the root clock mux's select nets from the tree stage's resizing.
+Its whole sign-off run gives SIGNOFF PASS for the partition, with its
+figures recorded; the top's verdict is given in the run record. The
+figures below stay those of release 1.0.
 
 1 Contents
 ==========
@@ -198,13 +197,30 @@ Flat timing on the flow's extraction        The flat check reads the flow's extr
 Top's DRC sampled                           The sign-off deck runs on 270 of the top's
                                             1,350 windows, drawn at random, and found
                                             nothing in them.
-Mutant survivors                            Top: the round robin of the return grants
-                                            (mutant 24) and ``grant_write_q`` of partitions
-                                            5 and 6 loaded inverted in alternate cycles
-                                            (90, 103); partition: ``err_valid`` and
-                                            ``cpl_valid`` not held at 0 in shift (92, 95).
-                                            No bench check reaches them, for the reasons in
-                                            run r09.
+Mutant survivors                            Top (run r37): the round robin of the return
+                                            grants (mutant 24), ``grant_write_q`` of
+                                            partitions 5 and 6 loaded inverted in
+                                            alternate cycles (90, 103), and one constant
+                                            bit of ``depend_q`` in partition 6 (91);
+                                            partition: ``err_valid`` and ``cpl_valid`` not
+                                            held at 0 in shift (93, 96), and
+                                            ``taken[4]`` stuck at 0 in the queue's
+                                            ``depend_taken`` (107). No bench check
+                                            reaches them yet.
+West hold budgets in shift                  The partition's west ports are budgeted at
+                                            0 ps against clk_scan in shift, and the top's
+                                            tree supports -2.1 ps at the inputs and
+                                            -12.2 ps at the outputs there (run r37,
+                                            ``make check-west-offsets``); flat shift hold
+                                            passes through every west pin.
+West hold budgets with derate               The functional budgets rest on the leaves'
+                                            nominal arrival (0.9 ps and 0.8 ps to spare
+                                            in run r37). With the 5% derate on the top's
+                                            leaf alone, and no credit for the clock path
+                                            it shares with the partition, the tree
+                                            supports -20.5 ps in and -45.3 ps out; the
+                                            flat check, with that credit, passes every
+                                            west pin by at least 27.8 ps.
 Hold buffers                                34,208 at the top, twice the 17,206 of run r21;
                                             the share of the link ports' 30 ps of extra
                                             hold was not built apart.
@@ -212,8 +228,9 @@ Cells                                       The block holds 347,956 cells, 1.7 t
                                             201,000 planned; the top 42,773 at synthesis
                                             against an estimate of 17,000 (design
                                             specification, section 11).
-clk_core balance at FF                      The top's leaves stand about 19 ps before the
-                                            partitions' at FF where they stand level at SS,
-                                            and the trunk's routed delay moves by 15 to
-                                            18 ps between layouts (runs r22 to r24).
+clk_core balance at FF                      The top's leaves stand 20.2 ps before the
+                                            partitions' at FF where they stand level at SS
+                                            (run r37), and the trunk's routed delay moves
+                                            by 15 to 18 ps between layouts (runs r22 to
+                                            r24).
 ==========================================  ================================================
