@@ -1398,6 +1398,8 @@ module mrt_tb;
     int nums [NUM_CHAN];
     int worst;
     int latency;
+    // The same-line rounds of channels 0 and 6 take about 20000 cycles
+    watchdog_cycles = 70000;
     bring_up();
     program_decoder(0, 24'h010, 24'h010, make_ctrl(1'b1, IW_1, 3'd0, 3'd0, 12'h000));
     wait_quiet();
@@ -1468,6 +1470,57 @@ module mrt_tb;
     for (int entry = 0; entry < QUEUE_DEPTH; entry++)
       for (int round = 0; round < 2; round++)
         wait_end_round(3'd1, entry, round * 9);
+
+    // Every older entry of channel 0, and of channel 6 with the younger
+    // request in entries 20 and 27
+    note("same-line order from every older queue entry of channels 0 and 6");
+    for (int older = 0; older < QUEUE_DEPTH - 1; older++) begin
+      same_line_round(3'd0, older, older < 20 ? 20 : older + 1);
+      same_line_round(3'd6, older, older < 20 ? 20 : QUEUE_DEPTH - 1);
+    end
+  endtask
+
+  // Reads O and Y of line L take queue entries older and younger while an
+  // earlier read P of L replays, and reads of line H, whose first read also
+  // replays, hold the entries around them. H is released first, then P, so
+  // O and Y are ready together and Y must wait for O's refusal window.
+  task automatic same_line_round(logic [2:0] channel, int older, int younger);
+    logic [30:0] line_h;
+    logic [30:0] line_l;
+    int          head;
+    int          first;
+    int          last;
+    wait_quiet();
+    line_h                      = next_line(channel);
+    line_l                      = next_line(channel);
+    refuse_line[channel]        = line_h;
+    refuse_line_count[channel]  = 1000;
+    refuse_other[channel]       = line_l;
+    refuse_other_count[channel] = 1000;
+
+    head = send_read(host_addr(0, channel, line_h));
+    while (requests[head].port_cycle == 0 && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    first = send_read(host_addr(0, channel, line_l));
+    while (requests[first].port_cycle == 0 && core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    last = head;
+    for (int i = 0; i < older; i++)
+      last = send_read(host_addr(0, channel, line_h));
+    void'(send_read(host_addr(0, channel, line_l)));
+    for (int i = older + 1; i < younger; i++)
+      last = send_read(host_addr(0, channel, line_h));
+    void'(send_read(host_addr(0, channel, line_l)));
+    wait_link_empty();
+    cycles(8);
+
+    refuse_line_count[channel] = 0;
+    while (requests[last].state inside {STATE_QUEUED, STATE_ACCEPTED} &&
+           core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    cycles(12);
+    refuse_other_count[channel] = 0;
+    wait_quiet();
   endtask
 
   // Line H is refused until further notice, so its first read replays and
