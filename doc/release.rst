@@ -205,8 +205,12 @@ Mutant survivors                            Top (run r37): the round robin of th
                                             partition: ``err_valid`` and ``cpl_valid`` not
                                             held at 0 in shift (93, 96), and
                                             ``taken[4]`` stuck at 0 in the queue's
-                                            ``depend_taken`` (107). No bench check
-                                            reaches them yet.
+                                            ``depend_taken`` (107). The starve run's
+                                            same-line rounds from every older queue
+                                            entry (commit c66e399, after run r37) fail
+                                            on 91 and 107 applied by hand; no sign-off
+                                            run has drawn mutants with them yet, and no
+                                            bench check reaches the others.
 West hold budgets in shift                  The partition's west ports are budgeted at
                                             0 ps against clk_scan in shift, and the top's
                                             tree supports -2.1 ps at the inputs and
