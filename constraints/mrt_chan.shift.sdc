@@ -59,15 +59,22 @@ set_output_delay {*}$at_scan -min 0              $test_outputs
 # Functional ports, clk_scan
 # ==============================================================
 # The top holds the functional valids and readies low in shift, but the
-# registers behind every port still take data: each port keeps the same
-# budget as the test interface. The controller port stays timed against
-# mc_clk at the pin, which carries clk_scan in this mode.
+# registers behind every port still take data: each port keeps the test
+# interface's maximum. The hold budgets follow from the offsets at FF
+# between the top's launching or capturing leaves on clk_scan and the
+# partition's mean leaf, as in the functional mode: the tree gives -2.1 ps
+# at the inputs and -12.2 ps at the outputs (run r37, make
+# check-west-offsets), so the inputs take -5 ps and the outputs the
+# functional -16 ps. The controller port stays timed against mc_clk at the
+# pin, which carries clk_scan in this mode.
+set west_hold_in_shift  -5
+set west_hold_out_shift -16
 set west_inputs  [get_ports -filter "direction == input" {dsp_* wd_* rd_* cpl_* err_* div_run rst_core_sync_n}]
 set west_outputs [get_ports -filter "direction == output" {dsp_* wd_* rd_* cpl_* err_*}]
-set_input_delay  {*}$at_scan -max $test_external $west_inputs
-set_input_delay  {*}$at_scan -min 0              $west_inputs
-set_output_delay {*}$at_scan -max $test_external $west_outputs
-set_output_delay {*}$at_scan -min 0              $west_outputs
+set_input_delay  {*}$at_scan -max $test_external       $west_inputs
+set_input_delay  {*}$at_scan -min $west_hold_in_shift  $west_inputs
+set_output_delay {*}$at_scan -max $test_external       $west_outputs
+set_output_delay {*}$at_scan -min $west_hold_out_shift $west_outputs
 
 set east_inputs  [get_ports -filter "direction == input" mc_*]
 set east_outputs [get_ports -filter "direction == output" {mc_req_* mc_rsp_*}]

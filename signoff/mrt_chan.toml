@@ -107,6 +107,47 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# West hold budgets in shift, from the top's leaves on clk_scan at FF
+[[timing.port]]
+name      = "dsp_*"
+modes     = ["shift"]
+input_ns  = [-0.005, 4.0]
+output_ns = [-0.016, 4.0]
+optional  = true
+
+[[timing.port]]
+name      = "wd_*"
+modes     = ["shift"]
+input_ns  = [-0.005, 4.0]
+output_ns = [-0.016, 4.0]
+optional  = true
+
+[[timing.port]]
+name      = "rd_*"
+modes     = ["shift"]
+input_ns  = [-0.005, 4.0]
+output_ns = [-0.016, 4.0]
+optional  = true
+
+[[timing.port]]
+name      = "cpl_*"
+modes     = ["shift"]
+input_ns  = [-0.005, 4.0]
+output_ns = [-0.016, 4.0]
+optional  = true
+
+[[timing.port]]
+name      = "err_*"
+modes     = ["shift"]
+input_ns  = [-0.005, 4.0]
+output_ns = [-0.016, 4.0]
+optional  = true
+
+[[timing.port]]
+name      = "rst_core_sync_n"
+modes     = ["shift"]
+input_ns  = [-0.005, 4.0]
+
 [[timing.port]]
 name      = "mc_*"
 modes     = ["shift"]
