@@ -115,14 +115,14 @@ set west_outputs [get_ports -filter "direction == output" {dsp_* wd_* rd_* cpl_*
 set at_core [at_mean_arrival clk_core]
 
 # Hold budgets at FF, from the offsets of the top's port registers'
-# clock leaves against the partition's mean leaf (specification,
-# section 6). An input may change from the mean on, which the top keeps
-# while its launching leaf comes at most 24.7 ps, its clock to output,
-# before the mean. An output must not change before 16 ps after the mean,
-# which covers a capturing leaf up to 20 ps after the mean with the top
-# register's hold time of -4 ps.
-set west_hold_in  0
-set west_hold_out -16
+# clock leaves against the partition's mean leaf, each leaf taken midway
+# between its early and late arrival (specification, section 6). The
+# tree supported 0.9 ps at the inputs and -15.2 ps at the outputs in run
+# r37, and -3.8 ps and -10.1 ps in a rebuild of the same RTL: the offsets
+# move by about 5 ps from one build of the top to the next, so the inputs
+# take -10 ps and the outputs -20 ps.
+set west_hold_in  -10
+set west_hold_out -20
 set_input_delay  {*}$at_core -max $west_external $west_inputs
 set_input_delay  {*}$at_core -min $west_hold_in  $west_inputs
 set_output_delay {*}$at_core -max $west_external $west_outputs
