@@ -68,28 +68,30 @@ routed database.
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,443            500.0 ps mean,   297.5 ps mean,   r37
-                                       479.6 to 537.5   286.0 to 324.4
-Partition clock pins, 8                321.4 ps mean,   211.3 ps mean,   r37
-                                       317.3 to 326.3   207.2 to 216.2
-Partition clk_core leaves, 6,241 in    503.0 ps mean,   317.7 ps mean,   r37
-each, all eight                        497.9 to 508.1   313.1 to 322.8
+Top clk_core leaves, 13,443            494.5 ps mean,   292.9 ps mean,   r38
+                                       479.7 to 530.8   283.2 to 314.7
+Partition clock pins, 8                320.2 ps mean,   210.1 ps mean,   r38
+                                       316.0 to 324.9   207.3 to 213.3
+Partition clk_core leaves, 6,241 in    501.9 ps mean,   316.5 ps mean,   r38
+each, all eight                        496.7 to 507.8   313.1 to 320.2
                                        (partitions'     (partitions'
                                        means)           means)
-clk_mgmt leaves, 38                    474.3 ps mean    279.2 ps mean    r37
-Partition clock pins in shift, from    348.8 ps mean    222.7 ps mean    r37
+clk_mgmt leaves, 38                    476.3 ps mean    277.3 ps mean    r38
+Partition clock pins in shift, from    343.5 ps mean    219.7 ps mean    r38
 ``clk_scan``
 Partition clk_ch leaves, from the      248.3 ps func,   135.4 ps func,   r32
 partition's pin                        245.8 ps shift   135.8 ps shift
 =====================================  ===============  ===============  =====
 
-The top's figures are the flat clock check on the flow's extraction (run
-r37, ``make check-clocks``): a clk_core insertion of 537.5 ps against the
-600 ps cap, with 57.9 ps of skew over all leaves, a clk_ch insertion of
-576.8 ps against 710 ps with 15.7 ps of skew, and 9.8 ps between the clk_ch
-means of the eight partitions. The top's mean leaf stands 3.0 ps before the
-partitions' at SS and 20.2 ps before them at FF. Both clock ports meet one
-BUFx4 of the block beside the root clock mux. In shift the partition's
+The top's leaves, the partitions' clk_core leaves and clk_mgmt are the flat
+clock check on the flow's extraction (run r38, ``make check-clocks``), and
+the partition clock pins are the flow's final report. The flat check gives
+a clk_core insertion of 530.8 ps against the 600 ps cap, with 51.1 ps of
+skew over all leaves, a clk_ch insertion of 576.1 ps against 710 ps with
+16.4 ps of skew, and 10.4 ps between the clk_ch means of the eight
+partitions. The top's mean leaf stands 7.4 ps before the partitions' at SS
+and 23.6 ps before them at FF. Both clock ports meet one BUFx4 of the block
+beside the root clock mux. In shift the partition's clock mux takes the test
 clock through delay cells that match the divider, so its clk_ch registers
 and ``mc_clk`` stand at one latency from the pin in both modes (run r32).
 
@@ -97,9 +99,9 @@ The west port budgets count from the mean arrival of clk_core at the block's
 registers, near 500 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
 that mean arrival, at the slow and at the fast corner. Timed through the
-partition's view, the mean is that of the top's own registers, 500.0 ps at
-SS and 297.5 ps at FF; timed flat, it is that of every register of both
-levels, 502.3 ps and 313.4 ps (run r37, ``make check-clocks``, 13,443 top
+partition's view, the mean is that of the top's own registers, 494.5 ps at
+SS and 292.9 ps at FF; timed flat, it is that of every register of both
+levels, 500.4 ps and 311.5 ps (run r38, ``make check-clocks``, 13,443 top
 leaves and 49,928 partition leaves). The block meets its budgets against
 both, because its repair keeps 25 ps of setup room and 30 ps of extra hold
 at the link ports for the difference (design specification, section 6).

@@ -549,27 +549,27 @@ came 37 ps later. Both clock ports, ``clk_core`` and ``clk_scan``, meet one
 BUFx4 of the top beside the root mux, which drives the mux and nothing
 else; in shift the management mux's test inputs take the same buffered
 net. The flat design's figures at SS, from the ``clk_core`` pin, are listed
-below (run r37, ``make check-clocks`` on the flow's extraction).
+below (run r38, ``make check-clocks`` on the flow's extraction).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 479.6 to 537.5;   537.5 ps   57.9    600 ps
-          partitions, 489.2 to
-          515.2
-clk_ch    partitions             576.8 ps   15.7    710 ps
+clk_core  top, 479.7 to 530.8;   530.8 ps   51.1    600 ps
+          partitions, 487.1 to
+          515.5
+clk_ch    partitions             576.1 ps   16.4    710 ps
 ========  =====================  =========  ======  ======
 
-The partition pins are reached at 321.4 ps, and the clk_ch means of the
-eight partitions spread by 9.8 ps. The top's mean leaf stands 3.0 ps
-before the partitions' at SS (500.0 against 503.0 ps) and 20.2 ps before
-them at FF (297.5 against 317.7 ps): the delay cells lose more of their
-delay from SS to FF than the trunk's inverters and the partitions' trees,
-so the balance holds at SS only, and the partition's west hold budgets
-are taken from the offsets at FF (below). clk_mgmt's 38 leaves stand at
-474.3 ps at SS and 279.2 ps at FF (flow's report of r37). In shift,
-clk_scan reaches the partition pins at 348.8 ps at SS and 222.7 ps at FF,
-and the top's registers at 527.1 ps mean at SS.
+The partition pins are reached at 320.2 ps (flow's report of r38), and the
+clk_ch means of the eight partitions spread by 10.4 ps. The top's mean leaf
+stands 7.4 ps before the partitions' at SS (494.5 against 501.9 ps) and
+23.6 ps before them at FF (292.9 against 316.5 ps): the delay cells lose
+more of their delay from SS to FF than the trunk's inverters and the
+partitions' trees, so the balance holds at SS only, and the partition's
+west hold budgets are taken from the offsets at FF (below). clk_mgmt's 38
+leaves stand at 476.3 ps at SS and 277.3 ps at FF (run r38). In shift,
+clk_scan reaches the partition pins at 343.5 ps at SS and 219.7 ps at FF,
+and the top's registers at 517.4 ps mean at SS (flow's report of r38).
 
 The link ports' budgets count from the mean clk_core arrival at the block's
 registers. Through the partition's timing view that mean is the top's own
@@ -591,39 +591,43 @@ collection link, and the partition 300 ps for its input or output register
 and the buffers to the pin. The hold budgets follow from the offsets at FF
 between the leaves of the top's registers that launch or capture each west
 port and the partition's mean leaf, each leaf taken at its nominal arrival,
-midway between early and late, as the mean is. They are given below with
-the figures of run r37 (``make check-west-offsets``).
+midway between early and late, as the mean is. These offsets move by about
+5 ps from one build of the top to the next (runs r37 and r38), so each
+budget keeps about 5 ps beyond the worst figure of either build. The shift
+mode takes the same budgets against clk_scan, for the west ports and the
+chain ends. They are given below with the figures of run r38 at FF
+(``make check-west-offsets``, flow's extraction).
 
 ==================  =======  ===================================================
 Budget              Value    Derivation at FF
 ==================  =======  ===================================================
 Input, maximum      700 ps   top share of the cycle
-Input, minimum      0 ps     launching register's clock to output, 26.2 to
-                             37.1 ps after the 5% early derate, less the
+Input, minimum      -10 ps   launching register's clock to output, 25.9 to
+                             44.6 ps after the 5% early derate, less the
                              offset of its leaf before the partition's mean;
                              the least figure over every west input is
-                             0.9 ps (``u_chan_0``, ``wd_valid``, 30.9 ps
-                             less 30.0 ps)
+                             -5.9 ps (``u_chan_1``, ``dsp_valid``), and
+                             -8.8 ps at the same pin in shift
 Output, maximum     700 ps   top share of the cycle
-Output, minimum     -16 ps   capturing register's hold time, 3.9 to 10.4 ps,
-                             plus the offset of its leaf after the partition's
-                             mean; the largest sum over every west output is
-                             15.2 ps (``u_chan_4``, ``cpl_tag[6]``, 5.4 ps
-                             and 9.8 ps)
+Output, minimum     -20 ps   capturing register's hold time, 1.8 to 8.3 ps,
+                             plus the offset of its leaf after the
+                             partition's mean; the largest sum over every
+                             west output is 4.2 ps (``u_chan_0``,
+                             ``err_valid``), and -1.0 ps in shift
 ==================  =======  ===================================================
 
-The top's tree is not balanced to the partitions at FF (its mean leaf is
-20 ps before theirs in run r37, 297.5 against 317.7 ps), so these offsets
-are larger than at SS.
+The top's tree is not balanced to the partitions at FF (section 6 above),
+so these offsets are larger than at SS. In shift the partition's mean on
+clk_scan lies about 12.6 ps later than its clk_core mean at FF, since it
+includes the clk_ch registers behind the test clock's delay cells, and the
+shift inputs keep 1.2 ps to spare.
 ``make check-west-offsets`` times the top with its eight partitions flat at
-FF (``scripts/west_offsets.tcl``), finds the registers of each west port,
-and fails where the partition's constraints ask more than the tree gives.
-With the 5% derate on the top register's leaf alone and no credit for the
-clock path that it shares with the partition, the tree would give only
--20.5 ps at the inputs and -45.3 ps at the outputs. In shift mode the west
-ports' budgets of 0 ps against clk_scan are not met: the tree gives -2.1 ps
-at the inputs and -12.2 ps at the outputs (run r37), and the check fails
-there. The flat
+FF in both modes (``scripts/west_offsets.tcl``), finds the registers of
+each west port, and fails where the partition's constraints ask more than
+the tree gives. With the 5% derate on the top register's leaf alone and no
+credit for the clock path that it shares with the partition, the tree
+would give only -26.7 ps at the inputs and -26.9 ps at the outputs in the
+functional mode, and -32.0 ps and -24.3 ps in shift (run r38). The flat
 timing check (``scripts/flat_timing.tcl``) times every boundary path with
 both levels' own wires and clocks, so its figure, not these budgets, shows
 whether hold holds across the boundary. The controller's response and
@@ -1026,14 +1030,14 @@ taps, and leave out fill.
 ===================  ========  =======  =============  =============  =============
 Cells                Estimate  Ceiling  Synthesized    Placed         Routed
 ===================  ========  =======  =============  =============  =============
-mrt_chan             23,000    46,000   20,283 (r36)   22,906 (r36)   27,675 (r36)
-mrt_top              17,000    34,000   43,326 (r36)   84,332 (r36)   104,387 (r36)
-Block, routed        201,000                                          325,787
+mrt_chan             23,000    46,000   20,345 (r38)   22,928 (r38)   27,462 (r38)
+mrt_top              17,000    34,000   43,294 (r38)   83,560 (r38)   104,237 (r38)
+Block, routed        201,000                                          323,933
 ===================  ========  =======  =============  =============  =============
 
-The routed total is 8 x 27,675 + 104,387 cells. The routed cells of each
+The routed total is 8 x 27,462 + 104,237 cells. The routed cells of each
 level are divided by kind below, as ``scripts/cell_kinds.py`` counts them in
-the final DEF of run r36 (r24 in brackets): logic is every cell that
+the final DEF of run r38 (r36 in brackets): logic is every cell that
 synthesis mapped, registers include the latches of the clock gates and the
 scan lockups, clock cells are the trees, the trunk and their delay cells,
 and repeaters are the buffers of slew, length and timing repair and the
@@ -1042,13 +1046,13 @@ port buffers.
 ==============  ===================  ===================
 Kind            mrt_chan             mrt_top
 ==============  ===================  ===================
-Logic           13,381 (13,384)      30,997 (30,482)
-Registers       6,865 (6,865)        13,515 (13,483)
-Clock           224 (220)            782 (512)
-Repeaters       2,683 (2,700)        28,664 (27,760)
-Hold buffers    3,399 (4,265)        14,616 (34,208)
-Taps            1,123 (1,123)        15,813 (13,055)
-Routed          27,675 (28,557)      104,387 (119,500)
+Logic           13,406 (13,381)      31,030 (30,997)
+Registers       6,907 (6,865)        13,515 (13,515)
+Clock           214 (224)            906 (782)
+Repeaters       2,710 (2,683)        28,450 (28,664)
+Hold buffers    3,102 (3,399)        14,523 (14,616)
+Taps            1,123 (1,123)        15,813 (15,813)
+Routed          27,462 (27,675)      104,237 (104,387)
 ==============  ===================  ===================
 
 The top's taps follow its rows, most of them in the channels beside the
@@ -1056,12 +1060,12 @@ partition column, the SRAM columns and, since run r33, the controller port
 strip along the east edge. Its repeaters drive the spine's long wires to
 eight partitions and the link port's 300 um, and include a buffer on each
 port. Its hold buffers have varied most from run to run: 32,971 in run r14,
-17,206 in r21, 34,208 in r24, 6,261 in r35, and 14,616 in r36, where repair
-on the routed wires keeps 20 ps of hold instead of 10 ps (section 6). The
-clock cells grew with the delay cells ahead of the top's tree and the leaf
-copies of the SRAM clock pins (runs r19 to r35). The whole block stands at
-1.6 times the 201,000 cells planned. Neither level is padded or cut to meet
-the estimates.
+17,206 in r21, 34,208 in r24, 6,261 in r35, 14,616 in r36, where repair
+on the routed wires keeps 20 ps of hold instead of 10 ps (section 6), and
+14,523 in r38. The clock cells grew with the delay cells ahead of the top's
+tree and the leaf copies of the SRAM clock pins (runs r19 to r35). The whole
+block stands at 1.6 times the 201,000 cells planned. Neither level is padded
+or cut to meet the estimates.
 
 12 Targets
 ==========
