@@ -69,6 +69,12 @@ r35    both       GDS, views,       0.0        0           +10.0, FF;   36 edges
 r36    both       GDS, views,       0.0        0           +20.1, FF;   61 edges  0      79,734.4
                   whole sign-off                           flat +6.1    over
                   with the record
+r37    both       GDS, views,       0.0        0           +20.0, FF;   n/a       0      not kept
+                  whole sign-off                           flat +6.1
+                  cut off
+r38    both       GDS, views,       0.0        0           +18.6, FF;   43 edges  0      79,855.7
+                  whole sign-off                           flat +5.4    over
+                  with the record
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -83,7 +89,8 @@ by the run of r24 on the same layout, since r25's top run was cut off (the
 partition's own is +1.4 ps), the global route's cells over capacity and the
 top's area. r30 gives the worst flat hold on the sign-off command's
 extraction of both levels, on a rebuild of the release layout (commit
-0ce8306).
+0ce8306). The layout of r37 was not kept past its run, and its global
+route overflow and area were not read.
 
 The records are the following.
 
@@ -131,3 +138,8 @@ The records are the following.
 * ``r36_release_run.rst``: port buffers kept, per-corner views in the top's
   repair, read-data SRAM grid, root mux at its port; whole sign-off run
   with the record
+* ``r37_replay_phase.rst``: the controller port's replay in both clk_ch
+  phases, west hold budgets from the top's leaves at FF, the root mux's
+  select nets; whole sign-off run cut off
+* ``r38_west_budgets.rst``: west hold budgets with margin in both modes;
+  whole sign-off run with the record
