@@ -24,12 +24,14 @@ State after release 1.0
 
 No later release has been made. Run r37 (``runs/r37_replay_phase.rst``)
 changed the controller port's replay timing so that a controller that can
-accept only in one clk_ch phase takes every request, set the partition's
-west hold budgets from the top's leaves at FF (0 ps in, -16 ps out), and
-kept the root clock mux's select nets from the tree stage's resizing.
-Its whole sign-off run gives SIGNOFF PASS for the partition, with its
-figures recorded; the top's verdict is given in the run record. The
-figures below stay those of release 1.0.
+accept only in one clk_ch phase takes every request, and kept the root clock
+mux's select nets from the tree stage's resizing. Run r38
+(``runs/r38_west_budgets.rst``) set the partition's west hold budgets to
+-10 ps in and -20 ps out in both modes and ran the whole sign-off: the
+partition gives SIGNOFF PASS, with its figures recorded; the top gives
+SIGNOFF FAIL on one gate-level shift run, and the west budget check fails
+at the inputs on the sign-off extraction (section 4). The figures below
+stay those of release 1.0.
 
 1 Contents
 ==========
@@ -186,7 +188,7 @@ Top's ports wired to partition pins         The 4,504 east ports lie on their pa
                                             buffers standing behind its pins; clk_core
                                             drives the root clock mux directly (run r13).
 Top's record of figures                     not made: no sign-off run of the top ended
-                                            on this layout within the session, its deck
+                                            on this layout in the release run, its deck
                                             check taking about 55 minutes and its audit of
                                             the constraints more than 70 on one core.
 Flat timing on the flow's extraction        The flat check reads the flow's extraction, one
@@ -197,44 +199,51 @@ Flat timing on the flow's extraction        The flat check reads the flow's extr
 Top's DRC sampled                           The sign-off deck runs on 270 of the top's
                                             1,350 windows, drawn at random, and found
                                             nothing in them.
-Mutant survivors                            Top (run r37): the round robin of the return
-                                            grants (mutant 24), ``grant_write_q`` of
+Mutant survivors                            Top (run r38): the round robin of the return
+                                            grants (mutant 24), and ``grant_write_q`` of
                                             partitions 5 and 6 loaded inverted in
-                                            alternate cycles (90, 103), and one constant
-                                            bit of ``depend_q`` in partition 6 (91);
-                                            partition: ``err_valid`` and ``cpl_valid`` not
-                                            held at 0 in shift (93, 96), and
-                                            ``taken[4]`` stuck at 0 in the queue's
-                                            ``depend_taken`` (107). The starve run's
-                                            same-line rounds from every older queue
-                                            entry (commit c66e399, after run r37) fail
-                                            on 91 and 107 applied by hand; no sign-off
-                                            run has drawn mutants with them yet, and no
-                                            bench check reaches the others.
-West hold budgets in shift                  The partition's west ports are budgeted at
-                                            0 ps against clk_scan in shift, and the top's
-                                            tree supports -2.1 ps at the inputs and
-                                            -12.2 ps at the outputs there (run r37,
-                                            ``make check-west-offsets``); flat shift hold
-                                            passes through every west pin.
-West hold budgets with derate               The functional budgets rest on the leaves'
-                                            nominal arrival (0.9 ps and 0.8 ps to spare
-                                            in run r37). With the 5% derate on the top's
-                                            leaf alone, and no credit for the clock path
-                                            it shares with the partition, the tree
-                                            supports -20.5 ps in and -45.3 ps out; the
-                                            flat check, with that credit, passes every
-                                            west pin by at least 27.8 ps.
-Hold buffers                                34,208 at the top, twice the 17,206 of run r21;
-                                            the share of the link ports' 30 ps of extra
-                                            hold was not built apart.
-Cells                                       The block holds 347,956 cells, 1.7 times the
-                                            201,000 planned; the top 42,773 at synthesis
-                                            against an estimate of 17,000 (design
-                                            specification, section 11).
-clk_core balance at FF                      The top's leaves stand 20.2 ps before the
-                                            partitions' at FF where they stand level at SS
-                                            (run r37), and the trunk's routed delay moves
-                                            by 15 to 18 ps between layouts (runs r22 to
-                                            r24).
+                                            alternate cycles (90, 103); partition:
+                                            ``err_valid`` and ``cpl_valid`` not held at 0
+                                            in shift (93, 96), and ``taken[4]`` stuck at
+                                            0 in the queue's ``depend_taken`` (107). The
+                                            starve run's same-line rounds catch the top's
+                                            91 since commit c66e399; they failed on 107
+                                            applied by hand, but the sign-off command's
+                                            mutant 107 survives them, and the difference
+                                            was not analysed.
+West hold budgets                           The input budget of -10 ps (both modes) fails
+                                            the west budget check on the sign-off
+                                            command's extraction: the top's tree supports
+                                            -13.5 ps in the functional mode and -16.5 ps
+                                            in shift at ``u_chan_1`` ``dsp_valid`` (run
+                                            r38, ``signoff/pending``); it passes on the
+                                            flow's extraction (-5.9 and -8.8 ps). The
+                                            output budget of -20 ps passes (4.4 ps and
+                                            11.8 ps). The budgets rest on the leaves'
+                                            nominal arrival: with the 5% derate on the
+                                            top's leaf alone, and no credit for the clock
+                                            path it shares with the partition, the tree
+                                            supports -26.7 ps in and -26.9 ps out
+                                            (flow's extraction). Flat hold through every
+                                            west pin passes (+5.4 ps worst at FF).
+Top's link outputs after shift              In the gate-level shift run of the routed top,
+                                            ``m2s_*_ready`` and ``m2s_*_credit`` rise at
+                                            the clk_core edge after ``scan_mode`` falls
+                                            while ``rst_core_n`` is still 0 (run r38,
+                                            ``signoff/pending``): the core reset's
+                                            registered copies are scan flops and reset
+                                            the top's registers only from the second edge
+                                            after the exit. The synthesized netlist
+                                            passes.
+Hold buffers                                14,523 at the top and 3,102 in each partition
+                                            (run r38); the share of the link ports' 30 ps
+                                            of extra hold was not built apart.
+Cells                                       The block holds 323,933 cells routed, 1.6
+                                            times the 201,000 planned; the top 43,294 at
+                                            synthesis against an estimate of 17,000 (run
+                                            r38, design specification, section 11).
+clk_core balance at FF                      The top's leaves stand 23.6 ps before the
+                                            partitions' at FF and 7.4 ps at SS (run r38),
+                                            and the trunk's routed delay moves by 15 to
+                                            18 ps between layouts (runs r22 to r24).
 ==========================================  ================================================

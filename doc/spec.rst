@@ -627,7 +627,13 @@ each west port, and fails where the partition's constraints ask more than
 the tree gives. With the 5% derate on the top register's leaf alone and no
 credit for the clock path that it shares with the partition, the tree
 would give only -26.7 ps at the inputs and -26.9 ps at the outputs in the
-functional mode, and -32.0 ps and -24.3 ps in shift (run r38). The flat
+functional mode, and -32.0 ps and -24.3 ps in shift (run r38). On the
+sign-off command's extraction the same layout supports only -13.5 ps at
+the inputs in the functional mode and -16.5 ps in shift (``u_chan_1``,
+``dsp_valid``): the minimum RC at FF puts the partition's mean leaf 10.1 ps
+later and the top's launching leaf 2.5 ps later than the flow's extraction
+does, so the input budget of -10 ps fails the check there (run r38,
+``signoff/pending``). The flat
 timing check (``scripts/flat_timing.tcl``) times every boundary path with
 both levels' own wires and clocks, so its figure, not these budgets, shows
 whether hold holds across the boundary. The controller's response and
