@@ -730,16 +730,22 @@ the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's electrical check                      346 ps of slew at SS (320 ps allowed) at the
-                                            root clock mux's select pin, whose driver the
-                                            clock tree stage made a hold buffer (run r36);
-                                            no port is without its buffer
+Top's link outputs after shift              in the gate-level shift run of the routed top,
+                                            ``m2s_*_ready`` and ``m2s_*_credit`` rise at the
+                                            clk_core edge after ``scan_mode`` falls while
+                                            ``rst_core_n`` is 0 (run r38): a chip that
+                                            leaves shift must ignore the link port for
+                                            two clk_core edges after ``scan_mode`` falls
+Partition's west hold budgets               the input budget of -10 ps is supported only
+                                            to -13.5 ps (func) and -16.5 ps (shift) at FF
+                                            on the sign-off extraction (run r38); a top
+                                            built anew on these budgets needs that margin
 Flat timing on the sign-off extraction      passes in both modes at SS and FF, hold
-                                            +4.8 ps worst (run r36); quick runs read
+                                            +5.4 ps worst (run r38); quick runs read
                                             the flow's extraction
-Top's DRC                                   the sign-off deck ran on 270 of the die's 1,350
-                                            windows, which it draws at random, and found
-                                            nothing judged there (runs r24 to r36)
-Top's static drop                           1.7821% on VDD against 2%, at the port
-                                            strip's south end (run r36); passes
+Top's DRC                                   the sign-off deck ran on a random draw of the
+                                            die's windows and found nothing judged there
+                                            (runs r24 to r38)
+Top's static drop                           1.7541% on VDD against 2%, at the port
+                                            strip's south end (run r38); passes
 ==========================================  ==============================================
