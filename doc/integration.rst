@@ -160,9 +160,9 @@ depends.
   through the first cycle in which it can accept, and a request presented
   before that cycle is replayed. A request that it does not refuse is taken
   as accepted. A controller that can accept only in some clk_ch cycles, such
-  as every second or every third, still takes every request, because a
-  request's attempts fall in both phases of two and in each phase of three
-  (interface specification, section 6.1).
+  as every second or every fifth, still takes every request, because the
+  gaps between a request's attempts follow no period and its attempts reach
+  every phase of any period (interface specification, section 6.1).
 * While it can accept, it asserts ``mcN_req_refuse`` only in the cycle after
   a read or a write's first beat. The block ignores a refusal that follows a
   write's second beat or an idle cycle.

@@ -399,11 +399,17 @@ A refusable beat is a read, or the first beat of a write.
   n+1. A refusal in the cycle after a beat that is not refusable, or after an
   idle cycle, is ignored.
 * A refused request is replayed with the same id, address, data and poison,
-  first in cycle n+2. Its later attempts come three and two cycles apart in
-  turn, so a request first presented in cycle n is presented in cycles n,
-  n+2, n+5, n+7, n+10 and so on until it is accepted. Its attempts thus fall
-  in both clk_ch phases and in each phase of three. A request that is not
-  refused in the cycle after an attempt is accepted.
+  first in cycle n+2, and again after each later refusal until it is
+  accepted. Each attempt is early or late. The first attempt, and an attempt
+  that comes three cycles after the previous one, are early. A replay two
+  cycles after an early attempt is early or late as a pseudo-random bit of
+  the partition decides, and it is always late when the cycle before it
+  carried a late attempt. A refused early attempt is replayed two cycles
+  after it, and a refused late attempt three cycles after it. The gaps of two
+  and three cycles therefore follow no period, and the attempts of one
+  request reach every clk_ch phase of a controller that can accept in only
+  one cycle of any period. A request that is not refused in the cycle after
+  an attempt is accepted.
 * A write is two beats in consecutive cycles. The first carries the header and
   line bits 255 to 0, and the second has ``mc_req_second`` 1 and carries bits
   511 to 256 with the id and address of the first. The second beat always
@@ -413,8 +419,9 @@ A refusable beat is a read, or the first beat of a write.
   refusable, which is an idle cycle or a write's second beat. A replay
   therefore never meets a second beat.
 * Replays go out before new requests. No new request is presented in the
-  cycle after a request's second, fourth or later even attempt, nor in the
-  cycle before an attempt that comes three cycles after the previous one.
+  cycle after a late attempt, nor in the cycle before an attempt that comes
+  three cycles after the previous one. Two refused attempts in consecutive
+  cycles are replayed in the same order.
 * Nothing is issued while all 32 ids of the channel are in use, or while the
   channel is in reset, with one exception. A write whose first beat left in
   the last cycle before a channel reset sends its second beat in the first
@@ -448,20 +455,25 @@ Cycle  Request beat                    Refuse  Outcome
 In cycle 9 a write's first beat may not be sent, because cycle 8 carried a
 read.
 
-The example below shows a read to a controller that cannot accept in even
-cycles and therefore refuses in every odd cycle.
+The example below shows a read to a controller that can accept only in
+cycles 0, 5, 10 and so on, and therefore refuses in every cycle that follows
+any other cycle. The replay in cycle 3 is early.
 
 =====  ==============================  ======  ===================================
 Cycle  Request beat                    Refuse  Outcome
 =====  ==============================  ======  ===================================
-0      read, id 4                      0
-1      read, id 5                      1       read id 4 refused
-2      read, id 4 (replay)             0       read id 5 accepted
-3      idle, after a second attempt    1       read id 4 refused again
-4      idle, before a third attempt    0
+0      idle                            0
+1      read, id 4                      0
+2      idle                            1       read id 4 refused
+3      read, id 4 (replay)             1       ignored, cycle 2 was idle
+4      idle                            1       read id 4 refused again
 5      read, id 4 (replay)             1       ignored, cycle 4 was idle
 6      next request, or idle           0       read id 4 accepted
 =====  ==============================  ======  ===================================
+
+Had the replay in cycle 3 been late, cycles 4 and 5 would carry no new
+request, and the next attempts would come in cycles 6 and 8, and then in
+cycle 10 or 11.
 
 6.2 Responses
 -------------

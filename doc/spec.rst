@@ -284,9 +284,15 @@ The retry loop has one clk_ch cycle, as measured by the bench (run r09).
 at the input of the east output register directly, so a refusal presented in
 clk_ch cycle n+1 sends the replay in cycle n+2. The path has the 2.0 ns
 clk_ch period less the 900 ps input budget and the 50 ps uncertainty.
-A request's second, fourth and later even attempts, when refused, wait one
-more cycle in a park register and replay in cycle n+3, so a request's
-attempts fall in both clk_ch phases (interface specification, section 6.1).
+A refused late attempt waits one more cycle in a park register and replays
+in cycle n+3. Whether a replay is late is taken from bit 0 of a 16-bit
+linear feedback shift register (x^16 + x^14 + x^13 + x^11 + 1, loaded with
+ACE1 hex in the channel reset and stepped in every clk_ch cycle), and a
+replay that directly follows a late attempt is late too, so that both park
+and keep their order. The gaps of two and three cycles between later
+attempts follow no period, and a request's attempts reach every clk_ch phase
+of a controller that accepts in one cycle of any period (interface
+specification, section 6.1).
 The queue matches a new request's line against the parked beat as against
 the port and the refusal window.
 
@@ -355,13 +361,15 @@ Cycles    Step
 ========  ================================================================
 
 A request's first refusal adds two clk_ch cycles, which is four core cycles,
-and its second three, which is six (interface specification, section 6.1).
+and each later one two or three, which is four or six (interface
+specification, section 6.1).
 A write after a read can wait one more clk_ch cycle for the write-start rule.
 Three buffers carry a loop of 24 cycles at one write every eight core
 cycles, which covers the 15 cycles and one refusal of a write, 19 cycles.
-When every write is refused twice, a write takes 25 cycles, and the
-controller port carries one write every 14 core cycles for each channel
-(attempts in clk_ch cycles n, n+2 and n+5, the second beat after the last,
+When every write is refused twice, a write takes up to 25 cycles, and the
+controller port carries at least one write every 14 core cycles for each
+channel (attempts in clk_ch cycles n, n+2 and n+5 when the second attempt is
+late, the second beat after the last,
 and the next write's first beat after it), a rate at which two buffers
 would serve. Two buffers would carry 16 cycles at the full rate, which a
 single refusal exceeds, so the partition has three.
@@ -1196,9 +1204,9 @@ C4     A short pulse reaches the controller but not     As C3.
        the partition. The controller drops a read's
        high half, and the partition takes the next
        read's low half in its place.
-C5     With every replay two cycles after its attempt,  Attempts two and three cycles apart in
-       a controller busy in even cycles refuses one     turn (interface specification, section
-       read in cycles 0, 2, 4 and so on for ever.       6.1).
+C5     With every replay two cycles after its attempt,  Later attempts two or three cycles
+       a controller busy in even cycles refuses one     apart, as a pseudo-random bit decides
+       read in cycles 0, 2, 4 and so on for ever.       (interface specification, section 6.1).
 =====  ===============================================  ==========================================
 
 Where the rules were silent, the models fixed the outcome, and the interface

@@ -69,6 +69,8 @@ module mrt_chan_port
 );
 
   localparam int BUFFER_W = $clog2(WD_BUFFERS);
+  localparam int RANDOM_W = 16;
+  localparam logic [RANDOM_W-1:0] RANDOM_SEED = 16'hACE1;
 
   // Request output register
   logic                   req_valid_q;
@@ -95,6 +97,9 @@ module mrt_chan_port
   logic [ID_W-1:0]        park_id_q;
   logic [CHAN_ADDR_W-1:0] park_addr_q;
   logic [BUFFER_W-1:0]    park_buffer_q;
+
+  // Gap choice of later replays
+  logic [RANDOM_W-1:0]    random_q;
 
   logic                   reset_held_q;
   logic                   issue_valid_q;
@@ -128,6 +133,7 @@ module mrt_chan_port
   logic [BEAT_W-1:0]      data_next;
   logic                   poison_next;
   logic                   transfer;
+  logic                   replay_late;
 
   // ==============================================================
   // Beat selection
@@ -140,14 +146,18 @@ module mrt_chan_port
   assign send_second = second_due & (~ch_reset | ~reset_held_q);
 
   // mc_req_refuse reaches the output register through this mux in one clk_ch
-  // cycle, so that a refused beat replays two cycles after it left. The
-  // attempts of one request alternate two and three cycles apart (n, n+2,
-  // n+5, n+7, ...), so that they reach both clk_ch phases and every phase of
-  // three: a refused even attempt (late) waits a cycle in the park register.
-  assign refused = ~ch_reset & mc_req_refuse & window_refusable_q;
-  assign replay  = refused & ~window_late_q;
-  assign park    = refused & window_late_q;
-  assign unpark  = ~ch_reset & park_valid_q;
+  // cycle, so that a refused beat replays two cycles after it left. A refused
+  // late attempt waits a cycle in the park register and leaves three cycles
+  // after it. A replay is late when the pseudo-random bit is set, so that the
+  // later gaps of two and three cycles follow no period and one request's
+  // attempts reach every clk_ch phase of a controller that accepts in one
+  // cycle of any period. A replay right behind a late attempt is late too,
+  // so that both park and keep their order.
+  assign refused     = ~ch_reset & mc_req_refuse & window_refusable_q;
+  assign replay      = refused & ~window_late_q;
+  assign park        = refused & window_late_q;
+  assign unpark      = ~ch_reset & park_valid_q;
+  assign replay_late = random_q[0] | (refusable & req_late_q);
 
   // A write's first beat needs a cycle before it that carried nothing
   // refusable, so that a replay never meets its second beat. No request is
@@ -201,7 +211,7 @@ module mrt_chan_port
       req_id_q     <= window_id_q;
       req_addr_q   <= window_addr_q;
       req_buffer_q <= window_buffer_q;
-      req_late_q   <= 1'b1;
+      req_late_q   <= replay_late;
     end else if (unpark) begin
       req_valid_q  <= 1'b1;
       req_write_q  <= park_write_q;
@@ -232,6 +242,14 @@ module mrt_chan_port
       req_buffer_q <= '0;
       req_late_q   <= 1'b0;
     end
+  end
+
+  // Gap choice, x^16 + x^14 + x^13 + x^11 + 1
+  always_ff @(posedge clk_ch) begin
+    if (ch_reset)
+      random_q <= RANDOM_SEED;
+    else
+      random_q <= {random_q[0] ^ random_q[2] ^ random_q[3] ^ random_q[5], random_q[RANDOM_W-1:1]};
   end
 
   // A refused late attempt waits here for one cycle; the cycle after a late

@@ -868,7 +868,7 @@ module mrt_tb;
     // Reads of a refused line hold the first entries of channel 0, so the
     // read that follows a write to its line waits in entry depth on the
     // write's id. Reads sent just before the write vary that id. No write
-    // starts while the first read replays two and three cycles apart, so the
+    // starts while the first read replays two or three cycles apart, so the
     // refusals end after 50, once each depth's requests are sent.
     note("same-line waits in every queue entry of channel 0");
     refuse_read_pct[0]  = 0;
@@ -2056,6 +2056,147 @@ module mrt_tb;
       fail("phase: no request was presented in a refusing phase");
     if (attempt_max < 4)
       fail($sformatf("phase: no request reached its fourth attempt (longest %0d)", attempt_max));
+
+    phase_accept_rounds();
+  endtask
+
+  // ------------------------------------------------------------
+  // phase, accept rounds: controllers that accept in one clk_ch cycle of P
+  // ------------------------------------------------------------
+  // A controller in an accept round can take a request only in clk_ch cycles
+  // t with t mod P = slot, and refuses in every cycle that follows another.
+  // Each round gives the eight controllers eight of the (P, slot) pairs for P
+  // from 2 to 16, with writes and reads to each. Attempts that keep to some
+  // phases of P leave the requests of the other slots without a response.
+  localparam int ACCEPT_PERIOD_MIN = 2;
+  localparam int ACCEPT_PERIOD_MAX = 16;
+  localparam int ACCEPT_REQUESTS   = 4;
+  localparam int ACCEPT_LIMIT      = 3000;
+
+  int accept_cycles_max;
+  int accept_cycles_total;
+  int accept_attempts_max;
+  int accept_attempts_period;
+  int accept_attempts_slot;
+
+  // A round with responses missing at its limit fails for each pair whose
+  // controller never accepted some of its requests. The controllers then
+  // accept in every cycle, so that the round drains and the next one runs.
+  task automatic accept_round(int round, int periods [$], int slots [$]);
+    int     nums [NUM_CHAN][$];
+    int     open;
+    int     open_channel;
+    int     refused_channel;
+    bit     blamed;
+    longint start;
+    string  pairs;
+    pairs = "";
+    foreach (periods[c]) begin
+      accept_period[c]       = periods[c];
+      accept_slot[c]         = slots[c];
+      attempt_max_channel[c] = 0;
+      pairs = {pairs, $sformatf(" %0d/%0d", periods[c], slots[c])};
+    end
+    note($sformatf("accept round %0d, P/slot of controllers 0 to %0d:%s", round,
+                   periods.size() - 1, pairs));
+
+    // writes and reads in turn
+    for (int i = 0; i < ACCEPT_REQUESTS; i++)
+      foreach (periods[c]) begin
+        logic [45:0] addr;
+        addr = host_addr(0, 3'(c), next_line(c), i % 3);
+        if (i % 2 == 0)
+          nums[c].push_back(send_write(addr, rand_line()));
+        else
+          nums[c].push_back(send_read(addr));
+      end
+
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      open = 0;
+      foreach (periods[c])
+        for (int i = 0; i < nums[c].size(); i++)
+          if (is_open(nums[c][i]))
+            open++;
+    end while (open != 0 && core_cycle - start < ACCEPT_LIMIT);
+
+    // missing responses, by the pair that holds them back
+    if (open != 0) begin
+      blamed = 1'b0;
+      foreach (periods[c]) begin
+        open_channel    = 0;
+        refused_channel = 0;
+        for (int i = 0; i < nums[c].size(); i++) begin
+          if (is_open(nums[c][i]))
+            open_channel++;
+          if (requests[nums[c][i]].state inside {STATE_QUEUED, STATE_ACCEPTED})
+            refused_channel++;
+        end
+        if (refused_channel != 0) begin
+          fail($sformatf("phase accept P %0d slot %0d (controller %0d, round %0d): %0d of %0d responses missing %0d core cycles after they were sent, %0d requests never accepted by the controller",
+                         periods[c], slots[c], c, round, open_channel, nums[c].size(),
+                         ACCEPT_LIMIT, refused_channel));
+          blamed = 1'b1;
+        end
+      end
+      if (!blamed)
+        fail($sformatf("phase accept round %0d: %0d of %0d responses missing %0d core cycles after they were sent, though every controller accepted its requests",
+                       round, open, ACCEPT_REQUESTS * periods.size(), ACCEPT_LIMIT));
+    end
+
+    if (core_cycle - start > accept_cycles_max)
+      accept_cycles_max = int'(core_cycle - start);
+    accept_cycles_total += int'(core_cycle - start);
+    foreach (periods[c]) begin
+      if (attempt_max_channel[c] > accept_attempts_max) begin
+        accept_attempts_max    = attempt_max_channel[c];
+        accept_attempts_period = periods[c];
+        accept_attempts_slot   = slots[c];
+      end
+      accept_period[c] = 0;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic phase_accept_rounds();
+    int periods [$];
+    int slots [$];
+    int round;
+    wait_quiet();
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      refuse_period[c]    = 0;
+      refuse_read_pct[c]  = 0;
+      refuse_write_pct[c] = 0;
+      latency_max[c]      = 2;
+      reorder[c]          = 1'b0;
+    end
+    accept_cycles_max   = 0;
+    accept_cycles_total = 0;
+    accept_attempts_max = 0;
+
+    round = 0;
+    for (int period = ACCEPT_PERIOD_MIN; period <= ACCEPT_PERIOD_MAX; period++)
+      for (int slot = 0; slot < period; slot++) begin
+        periods.push_back(period);
+        slots.push_back(slot);
+        if (periods.size() == NUM_CHAN || (period == ACCEPT_PERIOD_MAX && slot == period - 1)) begin
+          accept_round(round, periods, slots);
+          periods.delete();
+          slots.delete();
+          round++;
+        end
+      end
+
+    $display("FIGURE phase_accept_rounds %0d", round);
+    $display("FIGURE phase_accept_cycles %0d", accept_cycles_total);
+    $display("FIGURE phase_accept_round_cycles_max %0d", accept_cycles_max);
+    $display("FIGURE phase_accept_attempts_max %0d", accept_attempts_max);
+    $display("FIGURE phase_accept_refusals %0d", accept_refusals);
+    note($sformatf("most attempts of one request with P %0d slot %0d", accept_attempts_period,
+                   accept_attempts_slot));
+    if (accept_refusals == 0)
+      fail("phase accept: no request was refused in a cycle its controller could not accept in");
   endtask
 
   // ------------------------------------------------------------
@@ -2186,8 +2327,10 @@ module mrt_tb;
     retry_loop_count = 0;
     attempt_max      = 0;
     phase_refusals   = 0;
+    accept_refusals  = 0;
     for (int c = 0; c < NUM_CHAN; c++) begin
       fresh_line[c]      = 0;
+      attempt_max_channel[c] = 0;
       inflight_max[c]    = 0;
       inflight_now[c]    = 0;
       accepted_reads[c]  = 0;

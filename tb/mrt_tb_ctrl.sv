@@ -50,14 +50,17 @@ module mrt_tb_ctrl (
     longint       ready_cycle;
   } held_t;
 
-  // Attempt k of a request presented in cycle shown, and when it is refused,
-  // the cycle due of attempt k+1. A request's first timing fault is reported
-  // and the later ones of the same request are not.
+  // Attempt k of a request presented in cycle shown, gap cycles after attempt
+  // k-1, and when it is refused, the first and last cycle in which attempt
+  // k+1 is due. A request's first timing fault is reported and the later ones
+  // of the same request are not.
   typedef struct packed {
     beat_t  beat;
     int     attempt;
+    int     gap;
     longint shown;
     longint due;
+    longint due_last;
     logic   reported;
   } replay_t;
 
@@ -69,13 +72,10 @@ module mrt_tb_ctrl (
 
   held_t       held [$];
   replay_t     replays [$];
-  replay_t     no_new;
-  logic        no_new_valid;
-  replay_t     no_new_next;
-  logic        no_new_next_valid;
   longint      line_beat [logic [30:0]];
   beat_t       prev;
   int          prev_attempt;
+  int          prev_gap;
   logic        prev_reported;
   longint      cycle;
   int          hold_count;
@@ -112,11 +112,10 @@ module mrt_tb_ctrl (
   function automatic void clear_state();
     held.delete();
     replays.delete();
-    no_new_valid      = 1'b0;
-    no_new_next_valid = 1'b0;
     line_beat.delete();
     prev          = '0;
     prev_attempt  = 0;
+    prev_gap      = 0;
     prev_reported = 1'b0;
     refuse_q    = 1'b0;
     rsp_valid_q = 1'b0;
@@ -204,15 +203,13 @@ module mrt_tb_ctrl (
     bit      is_replay;
     int      replay_at;
     int      cur_attempt;
+    int      cur_gap;
     logic    cur_reported;
+    logic    late_before;
     replay_t replay;
 
     cycle <= cycle + 1;
 
-    // a request's hold on the next cycle becomes this cycle's
-    no_new            = no_new_next;
-    no_new_valid      = no_new_next_valid;
-    no_new_next_valid = 1'b0;
     cur.valid   = req_valid === 1'b1;
     cur.write   = req_write;
     cur.second  = req_second;
@@ -246,15 +243,12 @@ module mrt_tb_ctrl (
         if (refuse_seen) begin
           replay.beat     = prev;
           replay.attempt  = prev_attempt;
+          replay.gap      = prev_gap;
           replay.shown    = cycle - 1;
-          replay.due      = cycle + (prev_attempt % 2 == 1 ? 1 : 2);
+          replay.due      = cycle + 1;
+          replay.due_last = cycle + (prev_attempt == 1 || prev_gap == 3 ? 1 : 2);
           replay.reported = prev_reported;
           replays.push_back(replay);
-          // the idle cycle before a replay three cycles after its attempt
-          if (prev_attempt % 2 == 0 && !no_new_next_valid) begin
-            no_new_next       = replay;
-            no_new_next_valid = 1'b1;
-          end
         end else if (!prev.write)
           accept_read(prev);
         else if (cur.valid && cur.write && cur.second && cur.id == prev.id)
@@ -277,11 +271,14 @@ module mrt_tb_ctrl (
         fail($sformatf("controller port %0d: read id %0d with data or second-beat flag", channel,
                        cur.id));
 
-      // Attempt k+1 of a request comes two clk_ch cycles after a refused
-      // attempt k when k is odd, and three cycles after it when k is even
+      // The first attempt and one that comes three clk_ch cycles after the
+      // previous one are early. The attempt after a refused early one comes
+      // two cycles after it, and after any other refused attempt two or
+      // three cycles after it.
       is_replay    = 1'b0;
       replay_at    = -1;
       cur_attempt  = 0;
+      cur_gap      = 0;
       cur_reported = 1'b0;
       if (refusable(cur))
         foreach (replays[i])
@@ -298,14 +295,22 @@ module mrt_tb_ctrl (
         replay       = replays[replay_at];
         is_replay    = 1'b1;
         cur_attempt  = replay.attempt + 1;
+        cur_gap      = int'(cycle - replay.shown);
         cur_reported = replay.reported;
         replays.delete(replay_at);
-        if (cycle != replay.due && !replay.reported) begin
-          fail($sformatf("controller port %0d: attempt %0d of id %0d in clk_ch cycle %0d, attempt %0d in cycle %0d was refused, so it is due in cycle %0d",
-                         channel, cur_attempt, cur.id, cycle, replay.attempt, replay.shown,
-                         replay.due));
+        if ((cycle < replay.due || cycle > replay.due_last) && !replay.reported) begin
+          if (cycle == replay.shown + 2 && replay.due == replay.shown + 3)
+            fail($sformatf("controller port %0d: attempt %0d of id %0d in clk_ch cycle %0d, attempt %0d in cycle %0d was refused behind the late attempt refused in cycle %0d, so it is late and due in cycle %0d",
+                           channel, cur_attempt, cur.id, cycle, replay.attempt, replay.shown,
+                           replay.shown - 1, replay.due));
+          else
+            fail($sformatf("controller port %0d: attempt %0d of id %0d in clk_ch cycle %0d, attempt %0d in cycle %0d was refused, so it is due in cycle %0d%s",
+                           channel, cur_attempt, cur.id, cycle, replay.attempt, replay.shown,
+                           replay.due, replay.due_last == replay.due ? "" :
+                           $sformatf(" or %0d", replay.due_last)));
           cur_reported = 1'b1;
         end
+
         // retry loop, from the refusal to the first replay
         if (replay.attempt == 1) begin
           retry_loop_count++;
@@ -314,33 +319,45 @@ module mrt_tb_ctrl (
         end
         if (cur_attempt > attempt_max)
           attempt_max = cur_attempt;
-      end else if (refusable(cur)) begin
+        if (cur_attempt > attempt_max_channel[channel])
+          attempt_max_channel[channel] = cur_attempt;
+      end else if (refusable(cur))
         cur_attempt = 1;
-        if (no_new_valid && !no_new.reported)
-          fail($sformatf("controller port %0d: new request id %0d in clk_ch cycle %0d, which attempt %0d of id %0d in cycle %0d keeps free of new requests",
-                         channel, cur.id, cycle, no_new.attempt, no_new.beat.id,
-                         no_new.shown));
-      end
       foreach (replays[i])
-        if (replays[i].due == cycle && !replays[i].reported) begin
+        if (replays[i].due_last == cycle && !replays[i].reported) begin
           fail($sformatf("controller port %0d: no attempt %0d of id %0d in clk_ch cycle %0d, attempt %0d in cycle %0d was refused",
                          channel, replays[i].attempt + 1, replays[i].beat.id, cycle,
                          replays[i].attempt, replays[i].shown));
           replays[i].reported = 1'b1;
         end
-      while (replays.size() != 0 && replays[0].due + 16 < cycle)
-        void'(replays.pop_front());
 
-      // no new request in the cycle after an even attempt
-      if (refusable(cur) && cur_attempt % 2 == 0 && !no_new_next_valid) begin
-        replay.beat     = cur;
-        replay.attempt  = cur_attempt;
-        replay.shown    = cycle;
-        replay.due      = 0;
-        replay.reported   = cur_reported;
-        no_new_next       = replay;
-        no_new_next_valid = 1'b1;
-      end
+      // A refused attempt not replayed two cycles after it is late. The
+      // cycle after it and the cycle before its replay carry no new request.
+      late_before = 1'b0;
+      foreach (replays[i])
+        if (replays[i].shown == cycle - 2 && replays[i].due_last == cycle + 1 &&
+            !replays[i].reported) begin
+          replays[i].due = cycle + 1;
+          late_before    = 1'b1;
+          if (prev_attempt == 1)
+            fail($sformatf("controller port %0d: new request id %0d in clk_ch cycle %0d, the cycle after late attempt %0d of id %0d",
+                           channel, prev.id, cycle - 1, replays[i].attempt,
+                           replays[i].beat.id));
+          if (cur_attempt == 1)
+            fail($sformatf("controller port %0d: new request id %0d in clk_ch cycle %0d, the cycle before the replay of late attempt %0d of id %0d from cycle %0d",
+                           channel, cur.id, cycle, replays[i].attempt, replays[i].beat.id,
+                           replays[i].shown));
+        end
+
+      // A refused replay right behind a late attempt is late too, when it
+      // came two cycles after its own previous attempt, so that the two
+      // replays keep their order
+      if (late_before)
+        foreach (replays[i])
+          if (replays[i].shown == cycle - 1 && replays[i].gap == 2)
+            replays[i].due = cycle + 2;
+      while (replays.size() != 0 && replays[0].due_last + 16 < cycle)
+        void'(replays.pop_front());
 
       // ids of new requests are free
       if (cur.valid && !cur.second && !is_replay) begin
@@ -383,6 +400,11 @@ module mrt_tb_ctrl (
           phase_refusals++;
         refuse_next_beat = 1'b1;
       end
+      if (accept_period[channel] != 0 && cycle % accept_period[channel] != accept_slot[channel]) begin
+        if (refusable(cur))
+          accept_refusals++;
+        refuse_next_beat = 1'b1;
+      end
 
       refuse_q <= refuse_next_beat;
       if (hold_count != 0)
@@ -391,6 +413,7 @@ module mrt_tb_ctrl (
       reset_reported <= 1'b0;
       prev          <= cur;
       prev_attempt  <= cur_attempt;
+      prev_gap      <= cur_gap;
       prev_reported <= cur_reported;
 
       if (held.size() > inflight_max[channel])

@@ -268,6 +268,8 @@ package mrt_tb_pkg;
   int     refuse_other_count [NUM_CHAN];
   int     refuse_period     [NUM_CHAN];
   int     refuse_slot       [NUM_CHAN];
+  int     accept_period     [NUM_CHAN];
+  int     accept_slot       [NUM_CHAN];
   longint rsp_release_cycle;
 
   // controller observations
@@ -278,7 +280,9 @@ package mrt_tb_pkg;
   int     retry_loop_max;
   int     retry_loop_count;
   int     attempt_max;
+  int     attempt_max_channel [NUM_CHAN];
   int     phase_refusals;
+  int     accept_refusals;
 
   function automatic void default_settings();
     link_gap_pct   = 0;
@@ -309,6 +313,8 @@ package mrt_tb_pkg;
       refuse_other_count[c] = 0;
       refuse_period[c]    = 0;
       refuse_slot[c]      = 0;
+      accept_period[c]    = 0;
+      accept_slot[c]      = 0;
     end
     rsp_release_cycle = 0;
   endfunction
