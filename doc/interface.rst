@@ -806,16 +806,17 @@ Reset            Effect
 copies, one for each top unit and one for each partition, fall at the first
 clk_core edge after the pin falls, here called edge 1. The top's registers
 take the reset at edge 2, and those of the partitions, which register their
-copy once more, at edge 3. The last transfer that each port group can make,
-and its state from then on, are listed below.
+copy once more, at edge 3. The link outputs are held at 0 by the
+synchronizer itself. The last transfer that each port group can make, and
+its state from then on, are listed below.
 
 ==================  ===================  =========================================
 Port group          Last transfer        From then on
 ==================  ===================  =========================================
-M2S Req and RwD     edge 2, dropped      ``m2s_*_ready`` and ``m2s_*_credit`` are
-                    like one at edge 1   0 after edge 2, so no transfer takes
-                                         place from edge 3 on.
-S2M NDR and DRS     edge 2               ``s2m_*_valid`` is 0 after edge 2.
+M2S Req and RwD     before the pin       ``m2s_*_ready`` and ``m2s_*_credit`` are
+                    falls                0 at once, without a clock edge.
+S2M NDR and DRS     before the pin       ``s2m_*_valid`` is 0 at once, without a
+                    falls                clock edge.
 Controller N        the last rising      ``mcN_clk`` rises for the last time at
                     edge of ``mcN_clk``  edge 1 at the latest and is low from
                                          edge 2 until the reset ends.
@@ -825,9 +826,6 @@ Management          before the pin       ``mgmt_err_valid`` is 0 at once,
                                          the latest and is low from edge 2
                                          until the reset ends.
 ==================  ===================  =========================================
-
-The S2M transfers at edges 1 and 2 carry responses to requests accepted
-before the reset and are ordinary transfers.
 
 ``rst_mgmt_n`` also holds ``mgmt_err_valid`` at 0 at once. ``rst_ch_n[i]`` is
 synchronized on clk_core for its assertion too, so the channel goes on for a

@@ -17,6 +17,7 @@ module mrt_clk_rst
   output logic                mgmt_clk,
 
   // Core reset of each top unit, and partition release
+  output logic                core_release_n,
   output logic                rst_core_sync_n,
   output logic                rst_rob_sync_n,
   output logic                rst_cpl_sync_n,
@@ -28,7 +29,6 @@ module mrt_clk_rst
   output logic                rst_mgmt_sync_n
 );
 
-  logic                core_release_n;
   logic [NUM_CHAN-1:0] chan_run;
   logic                mgmt_run;
   logic                mgmt_run_enabled;

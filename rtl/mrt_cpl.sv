@@ -7,6 +7,7 @@ module mrt_cpl
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           core_release_n,
   input  logic                           scan_mode,
 
   // Partition completions
@@ -221,7 +222,8 @@ module mrt_cpl
       queue_valid <= shifted_valid | push_here;
   end
 
-  assign s2m_ndr_valid = queue_valid[0] & ~scan_mode;
+  // Held at 0 until the reset ends, as in the request path
+  assign s2m_ndr_valid = queue_valid[0] & core_release_n & ~scan_mode;
   assign s2m_ndr_tag   = queue_tag[0];
 
 endmodule

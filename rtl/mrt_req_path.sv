@@ -8,6 +8,7 @@ module mrt_req_path
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 core_release_n,
   input  logic                                 scan_en,
   input  logic                                 scan_mode,
 
@@ -333,11 +334,13 @@ module mrt_req_path
   // Link handshakes
   // ------------------------------------------------------------
 
-  // The port registers shift in scan, so the link sees no ready and no
-  // credit while scan_mode is 1
-  assign m2s_req_ready  = req_ready & ~scan_mode;
-  assign m2s_rwd_ready  = rwd_ready & ~scan_mode;
-  assign m2s_req_credit = req_credit & ~scan_mode;
-  assign m2s_rwd_credit = rwd_credit & ~scan_mode;
+  // The port registers shift in scan, and the reset's registered copies
+  // hold chain data until the second clk_core edge after shift. The
+  // synchronizer's own output is outside the chains, so it holds ready and
+  // credit at 0 until the reset ends.
+  assign m2s_req_ready  = req_ready & core_release_n & ~scan_mode;
+  assign m2s_rwd_ready  = rwd_ready & core_release_n & ~scan_mode;
+  assign m2s_req_credit = req_credit & core_release_n & ~scan_mode;
+  assign m2s_rwd_credit = rwd_credit & core_release_n & ~scan_mode;
 
 endmodule

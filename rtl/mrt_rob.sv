@@ -7,6 +7,7 @@ module mrt_rob
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            core_release_n,
   input  logic                            scan_en,
   input  logic                            scan_mode,
 
@@ -412,6 +413,7 @@ module mrt_rob
     s2m_drs_poison <= output_poison;
   end
 
-  assign s2m_drs_valid = drs_valid & ~scan_mode;
+  // Held at 0 until the reset ends, as in the request path
+  assign s2m_drs_valid = drs_valid & core_release_n & ~scan_mode;
 
 endmodule

@@ -193,6 +193,7 @@ module mrt_top (
 
   logic       clk_root;
   logic       clk_mgmt;
+  logic       core_release_n;
   logic       rst_core_sync_n;
   logic       rst_rob_sync_n;
   logic       rst_cpl_sync_n;
@@ -210,6 +211,7 @@ module mrt_top (
     .clk_root        (clk_root),
     .clk_mgmt        (clk_mgmt),
     .mgmt_clk        (mgmt_clk),
+    .core_release_n  (core_release_n),
     .rst_core_sync_n (rst_core_sync_n),
     .rst_rob_sync_n  (rst_rob_sync_n),
     .rst_cpl_sync_n  (rst_cpl_sync_n),
@@ -276,6 +278,7 @@ module mrt_top (
   mrt_req_path u_req_path (
     .clk                 (clk_root),
     .rst_n               (rst_core_sync_n),
+    .core_release_n      (core_release_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .m2s_req_valid       (m2s_req_valid),
@@ -330,6 +333,7 @@ module mrt_top (
   mrt_rob u_rob (
     .clk                 (clk_root),
     .rst_n               (rst_rob_sync_n),
+    .core_release_n      (core_release_n),
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .rob_alloc_valid     (rob_alloc_valid),
@@ -365,6 +369,7 @@ module mrt_top (
   mrt_cpl u_cpl (
     .clk                 (clk_root),
     .rst_n               (rst_cpl_sync_n),
+    .core_release_n      (core_release_n),
     .scan_mode           (scan_mode),
     .cpl_valid           (cpl_valid),
     .cpl_tag             (cpl_tag),
