@@ -116,12 +116,11 @@ set at_core [at_mean_arrival clk_core]
 
 # Hold budgets at FF, from the offsets of the top's port registers'
 # clock leaves against the partition's mean leaf, each leaf taken midway
-# between its early and late arrival (specification, section 6). The
-# tree supported 0.9 ps at the inputs and -15.2 ps at the outputs in run
-# r37, and -3.8 ps and -10.1 ps in a rebuild of the same RTL: the offsets
-# move by about 5 ps from one build of the top to the next, so the inputs
-# take -10 ps and the outputs -20 ps.
-set west_hold_in  -10
+# between its early and late arrival, on the sign-off extraction
+# (specification, section 6). Each budget is the worst offset that the
+# top's tree supports in either mode, less 5 ps for the offsets' movement
+# from one build of the top to the next, rounded down to 5 ps.
+set west_hold_in  -25
 set west_hold_out -20
 set_input_delay  {*}$at_core -max $west_external $west_inputs
 set_input_delay  {*}$at_core -min $west_hold_in  $west_inputs

@@ -48,7 +48,7 @@ set_load 3 [all_outputs]
 # from the mean clock arrival at the chain registers. The chain ends at
 # the west edge meet the top's registers, and take the west ports' hold
 # budgets (below).
-set west_hold_in_shift  -10
+set west_hold_in_shift  -25
 set west_hold_out_shift -20
 set test_external 4000
 set test_inputs  [get_ports {scan_en scan_in*}]
@@ -64,12 +64,10 @@ set_output_delay {*}$at_scan -min $west_hold_out_shift $test_outputs
 # ==============================================================
 # The top holds the functional valids and readies low in shift, but the
 # registers behind every port still take data: each port keeps the test
-# interface's maximum. The hold budgets follow from the offsets at FF
-# between the top's launching or capturing leaves on clk_scan and the
-# partition's mean leaf, as in the functional mode (the tree gave -2.1 ps
-# at the inputs and -12.2 ps at the outputs in run r37), and are the
-# functional ones. The controller port stays timed against mc_clk at the
-# pin, which carries clk_scan in this mode.
+# interface's maximum. The hold budgets are derived as in the functional
+# mode, from the top's leaves on clk_scan, and equal the functional ones.
+# The controller port stays timed against mc_clk at the pin, which
+# carries clk_scan in this mode.
 set west_inputs  [get_ports -filter "direction == input" {dsp_* wd_* rd_* cpl_* err_* div_run rst_core_sync_n}]
 set west_outputs [get_ports -filter "direction == output" {dsp_* wd_* rd_* cpl_* err_*}]
 set_input_delay  {*}$at_scan -max $test_external       $west_inputs

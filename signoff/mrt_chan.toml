@@ -61,35 +61,35 @@ load_ff   = 3
 [[timing.port]]
 name      = "dsp_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
 output_ns = [-0.020, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "wd_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
 output_ns = [-0.020, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "rd_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
 output_ns = [-0.020, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "cpl_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
 output_ns = [-0.020, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "err_*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
 output_ns = [-0.020, 0.7]
 optional  = true
 
@@ -102,13 +102,18 @@ optional  = true
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
 optional  = true
 
 [[timing.port]]
 name      = "rst_core_sync_n"
 modes     = ["func"]
-input_ns  = [-0.010, 0.7]
+input_ns  = [-0.025, 0.7]
+
+[[timing.port]]
+name      = "div_run"
+modes     = ["func"]
+input_ns  = [-0.025, 0.7]
 
 [[timing.port]]
 name      = "mc_*"
@@ -127,47 +132,52 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = "dsp_*"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
 output_ns = [-0.020, 4.0]
 optional  = true
 
 [[timing.port]]
 name      = "wd_*"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
 output_ns = [-0.020, 4.0]
 optional  = true
 
 [[timing.port]]
 name      = "rd_*"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
 output_ns = [-0.020, 4.0]
 optional  = true
 
 [[timing.port]]
 name      = "cpl_*"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
 output_ns = [-0.020, 4.0]
 optional  = true
 
 [[timing.port]]
 name      = "err_*"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
 output_ns = [-0.020, 4.0]
 optional  = true
 
 [[timing.port]]
 name      = "rst_core_sync_n"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
+
+[[timing.port]]
+name      = "div_run"
+modes     = ["shift"]
+input_ns  = [-0.025, 4.0]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.0]
+input_ns  = [-0.025, 4.0]
 output_ns = [-0.020, 4.0]
 optional  = true
 
