@@ -26,9 +26,10 @@ type
   BufSlot   : 0..WD_BUFFERS - 1;
   BufFill   : 0..WD_BUFFERS;
 
-  -- line contents, 0 before the first write
-  Value     : 0..VALUES;
-  Written   : 1..VALUES;
+  -- Line contents. The values are interchangeable and the initial contents
+  -- are one of them, so a read that sees the wrong write is found on the
+  -- path where the two carry different values.
+  Value     : scalarset(VALUES);
 
   Beat      : enum { BEAT_NONE, BEAT_READ, BEAT_FIRST, BEAT_SECOND };
   IdState   : enum { ID_FREE, ID_HELD, ID_FLIGHT };
@@ -44,7 +45,7 @@ type
     before_waiting : boolean;
   end;
 
-  -- late marks an even attempt, whose refusal parks it for a cycle
+  -- late marks an attempt whose refusal parks it for a cycle
   Slot : record
     beat : Beat;
     req  : Request;
@@ -61,7 +62,7 @@ var
   queue_fill   : QueueFill;
 
   -- write-data buffers in dispatch order
-  wd_data      : array [BufSlot] of Written;
+  wd_data      : array [BufSlot] of Value;
   wd_fill      : BufFill;
 
   -- issue register, holding a selected request that the port cannot take yet
@@ -72,7 +73,7 @@ var
   port         : Slot;
   window       : Slot;
 
-  -- park register, holding a refused even attempt for one cycle
+  -- park register, holding a refused late attempt for one cycle
   park_valid   : boolean;
   park         : Request;
 
@@ -275,9 +276,17 @@ end;
 -- One clk_ch cycle
 -- ==============================================================
 
-ruleset refuse : boolean do
+-- A replay is late when the pseudo-random bit is set, which the model leaves
+-- free, and always when the beat in the port is a late attempt, so that both
+-- park and keep their order.
+ruleset refuse : boolean; late : boolean do
   rule "clk_ch cycle"
-    refusable(window.beat) | !refuse
+    (refusable(window.beat) | !refuse)
+    & (!late
+       | (refusable(window.beat)
+          & refuse
+          & !window.late
+          & !(refusable(port.beat) & port.late)))
   ==>
   var
     selected  : boolean;
@@ -319,8 +328,9 @@ ruleset refuse : boolean do
       end;
     end;
 
-    -- refusal or acceptance of the beat in its window. A refused odd attempt
-    -- replays in the next cycle, a refused even attempt is parked for one.
+    -- refusal or acceptance of the beat in its window. A refused early
+    -- attempt replays in the next cycle, a refused late attempt is parked
+    -- for one.
     replay := false;
     park_now := false;
     if refusable(window.beat) then
@@ -333,7 +343,7 @@ ruleset refuse : boolean do
       end;
     end;
 
-    -- No request is taken in the cycle after an even attempt or while a beat
+    -- No request is taken in the cycle after a late attempt or while a beat
     -- is parked, so that the parked beat's replay finds its cycle free.
     may_take := !(refusable(port.beat) & port.late) & !park_now;
 
@@ -361,7 +371,7 @@ ruleset refuse : boolean do
       end;
       next.beat := again.write ? BEAT_FIRST : BEAT_READ;
       next.req := again;
-      next.late := true;
+      next.late := late | (refusable(port.beat) & port.late);
     elsif park_valid then
       if port.beat = BEAT_FIRST then
         error "the parked beat meets a write's second beat";
@@ -438,7 +448,7 @@ ruleset line : Line do
     queue_fill := queue_fill + 1;
   end;
 
-  ruleset value : Written do
+  ruleset value : Value do
     rule "dispatch write"
       queue_fill < QUEUE_DEPTH
     ==>
@@ -495,31 +505,33 @@ end;
 -- Start
 -- ==============================================================
 
-startstate "after reset"
-begin
-  for e : QueueSlot do
-    undefine queue[e];
+ruleset initial : Value do
+  startstate "after reset"
+  begin
+    for e : QueueSlot do
+      undefine queue[e];
+    end;
+    queue_fill := 0;
+    for b : BufSlot do
+      undefine wd_data[b];
+    end;
+    wd_fill := 0;
+    waiting_valid := false;
+    undefine waiting;
+    clear_slot(port);
+    clear_slot(window);
+    park_valid := false;
+    undefine park;
+    for i : Id do
+      id_state[i] := ID_FREE;
+      held[i] := false;
+    end;
+    for l : Line do
+      memory[l] := initial;
+      reference[l] := initial;
+    end;
+    overtakes := 0;
   end;
-  queue_fill := 0;
-  for b : BufSlot do
-    undefine wd_data[b];
-  end;
-  wd_fill := 0;
-  waiting_valid := false;
-  undefine waiting;
-  clear_slot(port);
-  clear_slot(window);
-  park_valid := false;
-  undefine park;
-  for i : Id do
-    id_state[i] := ID_FREE;
-    held[i] := false;
-  end;
-  for l : Line do
-    memory[l] := 0;
-    reference[l] := 0;
-  end;
-  overtakes := 0;
 end;
 
 -- ==============================================================

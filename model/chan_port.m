@@ -10,6 +10,7 @@ const
   IDS          : 3;
   LINE_BUFFERS : 2;
   RESETS       : 2;
+  PERIOD       : 5;
 
 -- ==============================================================
 -- Types
@@ -26,8 +27,8 @@ type
   -- in-flight table entry of the partition, by id
   PartState : enum { P_FREE,     -- id not held
                      P_WINDOW,   -- refusable beat left in the previous cycle
-                     P_REPLAY,   -- odd attempt refused, replays in this cycle
-                     P_PARK,     -- even attempt refused, in the park register
+                     P_REPLAY,   -- early attempt refused, replays in this cycle
+                     P_PARK,     -- late attempt refused, in the park register
                      P_UNPARK,   -- replays from the park register in this cycle
                      P_FLIGHT,   -- accepted, waits for its response
                      P_HALF,     -- read, low half in a line buffer
@@ -38,12 +39,9 @@ type
   CtlState  : enum { C_IDLE, C_READ, C_READ_HALF, C_WRITE };
   CtlReset  : enum { CR_RUN, CR_RESET, CR_WAIT };
 
-  -- refusals counts the refusals in a row of beats that left while the
-  -- controller ran, and only for a controller that refuses only when busy
   Entry : record
-    state    : PartState;
-    write    : boolean;
-    refusals : 0..3;
+    state : PartState;
+    write : boolean;
   end;
 
 -- ==============================================================
@@ -59,15 +57,13 @@ var
   full_lines     : LineCount;
   part_reset     : boolean;
 
-  -- controller, busy in every cycle whose phase is 0 (never when
-  -- busy_every is 0), refusing at will or only when it must
+  -- controller, accepting only in cycles whose phase is 0 and refusing only
+  -- when it must, or never busy and refusing at will when accept_every is 0
   held           : array [Id] of CtlState;
   ctl_reset      : CtlReset;
   ctl_took_beat  : boolean;
-  ctl_ran_beat   : boolean;
-  busy_every     : 0..3;
-  phase          : 0..2;
-  refuse_at_will : boolean;
+  accept_every   : 0..PERIOD;
+  phase          : 0..PERIOD - 1;
   rsp_valid      : boolean;
   rsp_id         : Id;
   rsp_write      : boolean;
@@ -119,11 +115,25 @@ begin
   return exists i : Id do entry[i].state = P_PARK end;
 end;
 
+-- The replay that leaves right behind a late attempt is late too, so that
+-- both park and keep their order. Any other replay is early or late as the
+-- pseudo-random bit decides, which the model leaves free.
+function replay_late_forced() : boolean;
+begin
+  return refusable(last_beat) & last_late;
+end;
+
+function replay_late_free() : boolean;
+begin
+  return !part_reset
+         & !replay_late_forced()
+         & exists i : Id do entry[i].state = P_REPLAY end;
+end;
+
 procedure free_entry(i : Id);
 begin
   entry[i].state := P_FREE;
   undefine entry[i].write;
-  undefine entry[i].refusals;
 end;
 
 -- A response the partition cannot match is dropped and reported (err_code
@@ -179,7 +189,7 @@ end;
 
 function busy() : boolean;
 begin
-  return busy_every != 0 & phase = 0;
+  return accept_every != 0 & phase != 0;
 end;
 
 -- mc_req_refuse is 1 after a cycle in which the controller could not take a
@@ -189,7 +199,7 @@ begin
   if !ctl_took_beat then
     return refuse;
   end;
-  return refuse_at_will | !refuse;
+  return accept_every = 0 | !refuse;
 end;
 
 procedure controller_clear();
@@ -208,15 +218,17 @@ end;
 -- ==============================================================
 
 ruleset refuse : boolean;
+        late : boolean;
         issue : IssueKind;
         issue_id : Id;
         present : boolean;
         present_id : Id
 do
-  -- No request is issued in the cycle after an even attempt or while a beat
+  -- No request is issued in the cycle after a late attempt or while a beat
   -- is parked, so that the parked beat's replay finds its cycle free.
   rule "clk_ch cycle"
     may_refuse(refuse)
+    & (!late | replay_late_free())
     & (issue = ISSUE_NONE
        | (!part_reset
           & !replay_due()
@@ -233,7 +245,7 @@ do
     drive_late : boolean;
     ready      : boolean;
   begin
-    -- request beat of this cycle, with the parity of its attempt
+    -- request beat of this cycle, early or late
     drive := BEAT_NONE;
     drive_late := false;
     if last_beat = BEAT_FIRST then
@@ -247,13 +259,12 @@ do
         if entry[i].state = P_REPLAY | entry[i].state = P_UNPARK then
           drive_id := i;
           drive := entry[i].write ? BEAT_FIRST : BEAT_READ;
-          drive_late := entry[i].state = P_REPLAY;
+          drive_late := entry[i].state = P_REPLAY & (late | replay_late_forced());
         end;
       end;
     elsif issue != ISSUE_NONE then
       drive_id := issue_id;
       entry[issue_id].write := issue = ISSUE_WRITE;
-      entry[issue_id].refusals := 0;
       drive := issue = ISSUE_WRITE ? BEAT_FIRST : BEAT_READ;
     end;
 
@@ -268,22 +279,14 @@ do
       end;
     end;
 
-    -- refusal of the previous cycle's refusable beat: an odd attempt
-    -- replays in the next cycle, an even one in the cycle after
+    -- refusal of the previous cycle's refusable beat: an early attempt
+    -- replays in the next cycle, a late one in the cycle after
     if refusable(last_beat) then
       if entry[last_id].state = P_WINDOW then
         if refuse then
           entry[last_id].state := last_late ? P_PARK : P_REPLAY;
-          if !refuse_at_will then
-            if !ctl_ran_beat then
-              entry[last_id].refusals := 0;
-            elsif entry[last_id].refusals < 3 then
-              entry[last_id].refusals := entry[last_id].refusals + 1;
-            end;
-          end;
         else
           entry[last_id].state := P_FLIGHT;
-          undefine entry[last_id].refusals;
         end;
       end;
       if ctl_took_beat & !refuse then
@@ -328,9 +331,8 @@ do
     end;
 
     ctl_took_beat := ctl_reset = CR_RUN & !busy();
-    ctl_ran_beat := ctl_reset = CR_RUN;
-    if busy_every != 0 then
-      phase := (phase + 1) % busy_every;
+    if accept_every != 0 then
+      phase := (phase + 1) % accept_every;
     end;
     last_beat := drive;
     last_late := drive_late;
@@ -409,7 +411,6 @@ begin
   ctl_saw_pin := true;
   ctl_reset := CR_RESET;
   ctl_took_beat := false;
-  ctl_ran_beat := false;
   controller_clear();
 end;
 
@@ -425,7 +426,6 @@ begin
     switch entry[i].state
     case P_WINDOW, P_REPLAY, P_PARK, P_UNPARK, P_FLIGHT, P_HALF:
       entry[i].state := P_FLUSH;
-      undefine entry[i].refusals;
     else
     end;
   end;
@@ -466,7 +466,7 @@ end;
 -- Start with both sides in reset, leaving it in either order
 -- ==============================================================
 
-procedure start(every : 0..3; at_will : boolean);
+procedure start(every : 0..PERIOD);
 begin
   for i : Id do
     free_entry(i);
@@ -478,14 +478,12 @@ begin
   part_reset := true;
   ctl_reset := CR_RESET;
   ctl_took_beat := false;
-  ctl_ran_beat := false;
-  busy_every := every;
+  accept_every := every;
   if every = 0 then
     undefine phase;
   else
     phase := 0;
   end;
-  refuse_at_will := at_will;
   controller_clear();
   resets_left := RESETS;
   pin_low := false;
@@ -496,27 +494,14 @@ end;
 
 startstate "controller never busy, refuses at will"
 begin
-  start(0, true);
+  start(0);
 end;
 
-startstate "controller busy every second cycle, refuses at will"
-begin
-  start(2, true);
-end;
-
-startstate "controller busy every second cycle, refuses only then"
-begin
-  start(2, false);
-end;
-
-startstate "controller busy every third cycle, refuses at will"
-begin
-  start(3, true);
-end;
-
-startstate "controller busy every third cycle, refuses only then"
-begin
-  start(3, false);
+ruleset every : 2..PERIOD do
+  startstate "controller accepts in one cycle of a period, refuses only in the others"
+  begin
+    start(every);
+  end;
 end;
 
 -- ==============================================================
@@ -545,18 +530,6 @@ invariant "one beat parked"
     end
   end;
 
--- Attempts alternate two and three cycles apart, so a controller that is
--- busy one cycle in two or three refuses a request at most twice in a row.
-invariant "a controller that refuses only when busy refuses a request at most twice"
-  forall i : Id do
-    (!refuse_at_will
-     & (entry[i].state = P_WINDOW
-        | entry[i].state = P_REPLAY
-        | entry[i].state = P_PARK
-        | entry[i].state = P_UNPARK))
-      -> entry[i].refusals <= 2
-  end;
-
 invariant "line buffers not overfilled"
   full_lines + (half_line() ? 1 : 0) <= LINE_BUFFERS;
 
@@ -572,25 +545,20 @@ invariant "an id held by the controller is owned by one request"
 invariant "controller in reset holds nothing"
   ctl_reset != CR_RUN -> (!rsp_valid & forall i : Id do held[i] = C_IDLE end);
 
+-- Under the controllers that accept in one cycle of a period, this shows
+-- that on some choice of the pseudo-random bit every request is still
+-- accepted. No bound on the refusals of one request holds for a free choice.
 liveness "every id can return free"
   forall i : Id do entry[i].state = P_FREE end;
 
--- A write reaches the park register, and the bound above is tight
+-- A write reaches the park register, and a replay right behind a late
+-- attempt parks behind it
 cover "a write is parked"
   exists i : Id do entry[i].state = P_PARK & entry[i].write end;
 
-cover "a controller busy every second cycle refuses a request twice in a row"
-  busy_every = 2
-  & !refuse_at_will
-  & exists i : Id do
-      (entry[i].state = P_REPLAY | entry[i].state = P_PARK)
-      & entry[i].refusals = 2
-    end;
-
-cover "a controller busy every third cycle refuses a request twice in a row"
-  busy_every = 3
-  & !refuse_at_will
-  & exists i : Id do
-      (entry[i].state = P_REPLAY | entry[i].state = P_PARK)
-      & entry[i].refusals = 2
-    end;
+cover "two beats parked in order"
+  exists i : Id do
+    exists j : Id do
+      entry[i].state = P_UNPARK & entry[j].state = P_PARK
+    end
+  end;
