@@ -1135,18 +1135,16 @@ listed below.
 ===============  =============================================  =========  =====
 Model            Checks                                         States     Time
 ===============  =============================================  =========  =====
-``chan_port.m``  No replay meets a second beat, every write     580,246    59 s
+``chan_port.m``  No replay meets a second beat, every write     699,576    135 s
                  has its second beat, no id is held twice by
                  the controller, read beats of two ids never
                  interleave, and no response arrives for an id
                  not in flight unless injected as a fault.
                  Each id has one owner. From every state the
-                 in-flight table can empty again. A controller
-                 that is busy in one clk_ch phase of two or of
-                 three, and refuses only the beats of its busy
-                 cycles, refuses a request at most twice in a
-                 row.
-``chan_pipe.m``  Each id has one owner. A read returns the      8,716,189  193 s
+                 in-flight table can empty again, also under
+                 a controller that accepts in only one clk_ch
+                 cycle of 2, 3, 4 or 5.
+``chan_pipe.m``  Each id has one owner. A read returns the      1,437,984  64 s
                  last write dispatched to its line. Requests
                  to one line are accepted in dispatch order,
                  each write takes its own data buffer, and
@@ -1162,11 +1160,18 @@ Both models run at the smallest size at which their requests collide.
 two channel resets, so that one id can be in its refusal window, one
 replaying and one in flight, and a reset can fall during the flush of the
 last one. ``chan_pipe.m`` has three ids, three queue entries, three lines, two
-write-data buffers and two data values besides the initial 0. With two lines
-the rule against starvation is never exercised, because a line that has just
-left leaves an idle port cycle in which a waiting write starts. With four
-lines the model explores 12.2 million states in 420 s, past the five-minute
-limit, so it uses three.
+write-data buffers and two interchangeable data values, one of which the
+memory holds at the start. With two lines the rule against starvation is never
+exercised, because a line that has just left leaves an idle port cycle in
+which a waiting write starts. A third data value takes the model to 9.4
+million states and 413 s, past the five-minute limit.
+
+The random bit that makes a replay late is a free choice in both models at
+each replay that the rule does not force late, so the safety checks hold for
+every sequence that the partition's shift register can give. The liveness
+check shows only that some choice gets every request through. Progress under
+the register's own sequence is shown by the bench's starve run, with
+controllers that accept in one clk_ch cycle of every period from 2 to 16.
 
 The models leave out the following. ``chan_port.m`` has no queue, line
 addresses or data, and no clk_core side of the partition. The top's line
