@@ -75,6 +75,10 @@ r37    both       GDS, views,       0.0        0           +20.0, FF;   n/a     
 r38    both       GDS, views,       0.0        0           +18.6, FF;   43 edges  0      79,855.7
                   whole sign-off                           flat +5.4    over
                   with the record
+r39    both       GDS, views,       0.0        0           +19.9, FF;   59 edges  0      80,005.1
+                  partition's                              flat +6.1    over
+                  sign-off, top's
+                  cut off
 =====  =========  ================  =========  ==========  ===========  ========  =====  ===========
 
 The area is the cell area that the run reports, macros and partitions
@@ -90,7 +94,9 @@ partition's own is +1.4 ps), the global route's cells over capacity and the
 top's area. r30 gives the worst flat hold on the sign-off command's
 extraction of both levels, on a rebuild of the release layout (commit
 0ce8306). The layout of r37 was not kept past its run, and its global
-route overflow and area were not read.
+route overflow and area were not read. r39 gives the worst flat hold on
+the flow's extraction, since the top's sign-off run, whose extraction the
+flat check reads, was cut off.
 
 The records are the following.
 
@@ -142,4 +148,7 @@ The records are the following.
   phases, west hold budgets from the top's leaves at FF, the root mux's
   select nets; whole sign-off run cut off
 * ``r38_west_budgets.rst``: west hold budgets with margin in both modes;
+  whole sign-off run with the record
+* ``r39_replay_gaps.rst``: later replay gaps from a pseudo-random bit, link
+  outputs held by the core reset synchronizer, west input budget -25 ps;
   whole sign-off run with the record
