@@ -68,40 +68,40 @@ routed database.
 =====================================  ===============  ===============  =====
 Leaves                                 SS               FF               Run
 =====================================  ===============  ===============  =====
-Top clk_core leaves, 13,443            494.5 ps mean,   292.9 ps mean,   r38
-                                       479.7 to 530.8   283.2 to 314.7
-Partition clock pins, 8                320.2 ps mean,   210.1 ps mean,   r38
-                                       316.0 to 324.9   207.3 to 213.3
-Partition clk_core leaves, 6,241 in    501.9 ps mean,   316.5 ps mean,   r38
-each, all eight                        496.7 to 507.8   313.1 to 320.2
+Top clk_core leaves, 13,443            526.9 ps mean,   311.5 ps mean,   r39
+                                       508.4 to 566.4   300.7 to 336.8
+Partition clock pins, 8                342.5 ps mean,   219.5 ps mean,   r39
+                                       335.6 to 347.6   215.1 to 222.8
+Partition clk_core leaves, 6,241 in    527.2 ps mean,   325.5 ps mean,   r39
+each, all eight                        519.0 to 533.3   320.5 to 329.3
                                        (partitions'     (partitions'
                                        means)           means)
-clk_mgmt leaves, 38                    476.3 ps mean    277.3 ps mean    r38
-Partition clock pins in shift, from    343.5 ps mean    219.7 ps mean    r38
+clk_mgmt leaves, 38                    506.3 ps mean    294.4 ps mean    r39
+Partition clock pins in shift, from    348.3 ps mean    222.0 ps mean    r39
 ``clk_scan``
 Partition clk_ch leaves, from the      248.3 ps func,   135.4 ps func,   r32
 partition's pin                        245.8 ps shift   135.8 ps shift
 =====================================  ===============  ===============  =====
 
 The top's leaves, the partitions' clk_core leaves and clk_mgmt are the flat
-clock check on the flow's extraction (run r38, ``make check-clocks``), and
+clock check on the flow's extraction (run r39, ``make check-clocks``), and
 the partition clock pins are the flow's final report. The flat check gives
-a clk_core insertion of 530.8 ps against the 600 ps cap, with 51.1 ps of
-skew over all leaves, a clk_ch insertion of 576.1 ps against 710 ps with
-16.4 ps of skew, and 10.4 ps between the clk_ch means of the eight
-partitions. The top's mean leaf stands 7.4 ps before the partitions' at SS
-and 23.6 ps before them at FF. Both clock ports meet one BUFx4 of the block
+a clk_core insertion of 566.4 ps against the 600 ps cap, with 58.0 ps of
+skew over all leaves, a clk_ch insertion of 596.5 ps against 710 ps with
+19.8 ps of skew, and 13.6 ps between the clk_ch means of the eight
+partitions. The top's mean leaf stands 0.3 ps before the partitions' at SS
+and 14.0 ps before them at FF. Both clock ports meet one BUFx4 of the block
 beside the root clock mux. In shift the partition's clock mux takes the test
 clock through delay cells that match the divider, so its clk_ch registers
 and ``mc_clk`` stand at one latency from the pin in both modes (run r32).
 
 The west port budgets count from the mean arrival of clk_core at the block's
-registers, near 500 ps after the pin. The link layer's registers
+registers, near 530 ps after the pin. The link layer's registers
 must therefore be clocked at the chip's arrival at the ``clk_core`` pin plus
 that mean arrival, at the slow and at the fast corner. Timed through the
-partition's view, the mean is that of the top's own registers, 494.5 ps at
-SS and 292.9 ps at FF; timed flat, it is that of every register of both
-levels, 500.4 ps and 311.5 ps (run r38, ``make check-clocks``, 13,443 top
+partition's view, the mean is that of the top's own registers, 526.9 ps at
+SS and 311.5 ps at FF; timed flat, it is that of every register of both
+levels, 527.1 ps and 322.6 ps (run r39, ``make check-clocks``, 13,443 top
 leaves and 49,928 partition leaves). The block meets its budgets against
 both, because its repair keeps 25 ps of setup room and 30 ps of extra hold
 at the link ports for the difference (design specification, section 6).
@@ -730,19 +730,26 @@ the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's link outputs after shift              in the gate-level shift run of the routed top,
-                                            ``m2s_*_ready`` and ``m2s_*_credit`` rise at the
-                                            clk_core edge after ``scan_mode`` falls while
-                                            ``rst_core_n`` is 0 (run r38): a chip that
-                                            leaves shift must ignore the link port for
-                                            two clk_core edges after ``scan_mode`` falls
-Partition's west hold budgets               the input budget of -10 ps is supported only
-                                            to -13.5 ps (func) and -16.5 ps (shift) at FF
-                                            on the sign-off extraction (run r38); a top
-                                            built anew on these budgets needs that margin
-Flat timing on the sign-off extraction      passes in both modes at SS and FF, hold
-                                            +5.4 ps worst (run r38); quick runs read
-                                            the flow's extraction
+Top's sign-off                              the whole run of r39 had passed every check
+                                            that it had ended, the gate-level shift runs
+                                            among them, and was still in its constraint
+                                            audits when these notes were written
+Partition's west hold budgets               -25 ps in and -20 ps out; on the flow's
+                                            extraction of r39 the tree supports 2.5 ps
+                                            at the inputs and -5.3 ps at the outputs,
+                                            worst of both modes; a top built anew on
+                                            these budgets must be checked with
+                                            ``make check-west-offsets``
+Flat timing                                 passes on the flow's extraction of r39 in
+                                            both modes at SS and FF, hold +6.1 ps
+                                            worst; the sign-off extraction of r38
+                                            gave +5.4 ps
+Dividers after shift                        the divider-run registers are scan flops,
+                                            so a divider may take one step at the first
+                                            clk_core edge after shift while
+                                            ``rst_core_n`` is 0; the chip must not rely
+                                            on ``mcN_clk`` staying low across the exit
+                                            from shift
 Top's DRC                                   the sign-off deck ran on a random draw of the
                                             die's windows and found nothing judged there
                                             (runs r24 to r38)

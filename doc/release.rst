@@ -22,16 +22,17 @@ reach from run r24 on the same layout (``runs/r25_release.rst``).
 State after release 1.0
 =======================
 
-No later release has been made. Run r37 (``runs/r37_replay_phase.rst``)
-changed the controller port's replay timing so that a controller that can
-accept only in one clk_ch phase takes every request, and kept the root clock
-mux's select nets from the tree stage's resizing. Run r38
-(``runs/r38_west_budgets.rst``) set the partition's west hold budgets to
--10 ps in and -20 ps out in both modes and ran the whole sign-off: the
-partition gives SIGNOFF PASS, with its figures recorded; the top gives
-SIGNOFF FAIL on one gate-level shift run, and the west budget check fails
-at the inputs on the sign-off extraction (section 4). The figures below
-stay those of release 1.0.
+No later release has been made. Run r39 (``runs/r39_replay_gaps.rst``)
+changed the controller port's later replays to gaps of two or three clk_ch
+cycles from a pseudo-random bit, so that a controller that accepts in one
+clk_ch cycle of any period takes every request, held the link port's
+readies, credits and valids at 0 from the core reset synchronizer's output,
+so that they stay low after shift while ``rst_core_n`` is 0, and set the
+partition's west input hold budget to -25 ps in both modes. The partition
+gives SIGNOFF PASS with its figures recorded. The top's whole run had passed
+every check that it had ended, its gate-level shift runs included, but was
+still in its constraint audits when this note was written (section 4). The
+figures below stay those of release 1.0.
 
 1 Contents
 ==========
@@ -199,51 +200,52 @@ Flat timing on the flow's extraction        The flat check reads the flow's extr
 Top's DRC sampled                           The sign-off deck runs on 270 of the top's
                                             1,350 windows, drawn at random, and found
                                             nothing in them.
-Mutant survivors                            Top (run r38): the round robin of the return
+Mutant survivors                            Top (run r39): the round robin of the return
                                             grants (mutant 24), and ``grant_write_q`` of
                                             partitions 5 and 6 loaded inverted in
                                             alternate cycles (90, 103); partition:
                                             ``err_valid`` and ``cpl_valid`` not held at 0
-                                            in shift (93, 96), and ``taken[4]`` stuck at
-                                            0 in the queue's ``depend_taken`` (107). The
+                                            in shift (93, 97), and ``taken[4]`` stuck at
+                                            0 in the queue's ``depend_taken`` (108). The
                                             starve run's same-line rounds catch the top's
-                                            91 since commit c66e399; they failed on 107
-                                            applied by hand, but the sign-off command's
-                                            mutant 107 survives them, and the difference
-                                            was not analysed.
-West hold budgets                           The input budget of -10 ps (both modes) fails
-                                            the west budget check on the sign-off
-                                            command's extraction: the top's tree supports
-                                            -13.5 ps in the functional mode and -16.5 ps
-                                            in shift at ``u_chan_1`` ``dsp_valid`` (run
-                                            r38, ``signoff/pending``); it passes on the
-                                            flow's extraction (-5.9 and -8.8 ps). The
-                                            output budget of -20 ps passes (4.4 ps and
-                                            11.8 ps). The budgets rest on the leaves'
-                                            nominal arrival: with the 5% derate on the
-                                            top's leaf alone, and no credit for the clock
-                                            path it shares with the partition, the tree
-                                            supports -26.7 ps in and -26.9 ps out
-                                            (flow's extraction). Flat hold through every
-                                            west pin passes (+5.4 ps worst at FF).
-Top's link outputs after shift              In the gate-level shift run of the routed top,
-                                            ``m2s_*_ready`` and ``m2s_*_credit`` rise at
-                                            the clk_core edge after ``scan_mode`` falls
-                                            while ``rst_core_n`` is still 0 (run r38,
-                                            ``signoff/pending``): the core reset's
-                                            registered copies are scan flops and reset
-                                            the top's registers only from the second edge
-                                            after the exit. The synthesized netlist
-                                            passes.
-Hold buffers                                14,523 at the top and 3,102 in each partition
-                                            (run r38); the share of the link ports' 30 ps
+                                            91 since commit c66e399; they failed on the
+                                            ``taken[4]`` fault applied by hand, but the
+                                            sign-off command's mutant survives them, and
+                                            the difference was not analysed.
+West hold budgets                           The input budget is -25 ps in both modes, the
+                                            worst figure that the top's tree supported on
+                                            the sign-off extraction of run r38 (-16.5 ps,
+                                            shift) less 5 ps and rounded down. On the
+                                            flow's extraction of run r39 the tree supports
+                                            5.4 ps (func) and 2.5 ps (shift) at the
+                                            inputs and -8.2 ps and -5.3 ps at the outputs
+                                            against -20 ps. The check on the
+                                            sign-off extraction of r39 waits for the
+                                            top's sign-off run.
+Partition utilization                       59.2% routed against 58% with 1% either way
+                                            (run r39, project's floorplan check): the
+                                            -25 ps input budget added 599 hold buffers,
+                                            and the partition's outline is fixed at
+                                            88.56 um square by its die-area goal
+                                            (``signoff/pending``).
+Dividers after shift                        The partitions' divider-run registers and the
+                                            management one are scan flops, like the
+                                            reset copies, so after shift they hold chain
+                                            data until the first clk_core edge, and a
+                                            divider may take one step while
+                                            ``rst_core_n`` is still 0. Found by reading
+                                            the RTL; the gate-level shift runs and the
+                                            four-state check of run r39 pass, and no
+                                            check drives the chains to that state.
+Hold buffers                                14,768 at the top and 3,701 in each partition
+                                            (run r39); the share of the link ports' 30 ps
                                             of extra hold was not built apart.
-Cells                                       The block holds 323,933 cells routed, 1.6
-                                            times the 201,000 planned; the top 43,294 at
+Cells                                       The block holds 332,162 cells routed, 1.65
+                                            times the 201,000 planned; the top 42,867 at
                                             synthesis against an estimate of 17,000 (run
-                                            r38, design specification, section 11).
-clk_core balance at FF                      The top's leaves stand 23.6 ps before the
-                                            partitions' at FF and 7.4 ps at SS (run r38),
+                                            r39, design specification, section 11).
+clk_core balance at FF                      The top's leaves stand 14.0 ps before the
+                                            partitions' at FF and 0.3 ps at SS (run r39),
                                             and the trunk's routed delay moves by 15 to
                                             18 ps between layouts (runs r22 to r24).
 ==========================================  ================================================

@@ -279,7 +279,7 @@ fails when the trace and the bench disagree.
 3.5 Retry loop
 --------------
 
-The retry loop has one clk_ch cycle, as measured by the bench (run r09).
+The retry loop has one clk_ch cycle, as measured by the bench (run r39).
 ``mc_req_refuse`` is not registered in the partition. It selects the replay
 at the input of the east output register directly, so a refusal presented in
 clk_ch cycle n+1 sends the replay in cycle n+2. The path has the 2.0 ns
@@ -292,8 +292,10 @@ replay that directly follows a late attempt is late too, so that both park
 and keep their order. The gaps of two and three cycles between later
 attempts follow no period, and a request's attempts reach every clk_ch phase
 of a controller that accepts in one cycle of any period (interface
-specification, section 6.1).
-The queue matches a new request's line against the parked beat as against
+specification, section 6.1). In the bench's starve run every request gets
+through controllers that accept in one cycle of each period from 2 to 16,
+with at most 72 attempts of one request in the sign-off command's bench
+run (run r39). The queue matches a new request's line against the parked beat as against
 the port and the refusal window.
 
 4 Throughput
@@ -557,27 +559,27 @@ came 37 ps later. Both clock ports, ``clk_core`` and ``clk_scan``, meet one
 BUFx4 of the top beside the root mux, which drives the mux and nothing
 else; in shift the management mux's test inputs take the same buffered
 net. The flat design's figures at SS, from the ``clk_core`` pin, are listed
-below (run r38, ``make check-clocks`` on the flow's extraction).
+below (run r39, ``make check-clocks`` on the flow's extraction).
 
 ========  =====================  =========  ======  ======
 Domain    Leaves                 Insertion  Skew    Cap
 ========  =====================  =========  ======  ======
-clk_core  top, 479.7 to 530.8;   530.8 ps   51.1    600 ps
-          partitions, 487.1 to
-          515.5
-clk_ch    partitions             576.1 ps   16.4    710 ps
+clk_core  top, 508.4 to 566.4;   566.4 ps   58.0    600 ps
+          partitions, 511.6 to
+          543.8
+clk_ch    partitions             596.5 ps   19.8    710 ps
 ========  =====================  =========  ======  ======
 
-The partition pins are reached at 320.2 ps (flow's report of r38), and the
-clk_ch means of the eight partitions spread by 10.4 ps. The top's mean leaf
-stands 7.4 ps before the partitions' at SS (494.5 against 501.9 ps) and
-23.6 ps before them at FF (292.9 against 316.5 ps): the delay cells lose
+The partition pins are reached at 342.5 ps (flow's report of r39), and the
+clk_ch means of the eight partitions spread by 13.6 ps. The top's mean leaf
+stands 0.3 ps before the partitions' at SS (526.9 against 527.2 ps) and
+14.0 ps before them at FF (311.5 against 325.5 ps): the delay cells lose
 more of their delay from SS to FF than the trunk's inverters and the
 partitions' trees, so the balance holds at SS only, and the partition's
 west hold budgets are taken from the offsets at FF (below). clk_mgmt's 38
-leaves stand at 476.3 ps at SS and 277.3 ps at FF (run r38). In shift,
-clk_scan reaches the partition pins at 343.5 ps at SS and 219.7 ps at FF,
-and the top's registers at 517.4 ps mean at SS (flow's report of r38).
+leaves stand at 506.3 ps at SS and 294.4 ps at FF (run r39). In shift,
+clk_scan reaches the partition pins at 348.3 ps at SS and 222.0 ps at FF,
+and the top's registers at 532.3 ps mean at SS (flow's report of r39).
 
 The link ports' budgets count from the mean clk_core arrival at the block's
 registers. Through the partition's timing view that mean is the top's own
@@ -599,49 +601,47 @@ collection link, and the partition 300 ps for its input or output register
 and the buffers to the pin. The hold budgets follow from the offsets at FF
 between the leaves of the top's registers that launch or capture each west
 port and the partition's mean leaf, each leaf taken at its nominal arrival,
-midway between early and late, as the mean is. These offsets move by about
-5 ps from one build of the top to the next (runs r37 and r38), so each
-budget keeps about 5 ps beyond the worst figure of either build. The shift
-mode takes the same budgets against clk_scan, for the west ports and the
-chain ends. They are given below with the figures of run r38 at FF
-(``make check-west-offsets``, flow's extraction).
+midway between early and late, as the mean is, on the sign-off command's
+extraction. These offsets move by about 5 ps from one build of the top to
+the next, so each budget is the worst figure that the tree supports in
+either mode less 5 ps, rounded down to 5 ps. The shift mode takes the same
+budgets against clk_scan, for the west ports and the chain ends. They are
+given below with the figures of run r39 at FF (``make check-west-offsets``,
+flow's extraction).
 
 ==================  =======  ===================================================
 Budget              Value    Derivation at FF
 ==================  =======  ===================================================
 Input, maximum      700 ps   top share of the cycle
-Input, minimum      -10 ps   launching register's clock to output, 25.9 to
-                             44.6 ps after the 5% early derate, less the
+Input, minimum      -25 ps   launching register's clock to output, 25.6 to
+                             44.0 ps after the 5% early derate, less the
                              offset of its leaf before the partition's mean;
                              the least figure over every west input is
-                             -5.9 ps (``u_chan_1``, ``dsp_valid``), and
-                             -8.8 ps at the same pin in shift
+                             5.4 ps (``u_chan_7``, ``wd_valid``), and
+                             2.5 ps at the same pin in shift
 Output, maximum     700 ps   top share of the cycle
-Output, minimum     -20 ps   capturing register's hold time, 1.8 to 8.3 ps,
+Output, minimum     -20 ps   capturing register's hold time, 3.2 to 9.0 ps,
                              plus the offset of its leaf after the
                              partition's mean; the largest sum over every
-                             west output is 4.2 ps (``u_chan_0``,
-                             ``err_valid``), and -1.0 ps in shift
+                             west output is 8.2 ps (``u_chan_0``,
+                             ``scan_out[1]``), and 5.3 ps in shift
 ==================  =======  ===================================================
 
 The top's tree is not balanced to the partitions at FF (section 6 above),
-so these offsets are larger than at SS. In shift the partition's mean on
-clk_scan lies about 12.6 ps later than its clk_core mean at FF, since it
-includes the clk_ch registers behind the test clock's delay cells, and the
-shift inputs keep 1.2 ps to spare.
+so these offsets are larger than at SS.
 ``make check-west-offsets`` times the top with its eight partitions flat at
 FF in both modes (``scripts/west_offsets.tcl``), finds the registers of
 each west port, and fails where the partition's constraints ask more than
 the tree gives. With the 5% derate on the top register's leaf alone and no
 credit for the clock path that it shares with the partition, the tree
-would give only -26.7 ps at the inputs and -26.9 ps at the outputs in the
-functional mode, and -32.0 ps and -24.3 ps in shift (run r38). On the
-sign-off command's extraction the same layout supports only -13.5 ps at
-the inputs in the functional mode and -16.5 ps in shift (``u_chan_1``,
-``dsp_valid``): the minimum RC at FF puts the partition's mean leaf 10.1 ps
-later and the top's launching leaf 2.5 ps later than the flow's extraction
-does, so the input budget of -10 ps fails the check there (run r38,
-``signoff/pending``). The flat
+would give only -17.3 ps at the inputs and -38.8 ps at the outputs in the
+functional mode, and -21.3 ps and -37.7 ps in shift (run r39). On the
+sign-off command's extraction the minimum RC at FF puts the partition's
+mean leaf about 10 ps later than the flow's extraction does (run r38), and
+the input budget was taken from those figures: -13.5 ps in the functional
+mode and -16.5 ps in shift at ``u_chan_1`` ``dsp_valid`` (run r38). The
+check on the sign-off extraction of run r39 needs the top's sign-off run,
+which had not ended when this was written. The flat
 timing check (``scripts/flat_timing.tcl``) times every boundary path with
 both levels' own wires and clocks, so its figure, not these budgets, shows
 whether hold holds across the boundary. The controller's response and
@@ -1044,14 +1044,14 @@ taps, and leave out fill.
 ===================  ========  =======  =============  =============  =============
 Cells                Estimate  Ceiling  Synthesized    Placed         Routed
 ===================  ========  =======  =============  =============  =============
-mrt_chan             23,000    46,000   20,345 (r38)   22,928 (r38)   27,462 (r38)
-mrt_top              17,000    34,000   43,294 (r38)   83,560 (r38)   104,237 (r38)
-Block, routed        201,000                                          323,933
+mrt_chan             23,000    46,000   20,511 (r39)   23,136 (r39)   28,358 (r39)
+mrt_top              17,000    34,000   42,867 (r39)   84,138 (r39)   105,298 (r39)
+Block, routed        201,000                                          332,162
 ===================  ========  =======  =============  =============  =============
 
-The routed total is 8 x 27,462 + 104,237 cells. The routed cells of each
+The routed total is 8 x 28,358 + 105,298 cells. The routed cells of each
 level are divided by kind below, as ``scripts/cell_kinds.py`` counts them in
-the final DEF of run r38 (r36 in brackets): logic is every cell that
+the final DEF of run r39 (r38 in brackets): logic is every cell that
 synthesis mapped, registers include the latches of the clock gates and the
 scan lockups, clock cells are the trees, the trunk and their delay cells,
 and repeaters are the buffers of slew, length and timing repair and the
@@ -1060,13 +1060,13 @@ port buffers.
 ==============  ===================  ===================
 Kind            mrt_chan             mrt_top
 ==============  ===================  ===================
-Logic           13,406 (13,381)      31,030 (30,997)
-Registers       6,907 (6,865)        13,515 (13,515)
-Clock           214 (224)            906 (782)
-Repeaters       2,710 (2,683)        28,450 (28,664)
-Hold buffers    3,102 (3,399)        14,523 (14,616)
+Logic           13,534 (13,406)      30,603 (31,030)
+Registers       6,923 (6,907)        13,515 (13,515)
+Clock           378 (214)            596 (906)
+Repeaters       2,699 (2,710)        30,003 (28,450)
+Hold buffers    3,701 (3,102)        14,768 (14,523)
 Taps            1,123 (1,123)        15,813 (15,813)
-Routed          27,462 (27,675)      104,237 (104,387)
+Routed          28,358 (27,462)      105,298 (104,237)
 ==============  ===================  ===================
 
 The top's taps follow its rows, most of them in the channels beside the
@@ -1076,9 +1076,10 @@ eight partitions and the link port's 300 um, and include a buffer on each
 port. Its hold buffers have varied most from run to run: 32,971 in run r14,
 17,206 in r21, 34,208 in r24, 6,261 in r35, 14,616 in r36, where repair
 on the routed wires keeps 20 ps of hold instead of 10 ps (section 6), and
-14,523 in r38. The clock cells grew with the delay cells ahead of the top's
+14,523 in r38 and 14,768 in r39. The partition's hold buffers grew by 599
+in run r39 with the west input budget of -25 ps (section 6). The clock cells grew with the delay cells ahead of the top's
 tree and the leaf copies of the SRAM clock pins (runs r19 to r35). The whole
-block stands at 1.6 times the 201,000 cells planned. Neither level is padded
+block stands at 1.65 times the 201,000 cells planned. Neither level is padded
 or cut to meet the estimates.
 
 12 Targets
