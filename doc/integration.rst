@@ -730,10 +730,11 @@ the chip are listed below.
 ==========================================  ==============================================
 Item                                        State
 ==========================================  ==============================================
-Top's sign-off                              the whole run of r39 had passed every check
-                                            that it had ended, the gate-level shift runs
-                                            among them, and was still in its constraint
-                                            audits when these notes were written
+Top's sign-off                              the whole run of r39 passed every check that
+                                            it ended, the gate-level shift runs among
+                                            them, and was stopped in its audit of the
+                                            functional constraints, so the top has no
+                                            verdict from r39
 Partition's west hold budgets               -25 ps in and -20 ps out; on the flow's
                                             extraction of r39 the tree supports 2.5 ps
                                             at the inputs and -5.3 ps at the outputs,

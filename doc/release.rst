@@ -29,9 +29,10 @@ clk_ch cycle of any period takes every request, held the link port's
 readies, credits and valids at 0 from the core reset synchronizer's output,
 so that they stay low after shift while ``rst_core_n`` is 0, and set the
 partition's west input hold budget to -25 ps in both modes. The partition
-gives SIGNOFF PASS with its figures recorded. The top's whole run had passed
-every check that it had ended, its gate-level shift runs included, but was
-still in its constraint audits when this note was written (section 4). The
+gives SIGNOFF PASS with its figures recorded. The top's whole run passed
+every check that it ended, its gate-level shift runs included, and was
+stopped in its audit of the functional constraints after 3 hours 44
+minutes, so the top has no verdict from r39 (section 4). The
 figures below stay those of release 1.0.
 
 1 Contents
@@ -220,8 +221,9 @@ West hold budgets                           The input budget is -25 ps in both m
                                             5.4 ps (func) and 2.5 ps (shift) at the
                                             inputs and -8.2 ps and -5.3 ps at the outputs
                                             against -20 ps. The check on the
-                                            sign-off extraction of r39 waits for the
-                                            top's sign-off run.
+                                            sign-off extraction of r39 was not run,
+                                            because the top's sign-off run was stopped
+                                            before it wrote its report.
 Partition utilization                       59.2% routed against 58% with 1% either way
                                             (run r39, project's floorplan check): the
                                             -25 ps input budget added 599 hold buffers,

@@ -640,8 +640,8 @@ sign-off command's extraction the minimum RC at FF puts the partition's
 mean leaf about 10 ps later than the flow's extraction does (run r38), and
 the input budget was taken from those figures: -13.5 ps in the functional
 mode and -16.5 ps in shift at ``u_chan_1`` ``dsp_valid`` (run r38). The
-check on the sign-off extraction of run r39 needs the top's sign-off run,
-which had not ended when this was written. The flat
+check on the sign-off extraction of run r39 was not run, because the top's
+sign-off run was stopped before it wrote its report. The flat
 timing check (``scripts/flat_timing.tcl``) times every boundary path with
 both levels' own wires and clocks, so its figure, not these budgets, shows
 whether hold holds across the boundary. The controller's response and

@@ -117,9 +117,10 @@ after 50 minutes, both rows of ``signoff/pending`` were removed (commit
 a6d5253), and the top's run was started again alone with ``--record``.
 
 The second run of the top (``signoff run signoff/mrt_top.toml --record``
-on commit a6d5253, from 23:52 UTC) was stopped at STOPTIME UTC, after
-STOPHOURS, at the end of the working session and before it ended, so the top
-has no verdict and no record from r39. Every check that it had ended
+on commit a6d5253, from 23:52 UTC) was stopped at 03:36 UTC, after
+3 hours 44 minutes and before it ended, because the time left for the work
+could not hold its remaining checks, so the top has no verdict and no
+record from r39. Every check that it had ended
 passed:
 
 ================  ==========================================================
