@@ -159,10 +159,10 @@ depends.
   which it could not accept a request, in reset or not. It therefore refuses
   through the first cycle in which it can accept, and a request presented
   before that cycle is replayed. A request that it does not refuse is taken
-  as accepted. A controller that can accept only in some clk_ch cycles, such
-  as every second or every fifth, still takes every request, because the
-  gaps between a request's attempts follow no period and its attempts reach
-  every phase of any period (interface specification, section 6.1).
+  as accepted. A controller that can accept only in one clk_ch cycle of a
+  fixed period of at most 2,048 cycles, such as every second or every fifth,
+  still takes every request (interface specification, section 6.1). Longer
+  periods are not supported.
 * While it can accept, it asserts ``mcN_req_refuse`` only in the cycle after
   a read or a write's first beat. The block ignores a refusal that follows a
   write's second beat or an idle cycle.
@@ -737,8 +737,9 @@ Top's sign-off                              the whole run of r39 passed every ch
                                             verdict from r39
 Partition's west hold budgets               -25 ps in and -20 ps out; on the flow's
                                             extraction of r39 the tree supports 2.5 ps
-                                            at the inputs and -5.3 ps at the outputs,
-                                            worst of both modes; a top built anew on
+                                            at the inputs and -8.2 ps at the outputs
+                                            (``u_chan_0``, ``scan_out[1]``, func), worst
+                                            of both modes; a top built anew on
                                             these budgets must be checked with
                                             ``make check-west-offsets``
 Flat timing                                 passes on the flow's extraction of r39 in

@@ -408,8 +408,9 @@ A refusable beat is a read, or the first beat of a write.
   after it, and a refused late attempt three cycles after it. The gaps of two
   and three cycles therefore follow no period, and the attempts of one
   request reach every clk_ch phase of a controller that can accept in only
-  one cycle of any period. A request that is not refused in the cycle after
-  an attempt is accepted.
+  one cycle of any period up to 2,048 cycles. Longer periods are not
+  supported. A request that is not refused in the cycle after an attempt is
+  accepted.
 * A write is two beats in consecutive cycles. The first carries the header and
   line bits 255 to 0, and the second has ``mc_req_second`` 1 and carries bits
   511 to 256 with the id and address of the first. The second beat always

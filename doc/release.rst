@@ -25,10 +25,11 @@ State after release 1.0
 No later release has been made. Run r39 (``runs/r39_replay_gaps.rst``)
 changed the controller port's later replays to gaps of two or three clk_ch
 cycles from a pseudo-random bit, so that a controller that accepts in one
-clk_ch cycle of any period takes every request, held the link port's
-readies, credits and valids at 0 from the core reset synchronizer's output,
-so that they stay low after shift while ``rst_core_n`` is 0, and set the
-partition's west input hold budget to -25 ps in both modes. The partition
+clk_ch cycle of any period up to 2,048 cycles takes every request, held
+the link port's readies, credits and valids at 0 from the core reset
+synchronizer's output, so that they stay low after shift while
+``rst_core_n`` is 0, and set the partition's west input hold budget to
+-25 ps in both modes. The partition
 gives SIGNOFF PASS with its figures recorded. The top's whole run passed
 every check that it ended, its gate-level shift runs included, and was
 stopped in its audit of the functional constraints after 3 hours 44

@@ -291,9 +291,10 @@ ACE1 hex in the channel reset and stepped in every clk_ch cycle), and a
 replay that directly follows a late attempt is late too, so that both park
 and keep their order. The gaps of two and three cycles between later
 attempts follow no period, and a request's attempts reach every clk_ch phase
-of a controller that accepts in one cycle of any period (interface
-specification, section 6.1). In the bench's starve run every request gets
-through controllers that accept in one cycle of each period from 2 to 16,
+of a controller that accepts in one cycle of any period up to 2,048 cycles
+(interface specification, section 6.1); longer periods are not supported.
+In the bench's starve run every request gets through controllers that
+accept in one cycle of each period from 2 to 16,
 with at most 72 attempts of one request in the sign-off command's bench
 run (run r39). The queue matches a new request's line against the parked beat as against
 the port and the refusal window.

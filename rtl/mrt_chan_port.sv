@@ -151,8 +151,8 @@ module mrt_chan_port
   // after it. A replay is late when the pseudo-random bit is set, so that the
   // later gaps of two and three cycles follow no period and one request's
   // attempts reach every clk_ch phase of a controller that accepts in one
-  // cycle of any period. A replay right behind a late attempt is late too,
-  // so that both park and keep their order.
+  // cycle of any period up to 2,048 cycles. A replay right behind a late
+  // attempt is late too, so that both park and keep their order.
   assign refused     = ~ch_reset & mc_req_refuse & window_refusable_q;
   assign replay      = refused & ~window_late_q;
   assign park        = refused & window_late_q;
